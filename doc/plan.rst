@@ -1,0 +1,220 @@
+Design plan
+===========
+
+``vc1_vlc`` is one flat block of five units on core_clk and one small output
+stage on fab_clk. Data flows west to east: the input unit fills two coefficient
+banks, the scan unit turns each block into run-level items, two VLC lanes turn
+items into codewords, and the packer merges them into 64-bit words for a FIFO
+that crosses into fab_clk. The bitplane unit sits beside this path and adds the
+plane codes to the header stream at picture end. What is seen at the ports is in
+``doc/interface.rst``.
+
+Units
+-----
+
+==============  ===================  ============================  ============================================
+Unit            Module               Memories                      Job
+==============  ===================  ============================  ============================================
+input           ``vlc_input``        2 ``coef_ram`` (64x256)       packet decode, configuration sets, bank fill,
+                                                                   header buffer, flags to the bitplane unit
+scan            ``vlc_scan``         none                          block register, scan order, run-level
+                                                                   extraction, DC, header and end items
+VLC lanes       ``vlc_lane`` x 2     none                          table lookup, escape modes, codeword
+escape state    ``vlc_escape_first`` none                          first escape mode 3 of a picture, across lanes
+packer          ``vlc_packer``       ``fifo_ram`` (128x64)         merge, header stream, status, FIFO, stall
+stall           ``vlc_stall``        none                          free-entry count and threshold compare
+output          ``vlc_output``       none                          crossing buffer read side, ``f_`` register
+bitplane        ``vlc_bitplane``     8 ``plane_ram`` (256x32)      flag planes, mode lengths, plane codes
+==============  ===================  ============================  ============================================
+
+Wrappers keep kit cells and macros out of the unit code: ``coef_ram``,
+``fifo_ram``, ``plane_ram`` (SRAMs, chip enable forced low while ``scan_en`` is
+high), ``clock_gate`` (ICGx1 with its test enable on ``scan_en``, then one
+buffer), ``clock_mux`` (functional or scan clock from an AO22, since ASAP7 has no
+MUX2), ``reset_sync`` and ``sync_cell`` (two-flop synchronizer).
+
+Conventions
+~~~~~~~~~~~
+
+Every core unit has ports ``clk`` and ``rst`` (active high, synchronous, from the
+core ``reset_sync``). Every register except the synchronizers takes that reset
+synchronously, because ASAP7 scan flops have no asynchronous reset. A unit that
+gates a clock also has ``scan_en`` and ORs ``rst`` into the gate's enable, so the
+registers behind it see their reset. Multi-lane buses are flattened, lane ``l`` at
+bits ``[W*l +: W]``. Lane 0 always holds the earlier item of a cycle.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+The input unit assigns each picture a tag, 0 and 1 in turn from reset, and keeps
+the CONFIG beat's bits 35:0 for each tag in ``cfg0`` and ``cfg1``. Every unit
+decodes from these what it needs, selecting by the tag carried with its data. A
+tag is busy from its CONFIG beat until the packer pulses ``pic_done`` for it.
+
+Input to scan
+~~~~~~~~~~~~~
+
+A bank holds one macroblock or one picture-end marker. The input unit fills
+bank 0, then 1, then 0, and the scan unit reads them in that order.
+
+============  ========================================================================
+Word          Contents
+============  ========================================================================
+0 to 23       block ``w / 4``, rows ``2(w mod 4)`` in bits 127:0 and ``2(w mod 4) + 1``
+              in bits 255:128, eight saturated 16-bit levels a row, column 0 lowest
+24            descriptor: 63:0 header bits, 70:64 length, 71 intra (already 1 in I
+              and BI pictures), 83:72 ttype, 95:84 scan_class, 96 tag, 97 picture end
+============  ========================================================================
+
+A picture-end bank has only word 24, with bit 97 set and its tag.
+
+=======================  ===  ===========================================================
+Signal                   Dir  Meaning
+=======================  ===  ===========================================================
+bank_ready[1:0]          out  bank holds a complete macroblock or marker
+bank_release             in   pulse: the scan unit has read the bank ``bank_release_id``
+bank_release_id          in
+rd_en, rd_bank, rd_addr  in   read request (6-bit word address)
+rd_data[255:0]           out  the word, in the cycle after ``rd_en``
+=======================  ===  ===========================================================
+
+Scan to lanes
+~~~~~~~~~~~~~
+
+Each cycle the scan unit issues up to ``LANES`` items, packed from lane 0, unless
+its registered copy of ``stall`` is high. HDR and END items are issued alone on
+lane 0.
+
+==================  =====  ================================================================
+Field (per lane)    Width  Meaning
+==================  =====  ================================================================
+item_valid          1
+item_kind           2      0 COEF, 1 DC, 2 HDR (header codeword), 3 END (picture end)
+item_run            6      COEF: run
+item_level          12     COEF and DC: signed level, saturated to +-2047
+item_last           1      COEF: last
+item_set            3      COEF: AC coding set
+item_dctab          2      DC: DC table
+item_esc_level      4      COEF: esc_level_bits of the picture (1 to 11)
+item_esc_run        2      COEF: esc_run_code of the picture
+item_bits           64     HDR: codeword, right-aligned
+item_len            7      HDR: length, 0 to 64
+item_tag            1      picture tag
+==================  =====  ================================================================
+
+Lanes to packer
+~~~~~~~~~~~~~~~
+
+The lanes have a fixed latency and never stall. Each lane's output register:
+
+==================  =====  ================================================================
+Field (per lane)    Width  Meaning
+==================  =====  ================================================================
+code_valid          1
+code_bits           64     codeword, right-aligned (HDR passes its bits through)
+code_len            7      0 to 64
+code_end            1      END item: close the data segment of ``code_tag``
+code_tag            1
+code_esc3           1      this code is escape mode 3 (kept for revision A1)
+==================  =====  ================================================================
+
+``vlc_escape_first`` holds one bit, set when an escape mode 3 code has been sent in
+the current picture. At the lanes' escape stage it takes each lane's
+``esc3_need`` and END indication and returns ``esc3_first``, set for the lowest lane
+needing escape mode 3 while the bit is clear. An END item clears the bit.
+
+Flags to bitplane
+~~~~~~~~~~~~~~~~~
+
+=============  ===  =================================================================
+Signal         Dir  Meaning
+=============  ===  =================================================================
+flag_valid     in   an MB beat was taken: ``flag_bits[3:0]`` of picture ``flag_tag``
+flag_end       in   the PICTURE_END beat of ``flag_tag`` was taken
+flag_ready     out  the unit can take a flag or end in this cycle
+=============  ===  =================================================================
+
+Header buffer to packer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input unit keeps 16 entries, one per HEADER or PLANE_MARK beat, as a FIFO.
+
+=============  ===  =================================================================
+Signal         Dir  Meaning
+=============  ===  =================================================================
+hb_valid       out  an entry is at the head
+hb_bits[63:0]  out  HEADER bits, right-aligned
+hb_len[6:0]    out  HEADER length
+hb_mark        out  the entry is a PLANE_MARK of plane ``hb_plane[1:0]``
+hb_last        out  last entry of the picture's header packet
+hb_tag         out
+hb_ready       in   pop the head
+=============  ===  =================================================================
+
+Bitplane to packer
+~~~~~~~~~~~~~~~~~~
+
+==================  ===  ============================================================
+Signal              Dir  Meaning
+==================  ===  ============================================================
+bp_req              in   level: send the code of plane ``bp_req_plane`` of ``bp_req_tag``
+bp_req_tag          in
+bp_req_plane[1:0]   in
+bp_valid            out  a chunk of the plane code: ``bp_bits[31:0]`` right-aligned,
+                         ``bp_len[5:0]`` 1 to 32 bits
+bp_done             out  with the plane's last chunk
+bp_ready            in   the chunk is taken
+bp_counted[1:0]     out  the tag's planes are counted and their modes chosen
+bp_modes0, 1        out  12 bits each: plane_mode of each tag's status word
+bp_raw0, 1          out  4 bits each: raw_shorter of each tag's status word
+pic_done            in   pulse: the status word of ``pic_done_tag`` is queued
+==================  ===  ============================================================
+
+The packer raises ``bp_req`` when its header stream reaches an enabled plane's
+mark, holds it until ``bp_done`` is taken, and drops it in the next cycle.
+
+Clocks and resets
+-----------------
+
+==========  ===========  ====================================================
+Clock       Period       Reaches
+==========  ===========  ====================================================
+core_clk    888.889 ps   every unit but the output stage, all 11 SRAMs
+fab_clk     1250 ps      crossing buffer read side and the ``f_`` registers
+scan_clk    10 ns        both domains in ``shift`` and ``capture``
+==========  ===========  ====================================================
+
+``clock_mux`` puts scan_clk on both domains when ``test_mode`` is 1. The three
+modes are ``func`` (``test_mode`` 0), ``shift`` (``test_mode`` 1, ``scan_en`` 1) and
+``capture`` (``test_mode`` 1, ``scan_en`` 0). In capture both domains run on
+scan_clk, so the crossing paths become timed paths with real hold checks, and
+the flow repairs hold on them in that mode.
+
+Each reset port goes through ``reset_sync``: two flops in its own domain for
+both edges, bypassed in test modes. The synchronized reset is synchronous to
+every register, since the scan flops have none, and is ORed into every clock
+gate's enable. ``q_tready`` and ``f_tvalid`` are flops cleared by it, so both
+fall on a clock edge and no beat is taken while a domain is in reset.
+
+The crossing buffer is 8 words of flip-flops with Gray pointers through
+``sync_cell``. Each domain's reset reaches the other domain only through a
+synchronizer. A side in reset freezes its pointer and raises a request, and the
+other side stops using the pointers and acknowledges before either pointer is
+cleared. A pointer therefore never jumps by more than one Gray step while the
+other side samples it, and the core side treats the buffer as full for the
+whole handshake.
+
+Crossings are bounded by ``set_max_delay`` of one core_clk period with
+``set_false_path -hold``, never by clock groups.
+
+Stall headroom
+--------------
+
+The packer counts the words in use, SRAM words plus write-queue words, and
+raises ``stall`` when 16 or fewer of the 128 entries are free. The stall is a flop
+in the packer and is registered again in the scan unit, so the scan unit stops
+issuing two cycles after the count crosses. Behind that point are the scan
+unit's last stage, the lane pipeline and the merge, about 8 cycles at up to
+80 bits a cycle, so about 10 words, plus rounding in the merge. These fit in the
+16 entries. The header, plane code and status writers sit in the packer and stop
+on the same condition. Revision A1 raises the threshold to 24 free entries.

@@ -1,0 +1,42 @@
+// Words in use in the write queue and FIFO memory, and the stall to the scan unit
+module vlc_stall #(
+    parameter QUEUE_LIMIT = 3,
+    parameter COUNT_WIDTH = 4
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+    input  wire [1:0]             push_count,
+    input  wire                   leave,
+    input  wire [COUNT_WIDTH-1:0] queue_count,
+    output reg                    stall
+);
+
+    localparam ENTRIES    = 128;
+    localparam FREE_LIMIT = 16;
+
+    // Headroom. The count below is a register and stall follows it; the scan unit
+    // registers stall again and issues once more behind it, a lane takes five
+    // cycles and the merge three. When the count first reaches 112 (at most 113 at
+    // two words a cycle), items from 11 scan cycles are still on their way: 11 x 80
+    // bits and the 64 bits held in the merge make 14 words, and the header and
+    // status writers may add 2 in the first cycle, so 129 words against 128 in the
+    // memory and 8 in the write queue. The queue drains one word a cycle into the
+    // memory and the merge fills it by 1.25 a cycle plus one held word, so over
+    // those 11 cycles it grows by at most 4 beyond QUEUE_LIMIT: 3 + 4 fits in 8.
+    // Three lanes bring 1.875 words a cycle: 22 words behind the count and 10
+    // beyond the queue limit, so the packer gives them a limit of 5 in 16.
+
+    // words in use
+    reg [7:0] used;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            used <= 8'd0;
+            stall <= 1'b0;
+        end else begin
+            used <= used + {6'd0, push_count} - {7'd0, leave};
+            stall <= (used >= ENTRIES - FREE_LIMIT) | (queue_count >= QUEUE_LIMIT);
+        end
+    end
+
+endmodule

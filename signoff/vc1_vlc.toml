@@ -1,0 +1,50 @@
+include = "signoff/vc1_vlc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vc1_vlc/synth.v"
+odb = "build/vc1_vlc/final.odb"
+gds = "build/vc1_vlc/final.gds"
+
+# SRAMs: kit views, our behavioural models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vc1_vlc.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vc1_vlc.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vc1_vlc.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each through its domain's two-flop synchronizer"
