@@ -13,6 +13,7 @@
     "rtl/vlc_bitplane_code.v",
     "rtl/vlc_bitplane_count.v",
     "rtl/vlc_bitplane_geom.v",
+    "rtl/vlc_bitplane_lookup.v",
     "rtl/vlc_bitplane_mod3.v",
     "rtl/vlc_bitplane_plane.v",
     "rtl/vlc_bitplane_rowbuf.v",

@@ -1,5 +1,5 @@
 // Flag intake and mode counting for the picture being received. Each flag
-// takes five cycles (take, tap settle, differential bits, terms, add) while
+// takes six cycles (intake, take, tap settle, differential bits, terms, add) while
 // flag_ready is low, and every 32 flags go to the plane SRAMs of the
 // picture's tag as one word.
 // At picture end we write the last part word, pick the shortest of the twelve
@@ -42,10 +42,37 @@ module vlc_bitplane_count (
     reg       pic_tag;
     reg [3:0] flags_q;
 
-    wire take_flag = (state == ST_IDLE) & flag_valid;
-    wire take_end = (state == ST_IDLE) & ~flag_valid & flag_end;
+    // Intake register: the flag inputs come combinationally from the input
+    // unit's take logic, so they end in a flop before any counting logic.
+    reg       intake_flag;
+    reg       intake_end;
+    reg [3:0] intake_bits;
+    reg       intake_tag;
 
-    assign flag_ready = (state == ST_IDLE);
+    assign flag_ready = (state == ST_IDLE) & ~intake_flag & ~intake_end;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            intake_flag <= 1'b0;
+            intake_end <= 1'b0;
+        end else if (flag_ready) begin
+            intake_flag <= flag_valid;
+            intake_end <= ~flag_valid & flag_end;
+        end else if (state == ST_IDLE) begin
+            intake_flag <= 1'b0;
+            intake_end <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (flag_ready) begin
+            intake_bits <= flag_bits;
+            intake_tag <= flag_tag;
+        end
+    end
+
+    wire take_flag = (state == ST_IDLE) & intake_flag;
+    wire take_end = (state == ST_IDLE) & intake_end;
 
     // picture geometry, loaded with the first flag
     reg  [17:0] cfg_q;
@@ -82,7 +109,7 @@ module vlc_bitplane_count (
 
     always @(posedge clk) begin
         if (take_flag & ~active) begin
-            cfg_q <= flag_tag ? cfg1 : cfg0;
+            cfg_q <= intake_tag ? cfg1 : cfg0;
         end
         // tiled columns plus one, from the registered geometry
         if (state == ST_TAPS) begin
@@ -143,7 +170,6 @@ module vlc_bitplane_count (
         endcase
     end
 
-    wire choose_shift = length_shift_q;
     wire choose_compare = (state == ST_CHOOSE) & (choose_step != 4'd0) & (choose_step < 4'd13);
     wire choose_first = (choose_step == 4'd1);
     wire [3:0] choose_index = choose_step - 4'd1;
@@ -171,6 +197,8 @@ module vlc_bitplane_count (
     reg length_shift_q;
     reg length_hold_q;
 
+    wire choose_shift = length_shift_q;
+
     always @(posedge clk) begin
         clear_q <= clear_next;
         length_add_q <= add_next;
@@ -190,16 +218,16 @@ module vlc_bitplane_count (
         case (state)
             ST_IDLE: begin
                 if (take_flag) begin
-                    flags_q <= flag_bits;
+                    flags_q <= intake_bits;
                     if (~active) begin
                         active <= 1'b1;
-                        pic_tag <= flag_tag;
+                        pic_tag <= intake_tag;
                         state <= ST_CONFIG;
                     end else begin
                         state <= ST_TAPS;
                     end
                 end else if (take_end) begin
-                    pic_tag <= flag_tag;
+                    pic_tag <= intake_tag;
                     state <= ST_LAST_WORD;
                 end
             end

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+readers who had no part in it and worked concrete cases through it. A second
+reading of the plan added the S cases. Each row gives the failing case, its
+severity, what the design does about it, and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Once the FIFO memory holds a word, each word costs a write and a read of
+       its single port, so the output sustains 32 bits per core cycle, not 45.5.
+       A macroblock of 20 bits per coefficient then takes 240 cycles.
+     - high
+     - Both rates are stated, reads and writes share the port, and the
+       224-cycle bound is claimed for at most 18.7 bits per coefficient.
+     - RUN_WORKLOAD
+   * - R2
+     - At picture end the plane codes can put about 512 words on the header
+       stream while ``f_tready`` is low, and the stall stopped only the scan
+       unit.
+     - high
+     - The registered stall stops every FIFO writer: scan, header buffer,
+       plane code reads and status queue.
+     - RUN_STALL
+   * - R3
+     - Macroblock header codewords and the next picture's configuration ran
+       ahead of the coefficients still in the lanes.
+     - high
+     - Header codewords and the picture tag travel with the macroblock through
+       its bank and the lanes. Two configuration sets are selected by tag.
+     - RUN_CODING
+   * - R4
+     - Picture header fields after the planes could not be ordered, and the
+       next picture's header could land between them.
+     - high
+     - A header buffer two pictures deep with plane marks, played by the
+       packer around the plane codes. Lengths in bits in the status word.
+     - RUN_BITPLANE
+   * - R5
+     - Raw bitplane mode sends flags in the macroblock layer, which has left
+       the block at picture end.
+     - high
+     - Raw is counted and reported (``raw_shorter``), never chosen. This is a
+       stated deviation from the mode list.
+     - RUN_BITPLANE
+   * - R6
+     - Two first-use escape mode 3 codes in one cycle at offset 61 sum past 128
+       bits, wrapping a 7-bit offset and completing two words.
+     - high
+     - 8-bit offset and up to two words a cycle into the write queue, which
+       the stall counts.
+     - RUN_CODING
+   * - R7
+     - A reset just after an edge left ``q_tready`` high for most of a cycle,
+       and a core reset withdrew a presented ``f_`` word.
+     - high
+     - Both reset edges are synchronized, ``q_tready`` and ``f_tvalid`` are
+       flops cleared by the synchronized reset, and a core reset leaves the
+       presented word until it is taken.
+     - RUN_RESET_CORE, RUN_RESET_FAB
+   * - R8
+     - A clock gate whose enable resets to 0 stays closed through reset, so the
+       registers behind it keep their power-up values.
+     - high
+     - Every clock-gate enable is ORed with its domain's synchronized reset.
+     - four-state simulation (``make xcheck``), gate-level runs from random starts
+   * - R9
+     - A sticky escape mode 3 flag cleared at status write gives picture N the
+       flag of N+1's first block.
+     - high
+     - Each lane's escape mode 3 bit travels with its code into the packer's
+       input register, and status words are captured at the end marker into a
+       two-deep queue.
+     - revision A1 bench (not built yet)
+   * - R10
+     - Spare groups as first listed came to 0.6% of cell area.
+     - medium
+     - Groups of four scan flops and a dozen gates, 30 to 40 of them.
+     - floorplan check (spare area)
+   * - R11
+     - On a fixed grid, a third of the spare sites fell inside SRAMs.
+     - medium
+     - Groups placed by rule, moved out of SRAMs and halos, with extra groups
+       in the plane SRAM channels, at the SRAM pin edges, by the FIFO and on
+       fab_clk.
+     - floorplan check (20 um distance map)
+   * - R12
+     - The utilization figure and the core size did not agree.
+     - medium
+     - One definition: standard cells over the core less SRAMs and halos
+       clipped to the core. The floorplan script sizes the core from it.
+     - floorplan check (utilization)
+   * - R13
+     - A segment queue needs as many entries as the FIFO when plane codes
+       interleave word by word with the next picture's data.
+     - medium
+     - A per-word tag array beside the FIFO memory.
+     - RUN_STALL
+   * - S1
+     - With the FIFO memory holding data, writes get every other cycle, and
+       two lanes of 28-bit escape codes overflow the merge hold in six cycles
+       while 100 entries are free.
+     - high
+     - Writes take the port whenever the write queue holds a word, and the
+       stall also counts the queue.
+     - RUN_STALL
+   * - S2
+     - Picture N+2's configuration replaced N's while N's planes were still
+       being coded.
+     - high
+     - A tag stays busy until its status word is queued, and CONFIG of a third
+       picture waits on it, so nothing of N+2 enters early.
+     - RUN_BITPLANE
+   * - S3
+     - The port registers were not matched to the neighbours' 350 ps clock
+       insertion, so hold at the fabric failed by about 130 ps.
+     - high
+     - Not built yet: the port registers of both trees are to be balanced to
+       just under 350 ps at SS.
+     - clock tree (not run yet)
+   * - S4
+     - An asynchronously asserted reset changed ``f_tvalid`` inside the
+       fabric's setup window.
+     - high
+     - Both reset edges pass two flops, so port handshakes change only on a
+       clock edge.
+     - RUN_RESET_FAB
+   * - S5
+     - A core reset moved the crossing buffer's Gray write pointer by several
+       bits at once, so the fab side could read an old word.
+     - high
+     - A side in reset freezes its pointer until the other side acknowledges,
+       and the core side sees the buffer as full throughout.
+     - RUN_RESET_CORE, RUN_RESET_FAB
+   * - S6
+     - Synthesis removed the escape mode 3 registers that revision A1 needs.
+     - medium
+     - The registers are kept through synthesis, with the reason in the RTL.
+     - floorplan check (kept registers)
