@@ -81,7 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=codes_a",
+      "+test=codes_b",
+      "+test=escape",
+      "+test=bitplane",
+      "+test=bigplane",
+      "+test=fifo",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=mixed",
+      "+test=tiny"
     ]
   },
   "spec": "doc/interface.rst",

@@ -272,14 +272,16 @@ largest run that has level ``m`` in that group (-1 if none).
 3. Escape mode 2, ``run - maxrun(last, m) - 1`` is 0 or more and a table hit with
    ``m``: the escape code, ``01``, the code of that shorter run with ``m``, then ``s``.
 4. Escape mode 3: the escape code, ``00``; on the first escape mode 3 code of the
-   picture only, ``esc_level_bits`` in 4 bits and ``esc_run_code`` in 2 bits; then
+   picture only, ``esc_level_bits`` (as taken, 1 to 11) in 4 bits and
+   ``esc_run_code`` in 2 bits; then
    ``last`` (1 bit), ``run`` in ``esc_run_code + 3`` bits, ``s``, and ``m`` in
    ``esc_level_bits`` bits. Fields are cut to their low bits.
 
 "First of the picture" is in bitstream order, also when the two lanes code two
 escape mode 3 codes in one cycle.
 
-The longest code is 13 + 2 + 6 + 1 + 6 + 1 + 11 = 40 bits.
+No code is longer than 13 + 2 + 6 + 1 + 6 + 1 + 11 = 40 bits. With the present
+tables the escape codes are 6 or 7 bits long, so the longest code is 34 bits.
 
 Bitplane coding
 ~~~~~~~~~~~~~~~
@@ -329,7 +331,8 @@ as bit 5. Tiles are sent in raster order of tiles, each coded as ``1`` when ``v`
 0, ``01`` and the 3-bit index (0 to 5, counted from bit 5) of its single set bit
 when ``v`` has one set bit, and ``00`` and ``v`` in 6 bits otherwise. Then the
 columns left of the tiles are sent column-skip over all rows, and last the rows
-above the tiles row-skip over the tiled columns.
+above the tiles row-skip over the tiled columns. A plane narrower than one
+tile has no tiled columns, so each row above the tiles is sent as a single ``0``.
 
 Row-skip sends each row as ``0`` if all its bits are 0, else ``1`` and the row's bits
 from left to right. Col-skip sends each column as ``0`` if all its bits are 0, else

@@ -2,9 +2,9 @@ include = "signoff/vc1_vlc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/vc1_vlc/synth.v"
-odb = "build/vc1_vlc/final.odb"
-gds = "build/vc1_vlc/final.gds"
+synth = "build/orfs/results/asap7/vc1_vlc/base/1_2_yosys.v"
+odb = "build/orfs/results/asap7/vc1_vlc/base/6_final.odb"
+gds = "build/orfs/results/asap7/vc1_vlc/base/6_final.gds"
 
 # SRAMs: kit views, our behavioural models
 [[macro]]

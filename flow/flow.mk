@@ -1,0 +1,90 @@
+# vc1_vlc physical flow, synthesis to detailed placement (OpenROAD-flow-scripts)
+
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_PROJECT)/build/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vc1_vlc/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/vc1_vlc/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/vc1_vlc/base
+FLOW_SIZE = $(FLOW_RESULTS)/core_size.env
+FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+FLOW_OPENROAD := $(shell command -v openroad)
+FLOW_YOSYS := $(shell command -v yosys)
+
+# The platform's DONT_USE_CELLS is replaced whole, so it is repeated here.
+# DFFHQx4 has no scan twin: with it barred, flops map to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# KEEP_VARS keeps FOOTPRINT_TCL visible in the placement stage, where it
+# tells the flow that the ports are already placed. FLOW_RTL replaces
+# rtl/*.v.
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+    DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) \
+    NUM_CORES=8 \
+    KEEP_VARS=1 \
+    OPENROAD_EXE=$(FLOW_OPENROAD) \
+    OPENSTA_EXE=$(dir $(FLOW_OPENROAD))sta \
+    YOSYS_EXE=$(FLOW_YOSYS) \
+    DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+    $(if $(FLOW_RTL),RTL_FILES='$(FLOW_RTL)')
+
+# die and core from the synthesized area, for every stage from the floorplan on
+FLOW_WITH_SIZE = set -a && . $(FLOW_SIZE) && set +a &&
+
+.PHONY: flow-synth flow-size flow-floorplan flow-place flow-timing flow-check ci-place flow-clean
+
+flow-synth:
+	$(FLOW_ORFS) synth
+
+flow-size: flow-synth
+	@if [ ! -f $(FLOW_SIZE) ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_SIZE) ]; then \
+	    SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb SIZE_FILE=$(FLOW_SIZE) \
+	    $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/flow/core_size.tcl \
+	        | tee $(FLOW_LOGS)/1_4_core_size.log; \
+	fi
+	@grep "^core_size:" $(FLOW_LOGS)/1_4_core_size.log
+
+flow-floorplan: flow-size
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) floorplan
+
+flow-place: flow-floorplan
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) place
+
+# slack at both corners and the worst paths of each clock, on the placed design
+flow-timing:
+	test -f $(FLOW_PLACED)
+	rm -f $(FLOW_REPORTS)/place_timing.ok
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/report_place.tcl \
+	    RUN_LOG_NAME_STEM=3_6_place_timing
+	test -f $(FLOW_REPORTS)/place_timing.ok
+
+# every mode's constraints, supplies and macros of the placed design, then
+# the floorplan and scan targets
+FLOW_MODES = func shift capture
+
+define FLOW_CHECK
+	test -f $(FLOW_PLACED)
+	for mode in $(FLOW_MODES); do \
+	    rm -f $(FLOW_REPORTS)/ci_check_$$mode.ok; \
+	    $(FLOW_WITH_SIZE) SIGNOFF_MODE=$$mode $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/ci_check.tcl \
+	        RUN_LOG_NAME_STEM=3_7_ci_check_$$mode || exit 1; \
+	    test -f $(FLOW_REPORTS)/ci_check_$$mode.ok || exit 1; \
+	    if sed -n '/^ci_check: constraints of .* begin/,/^ci_check: constraints of .* end/p' \
+	            $(FLOW_LOGS)/3_7_ci_check_$$mode.log | grep -i "warning\|error"; then \
+	        echo "ci-place: the $$mode constraints name something that is not there"; exit 1; \
+	    fi; \
+	done
+	PLACED_ODB=$(FLOW_PLACED) SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	    $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+endef
+
+flow-check:
+	$(FLOW_CHECK)
+
+ci-place: flow-place
+	$(FLOW_CHECK)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/vc1_vlc $(FLOW_WORK)/logs/asap7/vc1_vlc \
+	    $(FLOW_WORK)/objects/asap7/vc1_vlc $(FLOW_WORK)/reports/asap7/vc1_vlc
