@@ -410,7 +410,10 @@ The 224-cycle bound therefore holds for macroblocks of at most
 and no word is ever lost.
 
 The FIFO holds 128 words. The coder stops taking coefficients when 16 or fewer
-entries are free, and resumes when more are free.
+entries are free. Once the memory has reached that limit, reads go first until
+it is empty again, and the coder may then also pause while more entries are
+free, so the block returns to the faster bypass rate whenever the fabric keeps
+up. The coder also pauses briefly while three words wait for the memory port.
 
 Requests that meet
 ------------------

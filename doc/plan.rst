@@ -218,3 +218,12 @@ unit's last stage, the lane pipeline and the merge, about 8 cycles at up to
 80 bits a cycle, so about 10 words, plus rounding in the merge. These fit in the
 16 entries. The header, plane code and status writers sit in the packer and stop
 on the same condition. Revision A1 raises the threshold to 24 free entries.
+
+The stall also rises while three words wait in the write queue, and the queue
+gives up a word every cycle while two or more wait, so it never holds more than
+seven of its eight. Once the count reaches the limit the packer enters drain
+mode: memory reads go first whenever the crossing buffer has room, and the
+stall also rises while two words wait, until the memory is empty. Without it
+the memory never empties after an ``f_tready`` gap, because the lanes bring
+0.58 words a cycle against the port's 0.5, and the block stays at the slower
+rate. With it the workload returns to 193 cycles a macroblock after the gap.

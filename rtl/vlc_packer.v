@@ -261,6 +261,8 @@ module vlc_packer #(
     wire        buffer_write;
     wire [68:0] buffer_word;
     wire        read_pending;
+    wire        memory_holding;
+    wire        draining;
 
     vlc_crossing_side u_side (
         .clk                 (clk),
@@ -304,6 +306,8 @@ module vlc_packer #(
         .rst         (rst),
         .scan_en     (scan_en),
         .queue_ready (queue_count != {QUEUE_BITS{1'b0}}),
+        .queue_high  (queue_count >= QUEUE_LIMIT - 1),
+        .draining    (draining),
         .queue_word  (queue_head),
         .queue_pop   (queue_pop),
         .buffer_room (buffer_room),
@@ -311,7 +315,8 @@ module vlc_packer #(
         .buffer_write(buffer_write),
         .buffer_claim(buffer_claim),
         .buffer_word (buffer_word),
-        .read_pending(read_pending)
+        .read_pending(read_pending),
+        .holding     (memory_holding)
     );
 
     vlc_crossing_buffer u_buffer (
@@ -332,7 +337,10 @@ module vlc_packer #(
         .push_count (push_count),
         .leave      (buffer_write),
         .queue_count(queue_count),
-        .stall      (stall)
+        .holding    (memory_holding),
+        .room       (buffer_room),
+        .stall      (stall),
+        .draining   (draining)
     );
 
 endmodule

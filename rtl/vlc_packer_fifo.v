@@ -1,12 +1,15 @@
 // FIFO memory between the write queue and the crossing buffer. Words go straight
 // to the crossing buffer while the memory is empty; otherwise the single port writes
-// whenever the queue holds a word and reads when it does not. A read whose word the
-// crossing buffer cannot take in the next cycle is undone and repeated later.
+// whenever the queue holds a word and reads when it does not, or reads first in
+// drain mode while the queue is short. A read whose word the crossing buffer cannot
+// take in the next cycle is undone and repeated later.
 module vlc_packer_fifo (
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
     input  wire        queue_ready,
+    input  wire        queue_high,
+    input  wire        draining,
     input  wire [68:0] queue_word,
     output wire        queue_pop,
     input  wire        buffer_room,
@@ -14,7 +17,8 @@ module vlc_packer_fifo (
     output wire        buffer_write,
     output wire        buffer_claim,
     output wire [68:0] buffer_word,
-    output reg         read_pending
+    output reg         read_pending,
+    output wire        holding
 );
 
     reg  [6:0]  write_address;
@@ -29,12 +33,19 @@ module vlc_packer_fifo (
     wire        ram_write;
     wire        ram_read;
     wire        undo;
+    wire        read_first;
 
     assign empty = (count == 8'd0);
     assign full = count[7];
     assign bypass = queue_ready & empty & ~read_pending & buffer_room;
-    assign ram_write = queue_ready & ~bypass & ~full;
-    assign ram_read = ~ram_write & ~bypass & ~empty & buffer_room;
+    assign read_first = draining & ~empty & buffer_room & ~queue_high;
+
+    // A short queue waits for buffer room rather than enter an empty memory, so a
+    // brief pause of the fabric does not send the stream through the memory at
+    // half the rate.
+    assign ram_write = queue_ready & ~bypass & ~full & ~read_first & (queue_high | ~empty);
+    assign ram_read = ~ram_write & ~empty & buffer_room;
+    assign holding = ~empty;
     assign undo = read_pending & buffer_quiet;
 
     assign queue_pop = bypass | ram_write;
