@@ -62,3 +62,9 @@ xcheck: $(RTL) $(MODELS) tb/xcheck_tb.v
 	iverilog -g2005 -o $(BUILD)/xcheck/xcheck.vvp -s xcheck_tb tb/xcheck_tb.v $(RTL) $(MODELS) $(STDCELL_MODELS) 2>$(BUILD)/xcheck/build.log
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/run.log
 	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
+
+# layout picture of the placed design for the README (needs a placed run)
+picture:
+	mkdir -p $(BUILD)/picture
+	echo "read_db build/orfs/results/asap7/vc1_vlc/base/3_place.odb; write_def $(BUILD)/picture/place.def" | openroad -no_init -exit
+	$(PYTHON_EXE) scripts/render_layout.py $(BUILD)/picture/place.def runs/layout_place.png

@@ -60,7 +60,8 @@ its share below the remainder.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow and fast), netlist, SPEF and
-SDC of each revision under ``build/handoff/``. The SRAMs have only a typical
-Liberty view, so every timing figure that passes through them is an estimate
-with a 10% derate on them.
+The hand-off set per revision is the GDS, LEF, Liberty (slow and fast corner),
+netlist, SPEF and SDC. The flow reaches detailed placement so far, so none of
+these views is written yet. The SRAMs have only a typical Liberty view, so
+every timing figure that passes through them is an estimate, taken with a 10%
+derate on them.

@@ -39,8 +39,8 @@ f_tready          in   1      fab_clk
 
 Both streams follow AXI4-Stream: a beat moves on a rising clock edge where
 ``TVALID`` and ``TREADY`` are both high, and a presented beat is held unchanged
-until it is taken. ``test_mode`` must be 0 in functional operation and
-``scan_en`` is then ignored.
+until it is taken. ``test_mode`` and ``scan_en`` must both be 0 in functional
+operation, since ``scan_en`` opens every clock gate and holds every SRAM disabled.
 
 Input stream
 ------------

@@ -17,3 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "protect: $protected clock gate buffers kept"
+
+# Revision A1 adds an escape mode 3 flag to the status word by a metal-only
+# change, from each lane's code_esc3 flop and the packer's lane_esc3 flops.
+# Nothing reads them in A0, so dead-logic removal would take them out; they
+# are kept here and held by the floorplan check.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match "u_packer/lane_esc3*" $name] || [string match "lanes*u_lane/code_esc3*" $name]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "protect: $kept escape mode 3 flops kept for revision A1"

@@ -425,6 +425,15 @@ for {set x [expr {$cx0 + 0.5}]} {$x < $cx1} {set x [expr {$x + 1.0}]} {
 }
 expect {$worst <= 20.0} [format "every core point outside the SRAMs within 20 um of a spare group (worst %.1f um at %s)" $worst $worst_at]
 
+# escape mode 3 bits kept for revision A1
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match "u_packer/lane_esc3*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        incr kept
+    }
+}
+expect {$kept >= 2} "escape mode 3 registers at the packer input kept ($kept flops)"
+
 # Vt mix
 set slvt_share [expr {100.0 * $slvt / $cells}]
 expect {$slvt_share <= 35.0} [format "SLVT %.1f%% of %d cells" $slvt_share $cells]

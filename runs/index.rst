@@ -1,0 +1,23 @@
+Runs
+====
+
+Slack figures are at placement with ideal clocks, at SS for setup (5% derates,
+10% on the SRAMs, uncertainty in) and at FF for hold, in the ``func`` mode.
+Anything that passes through an SRAM is an estimate, because the SRAMs have a
+typical view only. Hold is repaired only after the clock tree, so the hold
+column shows the placed design before repair.
+
+=================  ===================  ==========  ==========  ===========  ========  =====  ===========================
+Run                Stage reached        WNS (ps)    TNS (ps)    hold (ps)    overflow  DRC    area (um2, std cells)
+=================  ===================  ==========  ==========  ===========  ========  =====  ===========================
+synth_lanes        synthesis, LANES     -           -           -            -         -      8,768 (L2), 7,723 (L1), 10,279 (L3)
+place_run1         detailed placement   -80.2       n/r         -13.9        -         -      9,720.6
+place_run2         detailed placement   +26.3       0           -14.9        -         -      9,725.4
+=================  ===================  ==========  ==========  ===========  ========  =====  ===========================
+
+n/r: not recorded by that run.
+
+Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
+``place.rst`` (placement runs 1 and 2, with the worst paths),
+``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
+``mutants.rst`` (the first mutant run).
