@@ -23,7 +23,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - Both rates are stated, reads and writes share the port, and the
        224-cycle bound is claimed for at most 18.7 bits per coefficient.
-     - RUN_WORKLOAD
+     - bench ``workload`` (``mb_cycles`` with the memory empty and after a gap)
    * - R2
      - At picture end the plane codes can put about 512 words on the header
        stream while ``f_tready`` is low, and the stall stopped only the scan
@@ -31,35 +31,35 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - The registered stall stops every FIFO writer: scan, header buffer,
        plane code reads and status queue.
-     - RUN_STALL
+     - bench ``fifo`` (``f_tready`` low through a picture end with four planes)
    * - R3
      - Macroblock header codewords and the next picture's configuration ran
        ahead of the coefficients still in the lanes.
      - high
      - Header codewords and the picture tag travel with the macroblock through
        its bank and the lanes. Two configuration sets are selected by tag.
-     - RUN_CODING
+     - bench ``codes_a``, ``codes_b``, ``mixed`` (configuration changes between pictures)
    * - R4
      - Picture header fields after the planes could not be ordered, and the
        next picture's header could land between them.
      - high
      - A header buffer two pictures deep with plane marks, played by the
        packer around the plane codes. Lengths in bits in the status word.
-     - RUN_BITPLANE
+     - bench ``bitplane`` (fields after and between marks), ``bigplane``
    * - R5
      - Raw bitplane mode sends flags in the macroblock layer, which has left
        the block at picture end.
      - high
      - Raw is counted and reported (``raw_shorter``), never chosen. This is a
        stated deviation from the mode list.
-     - RUN_BITPLANE
+     - bench ``bitplane`` (``raw_shorter`` set on random planes)
    * - R6
      - Two first-use escape mode 3 codes in one cycle at offset 61 sum past 128
        bits, wrapping a 7-bit offset and completing two words.
      - high
      - 8-bit offset and up to two words a cycle into the write queue, which
        the stall counts.
-     - RUN_CODING
+     - bench ``escape`` (two first escape mode 3 codes at every word offset)
    * - R7
      - A reset just after an edge left ``q_tready`` high for most of a cycle,
        and a core reset withdrew a presented ``f_`` word.
@@ -67,13 +67,13 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Both reset edges are synchronized, ``q_tready`` and ``f_tvalid`` are
        flops cleared by the synchronized reset, and a core reset leaves the
        presented word until it is taken.
-     - RUN_RESET_CORE, RUN_RESET_FAB
+     - bench ``reset_core``, ``reset_fab``, ``reset_both``
    * - R8
      - A clock gate whose enable resets to 0 stays closed through reset, so the
        registers behind it keep their power-up values.
      - high
      - Every clock-gate enable is ORed with its domain's synchronized reset.
-     - four-state simulation (``make xcheck``), gate-level runs from random starts
+     - ``make xcheck`` (four-state Icarus run); sign-off's gate-level runs from random starts, not run yet
    * - R9
      - A sticky escape mode 3 flag cleared at status write gives picture N the
        flag of N+1's first block.
@@ -81,7 +81,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Each lane's escape mode 3 bit travels with its code into the packer's
        input register, and status words are captured at the end marker into a
        two-deep queue.
-     - revision A1 bench (not built yet)
+     - revision A1 bench, not built yet
    * - R10
      - Spare groups as first listed came to 0.6% of cell area.
      - medium
@@ -105,7 +105,7 @@ covers it. Bench runs are named by their ``+test`` argument.
        interleave word by word with the next picture's data.
      - medium
      - A per-word tag array beside the FIFO memory.
-     - RUN_STALL
+     - bench ``fifo`` (plane codes under ``f_tready`` gaps)
    * - S1
      - With the FIFO memory holding data, writes get every other cycle, and
        two lanes of 28-bit escape codes overflow the merge hold in six cycles
@@ -113,37 +113,38 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - Writes take the port whenever the write queue holds a word, and the
        stall also counts the queue.
-     - RUN_STALL
+     - bench ``fifo`` and ``escape`` (escape bursts while the memory holds data)
    * - S2
      - Picture N+2's configuration replaced N's while N's planes were still
        being coded.
      - high
      - A tag stays busy until its status word is queued, and CONFIG of a third
        picture waits on it, so nothing of N+2 enters early.
-     - RUN_BITPLANE
+     - bench ``bigplane`` (a large picture with four planes, then two small ones)
    * - S3
      - The port registers were not matched to the neighbours' 350 ps clock
        insertion, so hold at the fabric failed by about 130 ps.
      - high
-     - Not built yet: the port registers of both trees are to be balanced to
-       just under 350 ps at SS.
-     - clock tree (not run yet)
+     - Not built yet. The port registers of both trees are to be balanced to
+       just under 350 ps at SS, and the integration notes state the target.
+     - clock check script after the tree, not run yet
    * - S4
      - An asynchronously asserted reset changed ``f_tvalid`` inside the
        fabric's setup window.
      - high
      - Both reset edges pass two flops, so port handshakes change only on a
        clock edge.
-     - RUN_RESET_FAB
+     - by structure (``reset_sync``); bench ``reset_fab`` on a stalled word
    * - S5
      - A core reset moved the crossing buffer's Gray write pointer by several
        bits at once, so the fab side could read an old word.
      - high
      - A side in reset freezes its pointer until the other side acknowledges,
        and the core side sees the buffer as full throughout.
-     - RUN_RESET_CORE, RUN_RESET_FAB
+     - bench ``reset_core``, ``reset_fab``, ``reset_both``
    * - S6
      - Synthesis removed the escape mode 3 registers that revision A1 needs.
      - medium
-     - The registers are kept through synthesis, with the reason in the RTL.
-     - floorplan check (kept registers)
+     - The registers are marked dont_touch before the flow's dead-logic
+       removal, with the reason in the flow script.
+     - floorplan check (kept registers), which failed on placement run 2

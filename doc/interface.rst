@@ -218,18 +218,18 @@ Scan orders
 Seven scan orders are used, also produced by ``scripts/vlc_tables.py``. Each is a
 list of 64 block positions.
 
-=====  ================  =======================================================
-Order  Use               Runs
-=====  ================  =======================================================
-0      intra, normal     positions 1 to 63 of the list (position 0 is the DC)
-1      intra, horizontal positions 1 to 63
-2      intra, vertical   positions 1 to 63
-3      inter 8x8         one sub-block of list entries 0 to 63
-4      inter 8x4         sub-blocks of entries 0 to 31 (top) and 32 to 63 (bottom)
-5      inter 4x8         sub-blocks of entries 0 to 31 (left) and 32 to 63 (right)
-6      inter 4x4         sub-blocks of 16 entries: top left, top right, bottom left,
-                         bottom right
-=====  ================  =======================================================
+=====  ==================  =======================================================
+Order  Use                 Runs
+=====  ==================  =======================================================
+0      intra, normal       positions 1 to 63 of the list (position 0 is the DC)
+1      intra, horizontal   positions 1 to 63
+2      intra, vertical     positions 1 to 63
+3      inter 8x8           one sub-block of list entries 0 to 63
+4      inter 8x4           sub-blocks of entries 0 to 31 (top) and 32 to 63 (bottom)
+5      inter 4x8           sub-blocks of entries 0 to 31 (left) and 32 to 63 (right)
+6      inter 4x4           sub-blocks of 16 entries: top left, top right, bottom
+                           left, bottom right
+=====  ==================  =======================================================
 
 For order 0, entry 0 of the list is position 0. For orders 4 to 6 each sub-block's
 entries are exactly the positions of that sub-block.

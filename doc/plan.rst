@@ -12,20 +12,20 @@ plane codes to the header stream at picture end. What is seen at the ports is in
 Units
 -----
 
-==============  ===================  ============================  ============================================
-Unit            Module               Memories                      Job
-==============  ===================  ============================  ============================================
-input           ``vlc_input``        2 ``coef_ram`` (64x256)       packet decode, configuration sets, bank fill,
-                                                                   header buffer, flags to the bitplane unit
-scan            ``vlc_scan``         none                          block register, scan order, run-level
-                                                                   extraction, DC, header and end items
-VLC lanes       ``vlc_lane`` x 2     none                          table lookup, escape modes, codeword
-escape state    ``vlc_escape_first`` none                          first escape mode 3 of a picture, across lanes
-packer          ``vlc_packer``       ``fifo_ram`` (128x64)         merge, header stream, status, FIFO, stall
-stall           ``vlc_stall``        none                          free-entry count and threshold compare
-output          ``vlc_output``       none                          crossing buffer read side, ``f_`` register
-bitplane        ``vlc_bitplane``     8 ``plane_ram`` (256x32)      flag planes, mode lengths, plane codes
-==============  ===================  ============================  ============================================
+==============  ======================  ============================  ============================================
+Unit            Module                  Memories                      Job
+==============  ======================  ============================  ============================================
+input           ``vlc_input``           2 ``coef_ram`` (64x256)       packet decode, configuration sets, bank fill,
+                                                                      header buffer, flags to the bitplane unit
+scan            ``vlc_scan``            none                          block register, scan order, run-level
+                                                                      extraction, DC, header and end items
+VLC lanes       ``vlc_lane`` x 2        none                          table lookup, escape modes, codeword
+escape state    ``vlc_escape_first``    none                          first escape mode 3 of a picture, across lanes
+packer          ``vlc_packer``          ``fifo_ram`` (128x64)         merge, header stream, status, FIFO, stall
+stall           ``vlc_stall``           none                          free-entry count and threshold compare
+output          ``vlc_output``          none                          crossing buffer read side, ``f_`` register
+bitplane        ``vlc_bitplane``        8 ``plane_ram`` (256x32)      flag planes, mode lengths, plane codes
+==============  ======================  ============================  ============================================
 
 Wrappers keep kit cells and macros out of the unit code: ``coef_ram``,
 ``fifo_ram``, ``plane_ram`` (SRAMs, chip enable forced low while ``scan_en`` is
@@ -37,8 +37,10 @@ Conventions
 ~~~~~~~~~~~
 
 Every core unit has ports ``clk`` and ``rst`` (active high, synchronous, from the
-core ``reset_sync``). Every register except the synchronizers takes that reset
-synchronously, because ASAP7 scan flops have no asynchronous reset. A unit that
+core ``reset_sync``). Control registers take that reset synchronously, because
+ASAP7 scan flops have no asynchronous reset. Data registers that a valid bit
+qualifies, and the bitplane unit's lengths, which are cleared at each picture's
+first flag, take none. A unit that
 gates a clock also has ``scan_en`` and ORs ``rst`` into the gate's enable, so the
 registers behind it see their reset. Multi-lane buses are flattened, lane ``l`` at
 bits ``[W*l +: W]``. Lane 0 always holds the earlier item of a cycle.
