@@ -28,7 +28,7 @@ placed=build/orfs/results/asap7/vc1_vlc/base/3_place.odb
 step model make model-test
 step lock signoff lock
 step xcheck make xcheck
-step bench signoff run signoff/vc1_vlc.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_bench
+step bench signoff run signoff/vc1_vlc.toml --only lock,design,bench,mutants,faults -j 4 --out build/signoff/ci_bench
 step place make ci-place
 step early signoff run signoff/vc1_vlc.toml --early "$placed" --out build/signoff/ci_early
 

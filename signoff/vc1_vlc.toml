@@ -48,3 +48,10 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each through its domain's two-flop synchronizer"
+
+# the four-state run must report an unknown control output
+[[fault]]
+name = "xcheck_ready_unknown"
+patch = "tests/cases/fault_xcheck_ready.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
