@@ -20,8 +20,9 @@ puts "protect: $protected clock gate buffers kept"
 
 # Revision A1 adds an escape mode 3 flag to the status word by a metal-only
 # change, from each lane's code_esc3 flop and the packer's lane_esc3 flops.
-# Nothing reads them in A0, so dead-logic removal would take them out; they
-# are kept here and held by the floorplan check.
+# Nothing reads them in A0, so the floorplan's dead-logic removal would take
+# them out. They stay dont_touch until flow/scan_swap.tcl, and the floorplan
+# check holds them in the placed design.
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

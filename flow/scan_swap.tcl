@@ -21,7 +21,10 @@ foreach inst [$block getInsts] {
         foreach pin {CLK D QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
         }
-        set dont_touch [$inst isDoNotTouch]
+        # The escape mode 3 flops are dont_touch only through the floorplan's
+        # dead-logic removal. The tree builder stops on a dont_touch flop, so
+        # no scan flop keeps the flag.
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         set scan [odb::dbInst_create $block $scan_master $name]
         dict for {pin net} $nets {
@@ -29,7 +32,6 @@ foreach inst [$block getInsts] {
                 [$scan findITerm $pin] connect $net
             }
         }
-        $scan setDoNotTouch $dont_touch
         incr swapped
     } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master_name]} {
         lappend kept "[$inst getName] ($master_name)"
