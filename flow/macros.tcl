@@ -57,7 +57,7 @@ foreach site $sites {
 }
 puts [format "macros: plane SRAM channels %.2f um wide" [vc1_plan::plane_gap $sites]]
 
-# utilization by the plan's definition
+# utilization: cells over the core less SRAMs and halos
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

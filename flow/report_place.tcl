@@ -72,7 +72,7 @@ foreach clock {core_clk fab_clk} {
         > $::env(REPORTS_DIR)/place_worst_path_$clock.txt
 }
 
-# cells, utilization by the plan's definition, Vt mix
+# cells, utilization over the core left to cells, Vt mix
 set cell_count 0
 set cell_area 0.0
 set slvt 0

@@ -36,3 +36,42 @@ The answer is better bitplane cases: planes of at least 54 macroblocks width,
 heights with bit 3 set, and shapes that reach every coder segment, chosen so
 that the faulty count would change the mode. Survivor 12 needs a scan shift
 test on the netlist and stays listed.
+
+Second mutant run
+-----------------
+
+The generator now searches for planes whose chosen mode would change under a
+faulty count: each candidate is coded twice in the generator, once by the
+specification and once with one rule altered (the other Norm-6 tiling, a row
+restarting at column 32, the bit above taken from the wrong place), and kept
+where the two choices differ. The bitplane run gained three pictures of such
+planes (2x9, 2x8, 33x1) and plane 1 of the bigplane run's 120x20 picture became
+one. Hand-mutated copies of the counter confirmed that survivors 6, 8 and 29
+now fail the bitplane or bigplane run. The FIFO drain mode had changed two
+files since the first run, so the draw moved::
+
+   PASS  bench        17 of 17 items passed, 68 s
+         all 86.667 %, 26 of 30 caught (at least 85); control 80 %, 16 of 20
+
+Survivors still standing, all listed here as misses of the bench:
+
+=====  ===========================================  =============================================
+No.    Mutant                                       State
+=====  ===========================================  =============================================
+1      ``vlc_packer_fifo.v:88`` tag entry 67 bit 0  not attacked yet; needs the memory full to
+       stuck at 1                                   the last entries with a one-byte last word
+5      ``vlc_bitplane_code.v:504``                  no port effect found: the next step rewrites
+                                                    the index before any segment reads it
+12     ``clock_gate.v:11`` test enable stuck at 0   seen only in scan shift
+24     ``vlc_stall.v:60`` ``draining & room``       not attacked yet
+       inverted
+94     ``vlc_scan.v:561`` (control)                 a slow-fabric case with mixed intra and inter
+                                                    macroblocks did not catch it
+102,   ``vlc_bitplane_code.v:557`` (control)        not attacked yet
+109
+107    ``vlc_bitplane.v:98`` (control)              no port effect found: the value is replaced
+                                                    before any status word reads it
+=====  ===========================================  =============================================
+
+The bench's simulated time rose from 399 to 402 us (20.8 s of simulation in
+the check).

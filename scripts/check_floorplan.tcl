@@ -119,7 +119,7 @@ dict for {master list} $srams {
 }
 set halo $vc1_plan::halo
 
-# utilization by the plan's definition, and the outline
+# utilization over the core less SRAMs and halos, and the outline
 set blocked [vc1_plan::union_area [vc1_plan::keepout_rects $outlines] $core]
 set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $blocked}]
 set utilization [expr {100.0 * $synth_area / $free}]

@@ -569,6 +569,121 @@ def find_planes(rng, targets, sizes, tries=4000):
     return found
 
 
+# Near choices. A plane whose chosen (mode, invert) would change under a slightly
+# different reading of the rules sets that reading apart at the ports. We look for
+# such planes by computing the twelve lengths once as specified and once with one
+# rule changed: the Norm-6 tiling taken the other way, a row restarted at some
+# column (the Diff prediction, row-skip and the rows above the tiles then start
+# again there), or the bit above taken from another place in raster order.
+
+def variant_lengths(plane, width, height, layout=None, restart=None, above=None):
+    flat = [bit for row in plane for bit in row]
+    size = width * height
+    if above is None:
+        def above(k):
+            return k - width
+
+    def starts_row(j):
+        return j == 0 or j == restart
+
+    def diff_bits(invert):
+        out = []
+        for k in range(size):
+            i, j = divmod(k, width)
+            if i == 0:
+                pred = invert if starts_row(j) else flat[k - 1]
+            elif starts_row(j):
+                pred = flat[above(k)]
+            elif flat[k - 1] == flat[above(k)]:
+                pred = flat[k - 1]
+            else:
+                pred = invert
+            out.append(flat[k] ^ pred)
+        return out
+
+    # the bits above the last row, followed up to row 0
+    def column_any(source, j):
+        k = (height - 1) * width + j
+        seen = source[k]
+        while k >= width:
+            k = above(k)
+            seen |= source[k]
+        return seen
+
+    def row_any(source, i, columns):
+        columns = list(columns)
+        if restart is not None and restart in columns[1:]:
+            columns = [j for j in columns if j >= restart]
+        return any(source[i * width + j] for j in columns)
+
+    def norm6_length(source):
+        tile_width, tile_height, column0, row0 = layout or model.norm6_layout(width, height)
+        total = 0
+        # only whole tiles count when the tiling does not fit the height
+        for tile_row in range(row0, height - tile_height + 1, tile_height):
+            for tile_column in range(column0, width, tile_width):
+                end = (tile_row + tile_height - 1) * width
+                value = []
+                for r in range(tile_height - 1, -1, -1):
+                    for c in range(tile_width):
+                        k = end + tile_column + c
+                        for _ in range(r):
+                            k = above(k)
+                        value.append(source[k])
+                ones = sum(value)
+                total += 1 if ones == 0 else (5 if ones == 1 else 8)
+        for j in range(column0):
+            total += height + 1 if column_any(source, j) else 1
+        for i in range(row0):
+            if column0 < width and row_any(source, i, range(column0, width)):
+                total += width - column0 + 1
+            else:
+                total += 1
+        return total
+
+    lengths = {}
+    for invert in (0, 1):
+        straight = [bit ^ invert for bit in flat]
+        diff = diff_bits(invert)
+        lengths[(1, invert)] = len(model.norm2(straight))
+        lengths[(2, invert)] = len(model.norm2(diff))
+        lengths[(3, invert)] = norm6_length(straight)
+        lengths[(4, invert)] = norm6_length(diff)
+        lengths[(5, invert)] = sum(width + 1 if row_any(straight, i, range(width)) else 1
+                                   for i in range(height))
+        lengths[(6, invert)] = sum(height + 1 if column_any(straight, j)
+                                   else 1 for j in range(width))
+    return {key: 1 + len(model.IMODE_CODES[key[0]]) + value for key, value in lengths.items()}
+
+
+def choice_of(lengths):
+    best = None
+    for mode in range(1, 7):
+        for invert in (0, 1):
+            if best is None or lengths[(mode, invert)] < lengths[best]:
+                best = (mode, invert)
+    return best
+
+
+def other_layout(width, height):
+    """The Norm-6 tiling that a plane 8 rows shorter would have."""
+    if (height - 8) % 3 == 0 and width % 3 != 0:
+        return 2, 3, width % 2, 0
+    return 3, 2, width % 3, height % 2
+
+
+def near_choice(rng, width, height, kinds, tries, **rule):
+    for _ in range(tries):
+        plane = plane_pattern(rng, width, height, rng.choice(kinds))
+        code = model.plane_code(plane)
+        plain = variant_lengths(plane, width, height)
+        if plain != code.lengths:
+            raise ValueError("variant lengths differ from the model at %dx%d" % (width, height))
+        if choice_of(variant_lengths(plane, width, height, **rule)) != (code.mode, code.invert):
+            return plane
+    raise ValueError("no near choice found at %dx%d for %r" % (width, height, sorted(rule)))
+
+
 def run_bitplane():
     run = Run("bitplane", 21, "bitplane modes with both INVERT values, header layouts, marks")
     rng = run.rng
@@ -661,6 +776,19 @@ def run_bitplane():
         cfg, header, mbs = cheap_picture(run, width, height, planes, header, plane_enable=15,
                                          ptype=2)
         run.picture(cfg, header, mbs)
+    # near choices: heights 8 to 15 where the other Norm-6 tiling would win, and rows
+    # across column 32 whose choice needs the whole row
+    kinds = ["random", "sparse", "dense", "rows", "columns", "smooth", "single", "stripes"]
+    for width, height, rule in ((2, 9, "layout"), (2, 8, "layout"), (33, 1, "restart")):
+        if rule == "layout":
+            planes = [near_choice(rng, width, height, kinds, 2000,
+                                  layout=other_layout(width, height)) for _ in range(4)]
+        else:
+            planes = [near_choice(rng, width, height, kinds, 2000, restart=32)
+                      for _ in range(4)]
+        header = [mark(p) for p in range(4)]
+        cfg, header, mbs = cheap_picture(run, width, height, planes, header, plane_enable=15)
+        run.picture(cfg, header, mbs)
     cfg, header, mbs = random_picture(run, 4, 4, ["sparse"], plane_enable=15,
                                       header=[mark(p) for p in range(4)]
                                       + [codeword(0x2AB, 11)])
@@ -689,6 +817,11 @@ def run_bigplane(width, height):
     run.event(WATCHDOG, 0, 2000)
     planes = [plane_pattern(rng, width, height, kind)
               for kind in ("random", "smooth", "rows", "sparse")]
+    # a second plane whose choice needs the true row above across a wide picture:
+    # the bit 75 places back in raster order in its place would change the choice
+    if width > 75 and height > 1:
+        planes[1] = near_choice(rng, width, height, ["columns", "stripes", "smooth"], 400,
+                                above=lambda k: k - 75)
     header = [codeword(0xABCDE, 20), mark(0),
               mark(1), codeword(0x77, 7),
               mark(2), mark(3)]
