@@ -13,11 +13,12 @@ Run                Stage reached        WNS (ps)    TNS (ps)    hold (ps)    ove
 synth_lanes        synthesis, LANES     -           -           -            -         -      8,768 (L2), 7,723 (L1), 10,279 (L3)
 place_run1         detailed placement   -80.2       n/r         -13.9        -         -      9,720.6
 place_run2         detailed placement   +26.3       0           -14.9        -         -      9,725.4
+place_run3         detailed placement   +9.0        0           -15.4        -         -      9,741.8
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
-``place.rst`` (placement runs 1 and 2, with the worst paths),
+``place.rst`` (placement runs 1 to 3, with the worst paths),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
 ``mutants.rst`` (the first mutant run).

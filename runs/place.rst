@@ -1,5 +1,5 @@
-Placement runs 1 and 2
-======================
+Placement runs 1 to 3
+=====================
 
 Both runs take the full RTL through synthesis, floorplan, power grid, scan
 swap, global placement with spare groups and scan stitching, and detailed
@@ -71,6 +71,33 @@ of cell area, with every point of the core outside the SRAMs within 19.4 um of
 a group. The scan chains are seven core_clk chains of about 1,770 flops and one
 fab_clk chain of 103 flops.
 
+Run 3
+-----
+
+Run 3 is CI's flow on a clean clone of commit 6186841, which adds the FIFO
+drain mode, the bitplane flag intake register and the kept escape mode 3 flops
+(``make ci-place``, 32 minutes, then ``make flow-timing`` for the paths).
+Synthesis gave 66,525 cells (60,223 without buffers, 12,483 flops), starting
+utilization 47.08%::
+
+   setup WNS slow 9.0 ps, fast 213.8 ps
+   hold WNS slow -4.3 ps, fast -15.4 ps
+   setup TNS 0.0 ps
+   65090 placed cells (3791 buffers), 9741.8 um2, 51.79% of the core left to cells
+   SLVT 14833 of 65090 cells, 22.8%
+
+The ten worst core_clk paths are again the scan unit's nonzero search
+(``u_scan/search_mask[32]`` to ``search_mask[*]``, 17 levels, +9.0 to +12.8 ps).
+The worst fab_clk paths start at ``f_tready`` and end at the read pointer and
+``f_tkeep`` (+211.8 to +217.4 ps). The floorplan check passed, with the four
+escape mode 3 flops present, 38 spare groups at 2.48% and 19.5 um worst reach,
+and 12,509 scan flops in eight chains. The early sign-off passed its
+placement, exceptions, constrained and sdc checks.
+
+The search path lost 17 ps against run 2 with no change in the scan unit, so
+it is placement noise on a path with little margin. Splitting the mask clear
+from the search would give it room and is the first RTL change to make if the
+tree or routing eats the margin.
+
 Not checked in these runs: the clock tree, routing, and hold repair, which
-comes after the tree. The RTL changed after run 2 (FIFO drain mode, bitplane
-flag intake), so the next placement is the one CI makes.
+comes after the tree.

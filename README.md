@@ -20,16 +20,16 @@ estimates, since the SRAMs have a typical timing view only.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS | 1.125 GHz (888.889 ps) | +26.3 ps at placement, ideal clocks | `place_run2` |
-| fab_clk setup at SS | 800 MHz (1250 ps) | +108.3 ps at placement, ideal clocks | `place_run2` |
+| core_clk setup at SS | 1.125 GHz (888.889 ps) | +9.0 ps at placement, ideal clocks | `place_run3` |
+| fab_clk setup at SS | 800 MHz (1250 ps) | +88.0 ps at placement, ideal clocks | `place_run3` |
 | worst-case macroblock | 224 core cycles | 200 | bench `+test=workload` (`bench_rate`) |
-| cells | about 50,000 (ceiling 100,000) | 66,461 synthesized, 65,045 placed | `place_run2`, `synth_lanes` |
-| starting utilization | 47% | 46.99% | `place_run2` |
-| SLVT share | at most 35% of cells | 22.7% at placement | `place_run2` |
-| hold at FF | met in every mode | not repaired yet (-14.9 ps before the tree) | `place_run2` |
+| cells | about 50,000 (ceiling 100,000) | 66,525 synthesized, 65,090 placed | `place_run3`, `synth_lanes` |
+| starting utilization | 47% | 47.08% | `place_run3` |
+| SLVT share | at most 35% of cells | 22.8% at placement | `place_run3` |
+| hold at FF | met in every mode | not repaired yet (-15.4 ps before the tree) | `place_run3` |
 | insertion delay | at most 350 ps, both clocks | clock tree not built yet | |
 | static IR drop | 3% per rail | not run yet | |
-| spare cells | 2 to 3% of cell area, 20 um reach | 2.48%, 19.4 um worst | `place_run2` |
+| spare cells | 2 to 3% of cell area, 20 um reach | 2.48%, 19.5 um worst | `place_run3` |
 
 ## Using it
 
@@ -75,5 +75,5 @@ sign-off.
 - Clock tree, routing, the whole sign-off run, revision A1 and the hand-off
   views are not done yet. The port registers are to be balanced to just under
   350 ps of insertion, to match the quantizer and the fabric.
-- Mutants: the first sign-off mutant run caught 25 of 30 over all modules
-  (26 needed) and passed the control draw (`runs/mutants.rst`).
+- Mutants: sign-off catches 26 of 30 over all modules (26 needed) and 16 of
+  20 in control logic; the survivors are listed in `runs/mutants.rst`.
