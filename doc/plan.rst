@@ -229,3 +229,53 @@ stall also rises while two words wait, until the memory is empty. Without it
 the memory never empties after an ``f_tready`` gap, because the lanes bring
 0.58 words a cycle against the port's 0.5, and the block stays at the slower
 rate. With it the workload returns to 193 cycles a macroblock after the gap.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area so that cells fill 47% of the
+core left to them, which is the core less the SRAMs and their 2 um halos, each
+clipped at the core edge. With the run 3 netlist (8,857 um2 of cells) and
+7,568 um2 blocked by SRAMs and halos, this gives a core of 181.6 x 145.26 um
+(1.25 : 1) and 47.08%.
+
+===========================  =====================  ==============================================
+Block                        Size (um)              Place
+===========================  =====================  ==============================================
+coefficient SRAMs (2)        33.25 x 46.8           north-west and south-west corners, mirrored
+                                                    (MY) so the pin edges face east
+plane SRAMs (8)              8.36 x 42.0            north band, four back-to-back pairs (R0, MY)
+                                                    with the pins of each pair facing a 12.8 um
+                                                    channel
+FIFO SRAM                    16.72 x 21.6           east edge above the ``f_`` pins, R0, pins west
+===========================  =====================  ==============================================
+
+Data flows west to east. The ``q_`` pins sit in the middle of the west edge
+between the coefficient SRAMs, and the input and scan units fill the strip east
+of their pin edges. The lanes take the centre, the packer the east, and the
+bitplane logic the plane SRAM channels and the area below the band. The ``f_``
+pins sit in the middle of the east edge. Clocks, resets, ``test_mode`` and the
+scan ports are on the south edge, core_clk near the centre and fab_clk toward
+the east.
+
+The SRAMs block M1 to M4, so signals cross them on M5 to M7. Signals use M2 to
+M7. The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um, both at a 5.4 um pitch, and block pins on the M6 straps. Each SRAM's
+M4 supply pins join the M5 straps.
+
+Spare cells
+-----------
+
+38 groups of four SDFHx1 scan flops, two tie cells and 36 gates (NAND2, NOR2,
+inverters, AOI22, OAI22, AO22), about 6.4 um2 each, are placed after global
+placement. Each group's site comes from a grid over the core, moved to the
+nearest free site where it falls in an SRAM or halo, with extra groups in the
+plane SRAM channels, at the coefficient SRAM pin edges, beside the FIFO SRAM
+and in the fab_clk domain. The gates have tied inputs and are dont_touch; the
+flops are clocked by their domain's tree and sit in the scan chains. In run 3
+they come to 2.48% of cell area, and every core point outside the SRAMs lies
+within 19.5 um of a group.
+
+Revision A1 needs, beside the packer, three spare flops and about ten gates for
+the escape mode 3 flag, and the stall compare in ``vlc_stall`` for the new
+threshold.
