@@ -414,6 +414,10 @@ entries are free. Once the memory has reached that limit, reads go first until
 it is empty again, and the coder may then also pause while more entries are
 free, so the block returns to the faster bypass rate whenever the fabric keeps
 up. The coder also pauses briefly while three words wait for the memory port.
+For the bench this means: after an ``f_tready`` gap that has filled the memory,
+with the fabric then taking every word, 24 worst-case macroblocks of at most
+18.7 bits a coefficient take at most 208 cycles each on average, counted from
+the end of the gap.
 
 Requests that meet
 ------------------

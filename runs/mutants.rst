@@ -55,6 +55,8 @@ files since the first run, so the draw moved::
 
 Survivors still standing, all listed here as misses of the bench:
 
+State after the second run:
+
 =====  ===========================================  =============================================
 No.    Mutant                                       State
 =====  ===========================================  =============================================
@@ -75,3 +77,23 @@ No.    Mutant                                       State
 
 The bench's simulated time rose from 399 to 402 us (20.8 s of simulation in
 the check).
+
+Third mutant run
+----------------
+
+Two more bench changes, on the same RTL as the second run. The fifo run ends
+with 60 one-macroblock pictures whose segments are single words with odd byte
+counts, under a long ``f_tready`` gap and a slow fabric, so that every address
+of the memory, 67 included, holds a segment's last word. The workload run now
+fails a measurement over 224 cycles a macroblock, or over 208 in the 24
+macroblocks after the gap, the drain-mode bound of the specification::
+
+   PASS  mutants      2 of 2 items passed, 1041 s
+   figures: bench_mb_cycles=197
+
+All modules: 28 of 30 (survivors 1 and 24 now caught, by fifo and workload).
+Control: 16 of 20. Of the control survivors, 94 and 102 showed no effect in
+probes over 36 to 48 runs (the set select and the coder address agree in every
+stalled or fetching cycle), and 109 only fetches a plane word again after a
+cache miss, which changes timing but not the bits. These stay listed as misses
+with that reasoning, since no port-level test can reach them.

@@ -845,7 +845,7 @@ def run_workload():
     rng = run.rng
     run.event(READY_RANDOM, 0, 100, 1)
     run.event(WATCHDOG, 0, 100)
-    width, height = 6, 5
+    width, height = 6, 7
     cfg_word = model.make_config(ptype=1, pqindex=12, transacfrm=1, transacfrm2=2, transdctab=1,
                              width=width, height=height, plane_enable=15, esc_level_bits=11,
                              esc_run_code=2)
@@ -862,7 +862,10 @@ def run_workload():
     # the first macroblocks fill the empty banks faster, so the measurements start later
     run.event(MEASURE, mb_records[4], 6, 0)
     run.event(READY_LOW, mb_records[11], 700, 0)
-    run.event(MEASURE, mb_records[11], 12, 1)
+    # After the gap the memory must empty and the words take the bypass again. At the
+    # memory port's 32 bits a cycle these macroblocks need about 223 cycles and at the
+    # bypass rate about 193, so the window after the gap must average below 208.
+    run.event(MEASURE, mb_records[11], 24, 1 | 208 << 8)
     cfg_word = model.make_config(ptype=0, pqindex=4, transacfrm2=0, transdctab=0, width=width,
                              height=height, plane_enable=3, esc_level_bits=10, esc_run_code=3)
     cfg = model.Config(cfg_word)
@@ -876,7 +879,8 @@ def run_workload():
 
 
 def run_fifo():
-    run = Run("fifo", 51, "f_tready held through a picture end, escape bursts, planes under gaps")
+    run = Run("fifo", 51, "f_tready held through a picture end, escape bursts, planes under gaps, "
+              "one-word segments through the memory")
     rng = run.rng
     run.event(READY_RANDOM, 0, 100, 1)
     run.event(WATCHDOG, 0, 400)
@@ -911,6 +915,21 @@ def run_fifo():
         run.picture(cfg, header, mbs)
         run.event(READY_LOW, start + 500, 300 + 200 * n, 0)
     run.event(READY_RANDOM, run.here() - 40, 70, 3)
+    # One-word segments through the memory: every word is the last word of a segment or
+    # a status word, with an odd byte count. The earlier words drain first, then a gap and
+    # a slow fabric keep the memory from emptying while it takes more than 128 of these
+    # words in a row, so every tag entry holds one.
+    odd_lengths = [1, 5, 8, 17, 20, 24, 33, 36, 40, 49, 52, 56]
+    run.event(READY_RANDOM, run.here(), 100, 1)
+    for n in range(60):
+        if n == 3:
+            run.event(READY_LOW, run.here(), 1500, 0)
+            run.event(READY_RANDOM, run.here(), 5, 2)
+        cfg = model.make_config(ptype=1, pqindex=rng.randint(1, 31), width=1, height=1)
+        header = [codeword(rng.getrandbits(64), rng.choice(odd_lengths))]
+        beat = model.make_mb(rng.getrandbits(64), rng.choice(odd_lengths), 0)
+        run.picture(cfg, header, [(beat, [[0] * 64 for _ in range(6)])])
+    run.event(READY_RANDOM, run.here(), 70, 3)
     cfg, header, mbs = random_picture(run, 2, 2, ["medium"], ptype=3,
                                       header=[codeword(0x999, 12)])
     run.picture(cfg, header, mbs)

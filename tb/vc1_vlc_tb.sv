@@ -28,6 +28,9 @@ module vc1_vlc_tb;
   localparam int IN_HANDSHAKE = 1;
   localparam int WHEN_STALLED = 2;
 
+  // worst-case macroblock bound of mb_cycles
+  localparam int MB_CYCLES_LIMIT = 224;
+
   // ports
   logic         core_clk;
   logic         fab_clk;
@@ -155,6 +158,7 @@ module vc1_vlc_tb;
   int    measure_start_mb [2];
   int    measure_start_cycle [2];
   int    measure_cycles [2];
+  int    measure_limit [2];
   int    n_measure;
   bit    mb_trace;
 
@@ -418,9 +422,12 @@ module vc1_vlc_tb;
         MEASURE: begin
           j = n_measure < 2 ? n_measure : 1;
           n_measure = j + 1;
+          // argument b: bit 0 starts the window after the f_tready gap, bits 19:8 give a
+          // tighter limit than the worst-case bound
           measure_n[j] = ev_a[e];
-          measure_state[j] = ev_b[e] == 0 ? 1 : 3;
-          if (ev_b[e] == 0) begin
+          measure_limit[j] = (ev_b[e] >> 8) == 0 ? MB_CYCLES_LIMIT : ev_b[e] >> 8;
+          measure_state[j] = ev_b[e][0] == 1'b0 ? 1 : 3;
+          if (ev_b[e][0] == 1'b0) begin
             measure_start_mb[j] = mb_taken;
             measure_start_cycle[j] = core_cycle;
           end
@@ -540,6 +547,7 @@ module vc1_vlc_tb;
       measure_start_mb[j] = 0;
       measure_start_cycle[j] = 0;
       measure_cycles[j] = 0;
+      measure_limit[j] = MB_CYCLES_LIMIT;
     end
   end
 
@@ -954,6 +962,7 @@ module vc1_vlc_tb;
     int t;
     int e;
     int worst;
+    int average;
     for (t = 0; t < 3; t++)
       n_by_dest[t] = 0;
     for (g = 0; g < n_rx; g++) begin
@@ -979,10 +988,16 @@ module vc1_vlc_tb;
     if (n_measure > 0) begin
       worst = 0;
       for (e = 0; e < n_measure; e++) begin
-        if (measure_state[e] != 2)
+        if (measure_state[e] != 2) begin
           fail($sformatf("mb_cycles measurement %0d did not complete", e));
-        else if ((measure_cycles[e] + measure_n[e] - 1) / measure_n[e] > worst)
-          worst = (measure_cycles[e] + measure_n[e] - 1) / measure_n[e];
+          continue;
+        end
+        average = (measure_cycles[e] + measure_n[e] - 1) / measure_n[e];
+        if (average > measure_limit[e])
+          fail($sformatf("mb_cycles measurement %0d: %0d cycles a macroblock, limit %0d", e,
+                         average, measure_limit[e]));
+        if (average > worst)
+          worst = average;
       end
       $display("FIGURE mb_cycles %0d", worst);
     end

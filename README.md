@@ -22,7 +22,7 @@ estimates, since the SRAMs have a typical timing view only.
 |---|---|---|---|
 | core_clk setup at SS | 1.125 GHz (888.889 ps) | +9.0 ps at placement, ideal clocks | `place_run3` |
 | fab_clk setup at SS | 800 MHz (1250 ps) | +88.0 ps at placement, ideal clocks | `place_run3` |
-| worst-case macroblock | 224 core cycles | 200 | bench `+test=workload` (`bench_rate`) |
+| worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `mutants`) |
 | cells | about 50,000 (ceiling 100,000) | 66,525 synthesized, 65,090 placed | `place_run3`, `synth_lanes` |
 | starting utilization | 47% | 47.08% | `place_run3` |
 | SLVT share | at most 35% of cells | 22.8% at placement | `place_run3` |
@@ -75,5 +75,5 @@ sign-off.
 - Clock tree, routing, the whole sign-off run, revision A1 and the hand-off
   views are not done yet. The port registers are to be balanced to just under
   350 ps of insertion, to match the quantizer and the fabric.
-- Mutants: sign-off catches 26 of 30 over all modules (26 needed) and 16 of
+- Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
   20 in control logic; the survivors are listed in `runs/mutants.rst`.
