@@ -88,3 +88,52 @@ ci-place: flow-place
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/vc1_vlc $(FLOW_WORK)/logs/asap7/vc1_vlc \
 	    $(FLOW_WORK)/objects/asap7/vc1_vlc $(FLOW_WORK)/reports/asap7/vc1_vlc
+
+# Clock tree to GDS. The clock tree step repairs the functional mode
+# (post_cts.tcl); capture and shift mode hold is repaired after it, one
+# mode a session (cts_modes.tcl), and the result becomes 4_cts.odb.
+FLOW_TEST_MODES = capture shift
+
+.PHONY: flow-cts flow-grt flow-route flow-final flow-clocks flow-scan signoff
+
+flow-cts: flow-place
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) $(FLOW_RESULTS)/4_1_cts.odb
+	if [ ! -f $(FLOW_RESULTS)/4_cts.odb ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(FLOW_RESULTS)/4_cts.odb ]; then \
+	    cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_2_cts_modes.odb && \
+	    for mode in $(FLOW_TEST_MODES); do \
+	        $(FLOW_WITH_SIZE) SIGNOFF_MODE=$$mode $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/cts_modes.tcl \
+	            RUN_LOG_NAME_STEM=4_2_cts_$$mode || exit 1; \
+	    done && \
+	    cp $(FLOW_RESULTS)/4_2_cts_modes.odb $(FLOW_RESULTS)/4_cts.odb; \
+	fi
+
+# global route, judged before detailed routing: the flow stops on overflow
+flow-grt: flow-cts
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: flow-grt
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) route
+
+flow-final: flow-route
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) finish
+
+# own checks of the final database
+flow-clocks:
+	openroad -no_init -exit $(FLOW_PROJECT)/scripts/check_clocks.tcl
+
+flow-scan:
+	$(FLOW_PROJECT)/scripts/scan_shift.sh
+
+# Clean checkout to GDS, then sign-off and the project's own checks. The
+# checks all run, and the target fails if any of them failed.
+SIGNOFF_CONFIG ?= signoff/vc1_vlc.toml
+SIGNOFF_OUT ?= $(FLOW_PROJECT)/build/signoff/full
+
+signoff: flow-final
+	cd $(FLOW_PROJECT) && status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
+	scripts/scan_shift.sh || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) flow-check || status=1; \
+	exit $$status

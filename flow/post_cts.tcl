@@ -1,11 +1,33 @@
-# After the clock tree: port budgets against the built tree, then repair (POST_CTS_TCL)
+# After the clock tree: SRAM clocks, branch and port balance, port budgets
+# against the built tree, then repair (POST_CTS_TCL)
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# SRAM clock pins back onto the register tree
+set_wire_rc -clock -layer M5
+vc1_clock::hang_srams $::sram_clock_pins
 
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again. SDC_FILE is gone by this
 # stage; config.mk passes the same file as VC1_VLC_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(VC1_VLC_SDC)
+
+# port registers up to the interfaces' insertion delay, then every other
+# branch up to the latest one of its clock
+vc1_clock::balance_ports
+vc1_clock::balance_tree fclk $vc1_clock::port_target_ps 30
 estimate_parasitics -placement
+set latest [dict create]
+vc1_clock::balance_tree clk [vc1_clock::subtree_latest [[ord::get_db_block] findNet clk] latest] 30
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency
+
 repair_timing_helper
 detailed_placement
 source [file join [file dirname [info script]] supply.tcl]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,298 @@
+# Clock tree shaping after the builder: SRAM clock pins, port registers and
+# early branches (sourced by post_cts.tcl and scripts/check_clocks.tcl)
+
+namespace eval vc1_clock {
+    variable port_target_ps 348
+    variable port_window_ps 16
+    variable delay_cell BUFx4_ASAP7_75t_L
+
+    proc block {} {
+        return [ord::get_db_block]
+    }
+
+    proc is_register {inst} {
+        return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+    }
+
+    proc driver {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return $iterm
+            }
+        }
+        return NULL
+    }
+
+    # Nets below a root through the tree's buffers and inverters, not
+    # through clock gates, that reach a register's clock pin directly
+    proc leaf_nets {root} {
+        set leaves {}
+        set queue [list $root]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set is_leaf 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[is_register $inst] && ![string match ICG* $master]} {
+                    set is_leaf 1
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend queue [$out getNet]
+                        }
+                    }
+                }
+            }
+            if {$is_leaf && $net ne $root} {
+                lappend leaves $net
+            }
+        }
+        return $leaves
+    }
+
+    proc iterm_xy {iterm} {
+        if {[catch {$iterm getAvgXY} xy] || [lindex $xy 0] == 0} {
+            set box [[$iterm getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        return [lrange $xy 1 2]
+    }
+
+    # Each SRAM clock pin joins the leaf whose driver is nearest to it, so
+    # that it is clocked with the flops that feed it.
+    proc hang_srams {pins} {
+        set leaves_of [dict create]
+        set count 0
+        foreach entry $pins {
+            lassign $entry inst_name net_name
+            set inst [[block] findInst $inst_name]
+            set root [[block] findNet $net_name]
+            if {![dict exists $leaves_of $net_name]} {
+                dict set leaves_of $net_name [leaf_nets $root]
+            }
+            set iterm [$inst findITerm clk]
+            lassign [iterm_xy $iterm] x y
+            set best NULL
+            set best_distance 0
+            foreach leaf [dict get $leaves_of $net_name] {
+                lassign [iterm_xy [driver $leaf]] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "NULL"} {
+                error "clock_balance: no register leaf under $net_name for $inst_name"
+            }
+            $iterm connect $best
+            incr count
+            puts [format "clock_balance: %s clk on %s (%.1f um away)" $inst_name [$best getName] \
+                [expr {$best_distance / double([[block] getDbUnitsPerMicron])}]]
+        }
+        return $count
+    }
+
+    proc clock_pin {inst_name} {
+        set inst [[block] findInst $inst_name]
+        foreach name {CLK clk} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL"} {
+                return $iterm
+            }
+        }
+        return NULL
+    }
+
+    proc register_names {pins} {
+        set names {}
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {$inst eq "NULL" || ![is_register $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+            lappend names [$inst getName]
+        }
+        return [lsort -unique $names]
+    }
+
+    # Registers on the quantizer and fabric port paths
+    proc port_registers {} {
+        set quantizer_in [get_ports {q_tdata[*] q_tuser[*] q_tlast q_tvalid}]
+        set fabric_out [get_ports {f_tdata[*] f_tkeep[*] f_tdest[*] f_tlast f_tvalid}]
+        set names [register_names [get_fanout -from $quantizer_in -endpoints_only -flat]]
+        lappend names {*}[register_names [get_fanin -to [get_ports q_tready] -startpoints_only -flat]]
+        lappend names {*}[register_names [get_fanin -to $fabric_out -startpoints_only -flat]]
+        lappend names {*}[register_names [get_fanout -from [get_ports f_tready] -endpoints_only -flat]]
+        return [lsort -unique $names]
+    }
+
+    # The interfaces are built for the same insertion delay, with no skew
+    # allowance, so each port register's clock is delayed up to the target
+    # by buffers between its leaf and its clock pin, one stage a round.
+    proc balance_ports {} {
+        variable port_target_ps
+        variable port_window_ps
+        variable delay_cell
+        set names [port_registers]
+        puts "clock_balance: [llength $names] port registers"
+        for {set round 0} {$round < 16} {incr round} {
+            estimate_parasitics -placement
+            set short [dict create]
+            set low 1e9
+            set high 0
+            foreach name $names {
+                set iterm [clock_pin $name]
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set arrival [get_property $pin arrival_max_rise]
+                set low [expr {min($low, $arrival)}]
+                set high [expr {max($high, $arrival)}]
+                if {$arrival < $port_target_ps - $port_window_ps} {
+                    dict lappend short [[$iterm getNet] getName] $pin
+                }
+            }
+            puts [format "clock_balance: round %d, port registers %.1f to %.1f ps, %d nets short" \
+                $round $low $high [dict size $short]]
+            if {![dict size $short]} {
+                return [list $low $high]
+            }
+            set index 0
+            dict for {net pins} $short {
+                insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins \
+                    -buffer_name port_clock_delay_${round}_$index -net_name port_clock_${round}_$index
+                incr index
+            }
+        }
+        error "clock_balance: port registers not balanced after 16 rounds"
+    }
+
+    # Registers and SRAMs of one clock and their late arrivals
+    proc sink_arrivals {clock_name} {
+        set result {}
+        foreach inst [[block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] eq "BLOCK"} {
+                set iterm [$inst findITerm clk]
+            } elseif {[is_register $inst] && ![string match ICG* [$master getName]]} {
+                set iterm [$inst findITerm CLK]
+            } else {
+                continue
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set clocks [get_property $pin clocks]
+            if {![llength $clocks] || [get_name [lindex $clocks 0]] ne $clock_name} continue
+            lappend result [list [$inst getName] [get_property $pin arrival_max_rise]]
+        }
+        return $result
+    }
+
+    # Clock pins of registers and SRAMs: the tree's sinks
+    proc is_sink {iterm} {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} {
+            return [expr {[[$iterm getMTerm] getName] eq "clk"}]
+        }
+        return [expr {[is_register $inst] && ![string match ICG* [$master getName]] \
+            && [[$iterm getMTerm] getName] eq "CLK"}]
+    }
+
+    # Nets driven by the tree's buffers, inverters and clock gates on a net
+    proc child_nets {net} {
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![regexp {^(BUF|INV|ICG)} $master]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend children [$out getNet]
+                }
+            }
+        }
+        return $children
+    }
+
+    # Latest sink arrival below each net of the tree
+    proc subtree_latest {net latest_name} {
+        upvar 1 $latest_name latest
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_sink $iterm]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+            }
+        }
+        foreach child [child_nets $net] {
+            set worst [expr {max($worst, [subtree_latest $child latest])}]
+        }
+        dict set latest [$net getName] $worst
+        return $worst
+    }
+
+    # The tree builder leaves some gated branches 300 ps early, and the
+    # delay that we add at the fabric port registers leaves the rest of
+    # fab_clk early too. Each round puts one buffer ahead of the highest
+    # nets whose whole subtree is early, until every sink lies within the
+    # window below the target.
+    proc balance_tree {root_name target window} {
+        variable delay_cell
+        set root [[block] findNet $root_name]
+        for {set round 0} {$round < 24} {incr round} {
+            estimate_parasitics -placement
+            set latest [dict create]
+            subtree_latest $root latest
+            set floor [expr {$target - $window}]
+            set short {}
+            set queue [list $root]
+            while {[llength $queue]} {
+                set net [lindex $queue 0]
+                set queue [lrange $queue 1 end]
+                set loads {}
+                set early {}
+                set fixed 0
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    lappend loads $pin
+                    if {[[$iterm getInst] isDoNotTouch]} {
+                        set fixed 1
+                    }
+                    if {[is_sink $iterm] && [get_property $pin arrival_max_rise] < $floor} {
+                        lappend early $pin
+                    }
+                }
+                # A clock gate's own buffer takes no buffer ahead of it.
+                if {$net ne $root && !$fixed && [dict get $latest [$net getName]] < $floor} {
+                    lappend short [list [$net getName] $loads]
+                    continue
+                }
+                if {[llength $early]} {
+                    lappend short [list [$net getName] $early]
+                }
+                lappend queue {*}[child_nets $net]
+            }
+            puts [format "clock_balance: %s round %d, latest %.1f ps, %d nets below %.1f ps" \
+                $root_name $round [dict get $latest $root_name] [llength $short] $floor]
+            if {![llength $short]} {
+                return
+            }
+            set index 0
+            foreach entry $short {
+                lassign $entry net loads
+                insert_buffer -buffer_cell $delay_cell -net $net -load_pins $loads \
+                    -buffer_name tree_delay_${root_name}_${round}_$index -net_name tree_delay_${root_name}_${round}_$index
+                incr index
+            }
+        }
+        error "clock_balance: $root_name tree not balanced after 24 rounds"
+    }
+}
+
