@@ -14,6 +14,7 @@ synth_lanes        synthesis, LANES     -           -           -            -  
 place_run1         detailed placement   -80.2       n/r         -13.9        -         -      9,720.6
 place_run2         detailed placement   +26.3       0           -14.9        -         -      9,725.4
 place_run3         detailed placement   +9.0        0           -15.4        -         -      9,741.8
+cts_run3           global route         -71.8       -5,253      -67.4        0         n/r    17,609 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run.
@@ -21,4 +22,5 @@ n/r: not recorded by that run.
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
-``mutants.rst`` (the first mutant run).
+``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
+route on a copy of placement run 2).

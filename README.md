@@ -10,8 +10,10 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![placed layout](runs/layout_place.png)
 
-**Status: not signed off.** The design is placed at full size. Clock tree,
-routing and the whole sign-off run are not done yet (see *Open items*).
+**Status: not signed off.** The design is placed at full size and meets setup
+there. A first clock tree and global route (`runs/cts_run3.rst`) miss the
+350 ps insertion limit; detailed routing and the whole sign-off run are not
+done yet (see *Open items*).
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ estimates, since the SRAMs have a typical timing view only.
 | starting utilization | 47% | 47.08% | `place_run3` |
 | SLVT share | at most 35% of cells | 22.8% at placement | `place_run3` |
 | hold at FF | met in every mode | not repaired yet (-15.4 ps before the tree) | `place_run3` |
-| insertion delay | at most 350 ps, both clocks | clock tree not built yet | |
+| insertion delay | at most 350 ps, both clocks | core_clk 566 to 640 ps, fab_clk 339 to 373 ps at SS | `cts_run3` |
 | static IR drop | 3% per rail | not run yet | |
 | spare cells | 2 to 3% of cell area, 20 um reach | 2.48%, 19.5 um worst | `place_run3` |
 
@@ -44,7 +46,8 @@ sign-off.
 | `make sim` | the bench runs in Verilator, outside sign-off |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
-| `make -f flow/flow.mk flow-place` | synthesis to detailed placement |
+| `make flow-place` | synthesis to detailed placement |
+| `make signoff` | clean checkout to GDS, then sign-off and the own checks (clocks, scan shift, four-state run, floorplan) |
 
 ## Layout of the repository
 
@@ -72,8 +75,12 @@ sign-off.
 - The block is a third over the planned 50,000 cells at two lanes (see
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
-- Clock tree, routing, the whole sign-off run, revision A1 and the hand-off
-  views are not done yet. The port registers are to be balanced to just under
-  350 ps of insertion, to match the quantizer and the fabric.
+- The core clock tree misses 350 ps of insertion: each bitplane plane
+  counter has about 700 flops behind one clock gate, which sets the tree's
+  depth. Smaller gated groups are the next RTL change. The port registers are
+  to sit just under 350 ps to match the quantizer and the fabric.
+- Detailed routing, the whole sign-off run, revision A1 and the hand-off views
+  are not done yet. The crossing buffer's crossings are not listed in the
+  sign-off configuration yet.
 - Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
   20 in control logic; the survivors are listed in `runs/mutants.rst`.
