@@ -38,11 +38,12 @@ Global route had no overflow: M2 45%, M3 41%, M4 25%, M5 14%, M6 9%, M7 4%,
 session's records were written.
 
 Sign-off groups run on the global-route database (``--only``): bench,
-coverage, mutants, size, structure and equiv passed. Crossings failed with 892
-crossings that the configuration does not list yet (the crossing buffer's
-pointers, handshake and words). Gate-level simulation failed the workload's
+coverage, mutants, size, structure and equiv passed. Crossings first failed
+with 892 crossings that the configuration did not list (the crossing buffer's
+pointers, handshake and words); with a synchroniser entry for the pointers and
+flags and a qualified entry for the words it passed, 7 of 7 items in 110 s. Gate-level simulation failed the workload's
 rate limit (228 against 208), since this netlist predates the drain mode.
 
 Next: smaller clock-gate groups in the bitplane unit (or those gates fed near
-the root), the crossing entries, the cell and net names that collide in the
+the root), the cell and net names that collide in the
 scan enable tree and spare scripts, and the detailed route.

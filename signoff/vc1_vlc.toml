@@ -55,3 +55,14 @@ name = "xcheck_ready_unknown"
 patch = "tests/cases/fault_xcheck_ready.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output.u_side.acknowledge", "u_output.u_side.pointer", "u_output.u_side.request", "u_packer.u_side.acknowledge", "u_packer.u_side.pointer", "u_packer.u_side.request"]
+reason = "crossing buffer: Gray pointers and the reset handshake flags, each through a sync_cell two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packer.u_buffer.entries[*].entry"]
+to = ["u_output.f_tdata", "u_output.f_tdest", "u_output.f_tkeep", "u_output.f_tlast"]
+reason = "crossing buffer words: written before the write pointer moves, read on fab_clk only once the synchronized write pointer shows them"

@@ -80,7 +80,6 @@ sign-off.
   depth. Smaller gated groups are the next RTL change. The port registers are
   to sit just under 350 ps to match the quantizer and the fabric.
 - Detailed routing, the whole sign-off run, revision A1 and the hand-off views
-  are not done yet. The crossing buffer's crossings are not listed in the
-  sign-off configuration yet.
+  are not done yet.
 - Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
   20 in control logic; the survivors are listed in `runs/mutants.rst`.
