@@ -12,7 +12,7 @@ TESTS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split(
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all tables cases model-test lint sim xcheck lock bench ci clean
+.PHONY: all tables cases model-test lint sim xcheck lock bench ci picture clean
 
 all: sim
 
@@ -64,7 +64,10 @@ xcheck: $(RTL) $(MODELS) tb/xcheck_tb.v
 	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
 
 # layout picture of the placed design for the README (needs a placed run)
+PLACED_DB ?= build/orfs/results/asap7/vc1_vlc/base/3_place.odb
+
 picture:
 	mkdir -p $(BUILD)/picture
-	echo "read_db build/orfs/results/asap7/vc1_vlc/base/3_place.odb; write_def $(BUILD)/picture/place.def" | openroad -no_init -exit
+	echo "read_db $(PLACED_DB); write_def $(BUILD)/picture/place.def" > $(BUILD)/picture/write_def.tcl
+	openroad -no_init -exit $(BUILD)/picture/write_def.tcl
 	$(PYTHON_EXE) scripts/render_layout.py $(BUILD)/picture/place.def runs/layout_place.png

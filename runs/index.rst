@@ -24,3 +24,6 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
 route on a copy of placement run 2).
+
+``layout_place.png`` is the placed layout of run 3, drawn by ``make picture``
+(``scripts/render_layout.py``) from the placed database.
