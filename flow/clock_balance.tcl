@@ -64,8 +64,13 @@ namespace eval vc1_clock {
         return [lrange $xy 1 2]
     }
 
-    # Each SRAM clock pin joins the leaf whose driver is nearest to it, so
-    # that it is clocked with the flops that feed it.
+    # Each SRAM clock pin gets a buffer of its own beside the pin, fed from
+    # the net two levels above the leaf whose driver is nearest to it. The
+    # pin's 25 fF then loads no leaf of the flops, and the SRAM is clocked
+    # with the flops around it or a little earlier, which its 50 ps input
+    # hold needs.
+    variable sram_buffer BUFx12_ASAP7_75t_SL
+
     proc hang_srams {pins} {
         set leaves_of [dict create]
         set count 0
@@ -91,10 +96,31 @@ namespace eval vc1_clock {
             if {$best eq "NULL"} {
                 error "clock_balance: no register leaf under $net_name for $inst_name"
             }
-            $iterm connect $best
+            # two levels up: the buffer and the 25 fF pin take about as long
+            # as those two levels
+            set parent $best
+            for {set level 0} {$level < 2} {incr level} {
+                set above [[[driver $parent] getInst] findITerm A]
+                if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+                set parent [$above getNet]
+            }
+            variable sram_buffer
+            set name "sram_clock_buffer_$count"
+            set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_buffer] $name]
+            set net [odb::dbNet_create [block] "sram_clock_$count"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $net
+            $iterm connect $net
+            # beside the pin, outside the SRAM; detailed placement legalises it
+            set step [expr {3 * [[block] getDbUnitsPerMicron]}]
+            set box [$inst getBBox]
+            set bx [expr {$x <= ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
+            $buffer setLocation $bx $y
+            $buffer setPlacementStatus PLACED
             incr count
-            puts [format "clock_balance: %s clk on %s (%.1f um away)" $inst_name [$best getName] \
-                [expr {$best_distance / double([[block] getDbUnitsPerMicron])}]]
+            puts [format "clock_balance: %s clk by %s from %s, two levels above %s (%.1f um away)" $inst_name $name \
+                [$parent getName] [$best getName] [expr {$best_distance / double([[block] getDbUnitsPerMicron])}]]
         }
         return $count
     }

@@ -67,6 +67,6 @@ export SETUP_SLACK_MARGIN = 0
 # clock tree: SRAM clock pins off the tree builder's macro tree, big
 # buffers on M5 (pre_cts.tcl, post_cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl

@@ -60,7 +60,7 @@ namespace eval vc1_enable_tree {
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_out"]
             [$buffer findITerm Y] connect $net
             foreach entry $cluster {
                 set iterm [lindex $entry 2]

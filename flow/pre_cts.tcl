@@ -19,11 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# The clock muxes' AO22x1 drives the tree's root with a 100 ps edge; the x2
-# size takes 40 ps off both trees.
+# The clock muxes' AO22x1 drives the tree's root with a 100 ps edge; the
+# largest size in the fast-threshold flavour takes 50 ps off both trees.
 foreach name {u_core_clock_mux/u_mux u_fab_clock_mux/u_mux} {
     set inst [[ord::get_db_block] findInst $name]
-    $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+    $inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 }
 
-source [file join [file dirname [info script]] unique_names.tcl]
+# clock gates with many registers copied by location (gate_clone.tcl)
+source [file join [file dirname [info script]] gate_clone.tcl]
+detailed_placement
+
+source [file join [file dirname [info script]] check_names.tcl]

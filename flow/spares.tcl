@@ -386,7 +386,7 @@ namespace eval vc1_spares {
         set left [expr {$x - 2.5}]
         set cursor $left
         set line [expr {$cy0 + round(($y - $cy0) / $row) * $row}]
-        set tie_net [odb::dbNet_create [block] "spare_group${index}_tie_low"]
+        set tie_net [odb::dbNet_create [block] "spare_group${index}_low"]
         set clock [vc1_scan::domain_root $domain]
         set made {}
         foreach cell $cells {
