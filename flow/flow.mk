@@ -10,6 +10,8 @@ FLOW_SIZE = $(FLOW_RESULTS)/core_size.env
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD := $(shell command -v openroad)
 FLOW_YOSYS := $(shell command -v yosys)
+# threads of each flow step; results repeat exactly only at a fixed count
+FLOW_THREADS ?= 8
 
 # The platform's DONT_USE_CELLS is replaced whole, so it is repeated here.
 # DFFHQx4 has no scan twin: with it barred, flops map to DFFHQN.
@@ -21,7 +23,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
     DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) \
-    NUM_CORES=8 \
+    NUM_CORES=$(FLOW_THREADS) \
     KEEP_VARS=1 \
     OPENROAD_EXE=$(FLOW_OPENROAD) \
     OPENSTA_EXE=$(dir $(FLOW_OPENROAD))sta \
@@ -124,8 +126,11 @@ flow-clocks:
 flow-scan:
 	$(FLOW_PROJECT)/scripts/scan_shift.sh
 
-# Clean checkout to GDS, then sign-off and the project's own checks. The
-# checks all run, and the target fails if any of them failed.
+# Clean checkout to GDS, then sign-off and the project's own checks: clock
+# insertion and port skew, scan shift, the four-state run, every mode's
+# constraints on the placed design, and the floorplan, scan, spare and Vt
+# checks on the placed and on the final design. The checks all run, and the
+# target fails if any of them failed.
 SIGNOFF_CONFIG ?= signoff/vc1_vlc.toml
 SIGNOFF_OUT ?= $(FLOW_PROJECT)/build/signoff/full
 
@@ -136,4 +141,6 @@ signoff: flow-final
 	scripts/scan_shift.sh || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) flow-check || status=1; \
+	PLACED_ODB=$(FLOW_RESULTS)/6_final.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	    $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl || status=1; \
 	exit $$status

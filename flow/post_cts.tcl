@@ -14,13 +14,14 @@ vc1_clock::hang_srams $::sram_clock_pins
 set ::clock_tree_built 1
 read_sdc $::env(VC1_VLC_SDC)
 
-# port registers up to the interfaces' insertion delay, then every other
-# branch up to the latest one of its clock
+# port registers up to the interfaces' insertion delay, then the rest of
+# fab_clk up to them
 vc1_clock::balance_ports
 vc1_clock::balance_tree fclk $vc1_clock::port_target_ps 30
-estimate_parasitics -placement
-set latest [dict create]
-vc1_clock::balance_tree clk [vc1_clock::subtree_latest [[ord::get_db_block] findNet clk] latest] 30
+# core_clk is not padded: with the gate copies its sinks lie within about
+# 50 ps, and padding to the latest sink took the latest up by 20 ps (a delay
+# buffer ahead of a whole branch) past the 350 ps insertion limit. Hold
+# repair takes the skew that is left.
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency

@@ -28,6 +28,9 @@ foreach name {u_core_clock_mux/u_mux u_fab_clock_mux/u_mux} {
 
 # clock gates with many registers copied by location (gate_clone.tcl)
 source [file join [file dirname [info script]] gate_clone.tcl]
+# the copies load the enable and test-enable nets of their gates
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 source [file join [file dirname [info script]] check_names.tcl]
