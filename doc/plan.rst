@@ -209,6 +209,37 @@ whole handshake.
 Crossings are bounded by ``set_max_delay`` of one core_clk period with
 ``set_false_path -hold``, never by clock groups.
 
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built after placement (``flow/pre_cts.tcl``,
+``flow/post_cts.tcl``) from BUFx12 buffers in the fast-threshold flavour, with
+the clock nets routed on M4 and above. Before the tree is built:
+
+- each clock mux is sized to AO22x2 in the fast-threshold flavour;
+- each ``clock_gate`` is copied, with its buffer, once for every 40 registers
+  behind it, cut by the registers' placed positions, and every gate is sized
+  to ICGx2 with a BUFx6f behind it (``flow/gate_clone.tcl``). A bitplane row
+  buffer (640 flops) or the scan unit's extract register (768) behind one gate
+  needs four tree levels below it, and the builder delays every other branch to
+  match; with the copies the gated branches are about as deep as the rest;
+- the 11 SRAM clock pins are taken off the net, so that the builder does not
+  give them a macro tree of their own.
+
+After the tree, each SRAM clock pin gets a BUFx12 of its own beside the pin,
+fed from the net two levels above the nearest leaf: the pin's 25 fF loads no
+flop leaf, and the SRAM is clocked with the flops around it or a little
+earlier, which its 50 ps input hold needs. The port registers of both
+interfaces are then delayed to 332 to 348 ps, since the quantizer and the
+fabric are built for that insertion delay with no skew allowance, and the rest
+of fab_clk is delayed to within 30 ps of them. core_clk is not padded.
+``scripts/check_clocks.tcl`` measures both trees at every corner on the final
+database.
+
+``scan_en`` is one port for all chains. In the functional mode it counts
+against core_clk at the core flops and clock gates and against fab_clk at the
+fab_clk flops, each with 40% of its clock's period outside.
+
 Stall headroom
 --------------
 
