@@ -23,7 +23,8 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
-route on a copy of placement run 2).
+route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on
+the CI placement: cells, gate copies, SRAM clock pins).
 
 ``layout_place.png`` is the placed layout of run 3, drawn by ``make picture``
 (``scripts/render_layout.py``) from the placed database.
