@@ -2,8 +2,12 @@
 # early branches (sourced by post_cts.tcl and scripts/check_clocks.tcl)
 
 namespace eval vc1_clock {
+    # A port register earlier than target - window gets one more delay cell
+    # (BUFx4, about 26 ps at SS). The window is wider than that step, so no
+    # register is taken past the target: with a window of 16 ps the port
+    # registers reached 355 ps, over the 350 ps insertion limit.
     variable port_target_ps 348
-    variable port_window_ps 16
+    variable port_window_ps 30
     variable delay_cell BUFx4_ASAP7_75t_L
 
     proc block {} {
