@@ -63,11 +63,13 @@ xcheck: $(RTL) $(MODELS) tb/xcheck_tb.v
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/run.log
 	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
 
-# layout picture of the placed design for the README (needs a placed run)
-PLACED_DB ?= build/orfs/results/asap7/vc1_vlc/base/3_place.odb
+# layout picture for the README and runs/: the final database by default,
+# PICTURE_DB=.../3_place.odb PICTURE=runs/layout_place.png for the placed one
+PICTURE_DB ?= build/orfs/results/asap7/vc1_vlc/base/6_final.odb
+PICTURE ?= runs/layout_final.png
 
 picture:
 	mkdir -p $(BUILD)/picture
-	echo "read_db $(PLACED_DB); write_def $(BUILD)/picture/place.def" > $(BUILD)/picture/write_def.tcl
+	echo "read_db $(PICTURE_DB); write_def $(BUILD)/picture/layout.def" > $(BUILD)/picture/write_def.tcl
 	openroad -no_init -exit $(BUILD)/picture/write_def.tcl
-	$(PYTHON_EXE) scripts/render_layout.py $(BUILD)/picture/place.def runs/layout_place.png
+	$(PYTHON_EXE) scripts/render_layout.py $(BUILD)/picture/layout.def $(PICTURE)

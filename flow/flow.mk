@@ -119,6 +119,21 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) finish
 
+# hand-off views: GDS, abstract LEF, netlist, SPEF and SDC, and a Liberty
+# model for each corner, each corner in a session of its own (views.tcl)
+FLOW_VIEWS = $(FLOW_WORK)/views
+
+.PHONY: views
+
+views: flow-final
+	for corner in slow fast; do \
+	    $(FLOW_WITH_SIZE) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(FLOW_VIEWS) VIEW_CORNER=$$corner \
+	        $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	        CORNERS=$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/vc1_vlc.gds
+	ls -l $(FLOW_VIEWS)
+
 # own checks of the final database
 flow-clocks:
 	openroad -no_init -exit $(FLOW_PROJECT)/scripts/check_clocks.tcl
