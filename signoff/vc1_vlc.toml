@@ -1,5 +1,8 @@
 include = "signoff/vc1_vlc.limits.toml"
 design = "design.json"
+# a flat block of about 80,000 cells after the tree and repair: twice the
+# tools' time-outs
+patience = 2
 
 [files]
 synth = "build/orfs/results/asap7/vc1_vlc/base/1_2_yosys.v"
