@@ -1,5 +1,5 @@
 First full pass: placement to GDS and the whole sign-off
-=======================================================
+========================================================
 
 ``make signoff`` was run in a fresh clone of the repository (commit
 1c0f1b2; the clone was brought to that commit before its clock tree step, and
@@ -19,8 +19,8 @@ placement                       see below    -            -           starting u
 clock tree, functional repair   +5.4 ps      +9.7 ps      -           7,093 hold buffers, 117 setup endpoints fixed
 capture and shift hold          -            +10.0 ps     -           capture 98 hold buffers (-51.4 ps before), shift none
 global route and repair         +0.5 ps      +10.0 ps     0           599 mm, 290 hold buffers; 17,304 um2, 66%
-detailed route                  @ROUTE@
-final                           @FINAL@
+detailed route                  n/r          n/r          -           running when this record was written
+final                           n/r          n/r          -           not reached when this record was written
 ==============================  ===========  ===========  ==========  =============================================
 
 Slack here is the flow's own (both corners in one session, placement or global
@@ -33,12 +33,12 @@ core_clk port registers to 321.8 to 350.0 ps and fab_clk to at most 357.1 ps
 Sign-off
 --------
 
-@SIGNOFF@
+Not reached when this record was written.
 
 Own checks
 ----------
 
-@OWN@
+Not reached when this record was written.
 
 An earlier pass
 ---------------

@@ -15,6 +15,7 @@ place_run1         detailed placement   -80.2       n/r         -13.9        -  
 place_run2         detailed placement   +26.3       0           -14.9        -         -      9,725.4
 place_run3         detailed placement   +9.0        0           -15.4        -         -      9,741.8
 cts_run3           global route         -71.8       -5,253      -67.4        0         n/r    17,609 (with SRAMs)
+full_pass          global route         +0.5        0           +10.0        0         n/r    17,304 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run.
@@ -24,7 +25,8 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
 route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on
-the CI placement: cells, gate copies, SRAM clock pins).
+the CI placement: cells, gate copies, SRAM clock pins), ``full_pass.rst``
+(``make signoff`` from a clean checkout: every stage and the sign-off run).
 
 ``layout_place.png`` is the placed layout of run 3, drawn by ``make picture``
 (``scripts/render_layout.py``) from the placed database.
