@@ -10,9 +10,13 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
-# The func mode leaves scan_en free, so the flow also repairs hold on the
-# shift paths.
-if {$mode eq "shift"} {
+if {$mode eq "func"} {
+    # functional mode: scan_en is static low. Left free, its paths into the
+    # fab_clk flops would be core_clk to fab_clk crossings that must arrive
+    # within one core_clk period of the port budget, through a tree to every
+    # flop's SE pin; the chip's test controller holds it low outside test.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
     # shift mode: scan_en high
     set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "capture"} {

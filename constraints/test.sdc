@@ -22,19 +22,10 @@ if {$mode eq "func"} {
     set_output_delay {*}$fab_outside -max $fab_budget $fab_scan_outputs
     set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
 
-    # scan_en reaches the chains of both domains, and each chain's flops
-    # count it against their own clock: core_clk for chains 0 to 6 and their
-    # clock gates, fab_clk for chain 7
+    # scan_en is held low in this mode (modes.sdc); its budget counts
+    # against core_clk like the core chains' ports
     set_input_delay {*}$core_outside -max $core_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_input_delay {*}$fab_outside -max $fab_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
-    # scan_en against core_clk into the fab_clk flops: the same transition
-    # is timed against fab_clk by the delay above
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-    # scan_en against fab_clk into the core_clk flops and gates: the same
-    # transition is timed against core_clk by the first delay
-    set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 } else {
     # core_clk and fab_clk are no clocks in these modes, and the clock
     # muxes block them
