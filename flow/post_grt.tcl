@@ -1,5 +1,11 @@
-# After global routing: slack of each corner and cell area, to judge the run
-# before detailed routing (POST_GLOBAL_ROUTE_TCL)
+# After global routing: supply pins of the repair's new cells, then slack of
+# each corner and cell area, to judge the run before detailed routing
+# (POST_GLOBAL_ROUTE_TCL)
+
+# The router's timing repair adds hold buffers whose supply pins are on no
+# net until the final report's global_connect; sign-off's grid check failed
+# 580 such pins on the global-route database.
+source [file join [file dirname [info script]] supply.tcl]
 
 proc post_grt_worst {delay scene} {
     set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]

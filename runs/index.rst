@@ -15,10 +15,11 @@ place_run1         detailed placement   -80.2       n/r         -13.9        -  
 place_run2         detailed placement   +26.3       0           -14.9        -         -      9,725.4
 place_run3         detailed placement   +9.0        0           -15.4        -         -      9,741.8
 cts_run3           global route         -71.8       -5,253      -67.4        0         n/r    17,609 (with SRAMs)
-full_pass          global route         +0.5        0           +10.0        0         n/r    17,304 (with SRAMs)
+full_pass          detailed route (1)   +0.5        0           +10.0        0         n/r    17,304 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
-n/r: not recorded by that run.
+n/r: not recorded by that run. (1) stopped in its second pass, not converged;
+the slack, hold and overflow are the global route's.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),

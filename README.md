@@ -10,28 +10,34 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![placed layout](runs/layout_place.png)
 
-**Status: not signed off.** The whole flow runs from a clean checkout to
-GDS and the sign-off run (`make signoff`); the first full pass and its
-failing classes are recorded in `runs/full_pass.rst`. See *Open items*.
+**Status: not signed off.** `make signoff` runs from a clean checkout
+through placement, clock trees, hold repair in every mode and global route
+(no overflow, setup met there); its first full pass stopped in detailed
+routing, which had not converged (the kernel stopped the router for memory
+while sign-off groups ran beside it; `runs/full_pass.rst`), so there is no
+GDS and no whole sign-off run yet. Sign-off's groups on the global-route
+database pass bench, coverage, mutants, faults, gate-level simulation,
+equivalence and crossings, and fail `rtl` and `grid`. RTL freeze is not declared. See *Open items*.
 
 ## Targets and results
 
 Each figure names its record in `runs/`. Figures that pass through an SRAM are
-estimates, since the SRAMs have a typical timing view only.
+estimates, since the SRAMs have a typical timing view only; so are all figures
+before detailed routing.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS | 1.125 GHz (888.889 ps) | +0.5 ps at global route (flow's figure) | `full_pass` |
-| fab_clk setup at SS | 800 MHz (1250 ps) | met at global route (flow's figure) | `full_pass` |
-| hold at FF | met in every mode | +10.0 ps at global route in func; capture and shift repaired after the tree | `full_pass` |
+| core_clk setup at SS | 1.125 GHz (888.889 ps) | met at global route: +0.5 ps (flow), WNS 0 (SS session, router's wires) | `full_pass` |
+| fab_clk setup at SS | 800 MHz (1250 ps) | met at global route (same sessions) | `full_pass` |
+| hold at FF | met in every mode | +10.0 ps at global route (flow, func); capture and shift repaired after the tree | `full_pass` |
 | worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `mutants`) |
-| cells | about 50,000 (ceiling 100,000) | 66,525 synthesized, 65,090 placed | `place_run3`, `synth_lanes` |
-| starting utilization | 47% | 47.08%; 66% after the tree and repair | `place_run3`, `full_pass` |
-| SLVT share | at most 35% of cells | 22.8% at placement | `place_run3` |
-| insertion delay | at most 350 ps, both clocks | core_clk 316 to 388 ps at SS on the tree alone (estimate) | `cts_trees` |
-| static IR drop | 3% per rail | not measured yet | |
-| spare cells | 2 to 3% of cell area, 20 um reach | 2.48%, 19.5 um worst | `place_run3` |
-| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `cts_run3` (sign-off coverage) |
+| cells | about 50,000 (ceiling 100,000) | 66,525 synthesized, 75,972 at global route | `synth_lanes`, `full_pass` |
+| starting utilization | 47% | 47.08%; 66% with the SRAMs after the tree and repair | `full_pass` |
+| SLVT share | at most 35% of cells | 23.6% at global route | `full_pass` |
+| insertion delay | at most 350 ps, both clocks | core_clk 301.5 to 371.3 ps, fab_clk 326.0 to 364.6 ps at SS (global route) | `full_pass`, `cts_trees` |
+| static IR drop | 3% per rail | not measured (needs the routed design) | |
+| spare cells | 2 to 3% of cell area, 20 um reach | 2.21%, 19.7 um worst at global route | `full_pass` |
+| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass` (sign-off coverage) |
 
 ## Using it
 
@@ -77,13 +83,22 @@ sign-off.
 - The block is a third over the planned 50,000 cells at two lanes (see
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
-- Clock insertion: the clock gates are now copied by location for every 40
-  registers, with fast-threshold gate, mux and tree cells
-  (`runs/cts_trees.rst`); this took core_clk from 480-582 ps to 316-388 ps
-  on the tree alone (estimate), which is still over 350 ps at its latest sinks
-  (spare flops and SRAMs beside the SRAM leaves). The port registers are
-  delayed to just under 350 ps. The routed figures are in
-  `runs/full_pass.rst`.
+- Detailed routing of the first full pass left 30,689 violations after its
+  first pass (63 minutes at 8 threads) and was still in its second when the
+  records were written; the violation types were not read. GDS, DRC, LVS,
+  antenna, extracted timing, clock and electrical checks, power and IR drop
+  wait on it (`runs/full_pass.rst`).
+- Clock insertion is over 350 ps at the latest sinks of both clocks (global
+  route estimate): core_clk 371 ps at the bitplane `word_q` registers,
+  fab_clk 365 ps at the crossing pointer. The clock gates are copied by
+  location for every 40 registers with fast-threshold gate, mux and tree
+  cells (`runs/cts_trees.rst`), which took core_clk from 480-582 ps to
+  316-388 ps on the tree alone; the rest needs a shallower tree at those
+  sinks and a fab_clk delay step that stays under the target.
+- Sign-off's `rtl` check fails: Yosys re-encodes the state register of
+  `vlc_bitplane_code` (3 bits to 12 one-hot), so 106 registers cannot be
+  paired with the RTL. Keeping the encoding is the next synthesis change.
+- RTL freeze waits on the full pass's failing classes.
 - Revision A1 (a metal-only change from the spare cells) is not done.
   `make views` writes the hand-off views (GDS, abstract LEF, netlist, SPEF,
   SDC, a Liberty model a corner); it has been tried only on a clock-tree
