@@ -64,6 +64,11 @@ passed; 75,972 cells, 10,911.1 um2 of them; SLVT 23.6%; 38 spare groups at
 2.21% of cell area, every core point within 19.7 um of one; 8 chains of
 12,509 flops, one domain each, none ending on a synchronizer's first stage.
 
+``scripts/scan_shift.sh`` on the global-route database (its netlist, with the
+hold buffers on the chain links): "SCAN PASS", 8 chains, 12,509 flops in
+chains and in the netlist, 0 bits wrong in each (chains 3, 6 and 7
+inverting), 3,200 cycles, 15 minutes.
+
 Sign-off groups on the global-route database (``signoff run --only``, a copy
 of the configuration with files.odb on ``5_1_grt.odb`` and no GDS, 6 jobs):
 
