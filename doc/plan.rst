@@ -236,9 +236,11 @@ of fab_clk is delayed to within 30 ps of them. core_clk is not padded.
 ``scripts/check_clocks.tcl`` measures both trees at every corner on the final
 database.
 
-``scan_en`` is one port for all chains. In the functional mode it counts
-against core_clk at the core flops and clock gates and against fab_clk at the
-fab_clk flops, each with 40% of its clock's period outside.
+``scan_en`` is one port for all chains. The functional mode holds it low by
+case analysis, as the test controller does outside test: timed there, its
+paths into the fab_clk flops would be crossings bounded from the core_clk
+port budget. Its input delay (40% of the core_clk period) stays in the
+constraints. Shift-path hold is repaired in the shift mode after the tree.
 
 Stall headroom
 --------------
