@@ -69,4 +69,5 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl

@@ -48,6 +48,10 @@ module vlc_bitplane_code (
     localparam [1:0] SEG_ROWS = 2'd2;
     localparam [1:0] SEG_COLS = 2'd3;
 
+    // Kept in this binary encoding through synthesis, as is segment: the
+    // comparison of the netlist with this RTL pairs registers by name, and
+    // the recoded state machines left this unit's registers unpaired.
+    (* fsm_encoding = "none" *)
     reg [3:0] state;
 
     // request
@@ -89,6 +93,7 @@ module vlc_bitplane_code (
     reg       odd_count;
 
     // walk position
+    (* fsm_encoding = "none" *)
     reg [1:0]  segment;
     reg [1:0]  segment_step;
     reg [6:0]  row;

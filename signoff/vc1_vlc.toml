@@ -45,6 +45,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
 
+# Synthesis merges registers whose next states are equal: the top bit of
+# each crossing side's binary count with the top bit of its Gray pointer,
+# the four plane units' copies of the previous flag, bit 0 of the bitplane
+# height and the packer's two keep stages, each with a register that holds
+# the same value. The comparison with the RTL left these without a
+# partner and the registers they feed unpaired; those rest on the random
+# runs.
+[[retimed]]
+registers = ["u_output.read_binary[3]", "u_packer.u_side.pointer_binary[3]",
+             "u_bitplane.u_count.g_plane[*].u_plane.prev_flag",
+             "u_bitplane.u_count.g_plane[0].u_plane.height_plus1[0]",
+             "u_packer.u_data.s1_keep[*]", "u_packer.u_data.s2_keep[*]"]
+reason = "Yosys merges registers of equal next state (Gray and binary top bits, plane copies, keep pipeline); the RTL's names are listed"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
