@@ -71,3 +71,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+
+# Detailed routing, first full pass: the router's first pass alone, and no
+# antenna repair after it (each repair runs the router again). On this
+# design one pass took 63 minutes at 8 threads and left 30,689 violations,
+# and the second had 23,589 at 30% after 15 minutes, so an open-ended run
+# does not end within a working session. The bound gives a routed database,
+# a GDS and a whole sign-off run with every class of violation on the
+# table; the router's own report (5_route_drc.rpt) shows where they are.
+# Lift both once the layout routes clean.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
