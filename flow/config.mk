@@ -72,13 +72,13 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
-# Detailed routing, first full pass: the router's first pass alone, and no
-# antenna repair after it (each repair runs the router again). On this
-# design one pass took 63 minutes at 8 threads and left 30,689 violations,
-# and the second had 23,589 at 30% after 15 minutes, so an open-ended run
-# does not end within a working session. The bound gives a routed database,
-# a GDS and a whole sign-off run with every class of violation on the
-# table; the router's own report (5_route_drc.rpt) shows where they are.
-# Lift both once the layout routes clean.
+# Detailed routing, first full pass: two router passes (iterations 0 and 1)
+# and no antenna repair after them, since each repair runs the router again.
+# An open-ended run does not end within a working session on this layout
+# (one pass takes about an hour at 8 threads and leaves 25,000 to 31,000
+# violations). The bound gives a routed database, a GDS and a whole
+# sign-off run with every class of violation on the table, and the router's
+# own report (5_route_drc.rpt) shows where they are. Lift both once the
+# layout routes clean.
 export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -16,10 +16,13 @@ place_run2         detailed placement   +26.3       0           -14.9        -  
 place_run3         detailed placement   +9.0        0           -15.4        -         -      9,741.8
 cts_run3           global route         -71.8       -5,253      -67.4        0         n/r    17,609 (with SRAMs)
 full_pass          detailed route (1)   +0.5        0           +10.0        0         n/r    17,304 (with SRAMs)
+full_pass2         sign-off (2)         +27.6       0           -0.2         0         3,483  10,919.5 (std cells)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
-the slack, hold and overflow are the global route's.
+the slack, hold and overflow are the global route's. (2) sign-off's slack with
+extracted wires (setup at SS, hold at FF); overflow is the global route's and
+DRC the router's count after its two bounded passes.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -27,7 +30,10 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
 route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on
 the CI placement: cells, gate copies, SRAM clock pins), ``full_pass.rst``
-(``make signoff`` from a clean checkout: every stage and the sign-off run).
+(the first ``make signoff`` from a clean checkout, stopped in detailed
+routing), ``full_pass2.rst`` (the second, to GDS and the whole sign-off run).
 
 ``layout_place.png`` is the placed layout of run 3, drawn by ``make picture``
 (``scripts/render_layout.py``) from the placed database.
+``layout_final.png`` is the final layout of ``full_pass2``, drawn the same
+way from its final database (cells and fill, no wires).

@@ -97,3 +97,13 @@ probes over 36 to 48 runs (the set select and the coder address agree in every
 stalled or fetching cycle), and 109 only fetches a plane word again after a
 cache miss, which changes timing but not the bits. These stay listed as misses
 with that reasoning, since no port-level test can reach them.
+
+Fourth mutant run
+-----------------
+
+The whole sign-off run of the second full pass (``full_pass2.rst``) drew the
+mutants again after the state-encoding attribute went into
+``vlc_bitplane_code.v``. All modules 28 of 30 (93.3%), control 16 of 20
+(80.0%), the same survivors as before. The coder's ``ST_ADDRESS`` pair is now
+numbered 102 and 108 (line 562, five lines lower after the attribute) instead
+of 102 and 109. No bench change was made, so these stay listed.

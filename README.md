@@ -8,36 +8,48 @@ lanes and the bitplane coder, and sends the header, macroblock data and status
 streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 11 SRAMs: two coefficient banks, eight flag-plane memories and the output FIFO.
 
-![placed layout](runs/layout_place.png)
+![final layout](runs/layout_final.png)
 
-**Status: not signed off.** `make signoff` runs from a clean checkout
-through placement, clock trees, hold repair in every mode and global route
-(no overflow, setup met there); its first full pass stopped in detailed
-routing, which had not converged (the kernel stopped the router for memory
-while sign-off groups ran beside it; `runs/full_pass.rst`), so there is no
-GDS and no whole sign-off run yet. Sign-off's groups on the global-route
-database pass bench, coverage, mutants, faults, gate-level simulation,
-equivalence and crossings, and fail `rtl` and `grid`. RTL freeze is not declared. See *Open items*.
+**Status: not signed off.** `make signoff` runs from a clean checkout to GDS
+and the whole sign-off run (`runs/full_pass2.rst`). Its verdict is SIGNOFF
+FAIL: detailed routing is bounded to two router passes and leaves 3,483
+violations, which sign-off's routing, DRC and LVS checks see; the `scan_en`
+port and seven `scan_out` ports lack buffers (electrical); one hold path misses
+by 0.24 ps at FF; the comparison with the RTL ran out of memory beside the
+other checks (it passes alone); and the sign-off figures are not recorded yet.
+Setup, clocks, crossings, power, IR drop and all functional checks pass. Each
+failing check has its row in `signoff/pending`. See *Open items*.
+
+## RTL freeze
+
+The RTL is frozen at commit 2be9271. The die is 185.922 x 149.580 um and the
+core 181.602 x 145.260 um, which gives a starting utilization of 47.01%
+(standard cells over the core area that the SRAMs and their halos leave) and
+66% with the SRAMs after the clock tree and repair (`runs/full_pass2.rst`).
+From here an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
 Each figure names its record in `runs/`. Figures that pass through an SRAM are
-estimates, since the SRAMs have a typical timing view only; so are all figures
-before detailed routing.
+estimates, since the SRAMs have a typical timing view only; so are power and
+IR drop, for the same reason.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS | 1.125 GHz (888.889 ps) | met at global route: +0.5 ps (flow), WNS 0 (SS session, router's wires) | `full_pass` |
-| fab_clk setup at SS | 800 MHz (1250 ps) | met at global route (same sessions) | `full_pass` |
-| hold at FF | met in every mode | +10.0 ps at global route (flow, func); capture and shift repaired after the tree | `full_pass` |
-| worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `mutants`) |
-| cells | about 50,000 (ceiling 100,000) | 66,525 synthesized, 75,972 at global route | `synth_lanes`, `full_pass` |
-| starting utilization | 47% | 47.08%; 66% with the SRAMs after the tree and repair | `full_pass` |
-| SLVT share | at most 35% of cells | 23.6% at global route | `full_pass` |
-| insertion delay | at most 350 ps, both clocks | core_clk 301.5 to 371.3 ps, fab_clk 326.0 to 364.6 ps at SS (global route) | `full_pass`, `cts_trees` |
-| static IR drop | 3% per rail | not measured (needs the routed design) | |
-| spare cells | 2 to 3% of cell area, 20 um reach | 2.21%, 19.7 um worst at global route | `full_pass` |
-| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass` (sign-off coverage) |
+| core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.6 ps (sign-off, extracted) | `full_pass2` |
+| fab_clk setup at SS | 800 MHz (1250 ps) | met (same run) | `full_pass2` |
+| hold at FF | met in every mode | -0.24 ps on one path into the FIFO SRAM, every mode | `full_pass2` |
+| worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `full_pass2`) |
+| cells | about 50,000 (ceiling 100,000) | 66,270 synthesized, 76,215 placed in the final layout | `full_pass2` |
+| starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
+| SLVT share | at most 35% of cells | 23.2% of 76,068 cells in the final layout | `full_pass2` |
+| insertion delay | at most 350 ps, both clocks | core_clk 277.1 to 346.2 ps, fab_clk 298.5 to 343.2 ps at SS (extracted) | `full_pass2` |
+| port register skew | within 30 ps of the mean | core_clk 21.2 ps, fab_clk 24.9 ps at SS | `full_pass2` |
+| static IR drop | 3% per rail | VDD 0.68%, VSS 0.56% | `full_pass2` |
+| spare cells | 2 to 3% of cell area, 20 um reach | 37 groups, 2.16% of cell area, 19.4 um worst | `full_pass2` |
+| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass2` (sign-off coverage) |
+| routing, DRC, LVS | clean | 3,483 router violations, 135 shorts | `full_pass2` |
 
 ## Using it
 
@@ -83,25 +95,24 @@ sign-off.
 - The block is a third over the planned 50,000 cells at two lanes (see
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
-- Detailed routing of the first full pass left 30,689 violations after its
-  first pass (63 minutes at 8 threads) and was still in its second when the
-  records were written; the violation types were not read. GDS, DRC, LVS,
-  antenna, extracted timing, clock and electrical checks, power and IR drop
-  wait on it (`runs/full_pass.rst`).
-- Clock insertion is over 350 ps at the latest sinks of both clocks (global
-  route estimate): core_clk 371 ps at the bitplane `word_q` registers,
-  fab_clk 365 ps at the crossing pointer. The clock gates are copied by
-  location for every 40 registers with fast-threshold gate, mux and tree
-  cells (`runs/cts_trees.rst`), which took core_clk from 480-582 ps to
-  316-388 ps on the tree alone; the rest needs a shallower tree at those
-  sinks and a fab_clk delay step that stays under the target.
-- Sign-off's `rtl` check fails: Yosys re-encodes the state register of
-  `vlc_bitplane_code` (3 bits to 12 one-hot), so 106 registers cannot be
-  paired with the RTL. Keeping the encoding is the next synthesis change.
-- RTL freeze waits on the full pass's failing classes.
+- Detailed routing is bounded to two router passes (`flow/config.mk`) so
+  that `make signoff` ends within a working day; the second pass left 3,483
+  violations (from 24,905), mostly M2 end-of-line keep-out, in the south band
+  (scan select logic, FIFO tag registers) and at the quantizer input logic.
+  The routing, DRC and LVS checks fail on them (`runs/full_pass2.rst`).
+- The `scan_en` port drives 325 loads with no buffer (3.5 ns slew): the
+  functional constraints hold it low, so the flow's repair skips it, and the
+  enable tree buffers only the flops' SE pins. Seven `scan_out` ports meet a
+  flop with no buffer between.
+- One hold path into the FIFO SRAM's write data misses by 0.24 ps at FF.
+- Sign-off's comparison with the RTL was stopped for memory in the whole run
+  at 8 jobs; alone on the placed netlist of the same pass it passed. The
+  sign-off figures are not recorded (`runs/signoff.csv`) yet.
+- Clock insertion meets 350 ps with routed wires, with 3.8 ps to spare at
+  the latest core_clk sink (a bitplane `word_q` register).
 - Revision A1 (a metal-only change from the spare cells) is not done.
   `make views` writes the hand-off views (GDS, abstract LEF, netlist, SPEF,
   SDC, a Liberty model a corner); it has been tried only on a clock-tree
-  database with placement parasitics.
+  database with placement parasitics, not on the final database.
 - Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
   20 in control logic; the survivors are listed in `runs/mutants.rst`.
