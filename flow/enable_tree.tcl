@@ -1,7 +1,7 @@
 # Buffer tree for scan_en (after the scan stitch)
 
 # scan_en reaches every scan flop. Left to repair_design, its ten thousand
-# loads get a chain of buffers some fifteen deep, so we cluster the SE pins
+# loads get a chain of buffers some fifteen deep, so we cluster its loads
 # by location and give each cluster a buffer, level by level.
 
 source [file join [file dirname [info script]] scan_util.tcl]
@@ -80,8 +80,13 @@ namespace eval vc1_enable_tree {
         variable branch_buffer
         set root [vc1_scan::port_inside_net scan_en]
         set entries {}
+        # Every load of the port goes under the tree, the clock gates' SE pins
+        # and the SRAM wrappers' test inputs too. The functional constraints
+        # hold scan_en low, so the flow's repair leaves the net alone; with
+        # only the flops' SE pins here, 325 loads were left on the port at a
+        # 3.5 ns edge.
         foreach iterm [$root getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SE" && [vc1_scan::is_scan_flop [$iterm getInst]]} {
+            if {[$iterm isInputSignal]} {
                 lassign [position $iterm] x y
                 lappend entries [list $x $y $iterm]
             }

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] scan_util.tcl]
 
 namespace eval vc1_stitch {
     variable band 5.4
+    variable port_buffer BUFx4_ASAP7_75t_L
 
     proc centre {inst} {
         set box [$inst getBBox]
@@ -101,9 +102,10 @@ namespace eval vc1_stitch {
         return $net
     }
 
-    # drive scan_out[index] from net: through the port's buffer if it has
-    # one, else directly; the tie that held it low goes
+    # drive scan_out[index] from net through the port's buffer, adding one
+    # where the port has none; the tie that held it low goes
     proc drive_output {index net} {
+        variable port_buffer
         set block [ord::get_db_block]
         set bterm [$block findBTerm "scan_out\[$index\]"]
         if {$bterm eq "NULL"} {
@@ -118,8 +120,20 @@ namespace eval vc1_stitch {
             $input disconnect
             $input connect $net
         } else {
+            # the port gets a buffer of its own, so that no flop drives the pin
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] \
+                "scan_out_buffer_$index"]
+            set port_net [odb::dbNet_create $block "scan_out_buffer_${index}_out"]
             $bterm disconnect
-            $bterm connect $net
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+            set box [$bterm getBBox]
+            set core [$block getCoreArea]
+            set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+            set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
         }
         if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
             foreach iterm [$old getITerms] {

@@ -147,10 +147,15 @@ The classes and their causes
   gates' SE pins and the SRAM wrappers' test inverters). The functional
   constraints hold ``scan_en`` low by case analysis, so the flow's electrical
   repair passes over that net as a constant; the enable tree
-  (``flow/enable_tree.tcl``) buffers only the flops' SE pins. The tree must
-  take every load of the port.
-- electrical, port buffers: the last flop of seven chains drives its
-  ``scan_out`` port with no buffer between; the stitching must add one.
+  (``flow/enable_tree.tcl``) buffered only the flops' SE pins. The tree now
+  takes every load of the port.
+- electrical, port buffers: the last flop of seven chains drove its
+  ``scan_out`` port with no buffer between; the stitch now adds one.
+  A placement run with both changes (``make ci-place`` in a fresh clone):
+  "enable_tree: 12680 scan enable pins under 2 + 16 + 128 + 1024 buffers",
+  the port drives two tree buffers, every ``scan_out`` port a BUFx4, and the
+  constraint checks of all three modes, the floorplan check and the early
+  sign-off run pass. No routed pass has them yet.
 - slack: one hold path misses by 0.24 ps at FF into the FIFO SRAM's write
   data, with the flow's margin of 10 ps used up by the extracted wires.
 - rtl: the check was stopped by the memory it shares with the other groups at

@@ -100,10 +100,14 @@ sign-off.
   violations (from 24,905), mostly M2 end-of-line keep-out, in the south band
   (scan select logic, FIFO tag registers) and at the quantizer input logic.
   The routing, DRC and LVS checks fail on them (`runs/full_pass2.rst`).
-- The `scan_en` port drives 325 loads with no buffer (3.5 ns slew): the
-  functional constraints hold it low, so the flow's repair skips it, and the
-  enable tree buffers only the flops' SE pins. Seven `scan_out` ports meet a
-  flop with no buffer between.
+- In the second full pass the `scan_en` port drove 325 loads with no buffer
+  (3.5 ns slew): the functional constraints hold it low, so the flow's repair
+  skips it, and the enable tree buffered only the flops' SE pins. Seven
+  `scan_out` ports met a flop with no buffer between. The enable tree now
+  takes every load of the port and the stitch gives each `scan_out` port a
+  buffer; on a placement run (`make ci-place`) the port drives two tree
+  buffers and every `scan_out` port a buffer, and the floorplan, constraint
+  and early sign-off checks pass. No routed pass has these changes yet.
 - One hold path into the FIFO SRAM's write data misses by 0.24 ps at FF.
 - Sign-off's comparison with the RTL was stopped for memory in the whole run
   at 8 jobs; alone on the placed netlist of the same pass it passed. The
