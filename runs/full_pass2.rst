@@ -159,9 +159,11 @@ The classes and their causes
 - slack: one hold path misses by 0.24 ps at FF into the FIFO SRAM's write
   data, with the flow's margin of 10 ps used up by the extracted wires.
 - rtl: the check was stopped by the memory it shares with the other groups at
-  8 jobs (read_slang killed by the kernel, read_verilog out of time). Alone,
-  on the placed netlist of this pass, it passed: "rtl 6 of 6 items passed,
-  1942 s", with "compared only with scan_en = 0, test_mode = 0".
+  8 jobs (read_slang killed by the kernel, read_verilog out of time). Alone
+  (``--only rtl -j 1``) on the same final database it passed: "PASS rtl 6 of
+  6 items passed, 3117 s", with "compared only with scan_en = 0, test_mode =
+  0". On the placed netlist of this pass it had passed in 1942 s, while the
+  flow ran.
 - record: ``runs/signoff.csv`` is not written yet; it needs a whole run with
   ``--record`` once the figures stop moving.
 
