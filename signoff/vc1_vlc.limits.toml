@@ -80,3 +80,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mb_cycles"
 max = 224
+
+# outline: 185.922 x 149.580 um die, 1.25:1 core, 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27811
