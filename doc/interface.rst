@@ -384,12 +384,22 @@ Bits       Field            Meaning
                             the plane is not enabled
 59:56      raw_shorter      bit ``p`` set when raw mode would have been shorter for
                             enabled plane ``p``
-60         esc3_used        reserved, 0 (revision A0)
+60         esc3_used        revision A0: reserved, 0. Revision A1: 1 when the
+                            picture used escape mode 3 (layout pending the
+                            customer's approval)
 61         tag              picture tag, alternating from 0 after a core reset
 63:62      ptype            the picture's ptype
 =========  ===============  ===================================================
 
 ``f_tkeep`` is ``0xFF`` and ``f_tlast`` is 1 on the status word.
+
+In revision A1, ``esc3_used`` is 1 when at least one run-level code of the
+picture's data segment was coded in escape mode 3, whichever lane coded it. It
+describes only the picture whose status word carries it, so a picture without
+such a code reports 0 even when the picture before it, or a picture whose
+status word waits in the block beside it, reports 1. A core reset clears it
+with the pictures it loses. Its place in the word awaits the customer's
+approval, and it may move to another bit or be left out.
 
 Rates
 ~~~~~
@@ -410,14 +420,15 @@ The 224-cycle bound therefore holds for macroblocks of at most
 and no word is ever lost.
 
 The FIFO holds 128 words. The coder stops taking coefficients when 16 or fewer
-entries are free. Once the memory has reached that limit, reads go first until
-it is empty again, and the coder may then also pause while more entries are
-free, so the block returns to the faster bypass rate whenever the fabric keeps
-up. The coder also pauses briefly while three words wait for the memory port.
-For the bench this means: after an ``f_tready`` gap that has filled the memory,
-with the fabric then taking every word, 24 worst-case macroblocks of at most
-18.7 bits a coefficient take at most 208 cycles each on average, counted from
-the end of the gap.
+entries are free (24 or fewer in revision A1). Once the memory has reached that
+limit, reads go first until it is empty again, and the coder may then also
+pause while more entries are free, so the block returns to the faster bypass
+rate whenever the fabric keeps up. The coder also pauses briefly while three
+words wait for the memory port. For the bench this means: after an
+``f_tready`` gap that has filled the memory, with the fabric then taking every
+word, 24 worst-case macroblocks of at most 18.7 bits a coefficient take at most
+208 cycles each on average, counted from the end of the gap. This holds for
+both revisions.
 
 Requests that meet
 ------------------

@@ -252,7 +252,31 @@ issuing two cycles after the count crosses. Behind that point are the scan
 unit's last stage, the lane pipeline and the merge, about 8 cycles at up to
 80 bits a cycle, so about 10 words, plus rounding in the merge. These fit in the
 16 entries. The header, plane code and status writers sit in the packer and stop
-on the same condition. Revision A1 raises the threshold to 24 free entries.
+on the same condition.
+
+Revision A1 raises the threshold to 24 free entries, so the stall rises at 104
+words in use, and drain mode starts at the same count. The count is a register
+that moves by up to two words a cycle, so it is at most one word over the limit
+when the stall rises. Behind that are the items of 11 scan cycles (the
+packer's and the scan unit's stall registers, one more issue, five lane stages
+and three merge stages), which at 80 bits a cycle, with the 64 bits held in the
+merge, make 14 words. The header and status writers add 2 in the first cycle.
+
+=====================================  ===========  ===========
+Words                                  A0           A1
+=====================================  ===========  ===========
+limit (words in use)                   112          104
+count when the stall rises, at most    113          105
+still arriving behind the stall        16           16
+most in use                            129          121
+room (memory and write queue)          136          136
+=====================================  ===========  ===========
+
+A0 needs the write queue's 8 entries on top of the memory, while A1 fits in the
+128 words of the memory alone with 7 to spare. The A1 bench checks the limit at
+the ports (run ``a1_stall``): with one data word a macroblock and ``f_tready``
+held low, the input takes 115 macroblocks before ``q_tready`` stays low, and
+the same case takes 123 with A0's limit.
 
 The stall also rises while three words wait in the write queue, and the queue
 gives up a word every cycle while two or more wait, so it never holds more than
@@ -309,6 +333,9 @@ flops are clocked by their domain's tree and sit in the scan chains. In run 3
 they come to 2.48% of cell area, and every core point outside the SRAMs lies
 within 19.5 um of a group.
 
-Revision A1 needs, beside the packer, three spare flops and about ten gates for
+Revision A1 needs, beside the packer, four spare flops and about ten gates for
 the escape mode 3 flag, and the stall compare in ``vlc_stall`` for the new
-threshold.
+threshold. Three flops were first counted, but up to four pictures' flags are
+alive at once (two queued status words, one picture waiting for its status
+word and one being coded), so the flag takes one flop for each picture tag and
+one for each status queue slot. One spare group holds exactly four flops.

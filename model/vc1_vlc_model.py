@@ -18,6 +18,11 @@ TDEST_HEADER = 0
 TDEST_DATA = 1
 TDEST_STATUS = 2
 
+# Revision A1 adds esc3_used (status bit 60). Functions that take a revision
+# use REVISION when none is given.
+REVISIONS = ("A0", "A1")
+REVISION = "A0"
+
 IMODE_CODES = ["0000", "10", "001", "11", "0001", "010", "011"]
 MODE_NAMES = ["raw", "norm2", "diff2", "norm6", "diff6", "rowskip", "colskip"]
 
@@ -413,15 +418,24 @@ def plane_code(rows):
 
 # pictures and streams
 
+def check_revision(revision):
+    revision = REVISION if revision is None else revision
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r" % (revision,))
+    return revision
+
+
 class Picture:
-    def __init__(self, config_beat):
+    def __init__(self, config_beat, revision=None):
         self.cfg = Config(config_beat)
+        self.revision = check_revision(revision)
         self.header = []
         self.mbs = []
         self.tag = 0
         self.planes = {}
         self.header_bits = ""
         self.data_bits = ""
+        self.esc3_used = False
         self.status = 0
 
     def code(self):
@@ -452,14 +466,19 @@ class Picture:
         status = len(self.data_bits) & ((1 << 28) - 1)
         status |= (len(self.header_bits) & 0xFFFF) << 28
         status |= modes << 44 | raw << 56 | self.tag << 61 | cfg.ptype << 62
+        self.esc3_used = any(code.kind == "coef" and code.mode == 3
+                             for mb in self.mbs for code in mb.codes)
+        if self.revision == "A1" and self.esc3_used:
+            status |= 1 << 60
         self.status = status
 
     def mb_bit_strings(self):
         return [mb.bits for mb in self.mbs]
 
 
-def parse_pictures(beats):
+def parse_pictures(beats, revision=None):
     """Split (kind, last, data) beats into pictures; reserved kinds are dropped."""
+    revision = check_revision(revision)
     pictures = []
     beats = [b for b in beats if b[0] <= PICTURE_END]
     k = 0
@@ -467,7 +486,7 @@ def parse_pictures(beats):
         kind, last, data = beats[k]
         if kind != CONFIG:
             raise ValueError("beat %d: expected CONFIG, got kind %d" % (k, kind))
-        picture = Picture(data)
+        picture = Picture(data, revision)
         k += 1
         while True:
             kind, last, data = beats[k]
@@ -521,9 +540,9 @@ def streams_of(pictures):
     return streams
 
 
-def expected_streams(beats):
+def expected_streams(beats, revision=None):
     """Expected words per TDEST for a beat list sent after a core reset."""
-    pictures = parse_pictures(beats)
+    pictures = parse_pictures(beats, revision)
     return streams_of(pictures), pictures
 
 
