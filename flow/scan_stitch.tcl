@@ -51,6 +51,32 @@ namespace eval vc1_stitch {
         return [concat [snake $west 1] [snake $east 0]]
     }
 
+    # Flops behind one clock gate follow each other in the chain. Stitched
+    # by location alone, half the links joined two gated branches, and the
+    # skew between branches cost a hold buffer on 4,132 of 12,471 scan
+    # inputs. Each gate's flops keep their order along the path, and the
+    # groups follow the mean position of their members.
+    proc by_gate {order} {
+        set position 0
+        set members [dict create]
+        set sum [dict create]
+        foreach inst $order {
+            set gate [[[$inst findITerm CLK] getNet] getName]
+            dict lappend members $gate $inst
+            dict incr sum $gate $position
+            incr position
+        }
+        set keyed {}
+        dict for {gate insts} $members {
+            lappend keyed [list [expr {double([dict get $sum $gate]) / [llength $insts]}] $gate]
+        }
+        set grouped {}
+        foreach entry [lsort -real -index 0 $keyed] {
+            lappend grouped {*}[dict get $members [lindex $entry 1]]
+        }
+        return $grouped
+    }
+
     # flops of a domain in count vertical strips, one chain each
     proc strips {flops count} {
         set sorted [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]]
@@ -59,7 +85,7 @@ namespace eval vc1_stitch {
         for {set i 0} {$i < $count} {incr i} {
             set first [expr {$i * $total / $count}]
             set last [expr {($i + 1) * $total / $count - 1}]
-            lappend chains [u_order [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]]
+            lappend chains [by_gate [u_order [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]]]
         }
         return $chains
     }

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI steps in order; each must pass, and the last line counts them
+# CI steps; each must pass, and the last line counts them
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,29 +8,55 @@ mkdir -p "$results"
 passed=0
 failed=0
 
-step() {
+# a step writes its log and its exit code; report reads them in order
+run() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" >"$results/$name.log" 2>&1; then
+    "$@" >"$results/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" >"$results/$name.rc"
+}
+
+report() {
+    local name=$1
+    local code seconds
+    read -r code seconds <"$results/$name.rc" || { code=1; seconds=0; }
+    if [ "$code" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "== $name: pass ($seconds s)"
     else
         failed=$((failed + 1))
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $results/$name.log:"
+        echo "== $name: FAIL ($seconds s), last lines of $results/$name.log:"
         tail -n 25 "$results/$name.log" | sed 's/^/   | /'
     fi
 }
 
 placed=build/orfs/results/asap7/vc1_vlc/base/3_place.odb
+rm -f "$results"/*.rc
 
-step model make model-test
-step lock signoff lock
-step xcheck make xcheck
-step bench signoff run signoff/vc1_vlc.toml --only lock,design,bench,mutants,faults -j 4 --out build/signoff/ci_bench
-step place make ci-place
-step early signoff run signoff/vc1_vlc.toml --early "$placed" --out build/signoff/ci_early
+# The simulation group and the placement run share nothing, so they run
+# side by side: 6 jobs for the bench and mutants, 8 threads for placement.
+(
+    run bench signoff run signoff/vc1_vlc.toml --only lock,design,bench,mutants,faults -j 6 --out build/signoff/ci_bench
+) &
+bench_job=$!
+(
+    run model make model-test
+    run lock signoff lock
+    run xcheck make xcheck
+    run place make ci-place FLOW_THREADS=8
+    if [ -f "$placed" ]; then
+        run early signoff run signoff/vc1_vlc.toml --early "$placed" --out build/signoff/ci_early
+    else
+        echo "1 0" >"$results/early.rc"
+        echo "no placed database at $placed" >"$results/early.log"
+    fi
+) &
+flow_job=$!
+wait "$bench_job" "$flow_job"
 
+for name in model lock xcheck bench place early; do
+    report "$name"
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
