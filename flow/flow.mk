@@ -119,20 +119,63 @@ flow-route: flow-grt
 flow-final: flow-route
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) finish
 
-# hand-off views: GDS, abstract LEF, netlist, SPEF and SDC, and a Liberty
-# model for each corner, each corner in a session of its own (views.tcl)
-FLOW_VIEWS = $(FLOW_WORK)/views
+# Hand-off views of a final database: GDS, abstract LEF, netlist, and SPEF
+# and a Liberty model at each corner, one corner a session, then each mode's
+# constraints (views.tcl). VIEWS_VARIANT picks the flow variant's
+# 6_final.odb and 6_final.gds; VIEWS_DB, VIEWS_GDS and VIEWS_OUT point
+# anywhere else. views-only and views-check never start the flow.
+VIEWS_VARIANT ?= base
+VIEWS_DB ?= $(FLOW_WORK)/results/asap7/vc1_vlc/$(VIEWS_VARIANT)/6_final.odb
+VIEWS_GDS ?= $(basename $(VIEWS_DB)).gds
+VIEWS_OUT ?= $(FLOW_WORK)/views/$(VIEWS_VARIANT)
+VIEWS_THREADS ?= 2
+VIEWS_CORNERS = ss tt ff
+VIEWS_MODES = func shift capture
+VIEWS_RUN = VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+    $(FLOW_ORFS) WORK_HOME=$(abspath $(VIEWS_OUT))/work NUM_CORES=$(VIEWS_THREADS) run
 
-.PHONY: views
+.PHONY: views views-only views-check
 
 views: flow-final
-	for corner in slow fast; do \
-	    $(FLOW_WITH_SIZE) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(FLOW_VIEWS) VIEW_CORNER=$$corner \
-	        $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	        CORNERS=$$corner || exit 1; \
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) views-only
+
+views-only:
+	test -f $(VIEWS_DB)
+	test -f $(VIEWS_GDS)
+	mkdir -p $(VIEWS_OUT)
+	for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/vc1_vlc.gds
-	ls -l $(FLOW_VIEWS)
+	for mode in $(VIEWS_MODES); do \
+	    VIEWS_CORNER=ss VIEWS_MODE=$$mode $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/flow/views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$mode || exit 1; \
+	done
+	cp $(VIEWS_GDS) $(VIEWS_OUT)/vc1_vlc.gds
+	ls -l $(VIEWS_OUT)
+
+# Each view read back (scripts/check_views.tcl): the files and the GDS,
+# then at each corner the database's own timing with the SPEF and the
+# functional constraints, the netlist with the same, and the LEF and
+# Liberty model around a top of one instance, then the test modes'
+# constraints. Every session runs, and the target fails if any failed.
+views-check:
+	rm -rf $(VIEWS_OUT)/check
+	status=0; \
+	CHECK_ROLE=files $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_views.tcl \
+	    RUN_LOG_NAME_STEM=check_files || status=1; \
+	for corner in $(VIEWS_CORNERS); do \
+	    for role in block netlist model; do \
+	        CHECK_ROLE=$$role VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_views.tcl \
+	            RUN_LOG_NAME_STEM=check_$${role}_$$corner || status=1; \
+	    done; \
+	done; \
+	for mode in $(filter-out func,$(VIEWS_MODES)); do \
+	    CHECK_ROLE=mode VIEWS_CORNER=ss VIEWS_MODE=$$mode $(VIEWS_RUN) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_views.tcl \
+	        RUN_LOG_NAME_STEM=check_mode_$$mode || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views-check: FAILED, see $(VIEWS_OUT)/work/logs"; exit 1; fi; \
+	echo "views-check: every view read back within its tolerance"
 
 # own checks of the final database
 flow-clocks:
