@@ -33,4 +33,37 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# The tree builder gives every gated net an H-tree of its own, three BUFx12
+# and a dummy load even for the FIFO tag entries' five registers. A gate's
+# own BUFx6f drives up to 16 registers, so those nets are left out of the
+# list of nets to build (-clk_nets); the builder then times their gates as
+# sinks. On the R1 placement this took 410 BUFx12 and half the hold
+# buffers out (runs/clock_tree_small_gates.rst).
+set small_gate_sinks 16
+set build_nets {}
+set left_out 0
+foreach name {u_core_clock_mux/u_mux u_fab_clock_mux/u_mux} {
+    lappend build_nets [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+}
+foreach net [[ord::get_db_block] getNets] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[[$iterm getInst] getMaster] getName]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {![string match BUFx6f* $driver] || $sinks == 0} continue
+    if {$sinks <= $small_gate_sinks} {
+        incr left_out
+    } else {
+        lappend build_nets $net
+    }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+    -clk_nets [join [lmap net $build_nets {$net getName}] " "]]
+puts "pre_cts: trees on [llength $build_nets] clock nets, $left_out gated nets of at most $small_gate_sinks registers left to their gate's buffer"
+
 source [file join [file dirname [info script]] check_names.tcl]
