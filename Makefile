@@ -64,13 +64,23 @@ xcheck: $(RTL) $(MODELS) tb/xcheck_tb.v
 	vvp -n $(BUILD)/xcheck/xcheck.vvp | tee $(BUILD)/xcheck/run.log
 	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
 
-# layout picture for the README and runs/: the final database by default,
-# PICTURE_DB=.../3_place.odb PICTURE=runs/layout_place.png for the placed one
+# Layout pictures for the README and runs/ (scripts/unit_map.py): cells in
+# their unit's colour with the routed wires of PICTURE_DB, and with
+# PICTURE_GUIDE and PICTURE_DRC the routing-pressure picture (global-route
+# demand on M2 and M3 over track capacity, router markers) and the table of
+# the hottest 10 um bins beside PICTURE.
 PICTURE_DB ?= build/orfs/results/asap7/vc1_vlc/base/6_final.odb
 PICTURE ?= runs/layout_final.png
+PICTURE_GUIDE ?=
+PICTURE_DRC ?=
 
 picture:
 	mkdir -p $(BUILD)/picture
+	MAP_DB=$(PICTURE_DB) MAP_OUT=$(BUILD)/picture/cells.tsv openroad -no_init -exit scripts/unit_map.tcl
 	echo "read_db $(PICTURE_DB); write_def $(BUILD)/picture/layout.def" > $(BUILD)/picture/write_def.tcl
 	openroad -no_init -exit $(BUILD)/picture/write_def.tcl
-	$(PYTHON_EXE) scripts/render_layout.py $(BUILD)/picture/layout.def $(PICTURE)
+	$(PYTHON) scripts/unit_map.py $(BUILD)/picture/cells.tsv $(BUILD)/picture --def $(BUILD)/picture/layout.def \
+	  $(if $(PICTURE_GUIDE),--guide $(PICTURE_GUIDE)) $(if $(PICTURE_DRC),--drc $(PICTURE_DRC))
+	cp $(BUILD)/picture/units.png $(PICTURE)
+	$(if $(PICTURE_GUIDE),cp $(BUILD)/picture/pressure.png $(basename $(PICTURE))_pressure.png)
+	$(if $(PICTURE_GUIDE),cp $(BUILD)/picture/bins.txt $(basename $(PICTURE))_bins.txt)

@@ -17,12 +17,19 @@ place_run3         detailed placement   +9.0        0           -15.4        -  
 cts_run3           global route         -71.8       -5,253      -67.4        0         n/r    17,609 (with SRAMs)
 full_pass          detailed route (1)   +0.5        0           +10.0        0         n/r    17,304 (with SRAMs)
 full_pass2         sign-off (2)         +27.6       0           -0.2         0         3,483  10,919.5 (std cells)
+R1                 detailed route (3)   +1.1        0           +10.0        0         n/r    10,612.6 (std cells)
+R2                 global route         +2.7        0           +9.9         0         -      10,444.3 (std cells)
+R3                 detailed route (4)   +14.7       0           +7.5         0         n/r    10,434.5 (std cells)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
 the slack, hold and overflow are the global route's. (2) sign-off's slack with
 extracted wires (setup at SS, hold at FF); overflow is the global route's and
-DRC the router's count after its two bounded passes.
+DRC the router's count after its two bounded passes. (3) R1 to R3 are flow
+runs of this session's changes, one at a time (``routing.rst``); slack, hold
+and overflow are the global route's, area the cells at global route. R1's
+router was stopped in its second pass. (4) see ``routing.rst`` for how far
+its router came.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -31,9 +38,16 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on
 the CI placement: cells, gate copies, SRAM clock pins), ``full_pass.rst``
 (the first ``make signoff`` from a clean checkout, stopped in detailed
-routing), ``full_pass2.rst`` (the second, to GDS and the whole sign-off run).
+routing), ``full_pass2.rst`` (the second, to GDS and the whole sign-off run),
+``hold_buffers.rst`` (what the hold buffers after the tree repair, and the
+grouped scan stitch), ``clock_tree_small_gates.rst`` (no tree below gates
+of at most 16 registers), ``routing.rst`` (where the router's violations
+gather, runs R1 to R3).
 
-``layout_place.png`` is the placed layout of run 3, drawn by ``make picture``
-(``scripts/render_layout.py``) from the placed database.
-``layout_final.png`` is the final layout of ``full_pass2``, drawn the same
-way from its final database (cells and fill, no wires).
+``layout_final.png`` is the final layout of ``full_pass2``, drawn by ``make
+picture`` (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``) with each
+cell in its unit's colour and the routed wires over them.
+``full_pass2.png``, ``full_pass2_pressure.png`` and
+``full_pass2_bins.txt`` are the same pass's global-route database drawn by
+unit, its routing pressure with the router's markers, and its hottest bins
+(``routing.rst``).
