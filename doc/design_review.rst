@@ -80,8 +80,14 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - Each lane's escape mode 3 bit travels with its code into the packer's
        input register, and status words are captured at the end marker into a
-       two-deep queue.
-     - revision A1 bench, not built yet
+       two-deep queue. A1 keeps one flag for each picture tag and carries
+       bit 60 through both queue slots (four flops).
+     - revision A1 bench (``make a1-bench``): ``a1_flags`` (a picture with an
+       escape mode 3 code in its last block, on lane 1 alone, then one
+       without, and the reverse; a core reset in mid-picture) and
+       ``a1_stall`` (two status words queued with flags 1 and 0, then 0
+       and 1); 15 of 15 runs pass on the patched RTL, and both runs fail on
+       A0's RTL and on a single shared flag
    * - R10
      - Spare groups as first listed came to 0.6% of cell area.
      - medium
@@ -125,9 +131,16 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The port registers were not matched to the neighbours' 350 ps clock
        insertion, so hold at the fabric failed by about 130 ps.
      - high
-     - Not built yet. The port registers of both trees are to be balanced to
-       just under 350 ps at SS, and the integration notes state the target.
-     - clock check script after the tree, not run yet
+     - The tree stage balances the port registers on the placement estimate,
+       and a post-route stage (``flow/post_route_eco.tcl``) puts a delay cell
+       ahead of each leaf whose port registers lie under 335 ps on extracted
+       wires, so that they land in 335 to 350 ps at SS with no sink over
+       350 ps. The integration notes state the target.
+     - ``scripts/check_clocks.tcl`` fails outside that window; in the second
+       full pass it failed (core_clk 313.4 to 337.3 ps, fab_clk 310.0 to
+       343.2 ps). The stage's edits bring them to 337.1 to 344.6 ps and 335.1
+       to 344.5 ps before routing (``runs/post_route_eco.rst``); no routed run
+       has had the stage yet, so the row stays open
    * - S4
      - An asynchronously asserted reset changed ``f_tvalid`` inside the
        fabric's setup window.

@@ -116,6 +116,21 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) route
 
+# Post-route ECO on extracted wires (post_route_eco.tcl): port register clock
+# arrival and the last hold misses. It reads the router's 5_3_fillcell.odb,
+# and its 5_4_eco.odb becomes 5_route.odb, which the final stage reads.
+.PHONY: flow-eco
+
+flow-eco: flow-route
+	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	    $(FLOW_WITH_SIZE) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/post_route_eco.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco && \
+	    test -f $(FLOW_RESULTS)/5_4_eco.odb && \
+	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+
+flow-final: flow-eco
+
 flow-final: flow-route
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) finish
 
@@ -187,18 +202,30 @@ flow-scan:
 # Clean checkout to GDS, then sign-off and the project's own checks: clock
 # insertion and port skew, scan shift, the four-state run, every mode's
 # constraints on the placed design, and the floorplan, scan, spare and Vt
-# checks on the placed and on the final design. The checks all run, and the
-# target fails if any of them failed.
+# checks on the placed and on the final design. The own checks run beside
+# the sign-off run, one after another, and all of them run; the target fails
+# if any failed. SIGNOFF_FLAGS takes --record or --release.
+#
+# Sign-off runs 4 groups at a time. At 8 its comparison with the RTL (Yosys,
+# the largest of its tools) was killed for memory beside the other groups,
+# and the own checks need about 3 GB beside it.
 SIGNOFF_CONFIG ?= signoff/vc1_vlc.toml
 SIGNOFF_OUT ?= $(FLOW_PROJECT)/build/signoff/full
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_LOG = $(FLOW_PROJECT)/build/signoff/own_checks.log
 
 signoff: flow-final
-	cd $(FLOW_PROJECT) && status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
-	scripts/scan_shift.sh || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) flow-check || status=1; \
-	PLACED_ODB=$(FLOW_RESULTS)/6_final.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
-	    $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl || status=1; \
+	cd $(FLOW_PROJECT) && mkdir -p $(dir $(SIGNOFF_OWN_LOG)) && status=0; \
+	( own=0; \
+	  openroad -no_init -exit scripts/check_clocks.tcl || own=1; \
+	  scripts/scan_shift.sh || own=1; \
+	  $(MAKE) xcheck || own=1; \
+	  $(MAKE) flow-check || own=1; \
+	  PLACED_ODB=$(FLOW_RESULTS)/6_final.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	      $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl || own=1; \
+	  exit $$own ) >$(SIGNOFF_OWN_LOG) 2>&1 & own_checks=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	wait $$own_checks || { status=1; echo "signoff: an own check failed, see $(SIGNOFF_OWN_LOG)"; }; \
+	grep -E 'check_clocks: (PASSED|FAILED)|SCAN (PASS|FAIL)|XCHECK (PASS|FAIL)|check_floorplan' $(SIGNOFF_OWN_LOG); \
 	exit $$status

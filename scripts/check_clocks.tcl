@@ -5,6 +5,7 @@
 # corners loaded mixes their clock latencies. Inputs, by environment:
 #   CHECK_ODB        database (default build/orfs/results/asap7/vc1_vlc/base/6_final.odb)
 #   CLOCK_LIMIT_PS   insertion delay limit at SS for core_clk and fab_clk (default 350)
+#   PORT_WINDOW_PS   port registers at SS lie within this much under the limit (default 15)
 #   PORT_SKEW_PS     port registers' spread about their mean (default 30)
 #   CHECK_WORK       folder for the SPEF and the corner logs (default build/check_clocks)
 
@@ -21,6 +22,7 @@ proc setting {name default} {
 
 set odb [file normalize [setting CHECK_ODB [file join $project build orfs results asap7 vc1_vlc base 6_final.odb]]]
 set limit [setting CLOCK_LIMIT_PS 350]
+set port_window [setting PORT_WINDOW_PS 15]
 set port_skew [setting PORT_SKEW_PS 30]
 set work [file normalize [setting CHECK_WORK [file join $project build check_clocks]]]
 set platform /opt/orfs/flow/platforms/asap7
@@ -151,8 +153,13 @@ proc corner_session {} {
                     set worst_name [lindex $entry 0]
                 }
             }
+            set sorted [lsort -real -index 1 $entries]
+            lassign [lindex $sorted 0] first_name first
+            lassign [lindex $sorted end] last_name last
             puts [format "check_clocks: %s %s ports %d registers, mean %.1f ps, widest %.1f ps from the mean (%s)" \
                 $corner $clock [llength $entries] $mean $worst $worst_name]
+            puts [format "check_clocks: %s %s ports %.1f to %.1f ps (earliest %s, latest %s)" \
+                $corner $clock $first $last $first_name $last_name]
         }
     }
 
@@ -235,6 +242,11 @@ file mkdir $work
 exec env CHECK_EXTRACT=1 openroad -no_init -exit [info script] >[file join $work extract.log] 2>@1
 
 set failures {}
+set insertion_clocks {}
+set port_clocks {}
+set port_low [expr {$limit - $port_window}]
+puts [format "check_clocks: port registers at SS within %.1f to %.1f ps, every sink at SS at most %.1f ps" \
+    $port_low $limit $limit]
 set slew_limit [clock_slew_limit $constraints]
 set sessions {{SS func} {TT func} {FF func}}
 if {$slew_limit ne ""} {
@@ -256,8 +268,11 @@ foreach session $sessions {
     }
     foreach line $lines {
         puts $line
-        if {[regexp {^check_clocks: SS (\S+) insertion \S+ to (\S+) ps} $line -> clock last] && $last > $limit} {
-            lappend failures "$clock insertion $last ps at SS over $limit ps"
+        if {[regexp {^check_clocks: SS (\S+) insertion \S+ to (\S+) ps} $line -> clock last]} {
+            lappend insertion_clocks $clock
+            if {$last > $limit} {
+                lappend failures "$clock insertion $last ps at SS over $limit ps"
+            }
         }
         if {[regexp {^check_clocks: (\S+) (\S+) ports \d+ registers, mean (\S+) ps, widest (\S+) ps} $line -> corner clock mean widest]} {
             if {$widest > $port_skew} {
@@ -267,9 +282,24 @@ foreach session $sessions {
                 lappend failures "$clock port registers at $mean ps at SS, over $limit ps"
             }
         }
+        if {[regexp {^check_clocks: SS (\S+) ports (\S+) to (\S+) ps} $line -> clock first last]} {
+            lappend port_clocks $clock
+            if {$first < $port_low || $last > $limit} {
+                lappend failures "$clock port registers $first to $last ps at SS, outside $port_low to $limit ps"
+            }
+        }
         if {[regexp {^check_clocks: (\S+) (\S+) slew .*, (\d+) of \d+ pins over} $line -> corner mode over] && $over > 0} {
             lappend failures "$over clock pins over the slew limit at $corner in $mode"
         }
+    }
+}
+
+foreach clock {core_clk fab_clk} {
+    if {$clock ni $insertion_clocks} {
+        lappend failures "no insertion figures for $clock at SS"
+    }
+    if {$clock ni $port_clocks} {
+        lappend failures "no port register figures for $clock at SS"
     }
 }
 

@@ -1,0 +1,317 @@
+# Post-route ECO on extracted wires: port register clock arrival and the last
+# hold misses at FF (make flow-eco, 5_3_fillcell.odb to 5_4_eco.odb)
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Extracted wires for every loaded corner: the kit has one set of rules, and
+# sign-off reads them the same way. The constraints' set_load only takes
+# effect on nets whose SPEF is read after it, so the SPEF is read again
+# after each read_sdc.
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    eco_read_spef $name
+}
+
+proc eco_read_spef {name} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
+# Hold check of one test mode at FF alone, on the edited database. The ECO
+# session below runs this script again for each test mode, with
+# ECO_HOLD_MODE, SIGNOFF_MODE and CORNERS set, and mends what it lists.
+if {[info exists ::env(ECO_HOLD_MODE)]} {
+    set mode $::env(ECO_HOLD_MODE)
+    read_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+    define_process_corner -ext_model_index 0 X
+    eco_extract 5_4_eco_$mode
+    set ::clock_tree_built 1
+    read_sdc $::env(VC1_VLC_SDC)
+    eco_read_spef 5_4_eco_$mode
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)]
+    puts "post_route_eco: $mode hold, [llength $paths] endpoints under $::env(ECO_HOLD_MARGIN) ps at FF"
+    foreach path $paths {
+        puts [format "post_route_eco: %s hold %s %.2f" $mode [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+    }
+    exit
+}
+
+# Routed database, extracted, functional mode at both corners
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+eco_extract 5_4_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(VC1_VLC_SDC)
+eco_read_spef 5_4_eco_before
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] clock_balance.tcl]
+set block [ord::get_db_block]
+
+# Port registers, latest sinks and worst slack. With both corners loaded a
+# pin's late arrival is the SS one; no clock here is generated, so the
+# corners do not mix.
+proc eco_figures {stage} {
+    foreach clock {core_clk fab_clk} {
+        lassign [lindex [lsort -real -index 1 [vc1_clock::sink_arrivals $clock]] end] name latest
+        puts [format "post_route_eco: %s %s latest sink %.1f ps at SS (%s)" $stage $clock $latest $name]
+    }
+    set by_clock [dict create]
+    foreach name [vc1_clock::port_registers] {
+        set iterm [vc1_clock::clock_pin $name]
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        dict lappend by_clock [get_name [lindex [get_property $pin clocks] 0]] [get_property $pin arrival_max_rise]
+    }
+    dict for {clock arrivals} $by_clock {
+        puts [format "post_route_eco: %s %s port registers %d, mean %.1f ps, %.1f to %.1f ps at SS" \
+            $stage $clock [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    foreach {scene delay check} {slow max setup fast min hold} {
+        set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        set worst [sta::time_sta_ui [$path slack]]
+        set endpoint [get_full_name [$path pin]]
+        set missing [llength [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0]]
+        puts [format "post_route_eco: %s %s WNS %.2f ps at %s, %d endpoints under 0 (%s)" \
+            $stage $check $worst $scene $missing $endpoint]
+    }
+}
+
+eco_figures before
+
+# Incremental routing from here: fillers out, changes tracked by the router
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Port registers into 335 to 350 ps at SS. The smallest step that one delay
+# cell gives is about 15 ps (a BUFx6f SLVT ahead of a leaf of nine
+# registers), so the window is 15 ps wide: a register just under it can
+# always land in it. Each register under 335 ps gets one more cell between its leaf and its
+# clock pin. The cell is picked from the buffers by trying each in turn: the
+# one whose registers' mean comes nearest 343 ps, with none over 347 ps,
+# which leaves 3 ps for the routed wires. The new nets and the leaves they
+# split have no extracted wire, so they get the placement estimate.
+set port_low 335.0
+set port_high 347.0
+set port_aim 343.0
+set port_cells {}
+foreach size {2 3 4 4f 5 6f} {
+    foreach vt {R L SL} {
+        lappend port_cells BUFx${size}_ASAP7_75t_$vt
+    }
+}
+set port_names [vc1_clock::port_registers]
+set port_buffers 0
+
+proc eco_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    set short [dict create]
+    foreach name $port_names {
+        set iterm [vc1_clock::clock_pin $name]
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        if {[get_property $pin arrival_max_rise] < $port_low} {
+            dict lappend short [[$iterm getNet] getName] $pin
+        }
+    }
+    puts "post_route_eco: port round $round, [dict size $short] clock nets with registers under $port_low ps"
+    if {![dict size $short]} break
+
+    set inserted {}
+    set index 0
+    dict for {net pins} $short {
+        insert_buffer -buffer_cell [lindex $port_cells 0] -net $net -load_pins $pins \
+            -buffer_name port_delay_${round}_$index -net_name port_delay_${round}_$index
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+            -filter "direction==output"]]
+        est::estimate_parasitic_net [get_nets $net]
+        est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
+        lappend inserted [list [get_full_name $buffer] $pins]
+        incr index
+    }
+    sta::delays_invalid
+
+    foreach entry $inserted {
+        lassign $entry buffer pins
+        set best ""
+        set best_score 1e9
+        foreach cell $port_cells {
+            replace_cell $buffer $cell
+            set arrivals [eco_arrivals $pins]
+            set low [tcl::mathfunc::min {*}$arrivals]
+            if {[tcl::mathfunc::max {*}$arrivals] > $port_high} continue
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set score [expr {$low >= $port_low ? abs($mean - $port_aim) : 1000 - $low}]
+            if {$score < $best_score} {
+                set best $cell
+                set best_score $score
+            }
+        }
+        if {$best eq ""} {
+            set best [lindex $port_cells end]
+            puts "post_route_eco: $buffer takes its registers over $port_high ps with every cell"
+        }
+        replace_cell $buffer $best
+        set arrivals [eco_arrivals $pins]
+        puts [format "post_route_eco: %s %s ahead of %d registers, %.1f to %.1f ps" $buffer $best [llength $pins] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        incr port_buffers
+    }
+}
+puts "post_route_eco: $port_buffers port delay cells"
+
+# The port delays count from the registers' mean arrival, which has moved
+read_sdc $::env(VC1_VLC_SDC)
+
+# Hold at FF on the extracted wires. The nets made here have only an
+# estimate or no wire until they are routed, and 5 ps covers the difference.
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# New and resized cells are legalised around the others, which stay where
+# they are, and lose the wires of their nets
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+proc eco_legalize {} {
+    global block masters
+    set changed {}
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            dict set status $name [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    dict for {name placement} $status {
+        [$block findInst $name] setPlacementStatus $placement
+    }
+    set nets 0
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+        }
+    }
+    puts "post_route_eco: [llength $changed] new or resized cells, $nets nets to route again"
+}
+
+eco_legalize
+
+# Test modes, one session each at FF alone, side by side on half the
+# threads: shift times the chains on scan_clk and capture the crossings,
+# which the functional mode leaves out. Each endpoint under the margin gets
+# delay cells ahead of its pin, about 8 ps each at FF.
+set hold_step 8.0
+set threads [expr {max(1, $::env(NUM_CORES) / 2)}]
+for {set round 0} {$round < 3} {incr round} {
+    write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+    set sessions {}
+    foreach mode {shift capture} {
+        lappend sessions $mode [open "|env ECO_HOLD_MODE=$mode SIGNOFF_MODE=$mode CORNERS=fast ECO_HOLD_MARGIN=$hold_margin \
+            $::env(OPENROAD_EXE) -exit -no_init -threads $threads [info script] 2>@1" r]
+    }
+    set misses {}
+    foreach {mode session} $sessions {
+        set text [read $session]
+        close $session
+        set log [open $::env(LOG_DIR)/5_4_eco_${mode}_$round.log w]
+        puts -nonewline $log $text
+        close $log
+        if {![regexp "post_route_eco: $mode hold, \\d+ endpoints" $text]} {
+            error "post_route_eco: the $mode hold session gave no figures, see 5_4_eco_${mode}_$round.log"
+        }
+        foreach line [split $text "\n"] {
+            if {[regexp {^post_route_eco: \S+ hold (\S+) (\S+)$} $line -> pin slack]} {
+                lappend misses $pin $slack
+            } elseif {[string match "post_route_eco: *" $line]} {
+                puts $line
+            }
+        }
+    }
+    if {![llength $misses]} break
+    if {$round == 2} {
+        puts "post_route_eco: [expr {[llength $misses] / 2}] test mode endpoints left under $hold_margin ps"
+        break
+    }
+    set index 0
+    foreach {pin slack} $misses {
+        set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
+                -buffer_name mode_hold_${round}_$index -net_name mode_hold_${round}_$index
+            incr index
+        }
+    }
+    puts "post_route_eco: test mode round $round, $index delay cells"
+    eco_legalize
+}
+
+# Routing of the changed nets. The router can stop with DRT-1231 on a pin
+# without an access point, on a net that was not touched: that net loses
+# its wire too and the router runs again.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} break
+    if {$message ne "DRT-1231" || $attempt == 3} {
+        error "post_route_eco: detailed routing stopped: $message"
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+        if {![string match *DRT-1231* $line]} continue
+        foreach word [regexp -all -inline {[^ ()]+/[^ ()]+} $line] {
+            set iterm [$block findITerm [string trimright $word .,]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+            }
+        }
+    }
+}
+if {![design_is_routed]} {
+    error "post_route_eco: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [info script]] supply.tcl]
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+check_placement
+
+# After: extracted again, with the constraints read for the final netlist
+eco_extract 5_4_eco
+read_sdc $::env(VC1_VLC_SDC)
+eco_read_spef 5_4_eco
+eco_figures after
+write_db $::env(RESULTS_DIR)/5_4_eco.odb

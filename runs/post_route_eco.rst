@@ -1,0 +1,145 @@
+Post-route ECO: port register clock arrival and hold at FF
+==========================================================
+
+The quantizer and the fabric port are built for a clock insertion of 350 ps
+at SS with no skew allowance, so the registers on the block's data ports of
+both clocks must sit just under 350 ps, with no sink of either clock over it.
+The tree stage balances them on the placement estimate, and in the second full
+pass the routed wires came out faster. ``make flow-eco`` (``flow/post_route_eco.tcl``)
+is a stage between detailed routing and the final report that works on
+extracted wires. It reads ``5_3_fillcell.odb``, and its ``5_4_eco.odb``
+becomes ``5_route.odb``, which the final stage reads.
+
+One round of the stage:
+
+- extraction with the kit's rules, read at both corners, then the
+  functional constraints, and the SPEF read again so that the port loads
+  count
+- fillers removed and incremental global routing started
+- a delay cell ahead of each leaf's port registers under 335 ps, chosen
+  among the BUFx2 to BUFx6f cells of the three flavours so that its registers
+  come nearest 343 ps with none over 347 ps (the new nets get the placement
+  estimate, the rest keep the extracted wires)
+- the constraints read again, since the port budgets follow the registers'
+  mean arrival, and ``repair_timing -hold`` at FF with a 5 ps margin
+- new cells legalised around the others, which are held LOCKED, and the
+  wires of the nets they touch removed
+- shift and capture mode checked at FF, one session each with its own
+  extraction, and a BUFx2 ahead of each endpoint under 5 ps, until none is
+  left (three rounds at most)
+- the changed nets routed (incremental global route, ``detailed_route``),
+  fill, supply connections, and the figures again from a fresh extraction
+
+The window is 335 to 350 ps at SS, on extracted wires. The smallest step that
+one delay cell gives is about 15 ps (a BUFx6f SLVT ahead of a leaf of nine
+registers: 15.7 ps), so a window narrower than that step could leave a
+register just under it with no cell that lands it inside. The stage aims at
+343 ps and keeps 3 ps below the limit for the routed wires. The 18 buffers
+it tries give steps at most about 5 ps apart.
+``scripts/check_clocks.tcl`` now fails when a port register at SS lies
+outside the window (``PORT_WINDOW_PS``, 15) or any sink is over 350 ps.
+
+Run
+---
+
+The stage ran on a copy of the second full pass's routed database, with 4
+threads and the router bounded to two passes (``DETAILED_ROUTE_END_ITERATION=1``).
+It was stopped in the router by hand, 12 minutes into its first pass: the
+router held 15.3 GB and was growing by about 1 GB a minute, while a
+detailed routing run of the flow beside it held 24 GB. So there are no
+routed figures yet. The edits up to the router ran in full (21 minutes,
+4.2 GB)::
+
+   post_route_eco: before core_clk port registers 274, mean 316.1 ps, 313.4 to 337.3 ps at SS
+   post_route_eco: before fab_clk port registers 83, mean 318.3 ps, 310.0 to 343.2 ps at SS
+   post_route_eco: before hold WNS -0.24 ps at fast, 1 endpoints under 0 (u_packer/u_fifo/u_ram/u_ram/wd_in[48])
+   post_route_eco: port round 0, 39 clock nets with registers under 335.0 ps
+   post_route_eco: port_delay_0_3615396 BUFx3_ASAP7_75t_R ahead of 9 registers, 340.1 to 340.5 ps
+   post_route_eco: port round 1, 1 clock nets with registers under 335.0 ps
+   post_route_eco: 40 port delay cells
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   post_route_eco: capture hold, 56 endpoints under 5 ps at FF
+   post_route_eco: test mode round 1, 3 delay cells
+   post_route_eco: shift hold, 0 endpoints under 5 ps at FF
+   post_route_eco: capture hold, 0 endpoints under 5 ps at FF
+
+The capture mode endpoints were the input skid's spare data registers
+(1.7 to 5.0 ps, none under 0) and one spare flop's scan input. The round
+after moved one of them under 0 (-0.36 ps), because a net that has lost its
+wire reads as having none, which makes the path faster than it will be once
+routed. It got a second cell.
+
+==========================================  ====================  ==============================
+Figure at SS unless marked                  before (extracted)    after the edits, not routed
+==========================================  ====================  ==============================
+core_clk port registers (274)               313.4 to 337.3 ps,    337.1 to 344.6 ps (stage),
+                                            mean 316.1            337.1 to 341.9, mean 340.7 (1)
+fab_clk port registers (83)                 310.0 to 343.2 ps,    335.1 to 344.5 ps (stage),
+                                            mean 318.3            329.3 to 344.1, mean 333.6 (1)
+core_clk port registers at FF               197.8 to 220.9 ps     211.8 to 220.9 ps (1)
+fab_clk port registers at FF                185.3 to 203.7 ps     194.9 to 206.9 ps (1)
+latest sink, core_clk and fab_clk           346.2, 343.2 ps       346.2, 344.1 ps (1)
+setup WNS, functional                       +27.6 ps              +27.6 ps (2)
+hold WNS at FF, functional                  -0.24 ps, 1 endpoint  +5.0 ps (stage)
+hold at FF, shift and capture               -0.24 ps (sign-off)   none under 5 ps (stage)
+cells added                                 -                     40 port delay cells, 27 hold
+                                                                  buffers, 59 test mode cells
+==========================================  ====================  ==============================
+
+(1) ``scripts/check_clocks.tcl`` on the edited database, each corner alone.
+The 250 or so changed nets have no wire there, so those registers read
+3 to 11 ps early, and this is why fab_clk fails the window in that reading (its
+new leaves span up to 7 x 12 um). The stage's own reading gives them the
+placement estimate. The routed figures lie between the two and are what the
+check has to pass. (2) A trial session with the same port edits and hold
+repair on the same database.
+
+On the pass's final database before the ECO the check fails as it should::
+
+   check_clocks: SS core_clk ports 313.4 to 337.3 ps (earliest u_core_reset/u_sync/stage2$_DFF_P_, ...)
+   check_clocks: FAIL core_clk port registers 313.4 to 337.3 ps at SS, outside 335 to 350 ps
+   check_clocks: FAIL fab_clk port registers 310.0 to 343.2 ps at SS, outside 335 to 350 ps
+   check_clocks: FAILED
+
+The hold miss into the FIFO SRAM
+--------------------------------
+
+Global routing's repair left the path from the packer queue's
+``entries[3].entry[48]`` to the FIFO SRAM's ``wd_in[48]`` at +9.9 ps at FF
+on its own estimate. Extracted, it is at -0.24 ps. We timed it both ways in
+one session on the same netlist (global route on ``5_1_grt.odb``, then the
+pass's SPEF):
+
+=========================================  ===========  ==========
+At FF (ps)                                 estimate     extracted
+=========================================  ===========  ==========
+launch clock at the queue register         170.7        154.3
+OR4x1 driving ``queue_head[48]``           26.7         20.6
+BUFx2 ahead of the SRAM pin                31.2         28.9
+wire to ``wd_in[48]`` (M4 pin)             2.3          2.1
+SRAM clock pin                             207.1        190.0
+slack                                      +9.9         -0.24
+=========================================  ===========  ==========
+
+The clocks moved by 16 to 17 ps at both ends and cancel. The 10 ps were lost
+in the data path, on the 62 um net ``queue_head[48]`` from the queue's OR4x1
+(y = 48 um) up to the buffer beside the SRAM (y = 94 um), which the router
+ran on M5 (46 um) and M4 (15 um). The estimate gave it 11.1 fF of wire, the extraction
+7.8 fF: the platform's layer values for M4 and M5 in the estimate are about
+40% above the extracted capacitance. The lighter net speeds the OR4x1 by
+6.1 ps, and its slew (48 against 65 ps) speeds the buffer by 2.3 ps. The last
+wire to the SRAM pin on M4 is 2.3 fF both ways, since repair had put the
+buffer 12 um from the pin. So the 10 ps margin at global route was used up by
+one long upper-layer net behind a weak driver, not by the SRAM pin.
+
+Not done
+--------
+
+- The router run, and with it the routed figures, ``check_clocks.tcl`` on
+  the result and the sign-off groups slack, clocks and electrical. On this
+  layout the ECO's router does a whole pass over the design: 18 minutes of
+  pin access at 4 threads, 10% of the first pass in 9 minutes, and at least
+  15 GB. It needs a machine without another router run.
+- The fab_clk port leaves are wide enough that the wire on their new nets
+  decides whether they land inside the window. Only the routed run shows
+  how close it is.
