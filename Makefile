@@ -48,6 +48,7 @@ bench:
 	$(SIGNOFF) run signoff/vc1_vlc.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 include flow/flow.mk
+include eco/a1_flow.mk
 include eco/eco.mk
 
 # the README's test command, run by CI
