@@ -54,6 +54,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
+# One site each side of every cell leaves neighbouring pins room for their
+# M2 access (run R3 in runs/routing.rst: the router's first pass 23,110
+# violations against 25,763, the placer's congestion 1.07 against 1.27).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
@@ -72,13 +77,5 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
-# Detailed routing, first full pass: two router passes (iterations 0 and 1)
-# and no antenna repair after them, since each repair runs the router again.
-# An open-ended run does not end within a working session on this layout
-# (one pass takes about an hour at 8 threads and leaves 25,000 to 31,000
-# violations). The bound gives a routed database, a GDS and a whole
-# sign-off run with every class of violation on the table, and the router's
-# own report (5_route_drc.rpt) shows where they are. Lift both once the
-# layout routes clean.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs to its end, with antenna repair after it. On this
+# layout that takes longer than a working session (runs/routing.rst).
