@@ -42,7 +42,11 @@ routing), ``full_pass2.rst`` (the second, to GDS and the whole sign-off run),
 ``hold_buffers.rst`` (what the hold buffers after the tree repair, and the
 grouped scan stitch), ``clock_tree_small_gates.rst`` (no tree below gates
 of at most 16 registers), ``routing.rst`` (where the router's violations
-gather, runs R1 to R3).
+gather, runs R1 to R3), ``post_route_eco.rst`` (the post-route stage for
+the port registers' clock arrival and the last hold misses),
+``spare_map.rst`` (the spare groups and what revision A1 took from them).
+``stage_times_full_pass2.txt`` and ``stage_times_r1.txt`` give each flow
+step's wall time and peak memory (``scripts/stage_times.py``).
 
 ``layout_final.png`` is the final layout of ``full_pass2``, drawn by ``make
 picture`` (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``) with each

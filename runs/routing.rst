@@ -119,13 +119,40 @@ hold buffers at global route     97            136           131
 cells at global route            71,993        70,537        70,409
 fullest 10 um bin                94.0%         86.7%         85.2%
 global route, wall time          21 min        21 min        7 min
-router, first pass               25,763        not run       see below
+router, first pass               25,763        not run       23,110
+router, first pass, wall time    67.6 min      -             45.4 min
 ===============================  ============  ============  ============
 
-Wall times are with other runs on the machine. The guides' demand per bin
-is no lower in R3 (M2 at most 82%, M3 83%), so any gain there must come
-from pin access, which only the router shows. R3 went on to detailed
-routing with the router unbounded.
+Wall times are with other runs on the machine (R1's router shared it with
+two other routing runs, R3's with less). The guides' demand per bin is no
+lower in R3 (M2 at most 82%, M3 83%), so the gain has to come from pin
+access. The router's pin access took 1 minute in R3 against 7 in R1, and its
+first pass::
+
+   [INFO DRT-0199]   Number of violations = 23110.
+   eolKeepOut (M2) 6969, Recheck (M2) 4698, Short (M2) 1003, EOL (M2) 924
+   [INFO DRT-0267] cpu time = 05:39:14, elapsed time = 00:45:24, memory = 21844.23 (MB), peak = 23208.35 (MB)
+
+That is 10% fewer than R1, but M2 end-of-line keep-out fell only 5%
+(7,350 to 6,969), so padding is not the cure for the M2 clashes either.
+The padding went into the flow for its better timing (+14.7 ps at global
+route) and the placer's lower congestion figure. R3's router was left
+running into its second pass.
+
+Stage times
+-----------
+
+``stage_times_full_pass2.txt`` and ``stage_times_r1.txt`` list each flow
+step's wall time, CPU share and peak memory from the step logs
+(``scripts/stage_times.py``). The second full pass took 202 minutes from
+synthesis to GDS at 8 threads, 157 of them in the router bounded to two
+passes, at 26.6 GB peak; every other step stays under 3 GB. R1 took
+63 minutes to global route with other runs beside it. The capture and
+shift hold steps of the tree stage write no time line and are not listed.
+With the router's first two passes alone near 2.5 hours, the sign-off run
+near an hour and revision A1 after them, ``make signoff`` does not end
+within six hours on this machine until the router converges in far fewer
+passes.
 
 What is still open
 ------------------

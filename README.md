@@ -10,15 +10,19 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: not signed off.** `make signoff` runs from a clean checkout to GDS
-and the whole sign-off run (`runs/full_pass2.rst`). Its verdict is SIGNOFF
-FAIL: detailed routing is bounded to two router passes and leaves 3,483
-violations, which sign-off's routing, DRC and LVS checks see; the `scan_en`
-port and seven `scan_out` ports lack buffers (electrical); one hold path misses
-by 0.24 ps at FF; the comparison with the RTL ran out of memory beside the
-other checks (it passes alone on the same database); and the sign-off figures are not recorded yet.
-Setup, clocks, crossings, power, IR drop and all functional checks pass. Each
-failing check has its row in `signoff/pending`. See *Open items*.
+**Status: not signed off.** The last whole `make signoff` (`runs/full_pass2.rst`,
+RTL at 2be9271) ended SIGNOFF FAIL, with detailed routing bounded to two
+router passes. The bound is now lifted, but no routed run has converged
+within a working session yet: the router's first pass leaves about 25,000
+violations, two thirds of them short M2 wires at neighbouring pins
+(`runs/routing.rst`). Since that pass the scan chains keep each clock
+gate's flops together and the tree builder leaves gates of at most 16
+registers to their own buffer, which took the hold buffers after the tree
+from 7,536 to 2,528 and the FIFO tag registers' bins from 94% to 70% full
+(`runs/hold_buffers.rst`, `runs/clock_tree_small_gates.rst`). Revision A1
+is built as patches and scripts (`eco/`) but not yet on a final A0
+database. Each failing check has its row in `signoff/pending`. See *Open
+items*.
 
 ## RTL freeze
 
@@ -39,17 +43,20 @@ IR drop, for the same reason.
 |---|---|---|---|
 | core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.6 ps (sign-off, extracted) | `full_pass2` |
 | fab_clk setup at SS | 800 MHz (1250 ps) | met (same run) | `full_pass2` |
-| hold at FF | met in every mode | -0.24 ps on one path into the FIFO SRAM, every mode | `full_pass2` |
+| hold at FF | met in every mode | -0.24 ps on one path into the FIFO SRAM, every mode; the post-route stage's edits give +5.0 ps before routing | `full_pass2`, `post_route_eco` |
 | worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `full_pass2`) |
 | cells | about 50,000 (ceiling 100,000) | 66,270 synthesized, 76,215 placed in the final layout | `full_pass2` |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um) | `full_pass2` |
 | starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
 | SLVT share | at most 35% of cells | 23.2% of 76,068 cells in the final layout | `full_pass2` |
 | insertion delay | at most 350 ps, both clocks | core_clk 277.1 to 346.2 ps, fab_clk 298.5 to 343.2 ps at SS (extracted) | `full_pass2` |
-| port register skew | within 30 ps of the mean | core_clk 21.2 ps, fab_clk 24.9 ps at SS | `full_pass2` |
+| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | not met: core_clk 313.4 to 337.3 ps, fab_clk 310.0 to 343.2 ps at SS, extracted; the post-route stage that moves them is built but not yet through a routed run | `full_pass2`, `post_route_eco` |
 | static IR drop | 3% per rail | VDD 0.68%, VSS 0.56% | `full_pass2` |
 | spare cells | 2 to 3% of cell area, 20 um reach | 37 groups, 2.16% of cell area, 19.4 um worst | `full_pass2` |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass2` (sign-off coverage) |
-| routing, DRC, LVS | clean | 3,483 router violations, 135 shorts | `full_pass2` |
+| routing, DRC, LVS | clean | 3,483 router violations after two bounded passes, 135 shorts (`full_pass2`); with the bound lifted, 23,110 after the first pass, not converged | `full_pass2`, `routing` (R3) |
+| hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
+| `make signoff` wall time | six hours on this machine | not met: 202 minutes to GDS with the router bounded to two passes, then 45 minutes of sign-off | `full_pass2`, `routing` |
 
 ## Using it
 
@@ -60,14 +67,15 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, lock, bench through sign-off, flow to placement, early sign-off, floorplan check |
+| `make ci` | model tests, lock, four-state run, bench, mutants and faults through sign-off beside the flow to placement, then the early sign-off run |
 | `make sim` | the bench runs in Verilator, outside sign-off |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
 | `make flow-place` | synthesis to detailed placement |
 | `make signoff` | clean checkout to GDS, then sign-off and the own checks (clocks, scan shift, four-state run, floorplan on the placed and final design) |
-| `make views` | hand-off views of the final design in `build/orfs/views` |
-| `make picture` | layout picture of the final design (`runs/layout_final.png`) |
+| `make views` | hand-off views of the final design in `build/orfs/views/base` (`views-only` on an existing database, `views-check` reads each view back) |
+| `make picture` | unit-coloured layout picture with the routed wires (`runs/layout_final.png`); with `PICTURE_GUIDE` and `PICTURE_DRC` also the routing-pressure picture and the hottest 10 um bins |
+| `make a1-rtl`, `make a1-bench` | revision A1's RTL and bench (A0's with the patches in `eco/`) and its bench runs |
 
 ## Layout of the repository
 
@@ -95,28 +103,38 @@ sign-off.
 - The block is a third over the planned 50,000 cells at two lanes (see
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
-- Detailed routing is bounded to two router passes (`flow/config.mk`) so
-  that `make signoff` ends within a working day; the second pass left 3,483
-  violations (from 24,905), mostly M2 end-of-line keep-out, in the south band
-  (scan select logic, FIFO tag registers) and at the quantizer input logic.
-  The routing, DRC and LVS checks fail on them (`runs/full_pass2.rst`).
+- Detailed routing does not converge within a working session. The
+  router's first pass leaves about 23,000 to 26,000 violations, two thirds of
+  them short M2 wires at neighbouring pins; neither halving the hold buffers
+  (R1), leaving small clock gates to their own buffers (R2) nor one site of
+  placement padding (R3) changed that by more than 10% (`runs/routing.rst`).
+  The routing, DRC and LVS checks fail on what is left, and `make signoff`
+  does not end within six hours.
 - In the second full pass the `scan_en` port drove 325 loads with no buffer
-  (3.5 ns slew): the functional constraints hold it low, so the flow's repair
-  skips it, and the enable tree buffered only the flops' SE pins. Seven
-  `scan_out` ports met a flop with no buffer between. The enable tree now
-  takes every load of the port and the stitch gives each `scan_out` port a
-  buffer; on a placement run (`make ci-place`) the port drives two tree
-  buffers and every `scan_out` port a buffer, and the floorplan, constraint
-  and early sign-off checks pass. No routed pass has these changes yet.
-- One hold path into the FIFO SRAM's write data misses by 0.24 ps at FF.
+  and seven `scan_out` ports met a flop with no buffer between. The enable
+  tree now takes every load of the port and the stitch gives each `scan_out`
+  port a buffer; checked on a placement run, not yet through a routed pass.
+- One hold path into the FIFO SRAM's write data misses by 0.24 ps at FF, and
+  the port registers sit at 310 to 343 ps at SS where the quantizer and the
+  fabric port expect just under 350 ps. The post-route stage (`make
+  flow-eco`, `runs/post_route_eco.rst`) mends both on extracted wires; its
+  edits were run on the second pass's database, its routing was not.
 - Sign-off's comparison with the RTL was stopped for memory in the whole run
-  at 8 jobs; alone on the same final database it passed (6 of 6, 52 minutes). The
-  sign-off figures are not recorded (`runs/signoff.csv`) yet.
-- Clock insertion meets 350 ps with routed wires, with 3.8 ps to spare at
-  the latest core_clk sink (a bitplane `word_q` register).
-- Revision A1 (a metal-only change from the spare cells) is not done.
-  `make views` writes the hand-off views (GDS, abstract LEF, netlist, SPEF,
-  SDC, a Liberty model a corner); it has been tried only on a clock-tree
-  database with placement parasitics, not on the final database.
+  at 8 jobs; alone on the same final database it passed (6 of 6, 52 minutes).
+  `make signoff` now runs sign-off 4 groups at a time with the own checks
+  beside it, not yet tried in a whole run. The sign-off figures are not
+  recorded (`runs/signoff.csv`) yet.
+- Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
+  15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
+  The scripts have run only on the second pass's unfinished database: the
+  netlist is proven equal to the patched RTL, and no cell was added, moved
+  or removed, but 15 new VIA12 pads overhang their M1 pin bars, which the
+  GDS XOR below V1 and sign-off's frozen check both find. The escape mode 3
+  flag takes four spare flops, not the three first planned. `make signoff`
+  does not yet build A1 or run its sign-off.
+- `make views` and `make views-check` ran on the second pass's final
+  database (all 12 views read back within tolerance); the Liberty models
+  carry no derates, so hold into the neighbours is to be signed off flat
+  (`doc/integration.rst`).
 - Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
   20 in control logic; the survivors are listed in `runs/mutants.rst`.
