@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before the RTL was written, by
 readers who had no part in it and worked concrete cases through it. A second
-reading of the plan added the S cases. Each row gives the failing case, its
-severity, what the design does about it, and the bench run or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+reading of the plan added the S cases, and the T cases review changes to the
+clock tree and the scan chains made while closing the layout. Each row gives
+the failing case, its severity, what the design does about it, and the bench
+run or flow run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,28 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The registers are marked dont_touch before the flow's dead-logic
        removal, with the reason in the flow script.
      - floorplan check (kept registers), which failed on placement run 2
+   * - T1
+     - The tree builder no longer builds a tree below clock gates of at most
+       16 registers; the gate's own BUFx6f drives them. Their registers then
+       arrive earlier than the rest (placement estimate: core_clk spread 124
+       ps against 99), which moves hold and setup on every path into and out
+       of them, and the clock slew at those registers rests on one buffer.
+     - medium
+     - The functional repair times the new tree as it stands; its hold
+       buffers fell from 3,485 to 2,528 and setup after the tree stayed
+       positive (R2). Port registers keep their balance step and the
+       post-route stage.
+     - ``runs/clock_tree_small_gates.rst`` and ``runs/routing.rst`` (R2, R3
+       at global route); sign-off's clocks group (clock slew at TT) on a
+       routed run, not yet run
+   * - T2
+     - The scan chains are ordered by clock gate group within each strip
+       instead of by location alone. A chain could then jump between distant
+       groups, lengthening scan wires, or separate a synchronizer's first
+       stage from its second.
+     - low
+     - Groups follow the mean position of their members along the strip's
+       path, and the synchronizer pairs are put back in order after the
+       grouping, as before.
+     - ``make ci-place`` (floorplan and constraint checks) and the early
+       sign-off run on the new stitch; ``scripts/scan_shift.sh`` on a routed run, not yet run
