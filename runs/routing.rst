@@ -121,6 +121,8 @@ fullest 10 um bin                94.0%         86.7%         85.2%
 global route, wall time          21 min        21 min        7 min
 router, first pass               25,763        not run       23,110
 router, first pass, wall time    67.6 min      -             45.4 min
+router, second pass              19,163 at     -             3,085 in
+                                 half way                    59.5 min
 ===============================  ============  ============  ============
 
 Wall times are with other runs on the machine (R1's router shared it with
@@ -135,9 +137,18 @@ first pass::
 
 That is 10% fewer than R1, but M2 end-of-line keep-out fell only 5%
 (7,350 to 6,969), so padding is not the cure for the M2 clashes either.
-The padding went into the flow for its better timing (+14.7 ps at global
-route) and the placer's lower congestion figure. R3's router was left
-running into its second pass.
+R3's second pass ended at 3,085 violations in 59.5 minutes, where the
+second full pass's ended at 3,483 in 88 minutes: the two passes took 105
+minutes against 148, at 25.8 GB peak::
+
+   [INFO DRT-0199]   Number of violations = 3085.
+   eolKeepOut (M2) 1044, Metal Spacing (M3) 383, Recheck (M2) 282, EOL (M2) 203
+   [INFO DRT-0267] cpu time = 07:35:58, elapsed time = 00:59:29, memory = 23247.48 (MB), peak = 25838.07 (MB)
+
+The padding went into the flow for that, for its better timing (+14.7 ps
+at global route) and for the placer's lower congestion figure. R3's router
+was in its third pass when the working session ended, so how many passes
+it needs to converge is still unknown.
 
 Stage times
 -----------
@@ -149,7 +160,7 @@ synthesis to GDS at 8 threads, 157 of them in the router bounded to two
 passes, at 26.6 GB peak; every other step stays under 3 GB. R1 took
 63 minutes to global route with other runs beside it. The capture and
 shift hold steps of the tree stage write no time line and are not listed.
-With the router's first two passes alone near 2.5 hours, the sign-off run
+With the router's first two passes alone at 1.75 to 2.5 hours, the sign-off run
 near an hour and revision A1 after them, ``make signoff`` does not end
 within six hours on this machine until the router converges in far fewer
 passes.

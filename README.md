@@ -54,7 +54,7 @@ IR drop, for the same reason.
 | static IR drop | 3% per rail | VDD 0.68%, VSS 0.56% | `full_pass2` |
 | spare cells | 2 to 3% of cell area, 20 um reach | 37 groups, 2.16% of cell area, 19.4 um worst | `full_pass2` |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass2` (sign-off coverage) |
-| routing, DRC, LVS | clean | 3,483 router violations after two bounded passes, 135 shorts (`full_pass2`); with the bound lifted, 23,110 after the first pass, not converged | `full_pass2`, `routing` (R3) |
+| routing, DRC, LVS | clean | 3,483 router violations after two bounded passes, 135 shorts (`full_pass2`); R3: 23,110 after the first pass and 3,085 after the second (105 minutes), not converged | `full_pass2`, `routing` (R3) |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | `make signoff` wall time | six hours on this machine | not met: 202 minutes to GDS with the router bounded to two passes, then 45 minutes of sign-off | `full_pass2`, `routing` |
 
@@ -107,7 +107,9 @@ sign-off.
   router's first pass leaves about 23,000 to 26,000 violations, two thirds of
   them short M2 wires at neighbouring pins; neither halving the hold buffers
   (R1), leaving small clock gates to their own buffers (R2) nor one site of
-  placement padding (R3) changed that by more than 10% (`runs/routing.rst`).
+  placement padding (R3) changed that by more than 10%. With the padding the
+  second pass ended at 3,085 and the two passes took 105 minutes against 148
+  (`runs/routing.rst`).
   The routing, DRC and LVS checks fail on what is left, and `make signoff`
   does not end within six hours.
 - In the second full pass the `scan_en` port drove 325 loads with no buffer
