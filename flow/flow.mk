@@ -12,6 +12,10 @@ FLOW_OPENROAD := $(shell command -v openroad)
 FLOW_YOSYS := $(shell command -v yosys)
 # threads of each flow step; results repeat exactly only at a fixed count
 FLOW_THREADS ?= 8
+# Detailed routing and the post-route stage run alone on the machine, so they
+# take 14 of its 15 cores (at 8 the router's first two passes took 105 min,
+# run R3 in the routing record).
+FLOW_ROUTE_THREADS ?= 14
 
 # The platform's DONT_USE_CELLS is replaced whole, so it is repeated here.
 # DFFHQx4 has no scan twin: with it barred, flops map to DFFHQN.
@@ -114,7 +118,7 @@ flow-grt: flow-cts
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 flow-route: flow-grt
-	$(FLOW_WITH_SIZE) $(FLOW_ORFS) route
+	$(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route
 
 # Post-route ECO on extracted wires (post_route_eco.tcl): port register clock
 # arrival and the last hold misses. It reads the router's 5_3_fillcell.odb,
@@ -123,7 +127,7 @@ flow-route: flow-grt
 
 flow-eco: flow-route
 	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
-	    $(FLOW_WITH_SIZE) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/post_route_eco.tcl \
+	    $(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/post_route_eco.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco && \
 	    test -f $(FLOW_RESULTS)/5_4_eco.odb && \
 	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
