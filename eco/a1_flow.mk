@@ -11,6 +11,10 @@ A1_TIME = /usr/bin/time -f "$@: %e s, peak %M kB"
 # the changes, applied in this order
 A1_ECO_SCRIPTS = $(FLOW_PROJECT)/eco/a1_stall.tcl $(FLOW_PROJECT)/eco/a1_esc3.tcl
 
+# A0's final database, from the flow
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory flow-final
+
 # A1's RTL as its design.json lists it, sorted as the flow sorts rtl/*.v
 A1_RTL = $(shell $(PYTHON) -c "import json, os; print(' '.join(sorted(os.path.abspath(f) for f in json.load(open('$(A1_SRC)/design.json'))['files'])))")
 

@@ -203,24 +203,39 @@ flow-clocks:
 flow-scan:
 	$(FLOW_PROJECT)/scripts/scan_shift.sh
 
-# Clean checkout to GDS, then sign-off and the project's own checks: clock
-# insertion and port skew, scan shift, the four-state run, every mode's
-# constraints on the placed design, and the floorplan, scan, spare and Vt
-# checks on the placed and on the final design. The own checks run beside
-# the sign-off run, one after another, and all of them run; the target fails
-# if any failed. SIGNOFF_FLAGS takes --record or --release.
+# Clean checkout to GDS, then sign-off and the project's own checks, for A0
+# and then for revision A1 on A0's final database. A1's synthesis runs
+# beside A0's flow. SIGNOFF_FLAGS takes --record or --release, for both.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = $(FLOW_PROJECT)/build/signoff
+
+.PHONY: signoff-a0 signoff-a1
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory a1-synth >$(SIGNOFF_LOGS)/a1_synth.log 2>&1 & a1_synth=$$!; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	wait $$a1_synth || { status=1; echo "signoff: A1's synthesis failed, see $(SIGNOFF_LOGS)/a1_synth.log"; }; \
+	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	exit $$status
+
+# A0: the own checks are clock insertion and port skew, scan shift, the
+# four-state run, every mode's constraints on the placed design, and the
+# floorplan, scan, spare and Vt checks on the placed and on the final
+# design. They run one after another beside the sign-off run, all of them
+# run, and the target fails if any failed.
 #
 # Sign-off runs 4 groups at a time. At 8 its comparison with the RTL (Yosys,
 # the largest of its tools) was killed for memory beside the other groups,
 # and the own checks need about 3 GB beside it.
 SIGNOFF_CONFIG ?= signoff/vc1_vlc.toml
-SIGNOFF_OUT ?= $(FLOW_PROJECT)/build/signoff/full
-SIGNOFF_JOBS ?= 4
-SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_LOG = $(FLOW_PROJECT)/build/signoff/own_checks.log
+SIGNOFF_OUT ?= $(SIGNOFF_LOGS)/full
+SIGNOFF_OWN_LOG = $(SIGNOFF_LOGS)/own_checks.log
 
-signoff: flow-final
-	cd $(FLOW_PROJECT) && mkdir -p $(dir $(SIGNOFF_OWN_LOG)) && status=0; \
+signoff-a0: flow-final
+	cd $(FLOW_PROJECT) && mkdir -p $(SIGNOFF_LOGS) && status=0; \
 	( own=0; \
 	  openroad -no_init -exit scripts/check_clocks.tcl || own=1; \
 	  scripts/scan_shift.sh || own=1; \
@@ -232,4 +247,16 @@ signoff: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	wait $$own_checks || { status=1; echo "signoff: an own check failed, see $(SIGNOFF_OWN_LOG)"; }; \
 	grep -E 'check_clocks: (PASSED|FAILED)|SCAN (PASS|FAIL)|XCHECK (PASS|FAIL)|check_floorplan' $(SIGNOFF_OWN_LOG); \
+	exit $$status
+
+# A1: the ECO on A0's final database, its sign-off, the XOR below V1 and
+# the spare map
+A1_SIGNOFF_CONFIG ?= signoff/vc1_vlc_a1.toml
+A1_SIGNOFF_OUT ?= $(SIGNOFF_LOGS)/a1
+
+signoff-a1: a1-eco
+	cd $(FLOW_PROJECT) && status=0; \
+	$(SIGNOFF) run $(A1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(A1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory a1-xor || status=1; \
+	$(MAKE) --no-print-directory a1-spares || status=1; \
 	exit $$status

@@ -72,7 +72,7 @@ sign-off.
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
 | `make flow-place` | synthesis to detailed placement |
-| `make signoff` | clean checkout to GDS (with the post-route stage, `make flow-eco`), then sign-off at 4 groups a time and beside it the own checks (clocks, scan shift, four-state run, constraints, floorplan on the final design); `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff` | clean checkout to GDS (with the post-route stage, `make flow-eco`), then sign-off at 4 groups a time and beside it the own checks (clocks, scan shift, four-state run, constraints, floorplan on the final design); then revision A1 on A0's final database (synthesized beside A0's flow), its sign-off, the GDS XOR below V1 and the spare map; `SIGNOFF_FLAGS=--record` or `--release` applies to both (`make signoff-a0` and `make signoff-a1` run one revision) |
 | `make views` | hand-off views of the final design in `build/orfs/views/base` (`views-only` on an existing database, `views-check` reads each view back) |
 | `make picture` | unit-coloured layout picture with the routed wires (`runs/layout_final.png`); with `PICTURE_GUIDE` and `PICTURE_DRC` also the routing-pressure picture and the hottest 10 um bins |
 | `make a1-rtl`, `make a1-bench` | revision A1's RTL and bench (A0's with the patches in `eco/`) and its bench runs |
