@@ -139,9 +139,10 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        350 ps. The integration notes state the target.
      - ``scripts/check_clocks.tcl`` fails outside that window; in the second
        full pass it failed (core_clk 313.4 to 337.3 ps, fab_clk 310.0 to
-       343.2 ps). The stage's edits bring them to 337.1 to 344.6 ps and 335.1
-       to 344.5 ps before routing (``runs/post_route_eco.rst``); no routed run
-       has had the stage yet, so the row stays open
+       343.2 ps). Through the stage on run R3, routed and extracted, fab_clk
+       landed at 337.1 to 347.1 ps but core_clk at 340.5 to 357.6 ps, over
+       350 ps (``runs/post_route_eco.rst``), so the row stays open until the
+       stage measures again after its routing
    * - S4
      - An asynchronously asserted reset changed ``f_tvalid`` inside the
        fabric's setup window.

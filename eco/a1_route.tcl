@@ -166,28 +166,11 @@ if {[llength [$block getInsts]] != $start_cells} {
     error "a1: the changes added or removed cells"
 }
 
-# The router's patches (RECT) of every net, from a DEF of the block: the wire
-# path iterator does not give them.
-set patch_def $::env(RESULTS_DIR)/6_0_eco_held.def
-write_def $patch_def
-set patches {}
-set stream [open $patch_def]
-while {[gets $stream line] >= 0} {
-    if {[string match "NETS *" $line]} break
-}
-while {[gets $stream line] >= 0} {
-    if {[string match "END NETS*" $line]} break
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-        set net_name $name
-    }
-    if {[string first RECT $line] < 0} continue
-    if {![regexp {(?:NEW|ROUTED|FIXED|COVER) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
-        error "a1: unread patch of $net_name: $line"
-    }
-    dict lappend patches $net_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-}
-close $stream
-file delete $patch_def
+# The router's patches of every net, and the routing of the touched nets
+# with every other net held (flow/eco_route.tcl)
+source [file join [file dirname [file normalize [info script]]] .. flow eco_route.tcl]
+eco_route::read_patches $::env(RESULTS_DIR)/6_0_eco_held.def
+set patches $eco_route::patches
 
 # M1 stays as A0 left it. Each M1 shape of a touched net's wire (the M1
 # landing of a VIA12, or a patch) is noted with the pin under it, so that it
@@ -269,151 +252,18 @@ foreach name $touched {
 puts "a1: [llength $touched] nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1.rpt
 
-# Every other routed net is held. The router would otherwise rip up and route
-# the whole block again (23.7 GB and a fifth of its first pass in 19 minutes
-# at 4 threads on this layout), so each such net's wire is detached and its
-# shapes, patches too, are drawn as special wiring, which the router leaves
-# alone; the wires go back after routing.
-proc a1_hold {net patches} {
-    set tech [ord::get_db_tech]
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set point [$path_shape cget -point]
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-        }
-    }
-    foreach patch $patches {
-        lassign $patch layer x0 y0 x1 y1
-        set tech_layer [$tech findLayer $layer]
-        if {$tech_layer eq "NULL"} {
-            error "a1: patch of [$net getName] on unknown layer $layer"
-        }
-        odb::dbSBox_create $swire $tech_layer $x0 $y0 $x1 $y1 NONE
-    }
-
-    # the router checks every guide against its net's pins, so the guides go too
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set via_layer [$guide getViaLayer]
-        lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    return [list $wire $guides]
-}
-
-proc a1_release {net held} {
-    set tech [ord::get_db_tech]
-    lassign $held wire guides
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
-        set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
-        set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $new setIsJumper $jumper
-        $new setIsConnectedToTerm $term
-    }
-}
-
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set net_patches [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
-    dict set held $name [a1_hold $net $net_patches]
-}
-puts "a1: [dict size $held] nets held, [dict size $patches] of them with patches"
-
-# A0's stored pin access points go: the router finds them again for the
-# nets it routes, and writing them back over the held nets' stored ones
-# crashed it (dbITerm::setAccessPoint).
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-}
-foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-}
-foreach master [[ord::get_db] getLibs] {
-    foreach cell [$master getMasters] {
-        foreach mterm [$cell getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                for {set index [expr {[llength [$mpin getPinAccess]] - 1}]} {$index >= 0} {incr index -1} {
-                    $mpin clearPinAccess $index
-                }
-            }
-        }
-    }
-}
-
-# Detailed routing. It can stop with DRT-1231 on a pin without an access
-# point, on a net that was not touched; that net loses its wire too and the
-# router runs again.
-# New VIA12s must land inside their M1 pins, to leave M1 as it is.
+# Every other routed net is held, since the router would otherwise rip up
+# and route the whole block again (23.7 GB and a fifth of its first pass in
+# 19 minutes at 4 threads on this layout). New VIA12s must land inside
+# their M1 pins, to leave M1 as it is.
+eco_route::hold_routed
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} break
-    if {$message ne "DRT-1231" || $attempt == 4} {
-        error "a1: detailed routing stopped: $message"
-    }
-    set stream [open $route_log]
-    set lines [split [read $stream] \n]
-    close $stream
-    set count 0
-    foreach line $lines {
-        if {![string match *DRT-1231* $line]} continue
-        foreach word [regexp -all -inline {[^ ()]+/[^ ()]+} $line] {
-            set iterm [$block findITerm [string trimright $word .,]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            set name [$net getName]
-            if {[dict exists $held $name]} {
-                a1_release $net [dict get $held $name]
-                dict unset held $name
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr count
-            }
-        }
-    }
-    if {!$count} {
-        error "a1: DRT-1231 named no routed net"
-    }
-    puts "a1: DRT-1231, $count more nets lose their wires"
-}
-
-dict for {name entry} $held {
-    a1_release [$block findNet $name] $entry
-}
+eco_route::route 6_0_eco $route_args
+eco_route::release_all
 
 # M1 landings of A0 that the new routing does not repeat are drawn again as
 # M1 patches on the net of the pin under them

@@ -95,6 +95,25 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slew on the extracted wires. On run R3 sign-off found 125 pins over the
+# 0.32 ns limit, the clock gates' test enables of two bitplane planes among
+# them (0.47 ns at SS), where the estimates at global route had met it.
+repair_design -verbose
+
+# Scan inputs with no buffer at their port: a port that meets a flop's scan
+# input directly takes the input's hold miss (scan_in[6], -17.8 ps at FF on
+# R3) and fails sign-off's port buffer rule.
+set port_index 0
+foreach port [get_ports scan_in*] {
+    set net [get_nets [get_name $port]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins $loads \
+        -buffer_name scan_in_buffer_$port_index -net_name scan_in_buffer_$port_index
+    puts "post_route_eco: [get_name $port] buffered ahead of [llength $loads] loads"
+    incr port_index
+}
+
 # Port registers into 335 to 350 ps at SS. The smallest step that one delay
 # cell gives is about 15 ps (a BUFx6f SLVT ahead of a leaf of nine
 # registers), so the window is 15 ps wide: a register just under it can
@@ -272,34 +291,19 @@ for {set round 0} {$round < 3} {incr round} {
     eco_legalize
 }
 
-# Routing of the changed nets. The router can stop with DRT-1231 on a pin
-# without an access point, on a net that was not touched: that net loses
-# its wire too and the router runs again.
+# Routing of the changed nets alone, every other net held as it was
+# (eco_route.tcl)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route::read_patches $::env(RESULTS_DIR)/5_4_eco_held.def
+eco_route::hold_routed
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} break
-    if {$message ne "DRT-1231" || $attempt == 3} {
-        error "post_route_eco: detailed routing stopped: $message"
-    }
-    set handle [open $route_log]
-    set text [read $handle]
-    close $handle
-    foreach line [split $text "\n"] {
-        if {![string match *DRT-1231* $line]} continue
-        foreach word [regexp -all -inline {[^ ()]+/[^ ()]+} $line] {
-            set iterm [$block findITerm [string trimright $word .,]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-            }
-        }
-    }
-}
+eco_route::route_clean 5_4_eco $route_args
+eco_route::release_all
 if {![design_is_routed]} {
     error "post_route_eco: nets left unrouted"
 }

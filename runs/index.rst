@@ -20,6 +20,7 @@ full_pass2         sign-off (2)         +27.6       0           -0.2         0  
 R1                 detailed route (3)   +1.1        0           +10.0        0         n/r    10,612.6 (std cells)
 R2                 global route         +2.7        0           +9.9         0         -      10,444.3 (std cells)
 R3                 detailed route (4)   +14.7       0           +7.5         0         n/r    10,434.5 (std cells)
+R3 routed          sign-off (5)         +27.3       0           -20.9        0         0      10,435 (std cells)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -29,7 +30,10 @@ DRC the router's count after its two bounded passes. (3) R1 to R3 are flow
 runs of this session's changes, one at a time (``routing.rst``); slack, hold
 and overflow are the global route's, area the cells at global route. R1's
 router was stopped in its second pass. (4) see ``routing.rst`` for how far
-its router came.
+its router came. (5) R3's global-route database routed to the end at 14
+threads, then the final steps without the post-route stage; sign-off's
+slack with extracted wires (setup at SS, hold at FF), DRC the router's count
+(``routing.rst``, "R3 routed to the end").
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -45,8 +49,8 @@ of at most 16 registers), ``routing.rst`` (where the router's violations
 gather, runs R1 to R3), ``post_route_eco.rst`` (the post-route stage for
 the port registers' clock arrival and the last hold misses),
 ``spare_map.rst`` (the spare groups and what revision A1 took from them).
-``stage_times_full_pass2.txt`` and ``stage_times_r1.txt`` give each flow
-step's wall time and peak memory (``scripts/stage_times.py``).
+``stage_times_full_pass2.txt``, ``stage_times_r1.txt`` and
+``stage_times_r3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 
 ``layout_final.png`` is the final layout of ``full_pass2``, drawn by ``make
 picture`` (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``) with each

@@ -132,14 +132,55 @@ wire to the SRAM pin on M4 is 2.3 fF both ways, since repair had put the
 buffer 12 um from the pin. So the 10 ps margin at global route was used up by
 one long upper-layer net behind a weak driver, not by the SRAM pin.
 
+Through a routed run (R3)
+-------------------------
+
+The stage ran on R3's routed database (``routing.rst``) at 14 threads. Its
+first routing attempt used a plain ``detailed_route`` on the edited
+database, and the router took the whole block up again: 868,098 violations
+at 40% of its first pass after 10 minutes and 31 GB, so a second full
+routing of two hours. It was stopped. The stage now routes its changes with
+every other net held as special wiring (``flow/eco_route.tcl``, the method
+of revision A1's routing): 217 nets to route against 68,899 held. Five M2
+shorts against held wires then stayed from the router's fourth pass to its
+26th, so the first round stops after 8 passes, and the nets named in the
+markers are released, given new guides by a global route of the unheld
+nets (with the router's pin access first; restored guides and guides
+without it missed pins, DRT-0218) and routed again::
+
+   eco_route: 68899 nets held, 217 to route
+   eco_route: round 1, markers on 10 nets, 5 of them released
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage buffered ``scan_in[0]`` and ``scan_in[6]``, ``repair_design``
+found 2 nets over the slew limit (4 buffers), 44 port delay cells went in,
+42 hold buffers in the functional mode and 24 for the test modes. The whole
+stage took 33 minutes (13:44 to 14:17, with a sign-off run beside it).
+
+=================================  ======================  ======================
+R3, extracted, at SS               before the stage        after the stage
+=================================  ======================  ======================
+core_clk port registers            299.7 to 332.8 ps       340.5 to 357.6 ps
+fab_clk port registers             308.9 to 337.4 ps       337.1 to 347.1 ps
+latest core_clk sink               334.5 ps                357.6 ps
+setup WNS                          +27.3 ps                +13.4 ps
+hold WNS at FF (func)              -17.4 ps, 2 endpoints   -1.2 ps, 3 endpoints
+=================================  ======================  ======================
+
+So fab_clk lands in its window, but core_clk overshoots: its latest port
+registers went over 350 ps, by up to 7.6 ps. The delay cells were chosen
+on the placement estimate of their new leaf nets with 3 ps left for wire,
+so those nets most likely routed heavier than estimated; this has not been
+traced register by register. The later capture clock also took the
+hold of three input skid registers just under zero (``spare_data[26]``,
+-1.2 ps). Both want a second, extracted round in the stage: measure the
+routed arrivals again, step the delay cells down where a register is over
+350 ps, and repair hold on the extracted wires before the last routing.
+
 Not done
 --------
 
-- The router run, and with it the routed figures, ``check_clocks.tcl`` on
-  the result and the sign-off groups slack, clocks and electrical. On this
-  layout the ECO's router does a whole pass over the design: 18 minutes of
-  pin access at 4 threads, 10% of the first pass in 9 minutes, and at least
-  15 GB. It needs a machine without another router run.
+- The second extracted round above; sign-off has not yet run on the stage's
+  result as a whole.
 - The fab_clk port leaves are wide enough that the wire on their new nets
-  decides whether they land inside the window. Only the routed run shows
-  how close it is.
+  decides whether they land inside the window; on R3 they did.

@@ -165,6 +165,77 @@ near an hour and revision A1 after them, ``make signoff`` does not end
 within six hours on this machine until the router converges in far fewer
 passes.
 
+R3 routed to the end
+--------------------
+
+R3's router was started again from its global-route database, alone on
+the machine at 14 threads (``FLOW_ROUTE_THREADS``, commit f929afb), with
+the bound lifted and antenna repair after it. The steps up to global route
+are those of commit 7e7b608. The first two passes gave the same counts as
+at 8 threads, and the third cleared almost everything:
+
+======  =================  ==========  =====================
+Pass    violations after   wall time   peak memory
+======  =================  ==========  =====================
+0       23,110             24.5 min    25.3 GB
+1       3,085              39.4 min    28.3 GB
+2       2,386              26.7 min    28.3 GB
+3       84                 16.2 min    28.3 GB
+4       4                  3.0 min     28.3 GB
+5       4                  0.7 min     28.3 GB
+6       0                  6.1 min     28.3 GB
+======  =================  ==========  =====================
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 21:59:46, elapsed time = 01:56:46, memory = 22867.80 (MB), peak = 28332.03 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+So the router converges on this placement in seven passes and just under
+two hours at 14 threads, and the crowding at M2 costs time in the first
+three passes only.
+
+Sign-off on R3
+--------------
+
+The routed database went through the final steps without the post-route
+stage, and one whole sign-off run at 4 groups took 80 minutes beside the
+post-route stage's trials (``signoff run signoff/vc1_vlc.toml -j 4`` on a
+copy of the build; the lock was not compared there)::
+
+   SIGNOFF FAIL vc1_vlc (not signed off): 22 passed; failed: rtl, routing, drc, lvs; open: slack, electrical, record
+   figures: setup_slack_ns=0.027291 hold_slack_ns=-0.020887 cell_area_um2=10435 wire_length_um=4.8184e+05 power_mw=74.237
+
+``routing``, ``drc``, ``lvs`` and ``rtl`` failed only on their pending rows,
+under which nothing failed any more ("remove the row"), so the router's
+violations, the deck's markers and the shorts of the second full pass are
+gone, and the comparison with the RTL passed at 4 groups (4052 s). What
+stays open:
+
+==========  ====================================================================
+Check       Items
+==========  ====================================================================
+slack       hold -20.9 ps at FF, ``scan_in[6]`` to the scan input of FIFO tag
+            register 104, 2 to 3 endpoints in each mode and corner; setup
+            +27.3 ps
+electrical  125 pins over the 0.32 ns slew limit: 94 on spare group 35's tie
+            net (one TIELOx1 for 107 inputs spread over 30 um near the top
+            edge, 0.44 ns at FF) and 32 test enables of the bitplane row gates
+            of planes 0 and 3 (0.47 ns at SS); ``scan_in[0]`` and
+            ``scan_in[6]`` reach a flop with no buffer
+record      ``runs/signoff.csv`` not written (no ``--record`` run)
+==========  ====================================================================
+
+The hold miss and the two ports have one cause: two chains start at a
+flop whose scan input is wired straight to its port, so nothing between
+them can take the hold buffers or meet the port buffer rule. The
+post-route stage now buffers such ports, runs ``repair_design`` on the
+extracted wires and repairs hold. The tie net needs more than one tie cell
+a group, which is a change of the spare cells ahead of placement, and
+``repair_design`` leaves it alone (it is ``dont_touch``).
+
 What is still open
 ------------------
 

@@ -10,19 +10,21 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: not signed off.** The last whole `make signoff` (`runs/full_pass2.rst`,
-RTL at 2be9271) ended SIGNOFF FAIL, with detailed routing bounded to two
-router passes. The bound is now lifted, but no routed run has converged
-within a working session yet: the router's first pass leaves about 25,000
-violations, two thirds of them short M2 wires at neighbouring pins
-(`runs/routing.rst`). Since that pass the scan chains keep each clock
-gate's flops together and the tree builder leaves gates of at most 16
-registers to their own buffer, which took the hold buffers after the tree
-from 7,536 to 2,528 and the FIFO tag registers' bins from 94% to 70% full
-(`runs/hold_buffers.rst`, `runs/clock_tree_small_gates.rst`). Revision A1
-is built as patches and scripts (`eco/`) but not yet on a final A0
-database. Each failing check has its row in `signoff/pending`. See *Open
-items*.
+**Status: not signed off.** Run R3's layout now routes clean: its router
+converged in seven passes and 117 minutes at 14 threads, and one whole
+sign-off run on it passed routing, DRC, LVS and the comparison with the RTL
+(`runs/routing.rst`, "R3 routed to the end" and "Sign-off on R3"). It ended
+SIGNOFF FAIL only because those checks' pending rows had nothing left under
+them; the open misses are a hold miss of -20.9 ps at FF from the port
+`scan_in[6]`, 125 pins over the slew limit (a spare group's tie net and the
+test enables of two bitplane planes' row gates) and two scan input ports
+without a buffer. That database had not been through the post-route stage,
+which now buffers those ports, repairs slew and hold on the extracted wires
+and routes its changes with every other net held. No whole `make signoff`
+has run from a clean checkout since the router converged, so
+`runs/signoff.csv` is not written. Revision A1 is built as patches and
+scripts (`eco/`) but not yet on a converged A0 database. Each miss has its
+row in `signoff/pending`. See *Open items*.
 
 ## RTL freeze
 
@@ -41,22 +43,22 @@ IR drop, for the same reason.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.6 ps (sign-off, extracted) | `full_pass2` |
+| core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.3 ps on R3 (sign-off, extracted); +13.4 ps after the post-route stage (the stage's own timing) | `routing` (R3), `post_route_eco` |
 | fab_clk setup at SS | 800 MHz (1250 ps) | met (same run) | `full_pass2` |
-| hold at FF | met in every mode | -0.24 ps on one path into the FIFO SRAM, every mode; the post-route stage's edits give +5.0 ps before routing | `full_pass2`, `post_route_eco` |
+| hold at FF | met in every mode | not met on R3 without the post-route stage: -20.9 ps, `scan_in[6]` into a FIFO tag register's scan input, 2 to 3 endpoints in each mode; after the stage -1.2 ps on three input skid registers (the stage's own extracted timing, func mode) | `routing` (R3), `post_route_eco` |
 | worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `full_pass2`) |
 | cells | about 50,000 (ceiling 100,000) | 66,270 synthesized, 76,215 placed in the final layout | `full_pass2` |
 | die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um) | `full_pass2` |
 | starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
 | SLVT share | at most 35% of cells | 23.2% of 76,068 cells in the final layout | `full_pass2` |
-| insertion delay | at most 350 ps, both clocks | core_clk 277.1 to 346.2 ps, fab_clk 298.5 to 343.2 ps at SS (extracted) | `full_pass2` |
-| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | not met: core_clk 313.4 to 337.3 ps, fab_clk 310.0 to 343.2 ps at SS, extracted; the post-route stage that moves them is built but not yet through a routed run | `full_pass2`, `post_route_eco` |
-| static IR drop | 3% per rail | VDD 0.68%, VSS 0.56% | `full_pass2` |
+| insertion delay | at most 350 ps, both clocks | met on R3 before the post-route stage (latest sinks core_clk 334.5 ps, fab_clk 345.3 ps at SS, extracted); not met after it, core_clk 357.6 ps | `routing` (R3), `post_route_eco` |
+| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | not met on R3: core_clk 299.7 to 332.8 ps and fab_clk 308.9 to 337.4 ps before the post-route stage, core_clk 340.5 to 357.6 ps and fab_clk 337.1 to 347.1 ps after it (extracted at SS) | `routing` (R3), `post_route_eco` |
+| static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% on R3 (estimate, SRAMs at their typical view) | `routing` (R3) |
 | spare cells | 2 to 3% of cell area, 20 um reach | 37 groups, 2.16% of cell area, 19.4 um worst | `full_pass2` |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass2` (sign-off coverage) |
-| routing, DRC, LVS | clean | 3,483 router violations after two bounded passes, 135 shorts (`full_pass2`); R3: 23,110 after the first pass and 3,085 after the second (105 minutes), not converged | `full_pass2`, `routing` (R3) |
+| routing, DRC, LVS | clean | clean on R3: 0 router violations after seven passes (117 min at 14 threads), 0 deck markers beyond the stock ones, 0 shorts and 0 opens of 69,082 nets | `routing` (R3) |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
-| `make signoff` wall time | six hours on this machine | not met: 202 minutes to GDS with the router bounded to two passes, then 45 minutes of sign-off | `full_pass2`, `routing` |
+| `make signoff` wall time | six hours on this machine | not met, estimated: on R3 the steps before routing about 60 min, the router 117 min, the post-route stage about 40 min and A0's sign-off 80 min at 4 groups, with A1 and its sign-off after them | `routing` (R3) |
 
 ## Using it
 
@@ -103,29 +105,26 @@ sign-off.
 - The block is a third over the planned 50,000 cells at two lanes (see
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
-- Detailed routing does not converge within a working session. The
-  router's first pass leaves about 23,000 to 26,000 violations, two thirds of
-  them short M2 wires at neighbouring pins; neither halving the hold buffers
-  (R1), leaving small clock gates to their own buffers (R2) nor one site of
-  placement padding (R3) changed that by more than 10%. With the padding the
-  second pass ended at 3,085 and the two passes took 105 minutes against 148
-  (`runs/routing.rst`).
-  The routing, DRC and LVS checks fail on what is left, and `make signoff`
-  does not end within six hours.
-- In the second full pass the `scan_en` port drove 325 loads with no buffer
-  and seven `scan_out` ports met a flop with no buffer between. The enable
-  tree now takes every load of the port and the stitch gives each `scan_out`
-  port a buffer; checked on a placement run, not yet through a routed pass.
-- One hold path into the FIFO SRAM's write data misses by 0.24 ps at FF, and
-  the port registers sit at 310 to 343 ps at SS where the quantizer and the
-  fabric port expect just under 350 ps. The post-route stage (`make
-  flow-eco`, `runs/post_route_eco.rst`) mends both on extracted wires; its
-  edits were run on the second pass's database, its routing was not.
-- Sign-off's comparison with the RTL was stopped for memory in the whole run
-  at 8 jobs; alone on the same final database it passed (6 of 6, 52 minutes).
-  `make signoff` now runs sign-off 4 groups at a time with the own checks
-  beside it, not yet tried in a whole run. The sign-off figures are not
-  recorded (`runs/signoff.csv`) yet.
+- Detailed routing converges: R3's router took seven passes and 117 minutes
+  at 14 threads to 0 violations, and sign-off passed routing, DRC and LVS
+  on it (`runs/routing.rst`). The first three passes take nearly all of
+  that, because of short M2 wires at neighbouring pins.
+- On R3 without the post-route stage, hold missed by 20.9 ps at FF where two
+  scan chains start at a flop wired straight to its `scan_in` port, those
+  two ports failed the port buffer rule, and 125 pins were over the slew
+  limit: 94 on spare group 35's tie net (one tie cell for 107 inputs spread
+  over 30 um) and 32 test enables of the bitplane row gates. The port
+  registers sat at 299.7 to 337.4 ps at SS. The post-route stage (`make
+  flow-eco`, `runs/post_route_eco.rst`) buffers the ports and repairs slew
+  and hold on the extracted wires, moves the port registers into their
+  window and routes its changes with every other net held; it has not yet
+  been through a whole sign-off run. The tie net needs more tie cells a
+  group.
+- Sign-off at 4 groups took 80 minutes on R3, with the comparison with the
+  RTL passing in 68 minutes. The sign-off figures are not recorded
+  (`runs/signoff.csv`) yet, since no whole `make signoff` from a clean
+  checkout has run since the router converged, and `make signoff` with
+  revision A1 is estimated above six hours.
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
   The scripts have run only on the second pass's unfinished database: the
