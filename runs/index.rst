@@ -48,7 +48,8 @@ grouped scan stitch), ``clock_tree_small_gates.rst`` (no tree below gates
 of at most 16 registers), ``routing.rst`` (where the router's violations
 gather, runs R1 to R3), ``post_route_eco.rst`` (the post-route stage for
 the port registers' clock arrival and the last hold misses),
-``spare_map.rst`` (the spare groups and what revision A1 took from them).
+``spare_map.rst`` (the spare groups and what revision A1 took from them,
+on R3), ``a1_r3.rst`` (revision A1 on R3's final database).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt`` and
 ``stage_times_r3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 

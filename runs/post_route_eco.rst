@@ -177,6 +177,22 @@ hold of three input skid registers just under zero (``spare_data[26]``,
 routed arrivals again, step the delay cells down where a register is over
 350 ps, and repair hold on the extracted wires before the last routing.
 
+Sign-off's groups slack, electrical and clocks on the stage's result
+(after the final steps, ``--only slack,electrical,clocks``)::
+
+   OPEN  electrical   10 of 19 items passed, 546 s
+   OPEN  slack        51 of 54 items passed, 549 s
+   fail hold/func/FF: -0.001161 ns (at least 0), q_tdata[26] to u_input/u_skid/spare_data[26]$_DFF_P_/D; 3 of 26026 endpoints miss
+   fail hold/shift/FF: -0.004143 ns (at least 0), q_tdata[26] to u_input/u_skid/spare_data[26]$_DFF_P_/D; 7 of 26029 endpoints miss
+
+The port buffer rule now passes, and hold went from -20.9 to -4.1 ps
+(test modes) and -1.2 ps (func). The slew misses are unchanged at 125
+pins: the bitplane row gates' test enables hang on ``scan_en``, which every
+mode's constraints hold constant by case analysis, so ``repair_design`` in
+the stage's session saw no transition on them, while sign-off judges their
+slew all the same. The stage has to repair slew with the case analysis on
+``scan_en`` lifted for that step. The tie net of spare group 35 is the rest.
+
 Not done
 --------
 

@@ -127,12 +127,13 @@ sign-off.
   revision A1 is estimated above six hours.
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
-  The scripts have run only on the second pass's unfinished database: the
-  netlist is proven equal to the patched RTL, and no cell was added, moved
-  or removed, but 15 new VIA12 pads overhang their M1 pin bars, which the
-  GDS XOR below V1 and sign-off's frozen check both find. The escape mode 3
-  flag takes four spare flops, not the three first planned. `make signoff`
-  does not yet build A1 or run its sign-off.
+  On R3's final database (`runs/a1_r3.rst`) the stall change took one
+  spare cell and the escape mode 3 flag 21, no cell was added, moved or
+  removed, and the 37 touched nets routed clean in 7 minutes with every
+  other net held. The GDS XOR below V1 still finds 13 new VIA12 pads
+  overhanging their M1 pin bars, and sign-off's frozen check lists 35 M1
+  changes. `make signoff` now builds A1 after A0 and runs its sign-off, the
+  XOR and the spare map; A1's whole sign-off has not run yet.
 - `make views` and `make views-check` ran on the second pass's final
   database (all 12 views read back within tolerance); the Liberty models
   carry no derates, so hold into the neighbours is to be signed off flat
