@@ -228,8 +228,8 @@ proc eco_route::marker_nets {report} {
 # The routing, then up to two more rounds while markers are left. A held
 # net that a marker names cannot move, so it is released and routed again
 # with the others that the marker names. The rounds before the last stop
-# after 8 passes: on the post-route stage's first run, five M2 shorts against
-# held wires stayed from the fourth pass to the 26th.
+# after 8 passes: on the post-route stage's first run, 5 to 11 M2 shorts
+# against held wires stayed from the fourth pass to the 26th.
 proc eco_route::route_clean {stem route_args} {
     variable held
     set block [ord::get_db_block]

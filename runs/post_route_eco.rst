@@ -141,9 +141,9 @@ database, and the router took the whole block up again: 868,098 violations
 at 40% of its first pass after 10 minutes and 31 GB, so a second full
 routing of two hours. It was stopped. The stage now routes its changes with
 every other net held as special wiring (``flow/eco_route.tcl``, the method
-of revision A1's routing): 217 nets to route against 68,899 held. Five M2
-shorts against held wires then stayed from the router's fourth pass to its
-26th, so the first round stops after 8 passes, and the nets named in the
+of revision A1's routing): 217 nets to route against 68,899 held. M2
+shorts against held wires then stayed at 5 to 11 violations from the
+router's fourth pass to its 26th, so the first round stops after 8 passes, and the nets named in the
 markers are released, given new guides by a global route of the unheld
 nets (with the router's pin access first; restored guides and guides
 without it missed pins, DRT-0218) and routed again::

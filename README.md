@@ -19,8 +19,11 @@ them; the open misses are a hold miss of -20.9 ps at FF from the port
 `scan_in[6]`, 125 pins over the slew limit (a spare group's tie net and the
 test enables of two bitplane planes' row gates) and two scan input ports
 without a buffer. That database had not been through the post-route stage,
-which now buffers those ports, repairs slew and hold on the extracted wires
-and routes its changes with every other net held. No whole `make signoff`
+which now buffers those ports, repairs hold on the extracted wires and
+routes its changes with every other net held; through it, hold is at
+-4.1 ps and the port buffer rule passes, but its slew repair does not yet
+reach the test enables and core_clk's port registers overshoot 350 ps
+(`runs/post_route_eco.rst`). No whole `make signoff`
 has run from a clean checkout since the router converged, so
 `runs/signoff.csv` is not written. Revision A1 is built as patches and
 scripts (`eco/`) but not yet on a converged A0 database. Each miss has its
@@ -115,11 +118,13 @@ sign-off.
   limit: 94 on spare group 35's tie net (one tie cell for 107 inputs spread
   over 30 um) and 32 test enables of the bitplane row gates. The port
   registers sat at 299.7 to 337.4 ps at SS. The post-route stage (`make
-  flow-eco`, `runs/post_route_eco.rst`) buffers the ports and repairs slew
-  and hold on the extracted wires, moves the port registers into their
-  window and routes its changes with every other net held; it has not yet
-  been through a whole sign-off run. The tie net needs more tie cells a
-  group.
+  flow-eco`, `runs/post_route_eco.rst`) buffers the ports, repairs hold on
+  the extracted wires, adds port delay cells and routes its changes with
+  every other net held. Through it on R3, hold was at -1.2 ps (func) and
+  -4.1 ps (test modes), fab_clk's port registers landed in their window and
+  core_clk's reached 357.6 ps; the slew misses stayed, because every mode
+  holds `scan_en` constant and its repair sees no transition there. The tie
+  net needs more tie cells a group.
 - Sign-off at 4 groups took 80 minutes on R3, with the comparison with the
   RTL passing in 68 minutes. The sign-off figures are not recorded
   (`runs/signoff.csv`) yet, since no whole `make signoff` from a clean
