@@ -177,8 +177,9 @@ hold of three input skid registers just under zero (``spare_data[26]``,
 routed arrivals again, step the delay cells down where a register is over
 350 ps, and repair hold on the extracted wires before the last routing.
 
-Sign-off's groups slack, electrical and clocks on the stage's result
-(after the final steps, ``--only slack,electrical,clocks``)::
+Sign-off's groups slack and electrical on the stage's result (after the
+final steps, ``--only slack,electrical,clocks``; the clocks group had not
+finished when this was written)::
 
    OPEN  electrical   10 of 19 items passed, 546 s
    OPEN  slack        51 of 54 items passed, 549 s
