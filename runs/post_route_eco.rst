@@ -177,9 +177,11 @@ hold of three input skid registers just under zero (``spare_data[26]``,
 routed arrivals again, step the delay cells down where a register is over
 350 ps, and repair hold on the extracted wires before the last routing.
 
-Sign-off's groups slack and electrical on the stage's result (after the
-final steps, ``--only slack,electrical,clocks``; the clocks group had not
-finished when this was written)::
+Sign-off's groups slack, electrical and clocks on the stage's result
+(after the final steps, ``--only slack,electrical,clocks``)::
+
+   FAIL  clocks       16 of 18 items passed, 1567 s
+   fail port_skew/func/SS/core_clk: 0.065873 ns (at most 0.044444), u_input/u_skid/spare_data[46]$_DFF_P_/CLK at 0.3333, mean 0.2675; 274 of 287 port registers over
 
    OPEN  electrical   10 of 19 items passed, 546 s
    OPEN  slack        51 of 54 items passed, 549 s
@@ -193,6 +195,13 @@ mode's constraints hold constant by case analysis, so ``repair_design`` in
 the stage's session saw no transition on them, while sign-off judges their
 slew all the same. The stage has to repair slew with the case analysis on
 ``scan_en`` lifted for that step. The tie net of spare group 35 is the rest.
+
+The clocks group passed on R3 before the stage (core_clk port skew
+42.4 ps, none over). Sign-off measures the port registers against the mean
+of all the clock's sinks, which stays at 267.5 ps, so moving only the port
+registers toward 350 ps breaks the port skew limit. Review case S3's window
+and that limit can both hold only if the whole tree sits near 350 ps, which
+is a change of the tree, not of this stage.
 
 Not done
 --------

@@ -22,8 +22,9 @@ without a buffer. That database had not been through the post-route stage,
 which now buffers those ports, repairs hold on the extracted wires and
 routes its changes with every other net held; through it, hold is at
 -4.1 ps and the port buffer rule passes, but its slew repair does not yet
-reach the test enables and core_clk's port registers overshoot 350 ps
-(`runs/post_route_eco.rst`). No whole `make signoff`
+reach the test enables, core_clk's port registers overshoot 350 ps, and
+sign-off's port skew limit for core_clk fails (65.9 ps against 44.4),
+since the rest of the tree stays near 267 ps (`runs/post_route_eco.rst`). No whole `make signoff`
 has run from a clean checkout since the router converged, so
 `runs/signoff.csv` is not written. Revision A1 is built as patches and
 scripts (`eco/`) but not yet on a converged A0 database. Each miss has its
