@@ -120,17 +120,28 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route
 
-# Post-route ECO on extracted wires (post_route_eco.tcl): port register clock
-# arrival and the last hold misses. It reads the router's 5_3_fillcell.odb,
-# and its 5_4_eco.odb becomes 5_route.odb, which the final stage reads.
+# Post-route ECO on extracted wires (post_route_eco.tcl): spare tie nets,
+# slew, port register clock arrival and the last hold misses. It reads the
+# router's 5_3_fillcell.odb, and its 5_4_eco.odb becomes 5_route.odb, which
+# the final stage reads. It runs again when the router's result is newer or
+# when the content of its scripts or constraints changed (a checksum beside
+# its result), since a fresh checkout gives every file a new date.
 .PHONY: flow-eco
 
+FLOW_ECO_INPUTS = flow/post_route_eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/supply.tcl \
+    flow/config.mk $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
+FLOW_ECO_SUM = $(FLOW_RESULTS)/5_4_eco.inputs
+
 flow-eco: flow-route
-	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	sum=$$(cd $(FLOW_PROJECT) && cat $(FLOW_ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ] || \
+	        [ "$$(cat $(FLOW_ECO_SUM) 2>/dev/null)" != "$$sum" ]; then \
+	    rm -f $(FLOW_ECO_SUM) $(FLOW_RESULTS)/5_4_eco.odb && \
 	    $(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/post_route_eco.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco && \
 	    test -f $(FLOW_RESULTS)/5_4_eco.odb && \
-	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	    echo $$sum > $(FLOW_ECO_SUM); \
 	fi
 
 flow-final: flow-eco

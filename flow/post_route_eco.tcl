@@ -1,5 +1,6 @@
-# Post-route ECO on extracted wires: port register clock arrival and the last
-# hold misses at FF (make flow-eco, 5_3_fillcell.odb to 5_4_eco.odb)
+# Post-route ECO on extracted wires (make flow-eco, 5_3_fillcell.odb to
+# 5_4_eco.odb): spare tie nets, slew, fab_clk's port register clock arrival
+# and the last hold misses, with a hold round on the routed result
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -95,9 +96,136 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew on the extracted wires. On run R3 sign-off found 125 pins over the
-# 0.32 ns limit, the clock gates' test enables of two bitplane planes among
-# them (0.47 ns at SS), where the estimates at global route had met it.
+# Spare tie nets that the legaliser stretched: on run R3 spare group 35's
+# one TIELOx1 drove 106 inputs at 0.44 ns at FF against the 0.32 ns limit
+# (sign-off's electrical group), over 30 um along the top edge, its tie cell
+# some 20 um from its gates. A net whose inputs span more than 12 um is cut
+# by x (or y) into pieces of at most that span (the groups span 5 to 11 um
+# as built), and each piece but the one
+# nearest the group's tie cell gets a tie cell of its own at its centre,
+# named in the group (spare_groupN_tie_low_splitK on net
+# spare_groupN_splitK_low), so that the revision ECO and the spare map read
+# it as the group's. A tie cell more than 5 um from the centre of its piece
+# moves there. The old net loses its wire and is routed again.
+set tie_span 12.0
+set tie_reach 5.0
+set tie_nets {}
+proc eco_microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+foreach net [$block getNets] {
+    if {![regexp {^spare_group(\d+)_low$} [$net getName] -> group]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {[$iterm isOutputSignal]} {
+            set driver [list [$iterm getInst] [eco_microns $x] [eco_microns $y]]
+        } else {
+            lappend loads [list $iterm [eco_microns $x] [eco_microns $y]]
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        error "post_route_eco: spare tie net [$net getName] has no driver or no load"
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set pieces [expr {max(1, int(ceil(max($span_x, $span_y) / $tie_span)))}]
+    set sorted [lsort -real -index $axis $loads]
+    set per_piece [expr {int(ceil(double([llength $sorted]) / $pieces))}]
+    lassign $driver tie tie_x tie_y
+    set groups {}
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+        set members [lrange $sorted [expr {$piece * $per_piece}] [expr {($piece + 1) * $per_piece - 1}]]
+        if {[llength $members]} {
+            lappend groups $members
+        }
+    }
+    # the piece whose centre is nearest the tie cell keeps it
+    set keep 0
+    set best 1e9
+    set index 0
+    set centres {}
+    foreach members $groups {
+        set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / [llength $members]}]
+        lappend centres [list $cx $cy]
+        if {hypot($cx - $tie_x, $cy - $tie_y) < $best} {
+            set best [expr {hypot($cx - $tie_x, $cy - $tie_y)}]
+            set keep $index
+        }
+        incr index
+    }
+    set far [expr {$best > $tie_reach}]
+    if {[llength $groups] == 1 && !$far} continue
+    if {$far} {
+        # moved to its piece's centre; legalised with the new cells
+        lassign [lindex $centres $keep] cx cy
+        set unit [$block getDbUnitsPerMicron]
+        $tie setDoNotTouch 0
+        $tie setLocation [expr {round($cx * $unit)}] [expr {round($cy * $unit)}]
+        $tie setDoNotTouch 1
+        dict unset masters [$tie getName]
+        puts [format "post_route_eco: %s moved %.1f um to %.1f %.1f" [$tie getName] $best $cx $cy]
+    }
+    $net setDoNotTouch 0
+    set index 0
+    set split 0
+    foreach members $groups {
+        if {$index == $keep} {
+            incr index
+            continue
+        }
+        incr split
+        set name spare_group${group}_tie_low_split$split
+        set inst [odb::dbInst_create $block [$tie getMaster] $name]
+        set cx [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / [llength $members]}]
+        set unit [$block getDbUnitsPerMicron]
+        $inst setLocation [expr {round($cx * $unit)}] [expr {round($cy * $unit)}]
+        $inst setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block spare_group${group}_split${split}_low]
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$inst findITerm [[$iterm getMTerm] getName]] connect $new_net
+            }
+        }
+        # the spare gates are dont_touch, which bars reconnecting them
+        foreach member $members {
+            set iterm [lindex $member 0]
+            set load [$iterm getInst]
+            set flag [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $new_net
+            $load setDoNotTouch $flag
+        }
+        $inst setDoNotTouch 1
+        $new_net setDoNotTouch 1
+        puts [format "post_route_eco: %s ahead of %d inputs of spare group %s at %.1f %.1f" \
+            $name [llength $members] $group $cx $cy]
+        incr index
+    }
+    $net setDoNotTouch 1
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend tie_nets [$net getName]
+    puts [format "post_route_eco: spare tie net %s spanned %.1f by %.1f um over %d inputs, %d pieces" \
+        [$net getName] $span_x $span_y [llength $loads] [llength $groups]]
+}
+puts "post_route_eco: [llength $tie_nets] spare tie nets split or their tie cells moved"
+
+# Slew on the extracted wires. On run R3 sign-off found 32 clock gate test
+# enables of bitplane planes 0 and 3 at 0.47 ns at SS, against 0.32 ns, on
+# one leaf of the scan enable tree (a BUFx4 over 43 loads across 138 um).
+# Every mode holds scan_en by case analysis, so on a constant net the timer
+# computes no transition and repair_design sees nothing: the case analysis
+# is lifted for it and set again by the next read of the constraints.
+unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 
 # Scan inputs with no buffer at their port: a port that meets a flop's scan
@@ -131,8 +259,39 @@ foreach size {2 3 4 4f 5 6f} {
         lappend port_cells BUFx${size}_ASAP7_75t_$vt
     }
 }
-set port_names [vc1_clock::port_registers]
 set port_buffers 0
+
+# Sign-off holds the registers on port paths within 5% of the period of
+# their clock's mean arrival at the registers (its clocks group), since the
+# port budgets count from that mean. A clock whose mean at SS lies so low
+# that the window's top is out of that reach keeps its port registers where
+# the tree put them: on run R3 core_clk's mean was 266.8 ps and the limit
+# 44.4 ps, and the port delay cells took its port skew to 65.9 ps. Here
+# both figures come from this session's timing, whose derates make them
+# about 5% larger than sign-off's, which errs on the side of leaving a clock
+# alone.
+set port_names {}
+foreach clock {core_clk fab_clk} {
+    set arrivals [lmap sink [vc1_clock::sink_arrivals $clock] {lindex $sink 1}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set reach [expr {$mean + 0.05 * [get_property [get_clocks $clock] period]}]
+    set names {}
+    foreach name [vc1_clock::port_registers] {
+        set iterm [vc1_clock::clock_pin $name]
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+            lappend names $name
+        }
+    }
+    if {$port_high > $reach} {
+        puts [format "post_route_eco: %s port registers stay: sink mean %.1f ps at SS, port skew reach %.1f ps, under the window's top %.1f ps" \
+            $clock $mean $reach $port_high]
+        continue
+    }
+    puts [format "post_route_eco: %s port registers into the window: sink mean %.1f ps at SS, port skew reach %.1f ps" \
+        $clock $mean $reach]
+    lappend port_names {*}$names
+}
 
 proc eco_arrivals {pins} {
     set arrivals {}
@@ -244,15 +403,15 @@ eco_legalize
 
 # Test modes, one session each at FF alone, side by side on half the
 # threads: shift times the chains on scan_clk and capture the crossings,
-# which the functional mode leaves out. Each endpoint under the margin gets
-# delay cells ahead of its pin, about 8 ps each at FF.
-set hold_step 8.0
+# which the functional mode leaves out. Each lists its endpoints under the
+# margin.
 set threads [expr {max(1, $::env(NUM_CORES) / 2)}]
-for {set round 0} {$round < 3} {incr round} {
+proc eco_mode_misses {round margin} {
+    global threads
     write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
     set sessions {}
     foreach mode {shift capture} {
-        lappend sessions $mode [open "|env ECO_HOLD_MODE=$mode SIGNOFF_MODE=$mode CORNERS=fast ECO_HOLD_MARGIN=$hold_margin \
+        lappend sessions $mode [open "|env ECO_HOLD_MODE=$mode SIGNOFF_MODE=$mode CORNERS=fast ECO_HOLD_MARGIN=$margin \
             $::env(OPENROAD_EXE) -exit -no_init -threads $threads [info script] 2>@1" r]
     }
     set misses {}
@@ -273,20 +432,34 @@ for {set round 0} {$round < 3} {incr round} {
             }
         }
     }
-    if {![llength $misses]} break
-    if {$round == 2} {
-        puts "post_route_eco: [expr {[llength $misses] / 2}] test mode endpoints left under $hold_margin ps"
-        break
-    }
+    return $misses
+}
+
+# Delay cells ahead of each listed endpoint, about 8 ps each at FF, enough
+# to bring it to the hold margin
+set hold_step 8.0
+proc eco_hold_cells {misses tag} {
+    global hold_margin hold_step
     set index 0
     foreach {pin slack} $misses {
         set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
         for {set step 0} {$step < $count} {incr step} {
             insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $pin] \
-                -buffer_name mode_hold_${round}_$index -net_name mode_hold_${round}_$index
+                -buffer_name ${tag}_$index -net_name ${tag}_$index
             incr index
         }
     }
+    return $index
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set misses [eco_mode_misses $round $hold_margin]
+    if {![llength $misses]} break
+    if {$round == 2} {
+        puts "post_route_eco: [expr {[llength $misses] / 2}] test mode endpoints left under $hold_margin ps"
+        break
+    }
+    set index [eco_hold_cells $misses mode_hold_$round]
     puts "post_route_eco: test mode round $round, $index delay cells"
     eco_legalize
 }
@@ -306,6 +479,48 @@ eco_route::route_clean 5_4_eco $route_args
 eco_route::release_all
 if {![design_is_routed]} {
     error "post_route_eco: nets left unrouted"
+}
+
+# Hold again on the routed and extracted result. The cells above were
+# placed on estimates: on run R3 three endpoints that had 5 ps before the
+# routing read -1.2 ps at FF after it. Endpoints under 1 ps in any mode get
+# delay cells to the 5 ps margin, which are routed as above with every
+# other net held; at most two such rounds.
+set post_margin 1
+for {set round 0} {$round < 3} {incr round} {
+    eco_extract 5_4_eco_post_$round
+    read_sdc $::env(VC1_VLC_SDC)
+    eco_read_spef 5_4_eco_post_$round
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $post_margin] {
+        lappend misses [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+    }
+    set functional [expr {[llength $misses] / 2}]
+    lappend misses {*}[eco_mode_misses post_$round $post_margin]
+    puts "post_route_eco: routed round $round, $functional functional and [expr {[llength $misses] / 2 - $functional}] test mode endpoints under $post_margin ps at FF"
+    if {![llength $misses]} break
+    if {$round == 2} {
+        puts "post_route_eco: [expr {[llength $misses] / 2}] endpoints left under $post_margin ps after the routed rounds"
+        break
+    }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set index [eco_hold_cells $misses routed_hold_$round]
+    puts "post_route_eco: routed round $round, $index delay cells"
+    eco_legalize
+    eco_route::read_patches $::env(RESULTS_DIR)/5_4_eco_held.def
+    eco_route::hold_routed
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_post_$round.rpt
+    eco_route::clear_access
+    eco_route::route_clean 5_4_eco_post_$round $route_args
+    eco_route::release_all
+    if {![design_is_routed]} {
+        error "post_route_eco: nets left unrouted after routed round $round"
+    }
 }
 
 filler_placement $::env(FILL_CELLS)
