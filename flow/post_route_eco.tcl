@@ -110,6 +110,7 @@ foreach inst [$block getInsts] {
 set tie_span 12.0
 set tie_reach 5.0
 set tie_nets {}
+set tie_masters {}
 proc eco_microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -161,6 +162,7 @@ foreach net [$block getNets] {
     }
     set far [expr {$best > $tie_reach}]
     if {[llength $groups] == 1 && !$far} continue
+    lappend tie_masters [[$tie getMaster] getName]
     if {$far} {
         # moved to its piece's centre; legalised with the new cells
         lassign [lindex $centres $keep] cx cy
@@ -369,6 +371,15 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# A moved or new tie cell (three sites) with a site of padding on each side
+# finds no gap near its gates, where the fillers leave gaps of one to three
+# sites: on run R3 the legaliser put spare group 35's tie cell 23.3 um from
+# where the stage had moved it, as far from its gates as before. Without the
+# padding it landed 1.4 um away (a trial legalisation of that cell alone).
+if {[llength $tie_masters]} {
+    set_placement_padding -masters [lsort -unique $tie_masters] -left 0 -right 0
+}
 
 proc eco_legalize {} {
     global block masters
