@@ -91,12 +91,35 @@ proc a1_root {net_name} {
     return [get_full_name $net]
 }
 
-# Move a pin to a net, made if there is none of that name. Spare gates and
+# Move an instance pin to a net, or off its net (NULL). Spare gates and
 # their tie nets are dont_touch, which odb enforces on every connection, so
 # the flags are lifted for the edit and set back after it.
+proc a1_attach {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set flags [list $inst [$inst isDoNotTouch]]
+    foreach object [list $net $old] {
+        if {$object ne "NULL"} {
+            lappend flags $object [$object isDoNotTouch]
+        }
+    }
+    foreach {object flag} $flags {
+        $object setDoNotTouch 0
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+        $iterm connect $net
+    }
+    foreach {object flag} $flags {
+        $object setDoNotTouch $flag
+    }
+}
+
+# move a pin to a net, made if there is none of that name
 proc a1_connect {pin net_name} {
     set block [ord::get_db_block]
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set net [get_nets -quiet $net_name]
     if {$net ne ""} {
         set net [sta::sta_to_db_net $net]
@@ -106,22 +129,7 @@ proc a1_connect {pin net_name} {
             set net [odb::dbNet_create $block $net_name]
         }
     }
-    set inst [$iterm getInst]
-    set old [$iterm getNet]
-    set flags [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
-    if {$old ne "NULL"} {
-        lappend flags $old [$old isDoNotTouch]
-    }
-    foreach {object flag} $flags {
-        $object setDoNotTouch 0
-    }
-    if {$old ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-    foreach {object flag} $flags {
-        $object setDoNotTouch $flag
-    }
+    a1_attach [sta::sta_to_db_pin [get_pins $pin]] $net
 }
 
 # a change script runs in a scope of its own
@@ -173,23 +181,16 @@ eco_route::read_patches $::env(RESULTS_DIR)/6_0_eco_held.def
 set patches $eco_route::patches
 
 # M1 stays as A0 left it. Each M1 shape of a touched net's wire (the M1
-# landing of a VIA12, or a patch) is noted with the pin under it, so that it
-# can be drawn again on that pin's net if the new routing lands elsewhere.
-set tech [ord::get_db_tech]
-set m1 [$tech findLayer M1]
-set touched_pins {}
-dict for {pin name} $start_connections {
-    if {$name in $touched} {
-        dict lappend touched_pins $name $pin
-    }
-}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set landings {}
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || ![dict exists $touched_pins $name]} continue
+# enclosure of a VIA12, a wire or a patch) is noted with the pin under it, as
+# {pin via x y x0 y0 x1 y1}: via names the via centred on x y, and is empty
+# for the others. A pin's first VIA12 is where its new via goes, and any
+# other shape is drawn again if the new routing doesn't repeat it.
+proc a1_landings {net pins patches} {
+    set block [ord::get_db_block]
+    set m1 [[ord::get_db_tech] findLayer M1]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     set shapes {}
     $paths begin [$net getWire]
     while {[$paths getNextPath $path]} {
@@ -199,40 +200,115 @@ foreach name $touched {
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL" || [$via getBottomLayer] ne $m1} continue
-                foreach box [$via getBoxes] {
-                    if {[$box getTechLayer] eq $m1} {
-                        lappend shapes [list [$point getX] [$point getY] [expr {[$point getX] + [$box xMin]}] \
-                            [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
-                    }
-                }
+                lappend shapes [list [$via getName] [$point getX] [$point getY] {*}[a1_via_box $via M1 [$point getX] [$point getY]]]
             } elseif {[$shape getTechLayer] eq $m1} {
-                lappend shapes [list [$point getX] [$point getY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                lappend shapes [list "" [$point getX] [$point getY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
     }
-    if {[dict exists $patches $name]} {
-        foreach patch [dict get $patches $name] {
-            lassign $patch layer x0 y0 x1 y1
-            if {$layer eq "M1"} {
-                lappend shapes [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0 $x1 $y1]
-            }
+    foreach patch $patches {
+        lassign $patch layer x0 y0 x1 y1
+        if {$layer eq "M1"} {
+            lappend shapes [list "" [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0 $x1 $y1]
         }
     }
+    set landings {}
     foreach shape $shapes {
-        lassign $shape x y
+        lassign $shape via x y
+        # the pin whose M1 is under x y, else the first whose outline holds
+        # it; outlines of one cell's pins overlap
         set owner ""
-        foreach pin [dict get $touched_pins $name] {
+        foreach pin $pins {
+            foreach rect [a1_pin_rects [$block findITerm $pin]] {
+                lassign $rect x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set owner $pin
+                }
+            }
+            if {$owner ne ""} break
+        }
+        foreach pin $pins {
             set box [[$block findITerm $pin] getBBox]
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            if {$owner eq "" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
                 set owner $pin
-                break
             }
         }
         if {$owner eq ""} {
-            error "a1: M1 shape of $name at $x $y is on none of its pins"
+            error "a1: M1 shape of [$net getName] at $x $y is on none of its pins"
         }
         lappend landings [list $owner {*}$shape]
     }
+    return $landings
+}
+
+# a via's box on one layer, placed at x y; empty if it has none there
+proc a1_via_box {via layer x y} {
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+            return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return {}
+}
+
+# a pin's M1 shapes as boxes
+proc a1_pin_rects {iterm} {
+    set rects {}
+    foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M1"} {
+            lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $rects
+}
+
+# the parts of a box that none of the rects cover
+proc a1_outside {box rects} {
+    set pieces [list $box]
+    foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        set left {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$rx0 >= $x1 || $rx1 <= $x0 || $ry0 >= $y1 || $ry1 <= $y0} {
+                lappend left $piece
+                continue
+            }
+            if {$x0 < $rx0} {
+                lappend left [list $x0 $y0 $rx0 $y1]
+            }
+            if {$rx1 < $x1} {
+                lappend left [list $rx1 $y0 $x1 $y1]
+            }
+            set middle_x0 [expr {max($x0, $rx0)}]
+            set middle_x1 [expr {min($x1, $rx1)}]
+            if {$y0 < $ry0} {
+                lappend left [list $middle_x0 $y0 $middle_x1 $ry0]
+            }
+            if {$ry1 < $y1} {
+                lappend left [list $middle_x0 $ry1 $middle_x1 $y1]
+            }
+        }
+        set pieces $left
+    }
+    return $pieces
+}
+
+set tech [ord::get_db_tech]
+set m1 [$tech findLayer M1]
+set touched_pins {}
+dict for {pin name} $start_connections {
+    if {$name in $touched} {
+        dict lappend touched_pins $name $pin
+    }
+}
+set landings {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || ![dict exists $touched_pins $name]} continue
+    set net_patches [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
+    lappend landings {*}[a1_landings $net [dict get $touched_pins $name] $net_patches]
 }
 puts "a1: [llength $landings] M1 landings on the touched nets"
 
@@ -254,23 +330,295 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Every other routed net is held, since the router would otherwise rip up
 # and route the whole block again (23.7 GB and a fifth of its first pass in
-# 19 minutes at 4 threads on this layout). New VIA12s must land inside
-# their M1 pins, to leave M1 as it is.
+# 19 minutes at 4 threads on this layout).
 eco_route::hold_routed
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+
+# Each M1 pin of a touched net is routed to an M2 pad of its own, a block
+# pin for the time of routing, and its VIA12 goes in under the pad
+# afterwards, so the router draws nothing on M1 or V1. The router's own
+# access points don't serve here: even with via-in-pin on M1 it lands
+# beside a bar that sits off the M3 tracks, with 11 nm of the enclosure off
+# an 18 nm pin segment. A pin still on its A0 net gets its pad at its A0
+# VIA12, which keeps A0's enclosure exactly. A pin that changed nets, or
+# had no VIA12, gets a new one inside its M1 (below); its A0 landing stays
+# as M1. Pins that reach M2 in the cell (the scan flops' D and SI) need no
+# VIA12 and are routed as they are.
+set via12 [$tech findVia VIA12]
+set landing_vias {}
+foreach landing $landings {
+    lassign $landing pin via x y
+    if {$via ne "" && ![dict exists $landing_vias $pin]} {
+        dict set landing_vias $pin [list $via $x $y]
+    }
+}
+set spots {}
+set open_pins {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin_layers {}
+        foreach geometry [$iterm getGeometries] {
+            lappend pin_layers [[lindex $geometry 0] getName]
+        }
+        if {"M2" in $pin_layers} continue
+        if {[dict exists $landing_vias $pin] && [dict get $start_connections $pin] eq $name} {
+            dict set spots $pin [list $name {*}[dict get $landing_vias $pin]]
+        } else {
+            lappend open_pins $pin
+        }
+    }
+}
+
+# Other nets' M2, V1, V2 and M3 within 0.2 um of the pins that need a
+# VIA12 (wiring, supply grid, pads and cell pins), as {layer net box},
+# found through 1 um bins
+set bins {}
+foreach pin $open_pins {
+    set box [[$block findITerm $pin] getBBox]
+    for {set x [expr {([$box xMin] - 200) / 1000}]} {$x <= ([$box xMax] + 200) / 1000} {incr x} {
+        for {set y [expr {([$box yMin] - 200) / 1000}]} {$y <= ([$box yMax] + 200) / 1000} {incr y} {
+            dict set bins $x,$y {}
+        }
+    }
+}
+proc a1_bin {bins_name layer net x0 y0 x1 y1} {
+    upvar $bins_name bins
+    for {set x [expr {$x0 / 1000}]} {$x <= $x1 / 1000} {incr x} {
+        for {set y [expr {$y0 / 1000}]} {$y <= $y1 / 1000} {incr y} {
+            if {[dict exists $bins $x,$y]} {
+                dict lappend bins $x,$y [list $layer $net $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+}
+set layers {M2 V1 V2 M3}
+dict for {pin spot} $spots {
+    lassign $spot name via x y
+    foreach layer {M2 V1} {
+        a1_bin bins $layer $name {*}[a1_via_box [$tech findVia $via] $layer $x $y]
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lassign [$box getViaXY] x y
+                foreach layer $layers {
+                    set via_box [a1_via_box $via $layer $x $y]
+                    if {[llength $via_box]} {
+                        a1_bin bins $layer $name {*}$via_box
+                    }
+                }
+            } elseif {[[$box getTechLayer] getName] in $layers} {
+                a1_bin bins [[$box getTechLayer] getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $bins [expr {[$box xMin] / 1000}],[expr {[$box yMin] / 1000}]]
+        && ![dict exists $bins [expr {[$box xMax] / 1000}],[expr {[$box yMax] / 1000}]]} continue
+    foreach iterm [$inst getITerms] {
+        set name [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] in $layers} {
+                a1_bin bins [$layer getName] $name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+            }
+        }
+    }
+}
+
+# How far a VIA12 at x y stands from other nets' M2 and V1, less what the
+# rules ask (18 nm, 20 across a corner, 36 end to end along the track), and
+# its ways out for the router: along the track to either side, or up on one
+# of the M3 tracks within 18 nm.
+proc a1_room {x y own shapes m3_tracks} {
+    set via [[ord::get_db_tech] findVia VIA12]
+    set pad [a1_via_box $via M2 $x $y]
+    set cut [a1_via_box $via V1 $x $y]
+    set clearance 1e9
+    set left 1e9
+    set right 1e9
+    set up {}
+    foreach column $m3_tracks {
+        if {abs($column - $x) <= 18} {
+            lappend up $column
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape layer owner x0 y0 x1 y1
+        if {$owner eq $own} continue
+        if {$layer in {M3 V2}} {
+            set free {}
+            foreach column $up {
+                if {$x1 <= $column - 27 || $x0 >= $column + 27 || $y1 <= $y - 60 || $y0 >= $y + 60} {
+                    lappend free $column
+                }
+            }
+            set up $free
+            continue
+        }
+        lassign [expr {$layer eq "M2" ? $pad : $cut}] px0 py0 px1 py1
+        set gap_x [expr {max($x0 - $px1, $px0 - $x1, 0)}]
+        set gap_y [expr {max($y0 - $py1, $py0 - $y1, 0)}]
+        if {$gap_x > 0 && $gap_y > 0} {
+            set margin [expr {hypot($gap_x, $gap_y) - 20}]
+        } elseif {$layer eq "M2" && $gap_y == 0} {
+            set margin [expr {$gap_x - 36}]
+            if {$x0 >= $px1} {
+                set right [expr {min($right, $gap_x)}]
+            } else {
+                set left [expr {min($left, $gap_x)}]
+            }
+        } else {
+            set margin [expr {max($gap_x, $gap_y) - 18}]
+        }
+        set clearance [expr {min($clearance, $margin)}]
+    }
+    set ways [expr {($left >= 90) + ($right >= 90) + ([llength $up] > 0)}]
+    return [list $clearance $ways]
+}
+
+# A new VIA12 goes on an M2 track with its M1 enclosure inside the pin,
+# clear of other nets, with the most ways out (two are plenty), and then
+# the most room. The pads are fixed while the router works, and it checks
+# nothing between fixed shapes, so the clearance is asked for here.
+set m2_tracks [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+set m1_tracks [[$block findTrackGrid $m1] getGridX]
+set m3_tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
+set placed {}
+foreach pin $open_pins {
+    set iterm [$block findITerm $pin]
+    set name [[$iterm getNet] getName]
+    set rects [a1_pin_rects $iterm]
+    set box [$iterm getBBox]
+    set shapes $placed
+    for {set x [expr {([$box xMin] - 200) / 1000}]} {$x <= ([$box xMax] + 200) / 1000} {incr x} {
+        for {set y [expr {([$box yMin] - 200) / 1000}]} {$y <= ([$box yMax] + 200) / 1000} {incr y} {
+            lappend shapes {*}[dict get $bins $x,$y]
+        }
+    }
+    set columns {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        lappend columns [expr {($x0 + $x1) / 2}]
+    }
+    foreach x $m1_tracks {
+        if {$x > [$box xMin] && $x < [$box xMax]} {
+            lappend columns $x
+        }
+    }
+    set pin_m3_tracks {}
+    foreach x $m3_tracks {
+        if {$x >= [$box xMin] - 18 && $x <= [$box xMax] + 18} {
+            lappend pin_m3_tracks $x
+        }
+    }
+    set best ""
+    set best_key {-1 -1e9}
+    foreach x [lsort -integer -unique $columns] {
+        foreach y $m2_tracks {
+            if {$y <= [$box yMin] || $y >= [$box yMax]} continue
+            if {[llength [a1_outside [a1_via_box $via12 M1 $x $y] $rects]]} continue
+            lassign [a1_room $x $y $name $shapes $pin_m3_tracks] clearance ways
+            if {$clearance < 0 || !$ways} continue
+            set key [list [expr {min($ways, 2)}] [expr {min($clearance, 36)}]]
+            if {[lindex $key 0] > [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+                set best [list $x $y]
+                set best_key $key
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "a1: no VIA12 inside $pin that is clear of other nets and can be reached"
+    }
+    lassign $best x y
+    dict set spots $pin [list $name VIA12 $x $y]
+    foreach layer {M2 V1} {
+        lappend placed [list $layer $name {*}[a1_via_box $via12 $layer $x $y]]
+    }
+}
+
+# The pads take the pins' places on their nets. A tie net is dont_touch,
+# so its flag is lifted while its block pins are made and removed.
+proc a1_pad {net name box} {
+    set flag [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set bterm [odb::dbBTerm_create $net $name]
+    $net setDoNotTouch $flag
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M2] {*}$box
+    $bpin setPlacementStatus PLACED
+    return $bterm
+}
+
+set pads {}
+dict for {pin spot} $spots {
+    lassign $spot name via x y
+    set net [$block findNet $name]
+    set bterm [a1_pad $net a1_pad_[llength $pads] [a1_via_box [$tech findVia $via] M2 $x $y]]
+    a1_attach [$block findITerm $pin] NULL
+    lappend pads [list $bterm $pin $via $x $y]
+}
+puts "a1: [llength $pads] pins routed to pads, [expr {[llength $pads] - [llength $open_pins]}] of them at A0's VIA12"
+
+# A held net that DRT-1231 makes the router release is routed without pads,
+# and its A0 M1 landings were not noted, so that stops the run.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+set held_before [dict keys $eco_route::held]
 eco_route::route 6_0_eco $route_args
+set released {}
+foreach name $held_before {
+    if {![dict exists $eco_route::held $name]} {
+        lappend released $name
+    }
+}
+if {[llength $released]} {
+    error "a1: DRT-1231 released nets that the changes did not touch, whose M1 is not kept: [join $released { }]"
+}
 eco_route::release_all
+
+# pins back on their nets, each with its VIA12 under its pad
+set encoder [odb::dbWireEncoder]
+foreach pad $pads {
+    lassign $pad bterm pin via x y
+    set net [$bterm getNet]
+    set flag [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    odb::dbBTerm_destroy $bterm
+    $net setDoNotTouch $flag
+    a1_attach [$block findITerm $pin] $net
+    if {[$net getWire] eq "NULL"} continue
+    $encoder append [$net getWire]
+    $encoder newPath $m1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia $via]
+    $encoder end
+}
+
 
 # M1 landings of A0 that the new routing does not repeat are drawn again as
 # M1 patches on the net of the pin under them
-set encoder [odb::dbWireEncoder]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set redrawn 0
 foreach landing $landings {
-    lassign $landing pin x y x0 y0 x1 y1
+    lassign $landing pin via x y x0 y0 x1 y1
     set net [[$block findITerm $pin] getNet]
     if {$net eq "NULL"} {
         error "a1: $pin has lost its net and its M1 landing"
@@ -324,6 +672,65 @@ foreach landing $landings {
     incr redrawn
 }
 puts "a1: $redrawn M1 landings of A0 drawn again"
+
+# Every VIA12 of a touched net has its M1 enclosure inside its pin or on
+# A0's M1 there; any other changed the M1 mask.
+set allowed {}
+foreach landing $landings {
+    lassign $landing pin via x y x0 y0 x1 y1
+    dict lappend allowed $pin [list $x0 $y0 $x1 $y1]
+}
+set unit [$block getDbUnitsPerMicron]
+set vias 0
+set overhangs {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia] || [$shape getTechVia] eq "NULL" || [[$shape getTechVia] getBottomLayer] ne $m1} continue
+            set point [$path_shape cget -point]
+            set x [$point getX]
+            set y [$point getY]
+            set enclosure [a1_via_box [$shape getTechVia] M1 $x $y]
+            set owner ""
+            set rects {}
+            foreach iterm [$net getITerms] {
+                foreach rect [a1_pin_rects $iterm] {
+                    lassign $rect x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set owner [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                    }
+                }
+                if {$owner ne ""} {
+                    set rects [a1_pin_rects $iterm]
+                    if {[dict exists $allowed $owner]} {
+                        lappend rects {*}[dict get $allowed $owner]
+                    }
+                    break
+                }
+            }
+            set area 0
+            foreach piece [a1_outside $enclosure $rects] {
+                lassign $piece x0 y0 x1 y1
+                set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+            }
+            incr vias
+            if {$owner eq ""} {
+                lappend overhangs [format "%s at %.3f %.3f on no pin" $name [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+            } elseif {$area} {
+                lappend overhangs [format "%s at %.3f %.3f, %.0f nm2 off %s" $name [expr {double($x) / $unit}] [expr {double($y) / $unit}] \
+                    [expr {$area * 1e6 / $unit / $unit}] $owner]
+            }
+        }
+    }
+}
+if {[llength $overhangs]} {
+    error "a1: [llength $overhangs] of $vias VIA12s change M1: [join $overhangs {; }]"
+}
+puts "a1: $vias VIA12s on the touched nets, all inside their pins or on A0's M1"
 
 if {![design_is_routed]} {
     error "a1: nets left unrouted"
