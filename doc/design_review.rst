@@ -132,17 +132,24 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
      - The port registers were not matched to the neighbours' 350 ps clock
        insertion, so hold at the fabric failed by about 130 ps.
      - high
-     - The tree stage balances the port registers on the placement estimate,
-       and a post-route stage (``flow/post_route_eco.tcl``) puts a delay cell
-       ahead of each leaf whose port registers lie under 335 ps on extracted
-       wires, so that they land in 335 to 350 ps at SS with no sink over
-       350 ps. The integration notes state the target.
-     - ``scripts/check_clocks.tcl`` fails outside that window; in the second
-       full pass it failed (core_clk 313.4 to 337.3 ps, fab_clk 310.0 to
-       343.2 ps). Through the stage on run R3, routed and extracted, fab_clk
-       landed at 337.1 to 347.1 ps but core_clk at 340.5 to 357.6 ps, over
-       350 ps (``runs/post_route_eco.rst``), so the row stays open until the
-       stage measures again after its routing
+     - The tree stage balances the port registers on the placement estimate.
+       The post-route stage (``flow/post_route_eco.tcl``) puts a delay cell
+       ahead of each fab_clk leaf whose port registers lie under 335 ps on
+       extracted wires, so that they land in 335 to 350 ps at SS with no sink
+       over 350 ps. core_clk's port registers stay where the tree puts them:
+       sign-off holds the registers on port paths within 5% of the period
+       (44.4 ps) of the mean arrival of all the clock's sinks, since the port
+       budgets count from that mean, and core_clk's mean is 266.8 ps at SS
+       by sign-off's measure, so its port registers can reach about 311 ps
+       at most. Moving them to 335 ps took the port skew to 65.9 ps on run
+       R3. Both hold only with the mean of all core_clk sinks at 291 ps or
+       more and no sink over 350 ps, a change of the tree that has not been
+       made. The integration notes give each clock's port register arrival.
+     - ``scripts/check_clocks.tcl`` fails outside the window. Open for
+       core_clk (pending row ``port_registers``); see
+       ``runs/post_route_eco.rst``, "Stage revised: fab_clk only, tie nets,
+       slew, a routed hold round", for the figures of run R3 through the
+       revised stage
    * - S4
      - An asynchronously asserted reset changed ``f_tvalid`` inside the
        fabric's setup window.

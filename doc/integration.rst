@@ -51,9 +51,28 @@ scan_clk    10 ns       both domains in the test modes
 Each clock port is constrained as if driven by a ``BUFx4_ASAP7_75t_R``. The
 quantizer and the fabric port are built to a clock insertion delay of 350 ps at
 their interface registers, and the interfaces carry no skew allowance. The
-block's port registers are balanced to stay under 350 ps at the slow corner,
-and the chip's tree must reach the block's clock pins at the same time as the
-neighbours' clock pins.
+block's port budgets count from the mean clock arrival at its registers, and
+its sign-off holds the registers on port paths within 5% of the period of that
+mean (44.4 ps for core_clk, 62.5 ps for fab_clk).
+
+- fab_clk: the post-route stage delays the port registers into 335 to 350 ps
+  at SS. On run R3 through the stage they lie at 337.1 to 347.1 ps (extracted,
+  SS, counted from the clock port with its driver and the 5% derates), and
+  the latest fab_clk sink at 347.1 ps.
+- core_clk: the port registers stay where the tree puts them, 299.7 to
+  332.8 ps on the same run and measure, against a mean of about 287 ps over
+  all core_clk sinks; the latest sink is at 334.5 ps. Taking them to 335 ps
+  would break the port skew limit above unless the mean of all core_clk
+  sinks rose to about 291 ps or more with none over 350 ps, which this tree
+  does not give. At the quantizer
+  interface the block's registers are therefore clocked up to about 50 ps
+  before a neighbour clocked at 350 ps. That costs the quantizer's hold
+  margin on ``q_tready``, which the block launches, and the block's setup
+  margin on the ``q_`` inputs, by the same amount. Neither is in the port
+  budgets above. The chip's tree must either reach the quantizer's
+  interface registers at core_clk's port register arrival, or the
+  quantizer's hold budget on ``q_tready`` must cover the difference. This
+  stays open.
 
 In the second full pass (run ``full_pass2``, extracted wires, SS, counted from
 the clock port with its driver and the 5% derates) the port registers of

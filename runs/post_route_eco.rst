@@ -203,6 +203,68 @@ registers toward 350 ps breaks the port skew limit. Review case S3's window
 and that limit can both hold only if the whole tree sits near 350 ps, which
 is a change of the tree, not of this stage.
 
+Stage revised: fab_clk only, tie nets, slew, a routed hold round
+----------------------------------------------------------------
+
+What the run above left, each fixed at its cause in ``flow/post_route_eco.tcl``:
+
+- Port delay cells now go only to a clock whose window lies within
+  sign-off's port skew reach, the mean arrival of all its sinks at SS plus
+  5% of its period (both from the stage's own timing, whose derates make
+  them about 5% larger than sign-off's). core_clk is left as the tree put
+  it; fab_clk gets its cells as before. Review case S3 stays open for
+  core_clk (``doc/design_review.rst``).
+- Spare tie nets: a net whose inputs span more than 12 um is cut into
+  pieces, each with a tie cell of its own, and a tie cell more than 5 um
+  from the centre of its inputs moves there. Spare group 35's tie cell sat
+  28.3 um from its gates, which is what made 94 of its 106 inputs slow;
+  the gates themselves span 7.8 by 5.1 um. Moved and new tie cells are
+  legalised without the cell padding.
+- ``scan_en``'s case analysis is lifted for ``repair_design``, so that it
+  sees the test enable nets; the leaf ``scan_enable_tree_0_795_out`` (a
+  BUFx4 over 43 clock gate test enables across 138 um) was the one over the
+  limit.
+- After routing, the result is extracted again and checked for hold at FF
+  in every mode (the functional mode in the session, shift and capture in
+  one session each); an endpoint under 1 ps gets delay cells to the 5 ps
+  margin, routed as before with every other net held, at most two such
+  rounds.
+- ``make flow-eco`` runs the stage again when the content of its scripts
+  or constraints changed, not only their dates (a checksum beside
+  ``5_4_eco.odb``).
+
+Run R3s: the stage on R3's routed database (``5_3_fillcell.odb``), at 3
+threads beside another run's router at 14, so its time is not
+representative: 80.5 min, 13.4 GB peak. The tie move here was still with
+the padding, so the tie cell landed 23.3 um from its gates again, at
+126.6 um; the padding was lifted after this run (a trial legalisation of
+that cell alone put it 1.4 um from its target). The stage's lines::
+
+   post_route_eco: spare_group35_tie_low moved 28.3 um to 103.3 145.7
+   [INFO RSZ-0034] Found 3 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 3 nets.
+   post_route_eco: core_clk port registers stay: sink mean 286.9 ps at SS, port skew reach 331.3 ps, under the window's top 347.0 ps
+   post_route_eco: fab_clk port registers into the window: sink mean 318.7 ps at SS, port skew reach 381.2 ps
+   post_route_eco: 7 port delay cells
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   post_route_eco: test mode round 0, 9 delay cells
+   post_route_eco: test mode round 1, 3 delay cells
+   eco_route: 68973 nets held, 67 to route
+   eco_route: round 1, markers on 4 nets, 2 of them released
+   [INFO DRT-0199]   Number of violations = 0.
+   post_route_eco: routed round 0, 0 functional and 0 test mode endpoints under 1 ps at FF
+
+=================================  ======================  ======================
+R3s, the stage's extracted timing  before the stage        after the stage
+=================================  ======================  ======================
+core_clk port registers (SS)       299.7 to 332.8 ps       299.7 to 332.8 ps
+fab_clk port registers (SS)        308.9 to 337.4 ps       337.1 to 347.1 ps
+latest core_clk sink (SS)          334.5 ps                334.5 ps
+latest fab_clk sink (SS)           345.3 ps                347.1 ps
+setup WNS (SS)                     +27.3 ps                +27.3 ps
+hold WNS at FF (func)              -17.4 ps, 2 endpoints   +5.2 ps
+=================================  ======================  ======================
+
 Not done
 --------
 
