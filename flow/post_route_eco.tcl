@@ -9,7 +9,42 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # sign-off reads them the same way. The constraints' set_load only takes
 # effect on nets whose SPEF is read after it, so the SPEF is read again
 # after each read_sdc.
-proc eco_extract {name} {
+#
+# Extraction orders the wires of the database it reads, and an ordered wire
+# can join a router's short end stub to the path before it, so that the DEF
+# drops the end extension of that path: on the first whole run through this
+# stage, sign-off's lvs group found 10 M2 wire ends 6 nm shorter in the GDS
+# than in the database. Extracting R3's final database (routed, never
+# extracted in a session that saved it) and writing its DEF gave the same
+# ordered form on those nets, where the router's own form keeps the
+# extension. So this session never extracts its own database: a session of its
+# own reads a written copy (or the stage's input), extracts it and writes
+# the SPEF.
+if {[info exists ::env(ECO_EXTRACT_DB)]} {
+    read_db $::env(ECO_EXTRACT_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_EXTRACT_SPEF)
+    exit
+}
+
+proc eco_extract {name {db ""}} {
+    if {$db eq ""} {
+        set db $::env(RESULTS_DIR)/5_4_eco_extract.odb
+        write_db $db
+    }
+    set spef $::env(RESULTS_DIR)/$name.spef
+    set log $::env(LOG_DIR)/5_4_eco_extract_$name.log
+    file delete -force $spef
+    if {[catch {exec env ECO_EXTRACT_DB=$db ECO_EXTRACT_SPEF=$spef \
+            $::env(OPENROAD_EXE) -exit -no_init -threads 1 [info script] >& $log} message] || ![file exists $spef]} {
+        error "post_route_eco: extraction of $db failed, see $log"
+    }
+    eco_read_spef $name
+}
+
+# the same in this session, for the test mode sessions, which write nothing
+proc eco_extract_here {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
     eco_read_spef $name
@@ -28,7 +63,7 @@ if {[info exists ::env(ECO_HOLD_MODE)]} {
     set mode $::env(ECO_HOLD_MODE)
     read_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
     define_process_corner -ext_model_index 0 X
-    eco_extract 5_4_eco_$mode
+    eco_extract_here 5_4_eco_$mode
     set ::clock_tree_built 1
     read_sdc $::env(VC1_VLC_SDC)
     eco_read_spef 5_4_eco_$mode
@@ -45,7 +80,7 @@ if {[info exists ::env(ECO_HOLD_MODE)]} {
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
-eco_extract 5_4_eco_before
+eco_extract 5_4_eco_before $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
 read_sdc $::env(VC1_VLC_SDC)
 eco_read_spef 5_4_eco_before
