@@ -215,15 +215,15 @@ flow-scan:
 	$(FLOW_PROJECT)/scripts/scan_shift.sh
 
 # Clean checkout to GDS, then sign-off and the project's own checks, for A0
-# and for revision A1 on A0's final database. A1's synthesis runs beside
-# A0's flow, and A1's ECO and sign-off beside A0's sign-off, whose
-# comparison with the RTL alone takes over an hour. A1's lines go to
-# build/signoff/a1.log, printed at the end. SIGNOFF_FLAGS takes --record or
-# --release, for both.
-SIGNOFF_JOBS ?= 3
+# and then for revision A1 on A0's final database. A1's synthesis runs
+# beside A0's flow. The two sign-offs run one after the other: each needs
+# about 40 GB at its peak (its own process 17 to 18 GB and its comparison
+# with the RTL, Yosys, 19 to 22 GB, in the third full pass), and side by
+# side the kernel killed both. SIGNOFF_FLAGS takes --record or --release,
+# for both.
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = $(FLOW_PROJECT)/build/signoff
-SIGNOFF_A1_LOG = $(SIGNOFF_LOGS)/a1.log
 
 .PHONY: signoff-a0 signoff-a1
 
@@ -231,14 +231,9 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory a1-synth >$(SIGNOFF_LOGS)/a1_synth.log 2>&1 & a1_synth=$$!; \
-	$(MAKE) --no-print-directory flow-final || status=1; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	wait $$a1_synth || { status=1; echo "signoff: A1's synthesis failed, see $(SIGNOFF_LOGS)/a1_synth.log"; }; \
-	if [ $$status -eq 0 ]; then \
-	    $(MAKE) --no-print-directory signoff-a1 >$(SIGNOFF_A1_LOG) 2>&1 & a1=$$!; \
-	    $(MAKE) --no-print-directory signoff-a0 || status=1; \
-	    wait $$a1 || status=1; \
-	    cat $(SIGNOFF_A1_LOG); \
-	fi; \
+	$(MAKE) --no-print-directory signoff-a1 || status=1; \
 	exit $$status
 
 # A0: the own checks are clock insertion and port skew, scan shift, the
@@ -247,10 +242,9 @@ signoff:
 # design. They run one after another beside the sign-off run, all of them
 # run, and the target fails if any failed.
 #
-# Each sign-off runs 3 groups at a time, A0's and A1's side by side. At 8
-# groups in one run its comparison with the RTL (Yosys, the largest of its
-# tools) was killed for memory beside the other groups, and the own checks
-# need about 3 GB beside it.
+# Sign-off runs 4 groups at a time. At 8 its comparison with the RTL (Yosys,
+# the largest of its tools) was killed for memory beside the other groups,
+# and the own checks need about 3 GB beside it.
 SIGNOFF_CONFIG ?= signoff/vc1_vlc.toml
 SIGNOFF_OUT ?= $(SIGNOFF_LOGS)/full
 SIGNOFF_OWN_LOG = $(SIGNOFF_LOGS)/own_checks.log
