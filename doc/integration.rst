@@ -56,7 +56,7 @@ its sign-off holds the registers on port paths within 5% of the period of that
 mean (44.4 ps for core_clk, 62.5 ps for fab_clk).
 
 - fab_clk: the post-route stage delays the port registers into 335 to 350 ps
-  at SS. On run R3 through the stage they lie at 337.1 to 347.1 ps (extracted,
+  at SS. On run R3s (R3 through the stage) they lie at 337.1 to 347.1 ps (extracted,
   SS, counted from the clock port with its driver and the 5% derates), and
   the latest fab_clk sink at 347.1 ps.
 - core_clk: the port registers stay where the tree puts them, 299.7 to

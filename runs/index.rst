@@ -21,6 +21,9 @@ R1                 detailed route (3)   +1.1        0           +10.0        0  
 R2                 global route         +2.7        0           +9.9         0         -      10,444.3 (std cells)
 R3                 detailed route (4)   +14.7       0           +7.5         0         n/r    10,434.5 (std cells)
 R3 routed          sign-off (5)         +27.3       0           -20.9        0         0      10,435 (std cells)
+R3s                sign-off (6)         +27.3       0           +1.6         0         0      n/r
+R3s2               sign-off (8)         +27.3       0           +5.2         0         0      n/r
+full_pass3         sign-off (7)         +27.3       0           see (7)      0         0      10,431.2 (std cells)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -33,7 +36,13 @@ router was stopped in its second pass. (4) see ``routing.rst`` for how far
 its router came. (5) R3's global-route database routed to the end at 14
 threads, then the final steps without the post-route stage; sign-off's
 slack with extracted wires (setup at SS, hold at FF), DRC the router's count
-(``routing.rst``, "R3 routed to the end").
+(``routing.rst``, "R3 routed to the end"). (6) R3's routed database
+through the revised post-route stage, sign-off's slack, electrical and
+clocks groups only (``post_route_eco.rst``). (7) the third ``make signoff``
+from a clean checkout, whose sign-off runs were killed for memory and run
+again in part (``full_pass3.rst``); DRC is the router's count. (8) R3s
+with the stage's extraction in a session of its own, sign-off's lvs group
+only; slack and hold are the stage's own extracted figures (FF, func).
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -49,9 +58,11 @@ of at most 16 registers), ``routing.rst`` (where the router's violations
 gather, runs R1 to R3), ``post_route_eco.rst`` (the post-route stage for
 the port registers' clock arrival and the last hold misses),
 ``spare_map.rst`` (the spare groups and what revision A1 took from them,
-on R3), ``a1_r3.rst`` (revision A1 on R3's final database).
-``stage_times_full_pass2.txt``, ``stage_times_r1.txt`` and
-``stage_times_r3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
+on R3), ``a1_r3.rst`` (revision A1 on R3's final database and on R3s's),
+``full_pass3.rst`` (the third ``make signoff`` from a clean checkout, with
+``--record``).
+``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
+``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 
 ``layout_final.png`` is the final layout of R3 (routed, without the
 post-route stage), drawn by ``make picture`` (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``) with each

@@ -265,10 +265,44 @@ setup WNS (SS)                     +27.3 ps                +27.3 ps
 hold WNS at FF (func)              -17.4 ps, 2 endpoints   +5.2 ps
 =================================  ======================  ======================
 
+Sign-off ``--only slack,electrical,clocks -j 2`` on R3s after the final
+steps (2040 s)::
+
+   PASS  clocks       18 of 18 items passed, 2040 s
+   pass port_skew/func/SS/core_clk 0.042485 ns (at most 0.044444), u_input/u_skid/out_data[25]$_DFF_P_/CLK at 0.3093, mean 0.2668; 0 of 287 port registers over
+   pass port_skew/func/SS/fab_clk 0.0059517 ns (at most 0.0625), u_fab_reset/u_sync/stage1$_DFF_P_/CLK at 0.324, mean 0.3181; 0 of 84 port registers over
+   FAIL  slack        54 of 55 items passed, 957 s
+   fail pending/*: nothing fails under the pending row vc1_vlc:slack: remove the row
+   OPEN  electrical   13 of 19 items passed, 956 s
+   fail slew/func/FF: 85 pins over; worst spare_group35_inv_4/A 0.3756 ns (at most 0.32), spare_group35_inv_3/A 0.3754 ns (at most 0.32)
+   figures: period_ns=0.88889 setup_slack_ns=0.027287 hold_slack_ns=0.001569
+
+Every setup and hold item passes: setup +27.3 ps at SS, hold at FF +5.2 ps
+(func) and +1.6 ps (capture and shift, ``u_packer/u_buffer/entries[6]``
+into ``u_output/f_tdata[33]``). The slack row was removed. Slew passes at
+SS (the test enables are mended); at TT and FF 39 and 85 pins are still
+over, all on spare group 35's tie net, whose tie cell the padded legaliser
+had put back 23.3 um from its gates. Capacitance and the port buffer rule
+pass in every mode and corner.
+
+Run R3s2: the stage with its extraction in a session of its own (commit
+dc0a093, ``full_pass3.rst`` for the cause), again on R3's routed database,
+at 4 threads beside another build's sign-off: 71.3 min. Its lines equal
+R3s's but for the tie cell, now 1.4 um from its target, and fab_clk's latest
+port register at 346.9 ps; setup +27.3 ps, hold +5.2 ps at FF, no endpoint
+under 1 ps after routing. After the final steps, sign-off ``--only lvs``::
+
+   FAIL  lvs          7 of 8 items passed, 182 s
+   fail pending/*: nothing fails under the pending row vc1_vlc:lvs: remove the row
+
+that is, gds/wires and the other six items pass; only the pending row had
+nothing under it.
+
 Not done
 --------
 
-- The second extracted round above; sign-off has not yet run on the stage's
-  result as a whole.
-- The fab_clk port leaves are wide enough that the wire on their new nets
-  decides whether they land inside the window; on R3 they did.
+- R3s2 went through sign-off's lvs group only; the stage's version with
+  the tie cell unpadded went through the whole sign-off only as A1 in the
+  third full pass, whose A0 sign-off was killed (``full_pass3.rst``).
+- core_clk's port registers stay outside review case S3's window; see the
+  pending row ``port_registers``.

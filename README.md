@@ -10,25 +10,26 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: not signed off.** Run R3's layout now routes clean: its router
-converged in seven passes and 117 minutes at 14 threads, and one whole
-sign-off run on it passed routing, DRC, LVS and the comparison with the RTL
-(`runs/routing.rst`, "R3 routed to the end" and "Sign-off on R3"). It ended
-SIGNOFF FAIL only because those checks' pending rows had nothing left under
-them; the open misses are a hold miss of -20.9 ps at FF from the port
-`scan_in[6]`, 125 pins over the slew limit (a spare group's tie net and the
-test enables of two bitplane planes' row gates) and two scan input ports
-without a buffer. That database had not been through the post-route stage,
-which now buffers those ports, repairs hold on the extracted wires and
-routes its changes with every other net held; through it, hold is at
--4.1 ps and the port buffer rule passes, but its slew repair does not yet
-reach the test enables, core_clk's port registers overshoot 350 ps, and
-sign-off's port skew limit for core_clk fails (65.9 ps against 44.4),
-since the rest of the tree stays near 267 ps (`runs/post_route_eco.rst`). No whole `make signoff`
-has run from a clean checkout since the router converged, so
-`runs/signoff.csv` is not written. Revision A1 is built as patches and
-scripts (`eco/`) but not yet on a converged A0 database. Each miss has its
-row in `signoff/pending`. See *Open items*.
+**Status: not signed off.** The third full pass (`runs/full_pass3.rst`) built
+A0 and A1 from a clean checkout to GDS, but its two sign-offs, run side by
+side, were killed for memory; `make signoff` now runs them one after the
+other. What they reported before that, and a second A0 sign-off of the
+remaining groups on the same build (without the comparison with the RTL),
+is in that record. On A0 the bench, coverage, equivalence, crossings,
+slack (setup +27.3 ps, hold +1.6 ps), clocks, electrical, power, IR and the
+constraint groups pass; lvs and the routing group's rule check fail; the
+comparison with the RTL did not run. A1 passed slack, electrical,
+equivalence and power before it was killed, and its GDS XOR below V1 is
+clean.
+Both failed lvs on 10 M2 wire ends that the post-route stage's own
+extraction had shortened in the GDS, and A0's routing check found 31,834
+minimum-area and corner-spacing markers, most likely from the same saved
+wires; the stage now extracts in a session of its own, and on R3's copy
+(run R3s2) lvs passes; the routing check has not yet run on it. Review case S3 stays
+open for core_clk: its port registers cannot reach 335 to 350 ps without
+breaking sign-off's port skew limit unless the core_clk tree is rebuilt
+(`doc/design_review.rst`, `doc/integration.rst`). Each miss has its row in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -47,22 +48,25 @@ IR drop, for the same reason.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.3 ps on R3 (sign-off, extracted); +13.4 ps after the post-route stage (the stage's own timing) | `routing` (R3), `post_route_eco` |
+| core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.3 ps on R3s (sign-off, extracted, after the post-route stage); A1 in `full_pass3`: slack 54 of 54 items pass | `post_route_eco` (R3s), `full_pass3` |
 | fab_clk setup at SS | 800 MHz (1250 ps) | met (same run) | `full_pass2` |
-| hold at FF | met in every mode | not met on R3 without the post-route stage: -20.9 ps, `scan_in[6]` into a FIFO tag register's scan input, 2 to 3 endpoints in each mode; after the stage -1.2 ps on three input skid registers (the stage's own extracted timing, func mode) | `routing` (R3), `post_route_eco` |
+| hold at FF | met in every mode | met on R3s: +5.2 ps (func), +1.6 ps (capture and shift), sign-off at FF | `post_route_eco` (R3s) |
 | worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`, `full_pass2`) |
 | cells | about 50,000 (ceiling 100,000) | 66,270 synthesized, 76,215 placed in the final layout | `full_pass2` |
 | die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um) | `full_pass2` |
 | starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
 | SLVT share | at most 35% of cells | 23.2% of 76,068 cells in the final layout | `full_pass2` |
-| insertion delay | at most 350 ps, both clocks | met on R3 before the post-route stage (latest sinks core_clk 334.5 ps, fab_clk 345.3 ps at SS, extracted); not met after it, core_clk 357.6 ps | `routing` (R3), `post_route_eco` |
-| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | not met on R3: core_clk 299.7 to 332.8 ps and fab_clk 308.9 to 337.4 ps before the post-route stage, core_clk 340.5 to 357.6 ps and fab_clk 337.1 to 347.1 ps after it (extracted at SS) | `routing` (R3), `post_route_eco` |
-| static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% on R3 (estimate, SRAMs at their typical view) | `routing` (R3) |
+| insertion delay | at most 350 ps, both clocks | met on R3s and in `full_pass3`: latest sinks core_clk 334.5 ps, fab_clk 347.1 ps at SS (the post-route stage's extracted timing, with derates) | `post_route_eco` (R3s), `full_pass3` |
+| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | fab_clk met: 337.1 to 347.1 ps; core_clk not met: 299.7 to 332.8 ps, held within sign-off's port skew limit of the core_clk mean (review case S3 open) | `post_route_eco` (R3s), `full_pass3` |
+| static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% on R3 (estimate, SRAMs at their typical view); A1 in `full_pass3`: power group passes | `routing` (R3), `full_pass3` |
 | spare cells | 2 to 3% of cell area, 20 um reach | 37 groups, 2.16% of cell area, 19.4 um worst | `full_pass2` |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass2` (sign-off coverage) |
-| routing, DRC, LVS | clean | clean on R3: 0 router violations after seven passes (117 min at 14 threads), 0 deck markers beyond the stock ones, 0 shorts and 0 opens of 69,082 nets | `routing` (R3) |
+| routing, DRC, LVS | clean | not met in `full_pass3`: the router and the stage's routing end at 0 violations, but sign-off's rule check of the final database found 31,834 markers and lvs 10 M2 wire ends short in the GDS, both after the post-route stage (fixed for lvs on R3s2, see *Open items*); R3 without the stage was clean in all three | `full_pass3`, `post_route_eco` (R3s2), `routing` (R3) |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
-| `make signoff` wall time | six hours on this machine | not met, estimated: on R3 the steps before routing about 60 min, the router 117 min, the post-route stage about 40 min and A0's sign-off 80 min at 4 groups, with A1 and its sign-off after them | `routing` (R3) |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits | met in `full_pass3` on A0 and on A1 (every slew, capacitance and port buffer item) | `full_pass3` |
+| A1: cells added, moved, resized, removed | 0 | 0 (the stall change took 1 spare cell, the escape mode 3 flag 21) | `a1_r3` (R3s), `full_pass3` |
+| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean; sign-off's frozen check lists 33 VIA12 changes on M1 (`tool:` row) | `a1_r3` (R3s), `full_pass3` |
+| `make signoff` wall time | six hours on this machine | not measured whole: in `full_pass3` the steps to routing took 2 h 26 min, the post-route stage 39 min, the final steps 6 min; the sign-offs were killed for memory when run side by side, and take about 80 min each one after the other | `full_pass3` |
 
 ## Using it
 
@@ -110,36 +114,44 @@ sign-off.
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
 - Detailed routing converges: R3's router took seven passes and 117 minutes
-  at 14 threads to 0 violations, and sign-off passed routing, DRC and LVS
-  on it (`runs/routing.rst`). The first three passes take nearly all of
-  that, because of short M2 wires at neighbouring pins.
-- On R3 without the post-route stage, hold missed by 20.9 ps at FF where two
-  scan chains start at a flop wired straight to its `scan_in` port, those
-  two ports failed the port buffer rule, and 125 pins were over the slew
-  limit: 94 on spare group 35's tie net (one tie cell for 107 inputs spread
-  over 30 um) and 32 test enables of the bitplane row gates. The port
-  registers sat at 299.7 to 337.4 ps at SS. The post-route stage (`make
-  flow-eco`, `runs/post_route_eco.rst`) buffers the ports, repairs hold on
-  the extracted wires, adds port delay cells and routes its changes with
-  every other net held. Through it on R3, hold was at -1.2 ps (func) and
-  -4.1 ps (test modes), fab_clk's port registers landed in their window and
-  core_clk's reached 357.6 ps; the slew misses stayed, because every mode
-  holds `scan_en` constant and its repair sees no transition there. The tie
-  net needs more tie cells a group.
-- Sign-off at 4 groups took 80 minutes on R3, with the comparison with the
-  RTL passing in 68 minutes. The sign-off figures are not recorded
-  (`runs/signoff.csv`) yet, since no whole `make signoff` from a clean
-  checkout has run since the router converged, and `make signoff` with
-  revision A1 is estimated above six hours.
+  at 14 threads to 0 violations, and the third full pass from a clean
+  checkout gave the same counts in 110 minutes (`runs/routing.rst`,
+  `runs/full_pass3.rst`).
+- The post-route stage (`make flow-eco`, `runs/post_route_eco.rst`) now
+  moves or splits stretched spare tie nets, repairs slew with `scan_en`'s
+  case analysis lifted, adds port delay cells only where sign-off's port
+  skew limit allows (fab_clk), and repairs hold again on the routed result.
+  On R3s sign-off's slack and clocks groups pass; electrical passed on A1
+  in the third full pass.
+- LVS: in the third full pass sign-off's lvs group failed on 10 M2 wire
+  ends 6 nm shorter in the GDS than in the database, on nets the stage
+  never touched: the stage saved wires that its own extraction had
+  ordered. The stage now extracts in a session of its own; that version
+  has run on R3's copy (run R3s2), where sign-off's lvs group passed all 7
+  items, but not yet in a whole run.
+- Review case S3 is open for core_clk: its port registers sit at 299.7 to
+  332.8 ps at SS, and sign-off's port skew limit (5% of the period from
+  the mean of all sinks) keeps them there unless the core_clk tree is
+  rebuilt with its mean at 291 ps or more and no sink over 350 ps.
+  `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
+  error even where sign-off passes. The integration notes state what it
+  costs at the quantizer interface.
+- No whole `make signoff` has finished: in the third full pass A0's and
+  A1's sign-offs ran side by side and the kernel killed both for memory
+  (each needs about 40 GB at its peak); `make signoff` runs them one after
+  the other again. A0's remaining groups were run again on that build
+  without the comparison with the RTL; the rule check of the routing group
+  failed there (31,834 markers, pending row `vc1_vlc:routing`).
+  `runs/signoff.csv` is not committed: no run has passed.
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
-  On R3's final database (`runs/a1_r3.rst`) the stall change took one
-  spare cell and the escape mode 3 flag 21, no cell was added, moved or
-  removed, and the 37 touched nets routed clean in 7 minutes with every
-  other net held. The GDS XOR below V1 still finds 13 new VIA12 pads
-  overhanging their M1 pin bars, and sign-off's frozen check lists 35 M1
-  changes. `make signoff` now builds A1 after A0 and runs its sign-off, the
-  XOR and the spare map; A1's whole sign-off has not run yet.
+  Its routing now keeps M1: each pin of a touched net is routed to an M2
+  pad at A0's VIA12 or inside the pin, and the VIA12 goes in after routing
+  (`runs/a1_r3.rst`). The GDS XOR below V1 is clean on R3s and in the third
+  full pass. Sign-off's frozen check counts each added or removed VIA12 as
+  an M1 change; that item stands as a `tool:` row in `signoff/pending`, and
+  the project's XOR (`make a1-xor`, `scripts/gds_xor.py`) is the check of
+  M1 in its place.
 - `make views` and `make views-check` ran on the second pass's final
   database (all 12 views read back within tolerance); the Liberty models
   carry no derates, so hold into the neighbours is to be signed off flat
