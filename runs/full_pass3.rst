@@ -141,6 +141,16 @@ slack           pass (54 of 54): setup +27.3 ps at SS, hold at FF
                 +5.2 ps (func), +1.6 ps (test modes)
 corners         pass
 routing         fail, 4 of 20: 31,834 markers of the rule check
+drc             fail, 2 of 9 (57 of 285 windows): V1 enclosure by M2
+                16,625, M3 corner spacing 1,137, M2 corner spacing 200,
+                V1 corner spacing 8, spacing 3, and gds/wires as in lvs
+gatesim         pass (24 of 24)
+mutants         pass (2 of 2)
+faults          pass
+goals           error: die_area_um2 is measured by a group this run left
+                out; bench_mb_cycles 197 (at most 224)
+record          N/A: 10 figures written to the build's runs/signoff.csv
+                (not committed, since no run has passed)
 power           pass
 ir              pass (2 of 2)
 exceptions      pass
@@ -157,6 +167,11 @@ and metal spacing 14. R3 without the stage had none. The check reads the
 database through a DEF, as the GDS does, so the most likely cause is the
 same saved, extraction-ordered wires: a path that loses its end extension
 leaves a short stub (minimum area) and a notch at a jog (corner spacing).
-That has not been shown: the same group on R3s2, whose stage no longer
-saves ordered wires, was started but had not finished when this record was
-written.
+The DRC deck's markers point the same way: 16,625 V1 enclosures by M2
+short on one side are vias at path ends whose M2 extension is gone. That
+has not been shown: the routing group on R3s2, whose stage no longer saves
+ordered wires, was started and stopped unfinished, and the deck has not run
+on R3s2. Verdict of this second run: ``SIGNOFF FAIL vc1_vlc (not signed
+off): 15 passed; failed: routing, drc, electrical, goals`` (electrical for
+its empty pending row only). Figures: setup +27.3 ps, hold +1.6 ps, power
+74.3 mW, IR drop 0.54%, wire 482.0 mm, bench_mb_cycles 197.

@@ -17,15 +17,15 @@ other. What they reported before that, and a second A0 sign-off of the
 remaining groups on the same build (without the comparison with the RTL),
 is in that record. On A0 the bench, coverage, equivalence, crossings,
 slack (setup +27.3 ps, hold +1.6 ps), clocks, electrical, power, IR and the
-constraint groups pass; lvs and the routing group's rule check fail; the
+constraint groups pass; lvs, DRC and the routing group's rule check fail; the
 comparison with the RTL did not run. A1 passed slack, electrical,
 equivalence and power before it was killed, and its GDS XOR below V1 is
 clean.
 Both failed lvs on 10 M2 wire ends that the post-route stage's own
-extraction had shortened in the GDS, and A0's routing check found 31,834
-minimum-area and corner-spacing markers, most likely from the same saved
-wires; the stage now extracts in a session of its own, and on R3's copy
-(run R3s2) lvs passes; the routing check has not yet run on it. Review case S3 stays
+extraction had shortened in the GDS, and A0's routing check (31,834
+markers) and DRC (16,625 V1 enclosures by M2 and corner spacing) most
+likely come from the same saved wires; the stage now extracts in a session of its own, and on R3's copy
+(run R3s2) lvs passes; the routing check and DRC have not yet run on it. Review case S3 stays
 open for core_clk: its port registers cannot reach 335 to 350 ps without
 breaking sign-off's port skew limit unless the core_clk tree is rebuilt
 (`doc/design_review.rst`, `doc/integration.rst`). Each miss has its row in
@@ -61,7 +61,7 @@ IR drop, for the same reason.
 | static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% on R3 (estimate, SRAMs at their typical view); A1 in `full_pass3`: power group passes | `routing` (R3), `full_pass3` |
 | spare cells | 2 to 3% of cell area, 20 um reach | 37 groups, 2.16% of cell area, 19.4 um worst | `full_pass2` |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass2` (sign-off coverage) |
-| routing, DRC, LVS | clean | not met in `full_pass3`: the router and the stage's routing end at 0 violations, but sign-off's rule check of the final database found 31,834 markers and lvs 10 M2 wire ends short in the GDS, both after the post-route stage (fixed for lvs on R3s2, see *Open items*); R3 without the stage was clean in all three | `full_pass3`, `post_route_eco` (R3s2), `routing` (R3) |
+| routing, DRC, LVS | clean | not met in `full_pass3`: the router and the stage's routing end at 0 violations, but sign-off's rule check of the final database found 31,834 markers, the DRC deck 16,625 V1 enclosures by M2 and 1,345 corner spacings, and lvs 10 M2 wire ends short in the GDS, all after the post-route stage (fixed for lvs on R3s2, see *Open items*); R3 without the stage was clean in all three | `full_pass3`, `post_route_eco` (R3s2), `routing` (R3) |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met in `full_pass3` on A0 and on A1 (every slew, capacitance and port buffer item) | `full_pass3` |
 | A1: cells added, moved, resized, removed | 0 | 0 (the stall change took 1 spare cell, the escape mode 3 flag 21) | `a1_r3` (R3s), `full_pass3` |
