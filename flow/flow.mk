@@ -16,6 +16,9 @@ FLOW_THREADS ?= 8
 # take 14 of its 15 cores (at 8 the router's first two passes took 105 min,
 # run R3 in the routing record).
 FLOW_ROUTE_THREADS ?= 14
+# The rule check after the post-route stage: 8 threads keep a strip of
+# check_drc near 6 GB
+FLOW_CHECK_THREADS ?= 8
 
 # The platform's DONT_USE_CELLS is replaced whole, so it is repeated here.
 # DFFHQx4 has no scan twin: with it barred, flops map to DFFHQN.
@@ -144,7 +147,27 @@ flow-eco: flow-route
 	    echo $$sum > $(FLOW_ECO_SUM); \
 	fi
 
-flow-final: flow-eco
+# Rule check of the post-route stage's routing and repair of the nets it
+# routed (route_check.tcl): 5_4_eco.odb to 5_5_route_check.odb, which
+# becomes 5_route.odb. Reruns as flow-eco does, on its own checksum.
+.PHONY: flow-eco-check
+
+FLOW_CHECK_INPUTS = flow/route_check.tcl flow/eco_route.tcl flow/config.mk
+FLOW_CHECK_SUM = $(FLOW_RESULTS)/5_5_route_check.inputs
+
+flow-eco-check: flow-eco
+	sum=$$(cd $(FLOW_PROJECT) && cat $(FLOW_CHECK_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(FLOW_RESULTS)/5_5_route_check.odb ] || [ $(FLOW_RESULTS)/5_4_eco.odb -nt $(FLOW_RESULTS)/5_5_route_check.odb ] || \
+	        [ "$$(cat $(FLOW_CHECK_SUM) 2>/dev/null)" != "$$sum" ]; then \
+	    rm -f $(FLOW_CHECK_SUM) $(FLOW_RESULTS)/5_5_route_check.odb && \
+	    $(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_CHECK_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_check.tcl \
+	        RUN_LOG_NAME_STEM=5_5_route_check && \
+	    test -f $(FLOW_RESULTS)/5_5_route_check.odb && \
+	    cp $(FLOW_RESULTS)/5_5_route_check.odb $(FLOW_RESULTS)/5_route.odb && \
+	    echo $$sum > $(FLOW_CHECK_SUM); \
+	fi
+
+flow-final: flow-eco-check
 
 flow-final: flow-route
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) finish
@@ -166,8 +189,26 @@ VIEWS_RUN = VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) VI
 
 .PHONY: views views-only views-check
 
-views: flow-final
-	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) views-only
+# make views: the views of both revisions, A0 (base) and A1 (a1), each
+# written and then read back (views-check), the two side by side at
+# VIEWS_THREADS each (a session peaks under 2 GB). The target fails if
+# either failed; each revision's log is build/orfs/views/VARIANT.log.
+VIEWS_VARIANTS = base a1
+
+views: flow-final a1-eco
+	mkdir -p $(FLOW_WORK)/views
+	for variant in $(VIEWS_VARIANTS); do \
+	    { $(MAKE) --no-print-directory -C $(FLOW_PROJECT) views-only views-check VIEWS_VARIANT=$$variant \
+	        >$(FLOW_WORK)/views/$$variant.log 2>&1; echo $$? >$(FLOW_WORK)/views/$$variant.rc; } & \
+	done; \
+	wait; \
+	status=0; \
+	for variant in $(VIEWS_VARIANTS); do \
+	    grep -E '^views: |^views-check: ' $(FLOW_WORK)/views/$$variant.log | sed "s/^/$$variant: /"; \
+	    [ "$$(cat $(FLOW_WORK)/views/$$variant.rc 2>/dev/null)" = 0 ] || \
+	        { status=1; echo "views: $$variant FAILED, see $(FLOW_WORK)/views/$$variant.log"; }; \
+	done; \
+	exit $$status
 
 views-only:
 	test -f $(VIEWS_DB)
@@ -223,6 +264,12 @@ flow-scan:
 # for both.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+# RELEASE=1: sign-off with its release bars (an open item fails) for both
+# revisions, then the views of both (make views)
+RELEASE ?=
+ifeq ($(RELEASE),1)
+SIGNOFF_FLAGS += --release
+endif
 SIGNOFF_LOGS = $(FLOW_PROJECT)/build/signoff
 
 .PHONY: signoff-a0 signoff-a1
@@ -234,6 +281,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	wait $$a1_synth || { status=1; echo "signoff: A1's synthesis failed, see $(SIGNOFF_LOGS)/a1_synth.log"; }; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	$(if $(filter 1,$(RELEASE)),$(MAKE) --no-print-directory views || status=1;) \
 	exit $$status
 
 # A0: the own checks are clock insertion and port skew, scan shift, the

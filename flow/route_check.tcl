@@ -1,0 +1,247 @@
+# Rule check and repair of the post-route stage's routing (make flow-eco-check,
+# 5_4_eco.odb to 5_5_route_check.odb)
+#
+# The post-route stage routes its changed nets with every other net held as
+# special wiring (eco_route.tcl). The router met no violation there, but on
+# run R3s2 the router's own rule check of the whole final database, with
+# every net an ordinary routed net again, found 11 M2 and M3 corner spacings,
+# each between a net that the stage had routed and one that it had held: the
+# router does not judge corner spacing against special wiring. This stage
+# runs that rule check (check_drc) on the stage's result, takes the markers
+# that name a net the stage routed, routes the nets they name again (the
+# held neighbour too, which is then an ordinary net to the router) with every
+# other net held, and checks again, for up to three rounds.
+#
+# Markers between two nets that the stage never routed are reported and
+# left alone: they are the router's own result on R3, whose whole sign-off
+# rule check passed.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# child session: the DEF of a database, for the comparison of nets below
+if {[info exists ::env(ROUTE_CHECK_DEF_DB)]} {
+    read_db $::env(ROUTE_CHECK_DEF_DB)
+    write_def $::env(ROUTE_CHECK_DEF)
+    exit
+}
+
+# Each net's text in a DEF's NETS section, by name
+proc route_check_nets {def_file} {
+    set nets [dict create]
+    set stream [open $def_file]
+    while {[gets $stream line] >= 0} {
+        if {[string match "NETS *" $line]} break
+    }
+    set name ""
+    set text {}
+    while {[gets $stream line] >= 0} {
+        if {[string match "END NETS*" $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> next]} {
+            if {$name ne ""} {
+                dict set nets $name [join $text \n]
+            }
+            set name $next
+            set text {}
+        }
+        lappend text $line
+    }
+    if {$name ne ""} {
+        dict set nets $name [join $text \n]
+    }
+    close $stream
+    if {![dict size $nets]} {
+        error "route_check: no nets read from $def_file"
+    }
+    return $nets
+}
+
+# Markers of a check_drc report: type, layer, box and the nets named
+proc route_check_markers {report} {
+    set markers {}
+    set stream [open $report]
+    set type ""
+    set sources {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*violation type: (.*)$} $line -> type]} {
+            set sources {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> words]} {
+            set sources {}
+            # words, not a Tcl list: a name's escaped brackets keep their backslashes
+            foreach word [regexp -all -inline {\S+} $words] {
+                if {[regexp {^net:(.+)$} $word -> name]} {
+                    lappend sources $name
+                }
+            }
+        } elseif {[regexp {^\s*bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+            lappend markers [list $type $layer $box $sources]
+        } elseif {[string trim $line] ne ""} {
+            error "route_check: unread line in $report: $line"
+        }
+    }
+    close $stream
+    return $markers
+}
+
+# The rule check in strips 30 um wide that overlap by 1 um, each marker
+# once: over the whole die at once check_drc took over 31 GB (killed), a
+# strip 30 um wide took 32 s and 5.8 GB at 8 threads.
+# After the first round only the strips that the rerouted nets' pins, 5 um
+# around, reach (spans: x ranges in database units) are checked again.
+proc route_check_strips {round spans} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set width [expr {30 * [$block getDbUnitsPerMicron]}]
+    set overlap [$block getDbUnitsPerMicron]
+    set markers {}
+    set seen [dict create]
+    set strip -1
+    for {set x [$die xMin]} {$x < [$die xMax]} {incr x $width} {
+        incr strip
+        set x0 [expr {max([$die xMin], $x - $overlap)}]
+        set x1 [expr {min([$die xMax], $x + $width + $overlap)}]
+        if {$round > 0 && ![llength [lmap span $spans {
+                expr {[lindex $span 1] >= $x0 && [lindex $span 0] <= $x1 ? 1 : [continue]}}]]} {
+            continue
+        }
+        set report $::env(REPORTS_DIR)/5_5_route_check_${round}_$strip.rpt
+        file delete -force $report
+        set box [list $x0 [$die yMin] $x1 [$die yMax]]
+        drt::check_drc -box $box -output_file $report -marker_name route_check_${round}_$strip
+        if {![file exists $report]} {
+            error "route_check: check_drc wrote no report for strip $strip"
+        }
+        foreach marker [route_check_markers $report] {
+            if {![dict exists $seen $marker]} {
+                dict set seen $marker 1
+                lappend markers $marker
+            }
+        }
+    }
+    return $markers
+}
+
+# x range of a net's pins, 5 um around
+proc route_check_span {net} {
+    set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set xs {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    if {![llength $xs]} {
+        error "route_check: [$net getName] has no pins"
+    }
+    return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}]]
+}
+
+set results $::env(RESULTS_DIR)
+set before_def $results/5_5_route_check_before.def
+set after_def $results/5_5_route_check_after.def
+set log $::env(LOG_DIR)/5_5_route_check_def.log
+file delete -force $before_def
+if {[catch {exec env ROUTE_CHECK_DEF_DB=$results/5_3_fillcell.odb ROUTE_CHECK_DEF=$before_def \
+        $::env(OPENROAD_EXE) -exit -no_init -threads 1 [info script] >& $log} message] || ![file exists $before_def]} {
+    error "route_check: the DEF of 5_3_fillcell.odb was not written, see $log"
+}
+
+read_db $results/5_4_eco.odb
+set block [ord::get_db_block]
+write_def $after_def
+
+# Nets the stage routed: new, or with another text (pins or wires) than in
+# the router's result
+set before [route_check_nets $before_def]
+set after [route_check_nets $after_def]
+set routed [dict create]
+dict for {name text} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $text} {
+        dict set routed $name 1
+    }
+}
+unset before after
+file delete $before_def $after_def
+puts "route_check: the post-route stage routed [dict size $routed] nets"
+
+source [file join [file dirname [info script]] eco_route.tcl]
+
+# eco_route.tcl reads the router's marker sources as a Tcl list, which takes
+# the backslashes from escaped brackets (g_plane\[1\] becomes g_plane[1]),
+# and such a net is then not found. Here the sources are read as words. The
+# post-route stage keeps its own reading, since a change to eco_route.tcl
+# runs that stage again; there a bracketed name stops the stage with an
+# error, and none has come up on R3s2 or in the third full pass.
+proc eco_route::marker_nets {report} {
+    set names {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    close $stream
+    return $names
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_route_check_drc.rpt \
+    -output_maze $results/maze.log -verbose 1]
+
+set rounds 3
+set spans {}
+for {set round 0} {1} {incr round} {
+    set markers [route_check_strips $round $spans]
+    set names {}
+    set own 0
+    foreach marker $markers {
+        lassign $marker type layer box sources
+        set ours [llength [lmap name $sources {expr {[dict exists $routed $name] ? $name : [continue]}}]]
+        if {!$ours} continue
+        incr own
+        puts "route_check: round $round $type on $layer $box: [join $sources { }]"
+        foreach name $sources {
+            if {$name ni {VDD VSS} && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    puts "route_check: round $round, [llength $markers] markers, $own on nets the stage routed"
+    if {!$own} break
+    if {$round == $rounds} {
+        puts "route_check: $own markers on nets the stage routed are left after $rounds rounds"
+        break
+    }
+
+    # the named nets lose their wires and are routed again, every other
+    # routed net held
+    set spans {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "route_check: $name is not in the design"
+        }
+        lappend spans [route_check_span $net]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        dict set routed $name 1
+    }
+    puts "route_check: round $round, [llength $names] nets to route again"
+    eco_route::read_patches $results/5_5_route_check_held.def
+    eco_route::hold_routed
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_check_$round.rpt
+    eco_route::clear_access
+    eco_route::route_clean 5_5_route_check_$round $route_args
+    eco_route::release_all
+    if {![design_is_routed]} {
+        error "route_check: nets left unrouted in round $round"
+    }
+}
+
+write_db $results/5_5_route_check.odb
