@@ -25,6 +25,25 @@ if {[info exists ::env(ROUTE_CHECK_DEF_DB)]} {
     exit
 }
 
+# child session: the rule check of a written database in strips (below);
+# the checker in the session that routed saw the held nets as special
+# wiring still and found nothing at all on R3s2's second round
+if {[info exists ::env(ROUTE_CHECK_STRIPS_DB)]} {
+    read_db $::env(ROUTE_CHECK_STRIPS_DB)
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach {strip x0 x1} $::env(ROUTE_CHECK_STRIPS) {
+        set report $::env(REPORTS_DIR)/5_5_route_check_$::env(ROUTE_CHECK_ROUND)_$strip.rpt
+        drt::check_drc -box [list $x0 [$die yMin] $x1 [$die yMax]] -output_file $report \
+            -marker_name route_check_$strip
+        if {![file exists $report]} {
+            error "route_check: check_drc wrote no report for strip $strip"
+        }
+        puts "route_check: strip $strip checked"
+    }
+    exit
+}
+
 # Each net's text in a DEF's NETS section, by name
 proc route_check_nets {def_file} {
     set nets [dict create]
@@ -83,17 +102,17 @@ proc route_check_markers {report} {
 }
 
 # The rule check in strips 30 um wide that overlap by 1 um, each marker
-# once: over the whole die at once check_drc took over 31 GB (killed), a
-# strip 30 um wide took 32 s and 5.8 GB at 8 threads.
-# After the first round only the strips that the rerouted nets' pins, 5 um
-# around, reach (spans: x ranges in database units) are checked again.
+# once, in a session of its own on a written copy of the database: over the
+# whole die at once check_drc took over 31 GB (killed), a strip 30 um wide
+# took 32 s and 5.8 GB at 8 threads. After the first round only the strips
+# that the rerouted nets' pins, 5 um around, reach (spans: x ranges in
+# database units) are checked again.
 proc route_check_strips {round spans} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set width [expr {30 * [$block getDbUnitsPerMicron]}]
     set overlap [$block getDbUnitsPerMicron]
-    set markers {}
-    set seen [dict create]
+    set strips {}
     set strip -1
     for {set x [$die xMin]} {$x < [$die xMax]} {incr x $width} {
         incr strip
@@ -103,12 +122,23 @@ proc route_check_strips {round spans} {
                 expr {[lindex $span 1] >= $x0 && [lindex $span 0] <= $x1 ? 1 : [continue]}}]]} {
             continue
         }
+        file delete -force $::env(REPORTS_DIR)/5_5_route_check_${round}_$strip.rpt
+        lappend strips $strip $x0 $x1
+    }
+    set db $::env(RESULTS_DIR)/5_5_route_check_round.odb
+    write_db $db
+    set log $::env(LOG_DIR)/5_5_route_check_strips_$round.log
+    if {[catch {exec env ROUTE_CHECK_STRIPS_DB=$db ROUTE_CHECK_STRIPS=$strips ROUTE_CHECK_ROUND=$round \
+            $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] < /dev/null >& $log} message]} {
+        error "route_check: the rule check of round $round failed, see $log"
+    }
+    file delete $db
+    set markers {}
+    set seen [dict create]
+    foreach {strip x0 x1} $strips {
         set report $::env(REPORTS_DIR)/5_5_route_check_${round}_$strip.rpt
-        file delete -force $report
-        set box [list $x0 [$die yMin] $x1 [$die yMax]]
-        drt::check_drc -box $box -output_file $report -marker_name route_check_${round}_$strip
         if {![file exists $report]} {
-            error "route_check: check_drc wrote no report for strip $strip"
+            error "route_check: no report of strip $strip in round $round, see $log"
         }
         foreach marker [route_check_markers $report] {
             if {![dict exists $seen $marker]} {
@@ -117,6 +147,7 @@ proc route_check_strips {round spans} {
             }
         }
     }
+    puts "route_check: round $round, [expr {[llength $strips] / 3}] strips checked"
     return $markers
 }
 
@@ -144,7 +175,7 @@ set after_def $results/5_5_route_check_after.def
 set log $::env(LOG_DIR)/5_5_route_check_def.log
 file delete -force $before_def
 if {[catch {exec env ROUTE_CHECK_DEF_DB=$results/5_3_fillcell.odb ROUTE_CHECK_DEF=$before_def \
-        $::env(OPENROAD_EXE) -exit -no_init -threads 1 [info script] >& $log} message] || ![file exists $before_def]} {
+        $::env(OPENROAD_EXE) -exit -no_init -threads 1 [info script] < /dev/null >& $log} message] || ![file exists $before_def]} {
     error "route_check: the DEF of 5_3_fillcell.odb was not written, see $log"
 }
 
