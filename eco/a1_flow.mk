@@ -36,10 +36,36 @@ $(A1_RESULTS)/1_2_yosys.v: $(A1_SRC)/design.json
 # the flow's final report and GDS steps follow as for A0.
 a1-eco: $(A1_RESULTS)/6_final.gds
 
-$(A1_RESULTS)/6_1_fill.odb: $(A1_START) $(A1_SRC)/design.json $(A1_ECO_SCRIPTS) $(FLOW_PROJECT)/eco/a1_route.tcl
-	rm -f $@
-	$(A1_TIME) env A1_START=$(A1_START) A1_ECO_SCRIPTS='$(A1_ECO_SCRIPTS)' \
-	    $(A1_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/eco/a1_route.tcl RUN_LOG_NAME_STEM=6_0_eco
+# After each attempt the router's rule check (flow/route_check.tcl, as a
+# check only) lists the nets of markers that name a net A1 routed; A1 then
+# starts again from A0's database with those nets routed too, at most
+# three attempts. What is left after the third goes on to sign-off.
+# The router's passes in each attempt are bounded: on the A0 of runs R3s2
+# and F3b it kept one M2 short, between the escape from a new pad and a
+# held net's VIA12, from its second pass on (still there in the 57th on
+# R3s2, at up to six minutes a pass). The next attempt routes that net too.
+A1_ROUTE_END_ITERATION ?= 10
+A1_EXTRA = $(A1_RESULTS)/6_0_extra_nets.txt
+A1_CHECKED = $(A1_RESULTS)/6_0_check_nets.txt
+
+$(A1_RESULTS)/6_1_fill.odb: $(A1_START) $(A1_SRC)/design.json $(A1_ECO_SCRIPTS) $(FLOW_PROJECT)/eco/a1_route.tcl \
+        $(FLOW_PROJECT)/flow/route_check.tcl
+	rm -f $@ $(A1_EXTRA)
+	for attempt in 1 2 3; do \
+	    rm -f $@ $(A1_CHECKED); \
+	    $(A1_TIME) env A1_START=$(A1_START) A1_ECO_SCRIPTS='$(A1_ECO_SCRIPTS)' A1_EXTRA_NETS=$(A1_EXTRA) \
+	        $(A1_ORFS) DETAILED_ROUTE_END_ITERATION=$(A1_ROUTE_END_ITERATION) \
+	        run RUN_SCRIPT=$(FLOW_PROJECT)/eco/a1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt || exit 1; \
+	    test -f $@ || exit 1; \
+	    $(A1_TIME) env ROUTE_CHECK_BEFORE=$(A1_START) ROUTE_CHECK_IN=$@ ROUTE_CHECK_STEM=6_0_route_check_$$attempt \
+	        ROUTE_CHECK_NETS=$(A1_CHECKED) \
+	        $(A1_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_check.tcl RUN_LOG_NAME_STEM=6_0_route_check_$$attempt || exit 1; \
+	    test -f $(A1_CHECKED) || exit 1; \
+	    if [ ! -s $(A1_CHECKED) ]; then echo "a1: attempt $$attempt, no marker on the nets A1 routed"; break; fi; \
+	    echo "a1: attempt $$attempt, markers on the nets A1 routed name $$(wc -l <$(A1_CHECKED)) nets"; \
+	    cat $(A1_CHECKED) >>$(A1_EXTRA); \
+	    sort -u -o $(A1_EXTRA) $(A1_EXTRA); \
+	done
 	test -f $@
 
 $(A1_RESULTS)/6_final.gds: $(A1_RESULTS)/6_1_fill.odb

@@ -174,6 +174,25 @@ if {[llength [$block getInsts]] != $start_cells} {
     error "a1: the changes added or removed cells"
 }
 
+# Nets that the rule check after an earlier attempt named beside a net that
+# A1 routed (eco/a1_flow.mk, flow/route_check.tcl): the router does not
+# judge corner spacing against the held nets, so such a neighbour is routed
+# again with the touched nets, its pins landed as the touched nets' are.
+if {[info exists ::env(A1_EXTRA_NETS)] && [file exists $::env(A1_EXTRA_NETS)]} {
+    set stream [open $::env(A1_EXTRA_NETS)]
+    set extra [regexp -all -inline {\S+} [read $stream]]
+    close $stream
+    foreach name $extra {
+        if {[$block findNet $name] eq "NULL"} {
+            error "a1: $name, named by the rule check, is not in the design"
+        }
+        if {$name ni $touched} {
+            lappend touched $name
+        }
+    }
+    puts "a1: [llength $extra] nets named by the rule check are routed again too"
+}
+
 # The router's patches of every net, and the routing of the touched nets
 # with every other net held (flow/eco_route.tcl)
 source [file join [file dirname [file normalize [info script]]] .. flow eco_route.tcl]

@@ -10,11 +10,18 @@
 # runs that rule check (check_drc) on the stage's result, takes the markers
 # that name a net the stage routed, routes the nets they name again (the
 # held neighbour too, which is then an ordinary net to the router) with every
-# other net held, and checks again, for up to three rounds.
+# other net held, and checks again, for up to five rounds (run F3b needed three).
 #
 # Markers between two nets that the stage never routed are reported and
 # left alone: they are the router's own result on R3, whose whole sign-off
 # rule check passed.
+#
+# Revision A1 routes its touched nets the same way (eco/a1_route.tcl) and
+# uses this script as a check only: ROUTE_CHECK_BEFORE, ROUTE_CHECK_IN and
+# ROUTE_CHECK_STEM name A0's final database, A1's and the reports, and
+# ROUTE_CHECK_NETS the file that gets the nets of the markers that name a net
+# A1 routed (empty if none). A1 then routes again from A0's database with
+# those nets added to its touched nets (eco/a1_flow.mk), so that M1 stays.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -33,7 +40,7 @@ if {[info exists ::env(ROUTE_CHECK_STRIPS_DB)]} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     foreach {strip x0 x1} $::env(ROUTE_CHECK_STRIPS) {
-        set report $::env(REPORTS_DIR)/5_5_route_check_$::env(ROUTE_CHECK_ROUND)_$strip.rpt
+        set report $::env(REPORTS_DIR)/$::env(ROUTE_CHECK_STEM)_$::env(ROUTE_CHECK_ROUND)_$strip.rpt
         drt::check_drc -box [list $x0 [$die yMin] $x1 [$die yMax]] -output_file $report \
             -marker_name route_check_$strip
         if {![file exists $report]} {
@@ -102,9 +109,11 @@ proc route_check_markers {report} {
 }
 
 # The rule check in strips 30 um wide that overlap by 1 um, each marker
-# once, in a session of its own on a written copy of the database: over the
-# whole die at once check_drc took over 31 GB (killed), a strip 30 um wide
-# took 32 s and 5.8 GB at 8 threads. After the first round only the strips
+# once, each strip in a session of its own on a written copy of the
+# database: over the whole die at once check_drc took over 31 GB (killed),
+# a strip 30 um wide took 32 s and 5.8 GB at 8 threads, and four strips one
+# after another in one session had grown to 17.3 GB at 4 threads (A1 on
+# run F3b's A0). After the first round only the strips
 # that the rerouted nets' pins, 5 um around, reach (spans: x ranges in
 # database units) are checked again.
 proc route_check_strips {round spans} {
@@ -122,23 +131,26 @@ proc route_check_strips {round spans} {
                 expr {[lindex $span 1] >= $x0 && [lindex $span 0] <= $x1 ? 1 : [continue]}}]]} {
             continue
         }
-        file delete -force $::env(REPORTS_DIR)/5_5_route_check_${round}_$strip.rpt
+        file delete -force $::env(REPORTS_DIR)/${::stem}_${round}_$strip.rpt
         lappend strips $strip $x0 $x1
     }
-    set db $::env(RESULTS_DIR)/5_5_route_check_round.odb
+    set db $::env(RESULTS_DIR)/${::stem}_round.odb
     write_db $db
-    set log $::env(LOG_DIR)/5_5_route_check_strips_$round.log
-    if {[catch {exec env ROUTE_CHECK_STRIPS_DB=$db ROUTE_CHECK_STRIPS=$strips ROUTE_CHECK_ROUND=$round \
-            $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] < /dev/null >& $log} message]} {
-        error "route_check: the rule check of round $round failed, see $log"
+    foreach {strip x0 x1} $strips {
+        set log $::env(LOG_DIR)/${::stem}_strips_${round}_$strip.log
+        if {[catch {exec env ROUTE_CHECK_STRIPS_DB=$db ROUTE_CHECK_STRIPS=[list $strip $x0 $x1] \
+                ROUTE_CHECK_ROUND=$round ROUTE_CHECK_STEM=$::stem \
+                $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] < /dev/null >& $log} message]} {
+            error "route_check: the rule check of strip $strip in round $round failed, see $log"
+        }
     }
     file delete $db
     set markers {}
     set seen [dict create]
     foreach {strip x0 x1} $strips {
-        set report $::env(REPORTS_DIR)/5_5_route_check_${round}_$strip.rpt
+        set report $::env(REPORTS_DIR)/${::stem}_${round}_$strip.rpt
         if {![file exists $report]} {
-            error "route_check: no report of strip $strip in round $round, see $log"
+            error "route_check: no report of strip $strip in round $round"
         }
         foreach marker [route_check_markers $report] {
             if {![dict exists $seen $marker]} {
@@ -170,16 +182,19 @@ proc route_check_span {net} {
 }
 
 set results $::env(RESULTS_DIR)
-set before_def $results/5_5_route_check_before.def
-set after_def $results/5_5_route_check_after.def
-set log $::env(LOG_DIR)/5_5_route_check_def.log
+set stem [expr {[info exists ::env(ROUTE_CHECK_STEM)] ? $::env(ROUTE_CHECK_STEM) : "5_5_route_check"}]
+set before_db [expr {[info exists ::env(ROUTE_CHECK_BEFORE)] ? $::env(ROUTE_CHECK_BEFORE) : "$results/5_3_fillcell.odb"}]
+set in_db [expr {[info exists ::env(ROUTE_CHECK_IN)] ? $::env(ROUTE_CHECK_IN) : "$results/5_4_eco.odb"}]
+set before_def $results/${stem}_before.def
+set after_def $results/${stem}_after.def
+set log $::env(LOG_DIR)/${stem}_def.log
 file delete -force $before_def
-if {[catch {exec env ROUTE_CHECK_DEF_DB=$results/5_3_fillcell.odb ROUTE_CHECK_DEF=$before_def \
+if {[catch {exec env ROUTE_CHECK_DEF_DB=$before_db ROUTE_CHECK_DEF=$before_def \
         $::env(OPENROAD_EXE) -exit -no_init -threads 1 [info script] < /dev/null >& $log} message] || ![file exists $before_def]} {
-    error "route_check: the DEF of 5_3_fillcell.odb was not written, see $log"
+    error "route_check: the DEF of $before_db was not written, see $log"
 }
 
-read_db $results/5_4_eco.odb
+read_db $in_db
 set block [ord::get_db_block]
 write_def $after_def
 
@@ -195,7 +210,7 @@ dict for {name text} $after {
 }
 unset before after
 file delete $before_def $after_def
-puts "route_check: the post-route stage routed [dict size $routed] nets"
+puts "route_check: [dict size $routed] nets routed since [file tail $before_db]"
 
 source [file join [file dirname [info script]] eco_route.tcl]
 
@@ -219,10 +234,10 @@ proc eco_route::marker_nets {report} {
     close $stream
     return $names
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_route_check_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
     -output_maze $results/maze.log -verbose 1]
 
-set rounds 3
+set rounds 5
 set spans {}
 for {set round 0} {1} {incr round} {
     set markers [route_check_strips $round $spans]
@@ -240,10 +255,19 @@ for {set round 0} {1} {incr round} {
             }
         }
     }
-    puts "route_check: round $round, [llength $markers] markers, $own on nets the stage routed"
+    puts "route_check: round $round, [llength $markers] markers, $own on the routed nets"
+    if {[info exists ::env(ROUTE_CHECK_NETS)]} {
+        set stream [open $::env(ROUTE_CHECK_NETS) w]
+        foreach name $names {
+            puts $stream $name
+        }
+        close $stream
+        puts "route_check: [llength $names] nets of those markers listed in $::env(ROUTE_CHECK_NETS)"
+        exit
+    }
     if {!$own} break
     if {$round == $rounds} {
-        puts "route_check: $own markers on nets the stage routed are left after $rounds rounds"
+        puts "route_check: $own markers on the routed nets are left after $rounds rounds"
         break
     }
 
@@ -263,16 +287,16 @@ for {set round 0} {1} {incr round} {
         dict set routed $name 1
     }
     puts "route_check: round $round, [llength $names] nets to route again"
-    eco_route::read_patches $results/5_5_route_check_held.def
+    eco_route::read_patches $results/${stem}_held.def
     eco_route::hold_routed
     pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_check_$round.rpt
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}_$round.rpt
     eco_route::clear_access
-    eco_route::route_clean 5_5_route_check_$round $route_args
+    eco_route::route_clean ${stem}_$round $route_args
     eco_route::release_all
     if {![design_is_routed]} {
         error "route_check: nets left unrouted in round $round"
     }
 }
 
-write_db $results/5_5_route_check.odb
+write_db $results/$stem.odb
