@@ -146,7 +146,8 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        more and no sink over 350 ps, a change of the tree that has not been
        made. The integration notes give each clock's port register arrival.
      - ``scripts/check_clocks.tcl`` fails outside the window. Open for
-       core_clk (pending row ``port_registers``); see
+       core_clk (pending row ``port_registers``; the same figures in run
+       F3b, ``runs/full_pass3b.rst``, whose sign-off passed); see
        ``runs/post_route_eco.rst``, "Stage revised: fab_clk only, tie nets,
        slew, a routed hold round", for the figures of run R3 through the
        revised stage

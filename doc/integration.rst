@@ -56,9 +56,10 @@ its sign-off holds the registers on port paths within 5% of the period of that
 mean (44.4 ps for core_clk, 62.5 ps for fab_clk).
 
 - fab_clk: the post-route stage delays the port registers into 335 to 350 ps
-  at SS. On run R3s (R3 through the stage) they lie at 337.1 to 347.1 ps (extracted,
-  SS, counted from the clock port with its driver and the 5% derates), and
-  the latest fab_clk sink at 347.1 ps.
+  at SS. In run F3b, whose A0 passed sign-off (``runs/full_pass3b.rst``),
+  they lie at 337.2 to 346.9 ps (extracted, SS, counted from the clock port
+  with its driver and the 5% derates, ``scripts/check_clocks.tcl``), and the
+  latest fab_clk sink at 346.9 ps.
 - core_clk: the port registers stay where the tree puts them, 299.7 to
   332.8 ps on the same run and measure, against a mean of about 287 ps over
   all core_clk sinks; the latest sink is at 334.5 ps. Taking them to 335 ps
@@ -178,11 +179,14 @@ views from its own final database.
 Hand-off views
 --------------
 
-``make views`` builds the flow to its final database and then the views;
-``make views-only`` writes the views of a final database that exists and never
-starts the flow. ``VIEWS_VARIANT`` picks the flow variant (``base`` for A0,
-``a1`` for A1), and ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_OUT`` point
-elsewhere. The views go to ``build/orfs/views/VARIANT``:
+``make views`` builds the flow to A0's and A1's final databases and then the
+views of both revisions, the two side by side, each read back by
+``make views-check`` (below); it fails if either revision's views fail.
+``make views-only`` writes the views of one final database that exists and
+never starts the flow. ``VIEWS_VARIANT`` picks its flow variant (``base`` for
+A0, ``a1`` for A1), and ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_OUT`` point
+elsewhere. ``make signoff RELEASE=1`` runs both sign-offs with their release
+bars and then ``make views``. The views go to ``build/orfs/views/VARIANT``:
 
 ==========================  ==========================================================
 File                        Contents
@@ -237,7 +241,11 @@ latest clock-to-output of seven outputs within 10 ps, and the setup and hold
 limits of six inputs within 5 ps. The ``shift`` and ``capture`` SDCs are read at
 SS as well. On the views of the second full pass's final database every check
 passed. The model's clock-to-output came out 4.4 to 7.7 ps later than the
-block's, and its input limits within 2.2 ps of the block's.
+block's, and its input limits within 2.2 ps of the block's. On A1's final
+database of run R3s (``runs/a1_r3.rst``; the views written in 810 s at two
+threads, the checks in about 12 minutes) every check passed as well: at SS
+the model's clock-to-output 6.3 to 8.0 ps later than the block's, and its
+setup and hold limits 0.5 to 4.8 ps off, within the 5 ps allowed.
 
 The check leaves some things to others. The GDS is only compared with the
 flow's stream, whose layout sign-off judges, and the netlist is compared with

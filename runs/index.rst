@@ -24,6 +24,7 @@ R3 routed          sign-off (5)         +27.3       0           -20.9        0  
 R3s                sign-off (6)         +27.3       0           +1.6         0         0      n/r
 R3s2               sign-off (8)         +27.3       0           +5.2         0         0      n/r
 full_pass3         sign-off (7)         +27.3       0           see (7)      0         0      10,431.2 (std cells)
+F3b                sign-off (9)         +27.2       0           +1.7         0         0      10,437.7 (std cells)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -43,6 +44,10 @@ from a clean checkout, whose sign-off runs were killed for memory and run
 again in part (``full_pass3.rst``); DRC is the router's count. (8) R3s
 with the stage's extraction in a session of its own, sign-off's lvs group
 only; slack and hold are the stage's own extracted figures (FF, func).
+(9) the third full pass's build taken on from the post-route stage, with
+the rule check after it, to ``SIGNOFF PASS`` (``full_pass3b.rst``);
+sign-off's slack (hold the worst mode, capture), DRC sign-off's rule
+check.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -60,7 +65,10 @@ the port registers' clock arrival and the last hold misses),
 ``spare_map.rst`` (the spare groups and what revision A1 took from them,
 on R3), ``a1_r3.rst`` (revision A1 on R3's final database and on R3s's),
 ``full_pass3.rst`` (the third ``make signoff`` from a clean checkout, with
-``--record``).
+``--record``), ``full_pass3b.rst`` (its build taken on from the post-route
+stage to A0's SIGNOFF PASS, and A1 on it), ``signoff_f3b.txt`` (that
+sign-off's group lines and verdict) and ``signoff.csv`` (its recorded
+figures, written by sign-off).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 

@@ -298,11 +298,93 @@ under 1 ps after routing. After the final steps, sign-off ``--only lvs``::
 that is, gds/wires and the other six items pass; only the pending row had
 nothing under it.
 
+R3s2 through sign-off's routing and DRC groups
+----------------------------------------------
+
+``signoff run signoff/vc1_vlc.toml --only routing,drc -j 2`` on R3s2's
+final database (routing 2176 s, DRC 3513 s)::
+
+   OPEN  routing      4 of 6 items passed, 2176 s
+   fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: lanes[0].u_lane/u_short_level_rom/net6208 and net10307 at 129.377 2.331 um, net10306 and net8358 at 4.668 55.791 um
+   fail rules/Corner_Spacing/M3: 9 in .../routing/violations.txt: clknet_2_1__leaf_u_bitplane/u_count/g_plane[1].u_plane/gated_clk_copy10 and net10295 at 132.687 115.099 um, net10294 and net7653 at 78.507 96.763 um, ... and 6 more
+   OPEN  drc          3 of 5 items passed, 3513 s
+   fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (129.38, 2.33) in vc1_vlc; stock blocks have none
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (180.46, 70.26) in vc1_vlc; stock blocks have none
+
+So the 31,834 rule-check markers and the 16,625 V1 enclosures of the third
+full pass are gone with the extraction in a session of its own, as lvs
+showed before. What is left are 11 corner spacings (2 on M2, 9 on M3),
+and the deck's two corner-spacing markers are two of them. Each pairs a
+net that the stage routed (a new hold or port delay net, the moved tie
+net ``spare_group35_low``, the test enable leaf that ``repair_design``
+rebuffered) with a net it held as special wiring while it routed. The
+router ended the stage at 0 violations: it does not judge corner spacing
+against the held special wiring, and the rule check reads every net as an
+ordinary routed net again.
+
+The check after the stage (``flow/route_check.tcl``)
+-----------------------------------------------------
+
+``make flow-eco-check`` runs after ``make flow-eco`` and before the final
+steps: ``5_4_eco.odb`` to ``5_5_route_check.odb``, which becomes
+``5_route.odb``; it reruns on a checksum of its scripts as the stage does.
+
+- The nets that the stage routed are those whose DEF text (pins and wires)
+  differs from the router's result, or that are new: 69 on R3s2.
+- The router's checker (``drt::check_drc``) runs over the die in strips
+  30 um wide that overlap by 1 um, each strip in an OpenROAD session of its
+  own on a written copy of the database. Over the whole die at once it
+  passed 31 GB at 8 threads and was killed; a strip took 32 s and 5.8 GB;
+  four strips one after another in one session had grown to 17.3 GB at 4
+  threads. In the session that has just routed, the checker found no
+  marker at all in the second round on R3s2 (it still saw the held nets
+  as special wiring), so it never runs there.
+- A marker that names a net the stage routed sends every net it names to
+  be routed again, the held neighbour too, which then is an ordinary net
+  to the router; every other net is held as in the stage. Markers between
+  two nets that the stage never routed are counted and left alone: they
+  are the router's own result, which on R3 passed sign-off's rule check.
+- After a round only the strips that the rerouted nets' pins (5 um
+  around) reach are checked again; at most five rounds.
+
+On R3s2 (a copy, at 8 threads) its first check found 977 markers over the
+die, 11 of them on nets the stage routed, which are exactly the 11 of
+sign-off's routing group::
+
+   route_check: the post-route stage routed 69 nets
+   route_check: round 0 Corner Spacing on M2 (4.6670, 55.7820) - (4.6700, 55.8000): net8358 net10306
+   ...
+   route_check: round 0 Corner Spacing on M3 (180.4500, 70.2590) - (180.4680, 70.2620): u_output/_271_ port_delay_0_410302
+   route_check: round 0, 977 markers, 11 on nets the stage routed
+   route_check: round 0, 20 nets to route again
+   eco_route: 69020 nets held, 20 to route
+   [INFO DRT-0199]   Number of violations = 0.
+
+One of the 20 is a clock leaf net
+(``clknet_2_1__leaf_u_bitplane/u_count/g_plane[1].u_plane/gated_clk_copy10``),
+so its sinks' arrival can move with its new wire; sign-off's slack and
+clocks groups judge that. In run F3b (``full_pass3b.rst``), on the same
+stage result, the rounds went 11, 6, 2 and 0 markers on the nets the stage
+routed, in 44.7 minutes at 8 threads (then with all strips in one checker
+session each round).
+
 Not done
 --------
 
-- R3s2 went through sign-off's lvs group only; the stage's version with
-  the tie cell unpadded went through the whole sign-off only as A1 in the
-  third full pass, whose A0 sign-off was killed (``full_pass3.rst``).
+- R3s2 went through sign-off's lvs, routing and DRC groups only; the
+  stage's version with the tie cell unpadded went through the whole
+  sign-off only as A1 in the third full pass, whose A0 sign-off was killed
+  (``full_pass3.rst``).
+- Revision A1 routes its touched nets with the same holding of every other
+  net (``eco/a1_route.tcl``), so the same corner spacings can arise there;
+  it has no check after its routing yet.
+- ``flow/eco_route.tcl`` reads the router's marker sources as a Tcl list,
+  which drops the backslashes of escaped brackets, so a bracketed net name
+  there stops the stage with an error (it has not come up). The check
+  after the stage reads them as words; the stage's own copy is left as it
+  is, since a change to ``eco_route.tcl`` runs the stage again.
+- The rerouting sequence of the check repeats five lines of the stage's
+  routed hold round (``duplicates`` lists the pair); they stay apart for
+  the same reason.
 - core_clk's port registers stay outside review case S3's window; see the
   pending row ``port_registers``.

@@ -1,0 +1,155 @@
+Run F3b: the third full pass's build, taken on from the post-route stage
+=========================================================================
+
+The build
+---------
+
+The clean clone of the third full pass (``full_pass3.rst``: synthesis to
+the routed database from commit c08f195, router passes identical to R3's)
+was brought forward by fast-forward pulls, and make ran again in the same
+build from the post-route stage on. None of the pulls changed an input of
+the steps up to routing, so make began at the post-route stage (its
+checksum had changed) and nothing before it ran again. The steps:
+
+==============================  ===========  =======  ==================  ========================================
+Step                            Commit       Threads  Wall time           Result
+==============================  ===========  =======  ==================  ========================================
+post-route stage (flow-eco)     23f40c3      14       45 min              lines equal to R3s2's, below
+rule check after the stage      863e07d      8        44.7 min            11, 6, 2, 0 markers on nets it routed
+(flow-eco-check)
+final steps                     863e07d      8        about 6 min         ``6_final.odb``, GDS
+A0 sign-off (first)             863e07d      4 groups stopped after lvs  lvs passed: see below
+A0 sign-off (second)            2720cb0      4 groups killed at 40 min   see below
+A0 sign-off (third, alone)      2720cb0      4 groups 1 h 17 min 2 s      SIGNOFF PASS
+==============================  ===========  =======  ==================  ========================================
+
+So this is no single ``make signoff``: its time is the sum of the parts,
+and the steps up to routing are the third full pass's (2 h 25 min 47 s).
+
+The post-route stage
+--------------------
+
+It gave the lines of run R3s2 (``post_route_eco.rst``) to the digit, and
+the first rule check below found the same 977 markers in each strip's
+report, byte for byte, so its result equals R3s2's::
+
+   eco_route: 68973 nets held, 67 to route
+   eco_route: round 1, markers on 4 nets, 2 of them released
+   post_route_eco: routed round 0, 0 functional and 0 test mode endpoints under 1 ps at FF
+   post_route_eco: after fab_clk port registers 83, mean 343.8 ps, 337.1 to 346.9 ps at SS
+   post_route_eco: after setup WNS 27.29 ps at slow, 0 endpoints under 0
+   post_route_eco: after hold WNS 5.19 ps at fast, 0 endpoints under 0
+
+The rule check after the stage
+------------------------------
+
+``flow/route_check.tcl`` (``post_route_eco.rst`` for why and how), at 8
+threads, the checker in a session of its own on a written copy each round::
+
+   route_check: the post-route stage routed 69 nets
+   route_check: round 0, 977 markers, 11 on nets the stage routed
+   route_check: round 0, 20 nets to route again
+   eco_route: 69020 nets held, 20 to route
+   [INFO DRT-0199]   Number of violations = 0.
+   route_check: round 1 Corner Spacing on M3 (64.0980, 96.1790) - (64.1160, 96.1820): scan_enable_tree_0_372_out net10294
+   route_check: round 1 Corner Spacing on M3 (67.7340, 95.7890) - (67.7520, 95.7890): net6932 net10294
+   route_check: round 1 Corner Spacing on M3 (79.2180, 96.7600) - (79.2360, 96.7630): u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/_0855_ net10294
+   route_check: round 1 Corner Spacing on M3 (93.9420, 97.5790) - (93.9600, 97.5790): net7654 net10294
+   route_check: round 1 Corner Spacing on M3 (96.9300, 131.3150) - (96.9480, 131.3180): u_bitplane/wr_data\[112\] u_bitplane/wr_data\[72\]
+   route_check: round 1 Corner Spacing on M2 (97.5830, 136.5120) - (97.5860, 136.5300): u_bitplane/wr_data\[112\] u_bitplane/net7155
+   route_check: round 1, 972 markers, 6 on nets the stage routed
+   route_check: round 1, 8 nets to route again
+   route_check: round 2, 545 markers, 2 on nets the stage routed
+   route_check: round 2, 2 nets to route again
+   route_check: round 3, 2 strips checked
+   route_check: round 3, 455 markers, 0 on nets the stage routed
+
+Each round of routing moved the corner spacings to other held neighbours
+of the nets it routed, fewer each time: 11, 6, 2, 0. The nets it routed
+again include the clock leaf
+``clknet_2_1__leaf_u_bitplane/u_count/g_plane[1].u_plane/gated_clk_copy10``.
+Of the 44.7 minutes, the checker took about 25 (seven strips of about
+1.5 minutes in rounds 0 and 1, fewer after), the three routings about 15
+(the router's peak 8.6 GB), and the comparison of the nets with the
+router's result 2.5.
+
+The first sign-off: lvs
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at 863e07d::
+
+   FAIL  lvs          7 of 8 items passed, 341 s
+   fail pending/*: nothing fails under the pending row vc1_vlc:lvs: remove the row
+
+The rows for lvs, routing and DRC (A0) and lvs (A1) were then removed
+(2720cb0), since a row under which nothing fails fails the run, and the
+run was stopped and started again.
+
+The second sign-off: killed for memory
+--------------------------------------
+
+At 2720cb0, ``make signoff``'s A0 sign-off ran with a trial of A1's new
+routing loop beside it, whose rule check had grown to 17.3 GB. The kernel
+killed one of sign-off's own processes (17.2 GB) and its comparison with
+the RTL (Yosys, 19.9 GB) 40 minutes in. What had finished::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  grid         7 of 7 items passed, 84 s
+   PASS  structure    6 of 6 items passed, 92 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  lvs          7 of 7 items passed, 357 s
+   PASS  equiv        6 of 6 items passed, 407 s
+   PASS  crossings    7 of 7 items passed, 1032 s
+
+The own checks beside it: SCAN PASS, XCHECK PASS, check_floorplan all
+checks passed (placed and final design), check_clocks FAILED (core_clk's
+port registers, review case S3).
+
+Nothing else runs beside a sign-off now.
+
+The third sign-off: SIGNOFF PASS
+--------------------------------
+
+``make signoff-a0 SIGNOFF_FLAGS=--record`` at 2720cb0, alone on the
+machine: 1 h 17 min 2 s, the largest process 20.9 GB. The group lines, the
+figures and the verdict are in ``signoff_f3b.txt``; ``signoff.csv`` holds
+the 14 figures it recorded::
+
+   figures: bench_mb_cycles=197 synth_cells=66270 die_area_um2=27810 core_area_um2=26380 cell_area_um2=10438 wire_length_um=4.8196e+05 power_mw=74.25 period_ns=0.88889 setup_slack_ns=0.02718 hold_slack_ns=0.001657 timed_endpoints=78366 exceptions=11 excepted_endpoints=180 max_delays_ns=0.88889
+   SIGNOFF PASS vc1_vlc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Items read from its report:
+
+======================  ==================================================================
+Item                    Figure
+======================  ==================================================================
+setup, func, SS         +27.2 ps (``u_bitplane/u_count/state[0]`` to a header buffer clock
+                        gate's enable)
+hold, func, FF          +5.1 ps; shift +1.8 ps, capture +1.7 ps
+                        (``u_packer/u_buffer/entries[6].entry[25]`` to ``u_output/f_tdata[33]``)
+port skew, SS           core_clk 42.5 ps (at most 44.4), fab_clk 5.5 ps (at most 62.5)
+clock slew, TT          46.8 ps (at most 60)
+routing                 0 rule violations, 0 shorts, 0 opens of 69,120 nets
+DRC                     258 rules on the deck's windows, none judged failing
+lvs                     7 of 7 items
+IR drop                 VDD 0.54%, VSS 0.53% (at most 3%; estimates, SRAMs at their
+                        typical view)
+power                   74.25 mW at SS, workload run (estimate, same reason)
+coverage                99.51% of lines, 98.78% of branches
+mutants                 28 of 30 caught (93.3%), control 16 of 20 (80%)
+======================  ==================================================================
+
+The own checks beside it: SCAN PASS, XCHECK PASS, check_floorplan all
+checks passed on the placed and on the final design (38 spare groups,
+2.32% of the cell area, 19.8 um worst reach; SLVT 24.6% of 70,300 cells),
+and check_clocks FAILED on review case S3 alone::
+
+   check_clocks: SS core_clk ports 274 registers, mean 318.9 ps, widest 19.2 ps from the mean
+   check_clocks: SS fab_clk ports 337.2 to 346.9 ps
+   check_clocks: FAIL core_clk port registers 299.7 to 332.8 ps at SS, outside 335 to 350 ps
+   check_clocks: FAILED
+
+So ``make signoff-a0`` ended with an error (its own checks), while
+sign-off's verdict is SIGNOFF PASS.
