@@ -72,8 +72,8 @@ figures, written by sign-off).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 
-``layout_final.png`` is the final layout of R3 (routed, without the
-post-route stage), drawn by ``make picture`` (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``) with each
+``layout_final.png`` is the final layout of run F3b (A0 as signed off),
+drawn by ``make picture`` (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``) with each
 cell in its unit's colour and the routed wires over them.
 ``full_pass2.png``, ``full_pass2_pressure.png`` and
 ``full_pass2_bins.txt`` are the same pass's global-route database drawn by
