@@ -153,3 +153,66 @@ and check_clocks FAILED on review case S3 alone::
 
 So ``make signoff-a0`` ended with an error (its own checks), while
 sign-off's verdict is SIGNOFF PASS.
+
+Revision A1 on F3b's A0
+-----------------------
+
+A1's ECO with the routing check loop of commit 25e1806 (``eco/a1_flow.mk``:
+route, then the router's rule check as a check only, then route again from
+A0's database with the named nets added, at most three attempts, the
+router bounded to 10 passes an attempt), run in a copy of the checkout on
+F3b's final A0 database (``make a1-eco a1-xor a1-spares``, 4 threads),
+after A0's sign-off had ended.
+
+Attempt 1 (696 s, 7.2 GB): both changes took the same spare cells as on
+R3s (stall 1, escape mode 3 21), 37 nets routed, 412 pins to pads (348 at
+A0's VIA12). The router's count went 56, then 1 from its second pass to
+its tenth: an M2 short between ``u_packer/u_status/net5507`` and
+``u_packer/u_status/_186_``. The rule check (17 minutes: seven strips of
+about 2.5 minutes at 4 threads, each loading the database) found 973
+markers, 8 of them on nets A1 routed::
+
+   route_check: round 0 Corner Spacing on M2 (155.3270, 65.3940) - (155.3300, 65.4120): scan_chain5_490 u_packer/u_header/_1357_
+   route_check: round 0 Corner Spacing on M3 (153.7740, 66.2810) - (153.7920, 66.2830): u_packer/u_status/net8782 u_packer/u_status/a1_stage_tag
+   route_check: round 0 Corner Spacing on M2 (153.0230, 68.6340) - (153.0260, 68.6520): scan_chain5_487 u_packer/u_status/_167_
+   route_check: round 0 Corner Spacing on M3 (153.0180, 68.6390) - (153.0360, 68.6420): scan_chain5_487 u_packer/u_status/_167_
+   route_check: round 0 Corner Spacing on M3 (164.5380, 56.2850) - (164.5560, 56.2850): clknet_2_1__leaf_u_packer\/u_queue\/entries\[5\].entry_clk u_packer/u_status/_492_
+   route_check: round 0 Short on M2 (155.5420, 54.7200) - (155.5790, 54.7380): u_packer/u_status/net5507 u_packer/u_status/_186_
+   route_check: round 0 Corner Spacing on M3 (183.1140, 12.7490) - (183.1320, 12.7490): spare_group13_low u_packer/u_fifo/net6678
+   route_check: round 0 Corner Spacing on M3 (182.3580, 12.5710) - (182.3760, 12.5710): spare_group13_low u_packer/u_fifo/net6676
+   route_check: round 0, 973 markers, 8 on the routed nets
+
+So A1's routing meets the same corner spacings against held wiring as A0's
+post-route stage, and the short is of another kind.
+
+Attempt 2 (624 s), with those 13 nets routed too (a clock leaf net and
+spare group 13's tie net among them; 486 pins to pads, 422 at A0's VIA12,
+107 A0 M1 landings drawn again): the router again reported the one M2
+short from its second pass on. Its cause, read in attempt 1's database:
+``net5507``'s new pad for ``u_packer/u_status/_716_/B`` (a pin that changed
+nets, so its VIA12 is new, at 155.637, 54.729 um) sits on the M2 track
+44 nm east of ``_186_``'s pad at its A0 VIA12 for ``_716_/A`` (155.551 to
+155.579 um), and the router left the new pad westward on M2 across
+``_186_``'s pad. The rule check of attempt 2's result no longer found that
+short, and one corner spacing was left on A1's nets::
+
+   route_check: 44 nets routed since 6_final.odb
+   route_check: round 0 Corner Spacing on M3 (152.9820, 66.5510) - (153.0000, 66.5540): u_packer/u_status/net5508 u_packer/u_status/a1_slot1_hold
+   route_check: round 0, 966 markers, 1 on the routed nets
+   a1: attempt 2, markers on the nets A1 routed name 2 nets
+
+The third attempt was stopped at its start, to land within the session,
+and attempt 2's database went on to the final steps:
+``make a1-xor a1-spares A1_RUN=F3b`` (final report and GDS 338 s)::
+
+   gds_xor: 19 layers below V1 compared in 91 s, top cell vc1_vlc
+   GDS XOR PASS
+   spare_map: 38 groups, runs/spare_map.rst and runs/spare_map.png (745 x 628)
+
+So on F3b's A0, A1 keeps every layer below V1 as A0 drew it, with 44 nets
+routed and 107 of A0's M1 landings drawn again, and one M3 corner spacing
+and the router's reported M2 short are open. A1's sign-off has not run
+on it. What is left to do: the pad choice for a pin that changes nets
+must leave the router a way out that does not cross a neighbour's pad,
+and the third attempt (or a rule like the post-route stage's five rounds)
+has to run to the end.

@@ -376,8 +376,9 @@ Not done
   sign-off only as A1 in the third full pass, whose A0 sign-off was killed
   (``full_pass3.rst``).
 - Revision A1 routes its touched nets with the same holding of every other
-  net (``eco/a1_route.tcl``), so the same corner spacings can arise there;
-  it has no check after its routing yet.
+  net (``eco/a1_route.tcl``), and the same corner spacings arose there on
+  run F3b's A0; its routing now runs the rule check after each attempt
+  (``full_pass3b.rst``), but one M2 short at a new pad is left.
 - ``flow/eco_route.tcl`` reads the router's marker sources as a Tcl list,
   which drops the backslashes of escaped brackets, so a bracketed net name
   there stops the stage with an error (it has not come up). The check

@@ -53,8 +53,9 @@ IR drop, for the same reason.
 | routing, DRC, LVS | clean | met: 0 rule violations, 0 shorts and 0 opens; the deck's 258 rules pass; lvs 7 of 7 (after the post-route stage's extraction in a session of its own and the rule check after the stage) | `full_pass3b` (F3b, 2720cb0), `post_route_eco` |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
-| A1: cells added, moved, resized, removed | 0 | 0 (the stall change took 1 spare cell, the escape mode 3 flag 21) | `a1_r3` (R3s), `full_pass3` |
-| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean; sign-off's frozen check lists 33 VIA12 changes on M1 (`tool:` row) | `a1_r3` (R3s), `full_pass3` |
+| A1: routing | clean, as A0 | not met on F3b's A0: after two attempts one M3 corner spacing by the router's rule check, and the router's reported M2 short at a new pad (`u_packer/u_status/_716_/B`); A1 not signed off there | `full_pass3b` (F3b, 25e1806) |
+| A1: cells added, moved, resized, removed | 0 | 0 (the stall change took 1 spare cell, the escape mode 3 flag 21; the same on F3b's A0) | `a1_r3` (R3s), `full_pass3`, `full_pass3b` |
+| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean (on F3b's A0 with 44 nets routed and 107 A0 M1 landings drawn again); sign-off's frozen check lists VIA12 changes on M1 as changes (`tool:` row) | `full_pass3b` (F3b), `a1_r3` (R3s) |
 | `make signoff` wall time | six hours on this machine | not measured as one run: the third full pass took 2 h 26 min to routing, then in run F3b the post-route stage 45 min, the rule check after it 45 min, the final steps 6 min and A0's sign-off 1 h 17 min; A1's steps and sign-off (about 80 min more) were not run in it | `full_pass3`, `full_pass3b` |
 
 ## Using it
@@ -132,13 +133,20 @@ sign-off.
   (it peaks near 40 GB with its comparison with the RTL).
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
-  Its routing now keeps M1: each pin of a touched net is routed to an M2
-  pad at A0's VIA12 or inside the pin, and the VIA12 goes in after routing
-  (`runs/a1_r3.rst`). The GDS XOR below V1 is clean on R3s and in the third
-  full pass. Sign-off's frozen check counts each added or removed VIA12 as
-  an M1 change; that item stands as a `tool:` row in `signoff/pending`, and
-  the project's XOR (`make a1-xor`, `scripts/gds_xor.py`) is the check of
-  M1 in its place.
+  Its routing keeps M1: each pin of a touched net is routed to an M2 pad at
+  A0's VIA12 or inside the pin, and the VIA12 goes in after routing
+  (`runs/a1_r3.rst`); the router's rule check after each attempt sends the
+  nets of markers on A1's nets into another attempt. On run F3b's A0
+  (`runs/full_pass3b.rst`) the first attempt met 7 corner spacings against
+  held wiring and an M2 short where the new pad of
+  `u_packer/u_status/_716_/B` sits 44 nm from a neighbour's pad at its A0
+  VIA12; after the second attempt one M3 corner spacing was left and the
+  router still reported the short, and the third attempt was stopped to
+  land. Its GDS XOR below V1 passes (all 19 layers). A1's sign-off has not
+  run on F3b. Sign-off's frozen check counts each added or
+  removed VIA12 as an M1 change; that item stands as a `tool:` row in
+  `signoff/pending`, and the project's XOR (`make a1-xor`,
+  `scripts/gds_xor.py`) is the check of M1 in its place.
 - `make views` now writes and reads back the views of both revisions. The
   checks ran on the second pass's A0 and on A1 of run R3s (all 12 views of
   each read back within tolerance), not yet on run F3b; the Liberty models
