@@ -37,23 +37,29 @@ $(A1_RESULTS)/1_2_yosys.v: $(A1_SRC)/design.json
 a1-eco: $(A1_RESULTS)/6_final.gds
 
 # After each attempt the router's rule check (flow/route_check.tcl, as a
-# check only) lists the nets of markers that name a net A1 routed; A1 then
-# starts again from A0's database with those nets routed too, at most
-# three attempts. What is left after the third goes on to sign-off.
+# check only) reports the markers that name a net A1 routed; A1 then starts
+# again from A0's database with each marker's spot a keep-out for its
+# router (eco/a1_route.tcl), so that M1 stays, at most three attempts. What
+# is left after the third goes on to sign-off. A check line that the
+# keep-out list cannot take stops the run.
 # The router's passes in each attempt are bounded: on the A0 of runs R3s2
-# and F3b it kept one M2 short, between the escape from a new pad and a
-# held net's VIA12, from its second pass on (still there in the 57th on
-# R3s2, at up to six minutes a pass). The next attempt routes that net too.
+# and F3b it kept one M2 short from its second pass on (still there in the
+# 57th on R3s2, at up to six minutes a pass), run from a pad at A0's VIA12
+# that had no way out of its own across a held neighbour's VIA12; such a
+# pad now keeps A0's escape (eco/a1_route.tcl).
 A1_ROUTE_END_ITERATION ?= 10
-A1_EXTRA = $(A1_RESULTS)/6_0_extra_nets.txt
+A1_LOGS = $(FLOW_WORK)/logs/asap7/vc1_vlc/a1
+A1_KEEPOUTS = $(A1_RESULTS)/6_0_keepouts.txt
 A1_CHECKED = $(A1_RESULTS)/6_0_check_nets.txt
+A1_MARKER = ^route_check: round [0-9]* .* on 
+A1_MARKER_BOX = s/^route_check: round [0-9]* .* on \([A-Za-z0-9]*\) (\([-0-9.]*\), \([-0-9.]*\)) - (\([-0-9.]*\), \([-0-9.]*\)): .*/\1 \2 \3 \4 \5/p
 
 $(A1_RESULTS)/6_1_fill.odb: $(A1_START) $(A1_SRC)/design.json $(A1_ECO_SCRIPTS) $(FLOW_PROJECT)/eco/a1_route.tcl \
         $(FLOW_PROJECT)/flow/route_check.tcl
-	rm -f $@ $(A1_EXTRA)
+	rm -f $@ $(A1_KEEPOUTS)
 	for attempt in 1 2 3; do \
 	    rm -f $@ $(A1_CHECKED); \
-	    $(A1_TIME) env A1_START=$(A1_START) A1_ECO_SCRIPTS='$(A1_ECO_SCRIPTS)' A1_EXTRA_NETS=$(A1_EXTRA) \
+	    $(A1_TIME) env A1_START=$(A1_START) A1_ECO_SCRIPTS='$(A1_ECO_SCRIPTS)' A1_KEEPOUTS=$(A1_KEEPOUTS) \
 	        $(A1_ORFS) DETAILED_ROUTE_END_ITERATION=$(A1_ROUTE_END_ITERATION) \
 	        run RUN_SCRIPT=$(FLOW_PROJECT)/eco/a1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt || exit 1; \
 	    test -f $@ || exit 1; \
@@ -62,9 +68,10 @@ $(A1_RESULTS)/6_1_fill.odb: $(A1_START) $(A1_SRC)/design.json $(A1_ECO_SCRIPTS) 
 	        $(A1_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_check.tcl RUN_LOG_NAME_STEM=6_0_route_check_$$attempt || exit 1; \
 	    test -f $(A1_CHECKED) || exit 1; \
 	    if [ ! -s $(A1_CHECKED) ]; then echo "a1: attempt $$attempt, no marker on the nets A1 routed"; break; fi; \
-	    echo "a1: attempt $$attempt, markers on the nets A1 routed name $$(wc -l <$(A1_CHECKED)) nets"; \
-	    cat $(A1_CHECKED) >>$(A1_EXTRA); \
-	    sort -u -o $(A1_EXTRA) $(A1_EXTRA); \
+	    markers=$$(grep -c '$(A1_MARKER)' $(A1_LOGS)/6_0_route_check_$$attempt.log); \
+	    boxes=$$(sed -n '$(A1_MARKER_BOX)' $(A1_LOGS)/6_0_route_check_$$attempt.log | tee -a $(A1_KEEPOUTS) | wc -l); \
+	    [ "$$markers" -eq "$$boxes" ] || { echo "a1: $$markers markers in the check's log, $$boxes read as keep-outs"; exit 1; }; \
+	    echo "a1: attempt $$attempt, $$markers markers on the nets A1 routed, kept out in the next attempt"; \
 	done
 	test -f $@
 

@@ -174,10 +174,12 @@ if {[llength [$block getInsts]] != $start_cells} {
     error "a1: the changes added or removed cells"
 }
 
-# Nets that the rule check after an earlier attempt named beside a net that
-# A1 routed (eco/a1_flow.mk, flow/route_check.tcl): the router does not
-# judge corner spacing against the held nets, so such a neighbour is routed
-# again with the touched nets, its pins landed as the touched nets' are.
+# A1_EXTRA_NETS, where given, names nets to route again with the touched
+# nets, their pins landed as the touched nets' are: a held neighbour that
+# the rule check named beside a net A1 routed. make's loop (eco/a1_flow.mk)
+# no longer gives it: on run F3b's A0 each neighbour routed again met other
+# held neighbours (7, 15, then 20 markers in three attempts), and keep-outs
+# (below) took their place.
 if {[info exists ::env(A1_EXTRA_NETS)] && [file exists $::env(A1_EXTRA_NETS)]} {
     set stream [open $::env(A1_EXTRA_NETS)]
     set extra [regexp -all -inline {\S+} [read $stream]]
@@ -331,6 +333,88 @@ foreach name $touched {
 }
 puts "a1: [llength $landings] M1 landings on the touched nets"
 
+# A0's escape from each VIA12 of a touched net: the VIA23 that its M2 runs
+# to along the track, within four M3 pitches and with no other VIA12 of the
+# net on the way, or one stacked on it; as {x y}, by VIA12 place. A pin that
+# keeps its A0 VIA12 keeps this escape too, its pad then reaching up to M3.
+# With the pad at the VIA12 alone the router ran M2 through a held
+# neighbour's VIA12 where A0 had gone along the track to M3: on run F3b's
+# A0, net5507 from u_packer/u_status/_716_/B over _186_'s VIA12 44 nm away,
+# and with _186_ routed too in the next attempt, _186_ was left without
+# wiring.
+proc a1_escapes {net} {
+    set tech [ord::get_db_tech]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set m2 {}
+    set via12 {}
+    set via23 {}
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} continue
+                set point [$path_shape cget -point]
+                set bottom [[$via getBottomLayer] getName]
+                if {$bottom eq "M1"} {
+                    lappend via12 [list [$point getX] [$point getY]]
+                } elseif {$bottom eq "M2" && [$via getName] eq "VIA23"} {
+                    lappend via23 [list [$point getX] [$point getY]]
+                }
+            } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+                lappend m2 [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set pitch [[$tech findLayer M3] getPitch]
+    set escapes {}
+    foreach point $via12 {
+        lassign $point x y
+        set best ""
+        set best_distance [expr {4 * $pitch + 1}]
+        foreach candidate $via23 {
+            lassign $candidate vx vy
+            if {$vy != $y} continue
+            set distance [expr {abs($vx - $x)}]
+            if {$distance >= $best_distance} continue
+            if {$distance > 0} {
+                # one M2 segment of the net covers both points
+                set joined 0
+                foreach rect $m2 {
+                    lassign $rect x0 y0 x1 y1
+                    if {$y0 <= $y && $y <= $y1 && $x0 <= min($x, $vx) && max($x, $vx) <= $x1} {
+                        set joined 1
+                    }
+                }
+                if {!$joined} continue
+                set between 0
+                foreach other $via12 {
+                    lassign $other ox oy
+                    if {$oy == $y && $ox > min($x, $vx) && $ox < max($x, $vx)} {
+                        set between 1
+                    }
+                }
+                if {$between} continue
+            }
+            set best [list $vx $vy]
+            set best_distance $distance
+        }
+        if {$best ne ""} {
+            dict set escapes $x,$y $best
+        }
+    }
+    return $escapes
+}
+set escapes {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    dict set escapes $name [a1_escapes $net]
+}
+
 # The touched nets are routed afresh; one that a change left without pins
 # goes.
 foreach name $touched {
@@ -383,7 +467,12 @@ foreach name $touched {
         }
         if {"M2" in $pin_layers} continue
         if {[dict exists $landing_vias $pin] && [dict get $start_connections $pin] eq $name} {
-            dict set spots $pin [list $name {*}[dict get $landing_vias $pin]]
+            lassign [dict get $landing_vias $pin] via x y
+            set escape {}
+            if {[dict exists $escapes $name $x,$y]} {
+                set escape [dict get $escapes $name $x,$y]
+            }
+            dict set spots $pin [list $name $via $x $y $escape]
         } else {
             lappend open_pins $pin
         }
@@ -394,7 +483,7 @@ foreach name $touched {
 # VIA12 (wiring, supply grid, pads and cell pins), as {layer net box},
 # found through 1 um bins
 set bins {}
-foreach pin $open_pins {
+foreach pin [concat $open_pins [dict keys $spots]] {
     set box [[$block findITerm $pin] getBBox]
     for {set x [expr {([$box xMin] - 200) / 1000}]} {$x <= ([$box xMax] + 200) / 1000} {incr x} {
         for {set y [expr {([$box yMin] - 200) / 1000}]} {$y <= ([$box yMax] + 200) / 1000} {incr y} {
@@ -413,10 +502,30 @@ proc a1_bin {bins_name layer net x0 y0 x1 y1} {
     }
 }
 set layers {M2 V1 V2 M3}
+# A pad's shapes as {layer x0 y0 x1 y1}: the VIA12's M2 and cut, and with
+# an escape {x y} the M2 along the track to it and the VIA23 there
+proc a1_pad_shapes {via x y escape} {
+    set tech [ord::get_db_tech]
+    set shapes {}
+    foreach layer {M2 V1} {
+        lappend shapes [list $layer {*}[a1_via_box [$tech findVia $via] $layer $x $y]]
+    }
+    if {[llength $escape]} {
+        lassign $escape ex ey
+        set half [expr {[[$tech findLayer M2] getWidth] / 2}]
+        if {$ex != $x} {
+            lappend shapes [list M2 [expr {min($x, $ex) - $half}] [expr {$y - $half}] [expr {max($x, $ex) + $half}] [expr {$y + $half}]]
+        }
+        foreach layer {M2 V2 M3} {
+            lappend shapes [list $layer {*}[a1_via_box [$tech findVia VIA23] $layer $ex $ey]]
+        }
+    }
+    return $shapes
+}
 dict for {pin spot} $spots {
     lassign $spot name via x y
-    foreach layer {M2 V1} {
-        a1_bin bins $layer $name {*}[a1_via_box [$tech findVia $via] $layer $x $y]
+    foreach shape [a1_pad_shapes $via $x $y {}] {
+        a1_bin bins [lindex $shape 0] $name {*}[lrange $shape 1 end]
     }
 }
 foreach net [$block getNets] {
@@ -508,6 +617,50 @@ proc a1_room {x y own shapes m3_tracks} {
     return [list $clearance $ways]
 }
 
+# other nets' shapes in the bins around a box
+proc a1_near {bins_name box} {
+    upvar $bins_name bins
+    set shapes {}
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {($x0 - 200) / 1000}]} {$x <= ($x1 + 200) / 1000} {incr x} {
+        for {set y [expr {($y0 - 200) / 1000}]} {$y <= ($y1 + 200) / 1000} {incr y} {
+            if {[dict exists $bins $x,$y]} {
+                lappend shapes {*}[dict get $bins $x,$y]
+            }
+        }
+    }
+    return $shapes
+}
+
+# A pad at A0's VIA12 keeps A0's escape only where it has no way out of
+# its own: neither along its track to either side nor up (a1_room). With
+# every A0 escape kept (221 pads on run F3b's A0) the router ended its ten
+# passes with ten markers on the spare tie net of group 18, and the rule
+# check found 273 markers on the routed nets, most of them M3 minimum area
+# at the escapes' VIA23 and V2 cut shorts beside them.
+set m3_tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
+set kept 0
+dict for {pin spot} $spots {
+    lassign $spot name via x y escape
+    if {![llength $escape]} continue
+    set up {}
+    foreach column $m3_tracks {
+        if {abs($column - $x) <= 18} {
+            lappend up $column
+        }
+    }
+    lassign [a1_room $x $y $name [a1_near bins [list $x $y $x $y]] $up] clearance ways
+    if {$ways} {
+        dict set spots $pin [list $name $via $x $y {}]
+        continue
+    }
+    incr kept
+    foreach shape [lrange [a1_pad_shapes $via $x $y $escape] 2 end] {
+        a1_bin bins [lindex $shape 0] $name {*}[lrange $shape 1 end]
+    }
+}
+puts "a1: $kept pads at A0's VIA12 with no way out keep A0's escape to M3"
+
 # A new VIA12 goes on an M2 track with its M1 enclosure inside the pin,
 # clear of other nets, with the most ways out (two are plenty), and then
 # the most room. The pads are fixed while the router works, and it checks
@@ -568,29 +721,115 @@ foreach pin $open_pins {
     }
 }
 
-# The pads take the pins' places on their nets. A tie net is dont_touch,
-# so its flag is lifted while its block pins are made and removed.
-proc a1_pad {net name box} {
+# The pads take the pins' places on their nets, with their metal shapes.
+# A tie net is dont_touch, so its flag is lifted while its block pins are
+# made and removed.
+proc a1_pad {net name shapes} {
     set flag [$net isDoNotTouch]
     $net setDoNotTouch 0
     set bterm [odb::dbBTerm_create $net $name]
     $net setDoNotTouch $flag
     $bterm setIoType INOUT
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M2] {*}$box
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer in {M2 M3}} {
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+        }
+    }
     $bpin setPlacementStatus PLACED
     return $bterm
 }
 
 set pads {}
+set escaped 0
 dict for {pin spot} $spots {
-    lassign $spot name via x y
+    lassign $spot name via x y escape
     set net [$block findNet $name]
-    set bterm [a1_pad $net a1_pad_[llength $pads] [a1_via_box [$tech findVia $via] M2 $x $y]]
+    set bterm [a1_pad $net a1_pad_[llength $pads] [a1_pad_shapes $via $x $y $escape]]
     a1_attach [$block findITerm $pin] NULL
-    lappend pads [list $bterm $pin $via $x $y]
+    lappend pads [list $bterm $pin $via $x $y $escape]
+    if {[llength $escape]} {
+        incr escaped
+    }
 }
-puts "a1: [llength $pads] pins routed to pads, [expr {[llength $pads] - [llength $open_pins]}] of them at A0's VIA12"
+puts "a1: [llength $pads] pins routed to pads, [expr {[llength $pads] - [llength $open_pins]}] of them at A0's VIA12, $escaped with A0's escape to M3"
+
+# Incremental global routing gives new guides only to nets whose
+# connections changed, not to a net whose wire alone went (a net named by
+# the rule check): the router then left each such net without wiring and
+# reported no violation (six of them on run F3b's A0), and taking a pin
+# off such a net and putting it back did not mark it either. Those nets
+# are globally routed here, with every other routed net held, after the
+# pads are made: the router's pin access that this runs first loads the
+# design into the router, which then knows no pad made after it
+# (DRT-0104).
+set unguided {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    puts "a1: [llength $unguided] nets without guides routed globally again: [join $unguided { }]"
+    eco_route::reroute $unguided
+}
+
+# Keep-outs from the rule check after an earlier attempt (eco/a1_flow.mk),
+# one marker on a net that A1 routed a line, "layer x0 y0 x1 y1" in um.
+# The router does not judge corner spacing against held wiring, and routing
+# the held neighbour again as well (A1_EXTRA_NETS) spread the markers to
+# further neighbours on run F3b's A0 (7, then 15 markers). So each marker's
+# spot becomes a routing obstruction for this routing alone, grown by the
+# layer's wire width, and A1's nets keep clear of the held neighbour there.
+# A keep-out that would cover part of a pad on its layer, or lie on M3 or
+# V2 over an M2 pad, is left out, since each pad must stay reachable.
+set keepouts {}
+if {[info exists ::env(A1_KEEPOUTS)] && [file exists $::env(A1_KEEPOUTS)]} {
+    set unit [$block getDbUnitsPerMicron]
+    set pad_shapes {}
+    foreach pad $pads {
+        foreach bpin [[lindex $pad 0] getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pad_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set left_out 0
+    set stream [open $::env(A1_KEEPOUTS)]
+    while {[gets $stream line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+            error "a1: unread keep-out line: $line"
+        }
+        lassign $line layer x0 y0 x1 y1
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+            error "a1: keep-out on unknown layer $layer"
+        }
+        set grow [$tech_layer getWidth]
+        set box [list [expr {round($x0 * $unit) - $grow}] [expr {round($y0 * $unit) - $grow}] \
+            [expr {round($x1 * $unit) + $grow}] [expr {round($y1 * $unit) + $grow}]]
+        lassign $box bx0 by0 bx1 by1
+        set touches 0
+        foreach shape $pad_shapes {
+            lassign $shape pad_layer px0 py0 px1 py1
+            if {$pad_layer ne $layer && !($pad_layer eq "M2" && $layer in {V2 M3})} continue
+            if {$px0 < $bx1 && $px1 > $bx0 && $py0 < $by1 && $py1 > $by0} {
+                set touches 1
+            }
+        }
+        if {$touches} {
+            puts "a1: keep-out on $layer at $x0 $y0 left out beside a pad"
+            incr left_out
+            continue
+        }
+        lappend keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
+    }
+    close $stream
+    puts "a1: [llength $keepouts] keep-outs from the rule check, $left_out left out beside a pad"
+}
 
 # A held net that DRT-1231 makes the router release is routed without pads,
 # and its A0 M1 landings were not noted, so that stops the run.
@@ -610,23 +849,45 @@ if {[llength $released]} {
     error "a1: DRT-1231 released nets that the changes did not touch, whose M1 is not kept: [join $released { }]"
 }
 eco_route::release_all
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
-# pins back on their nets, each with its VIA12 under its pad
+# pins back on their nets, each with its VIA12 under its pad and A0's
+# escape where the pad had it. The router gives every net of a pad a wire;
+# one left without stops the run here, before the M1 landings below would
+# give it one.
 set encoder [odb::dbWireEncoder]
+set unwired {}
 foreach pad $pads {
-    lassign $pad bterm pin via x y
+    lassign $pad bterm pin via x y escape
     set net [$bterm getNet]
     set flag [$net isDoNotTouch]
     $net setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
     $net setDoNotTouch $flag
     a1_attach [$block findITerm $pin] $net
-    if {[$net getWire] eq "NULL"} continue
+    if {[$net getWire] eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $unwired} {
+            lappend unwired [$net getName]
+        }
+        continue
+    }
     $encoder append [$net getWire]
     $encoder newPath $m1 ROUTED
     $encoder addPoint $x $y
     $encoder addTechVia [$tech findVia $via]
+    if {[llength $escape]} {
+        lassign $escape ex ey
+        if {$ex != $x} {
+            $encoder addPoint $ex $ey
+        }
+        $encoder addTechVia [$tech findVia VIA23]
+    }
     $encoder end
+}
+if {[llength $unwired]} {
+    error "a1: the router left [llength $unwired] nets without wiring: [join $unwired { }]"
 }
 
 
