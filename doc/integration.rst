@@ -239,13 +239,15 @@ nominal voltage and temperature must be the kit's at that corner. The top's
 timing is compared with the block's own at the same corner, without derates: the
 latest clock-to-output of seven outputs within 10 ps, and the setup and hold
 limits of six inputs within 5 ps. The ``shift`` and ``capture`` SDCs are read at
-SS as well. On the views of the second full pass's final database every check
-passed. The model's clock-to-output came out 4.4 to 7.7 ps later than the
-block's, and its input limits within 2.2 ps of the block's. On A1's final
-database of run R3s (``runs/a1_r3.rst``; the views written in 810 s at two
-threads, the checks in about 12 minutes) every check passed as well: at SS
-the model's clock-to-output 6.3 to 8.0 ps later than the block's, and its
-setup and hold limits 0.5 to 4.8 ps off, within the 5 ps allowed.
+SS as well. On the views of run F3b's A0, the signed-off database
+(``runs/views_f3b.rst``; written in 963 s at two threads, each session
+under 1.8 GB), every check passed: the model's clock-to-output 6.3 to
+8.0 ps later than the block's at SS, 6.0 to 6.5 ps at TT and 5.0 to 5.3 ps
+at FF, and its setup and hold limits 0.5 to 4.8 ps off at SS, 1.6 to 4.1
+at TT and 1.5 to 3.5 at FF, within the 5 ps allowed. On the views of
+that run's A1 (written in 982 s) every check passed as well, with the
+offsets in the same ranges at each corner (at SS 6.3 to 8.0 ps and 0.5 to
+4.8 ps).
 
 The check leaves some things to others. The GDS is only compared with the
 flow's stream, whose layout sign-off judges, and the netlist is compared with

@@ -216,3 +216,120 @@ on it. What is left to do: the pad choice for a pin that changes nets
 must leave the router a way out that does not cross a neighbour's pad,
 and the third attempt (or a rule like the post-route stage's five rounds)
 has to run to the end.
+
+A correction to the section above: ``u_packer/u_status/_716_/B`` did not
+change nets. It stays on ``net5507``, which took two spare inputs, so its
+pad was at its A0 VIA12 (155.637, 54.729 um) like ``_186_``'s, and
+attempt 2's rule check found no short because the router had left
+``_186_`` without any wiring: the saved database of attempt 2 holds only
+the two M1 landings drawn again on that net. Neither the rule check, which
+judges spacing only, nor ``design_is_routed``, which the redrawn landings
+satisfied, saw the open.
+
+Revision A1 on F3b's A0: pads, guides and keep-outs
+---------------------------------------------------
+
+All runs below start from F3b's final A0 database in copies of the
+checkout, at 4 threads, with the A1 synthesis made for the earlier A1 run on F3b.
+
+**The short's cause.** In A0, ``net5507`` leaves its VIA12 on ``_716_/B``
+along M2 36 nm east to a VIA23: the M3 track over the VIA12 carries the
+clock leaf ``clknet_2_1__leaf_u_packer/u_status/slot0_clk``, ``_186_``'s
+VIA12 stands 44 nm west on the same track and ``_426_``'s 80 nm east. By
+``a1_room``'s measure the pad there has no way out of its own, and the
+router, given the pad at the VIA12 alone, ran M2 west across ``_186_``'s.
+
+**Trial: every A0 escape kept.** Each pad at A0's VIA12 took A0's escape
+with it (M2 along the track to the VIA23, and the VIA23, 221 of 348 pads).
+The router ended its ten passes with ten markers on spare group 18's tie
+net, and the rule check found 273 markers on A1's nets, most of them M3
+minimum area at the escapes' VIA23 and V2 cut shorts beside them. Stopped.
+
+**Only a pad with no way out keeps its escape** (one pad, ``_716_/B``).
+Attempt 1: routing 565 s (7.1 GB), router count 0 from its second pass,
+the short gone; the rule check (716 s, 17.3 GB in its strip sessions)
+found the same seven corner spacings against held wiring as before.
+
+**Nets named by the check routed again (the loop of 25e1806).** With the
+11 nets of those markers added, the router reported 0 violations and left
+the six nets that only the check had named without wiring; the new guard
+in ``eco/a1_route.tcl`` stopped the run. Incremental global routing gives
+guides only to nets whose connections changed, and taking a pin off such
+a net and putting it back did not mark it either; those nets are now
+globally routed again with every other net held, after the pads are made
+(before them the router, loaded by its pin access, did not know the pads:
+DRT-0104). With that, attempt 2 (793 s, 43 nets, router 0 after seven
+passes) left 15 markers on A1's nets and attempt 3 (881 s, 57 nets, 20 of
+them globally routed again, two clock leaves among them; one router
+violation left after ten passes) left 20: each held neighbour routed again
+met other held neighbours, so the loop spread.
+
+**Keep-outs.** Each marker on an A1 net now becomes a routing obstruction
+on its layer for the next attempt, grown by the layer's wire width, and
+A1 routes only its own nets again, keeping clear of the held neighbour
+there (``eco/a1_flow.mk``, ``eco/a1_route.tcl``). A first rule that left out
+a keep-out within a wire width of a pad left out one of the seven
+(``spare_group13_low`` against ``u_packer/u_fifo/net6678`` at 183.114,
+12.749 um), and that marker was the one left after the next attempt; a
+keep-out is now left out only where it covers part of a pad. Attempt 2
+with the seven keep-outs::
+
+   a1: 1 pads at A0's VIA12 with no way out keep A0's escape to M3
+   a1: 412 pins routed to pads, 348 of them at A0's VIA12, 1 with A0's escape to M3
+   a1: 7 keep-outs from the rule check, 0 left out beside a pad
+   [INFO DRT-0199]   Number of violations = 0.
+   a1: 33 M1 landings of A0 drawn again
+   a1: 411 VIA12s on the touched nets, all inside their pins or on A0's M1
+   route_check: round 0, 965 markers, 0 on the routed nets
+   a1: attempt 2, no marker on the nets A1 routed
+
+Routing 666 s (7.3 GB), the check 908 s (17.3 GB). Attempt 1 of this
+series is the first attempt above, made by ``make a1-eco`` before the
+keep-outs were written; attempt 2 was started by hand with the loop's own
+command and the keep-outs read from attempt 1's check log, since attempt
+1's code path (no keep-out, no named net) is the same in both versions of
+the scripts. The 965 markers off A1's nets are the checker's own on A0's
+routing, whose sign-off DRC passed.
+
+**Final steps and sign-off.** ``make signoff-a1 A1_RUN=F3b`` in the same
+copy (final report and GDS 430 s, then sign-off at 4 groups without
+``--record``, the GDS XOR and the spare map; 1 h 29 min 54 s in all, the
+largest process 20.4 GB), alone on the machine but for A1's views at two
+threads (``views_f3b.rst``). The lines are in ``signoff_f3b_a1.txt``::
+
+   PASS  routing      5 of 5 items passed, 3220 s
+   PASS  drc          3 of 3 items passed, 4199 s
+   OPEN  frozen       4 of 5 items passed, 317 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for vc1_vlc_a1: run once with --record, and commit it
+   figures: bench_mb_cycles=196 ... setup_slack_ns=0.027173 hold_slack_ns=0.001657 ...
+   SIGNOFF FAIL vc1_vlc_a1 (not signed off): 28 passed; failed: record; open: frozen; not applicable: lock, antenna, rebuilt, levels
+   GDS XOR PASS
+
+So every group that judges A1's design passed: routing, DRC and lvs
+clean, setup +27.2 ps and hold +1.7 ps as A0's, equiv and structure on the
+ECO'd netlist against A1's synthesis, rtl against A1's RTL, the bench at
+196 cycles a worst-case macroblock, the goals (no cell added, moved,
+resized or removed). Two groups keep A1 from SIGNOFF PASS:
+
+- record: A1's figures have no row in ``signoff.csv``; the run was made
+  without ``--record`` so as not to touch A0's record. A run with
+  ``--record`` (about 80 minutes) was not made in this session.
+- frozen: tried again on signoff 1.6d, layer M1 lists 33 changes, each a
+  VIA12 added to or taken from a rewired net or an A0 landing drawn again
+  on the net that now owns the pin (``net22 (wire new at 177.561
+  59.443)``, ``scan_chain5_487 (VIA12 new at 154.143 66.501)``), the same
+  count as on R3s's A1; the GDS XOR of all 19 layers below V1 finds no
+  difference. The ``tool:`` row stays in ``signoff/pending``, so the group
+  is open, and an open item keeps the verdict from PASS.
+
+Mutants on A1's RTL and bench: 26 of 30 over all modules (at least 26
+needed) and 16 of 20 in control logic, where A0's sign-off on F3b caught
+28 of 30 and 16 of 20. The survivors are listed in
+``signoff_f3b_a1.txt``; two of them lie in the bitplane counter
+(``vlc_bitplane_count.v:252``, ``col`` bit 5 stuck at 0) and its row
+buffer (``vlc_bitplane_rowbuf.v:24``, an entry select stuck at 1). They
+have not yet been given better tests and stand as misses of the bench.
+
+The spare map is unchanged (stall 1 spare cell of group 13, escape mode 3
+21 of groups 18 and 24).

@@ -10,15 +10,20 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: A0 signed off; A1 not yet.** Sign-off gave `SIGNOFF PASS vc1_vlc:
-29 passed` on the third full pass's build taken on from the post-route
-stage (run F3b, `runs/full_pass3b.rst`, commit 2720cb0; `runs/signoff.csv`
-is that run's record). That build is one clean checkout, but it was made
-by several invocations of make, not by one `make signoff`, and the
-project's own clock check fails on review case S3 (core_clk's port
-registers at 299.7 to 332.8 ps, outside 335 to 350 ps), so `make signoff`
-ends with an error even where sign-off passes. Revision A1 has not been
-signed off on that A0 (see *Open items*).
+**Status: A0 signed off; A1 not signed off.** Sign-off gave `SIGNOFF PASS
+vc1_vlc: 29 passed` on the third full pass's build taken on from the
+post-route stage (run F3b, `runs/full_pass3b.rst`, commit 2720cb0;
+`runs/signoff.csv` is that run's record). That build is one clean
+checkout, but it was made by several invocations of make, not by one
+`make signoff`, and the project's own clock check fails on review case S3
+(core_clk's port registers at 299.7 to 332.8 ps, outside 335 to 350 ps),
+so `make signoff` ends with an error even where sign-off passes. Revision
+A1 on that A0 passed 28 groups of its sign-off, routing, DRC, lvs, timing,
+equivalence and bench among them, but ends `SIGNOFF FAIL vc1_vlc_a1`: its
+frozen group stays open under a `tool:` row (the project's GDS XOR below
+V1 passes in its place), and its record group fails because the run was
+made without `--record` (`runs/signoff_f3b_a1.txt`). Release 1.0 is
+therefore not signed off (see *Open items*).
 
 ## RTL freeze
 
@@ -53,10 +58,13 @@ IR drop, for the same reason.
 | routing, DRC, LVS | clean | met: 0 rule violations, 0 shorts and 0 opens; the deck's 258 rules pass; lvs 7 of 7 (after the post-route stage's extraction in a session of its own and the rule check after the stage) | `full_pass3b` (F3b, 2720cb0), `post_route_eco` |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
-| A1: routing | clean, as A0 | not met on F3b's A0: after two attempts one M3 corner spacing by the router's rule check, and the router's reported M2 short at a new pad (`u_packer/u_status/_716_/B`); A1 not signed off there | `full_pass3b` (F3b, 25e1806) |
-| A1: cells added, moved, resized, removed | 0 | 0 (the stall change took 1 spare cell, the escape mode 3 flag 21; the same on F3b's A0) | `a1_r3` (R3s), `full_pass3`, `full_pass3b` |
-| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean (on F3b's A0 with 44 nets routed and 107 A0 M1 landings drawn again); sign-off's frozen check lists VIA12 changes on M1 as changes (`tool:` row) | `full_pass3b` (F3b), `a1_r3` (R3s) |
-| `make signoff` wall time | six hours on this machine | not measured as one run: the third full pass took 2 h 26 min to routing, then in run F3b the post-route stage 45 min, the rule check after it 45 min, the final steps 6 min and A0's sign-off 1 h 17 min; A1's steps and sign-off (about 80 min more) were not run in it | `full_pass3`, `full_pass3b` |
+| A1: routing | clean, as A0 | met on F3b's A0: 0 markers on A1's 37 nets by the router's rule check after the second attempt (the first attempt's seven corner spacings against held wiring kept out); sign-off routing 5 of 5, DRC 3 of 3, lvs 7 of 7 | `full_pass3b` (F3b A1), `signoff_f3b_a1.txt` |
+| A1: timing, equivalence, bench | as A0 | met: setup +27.2 ps, hold +1.7 ps; equiv 6 of 6 and rtl 6 of 6 against A1's RTL and synthesis; bench 17 of 17, 196 cycles a worst-case macroblock | `signoff_f3b_a1.txt` (F3b A1) |
+| A1: cells added, moved, resized, removed | 0 | 0 (sign-off goals 6 of 6; the stall change took 1 spare cell, the escape mode 3 flag 21) | `signoff_f3b_a1.txt`, `spare_map` |
+| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean on F3b's A1; sign-off's frozen check lists 33 VIA12 changes on M1 as changes (`tool:` row, tried again on signoff 1.6d) | `signoff_f3b_a1.txt`, `full_pass3b` |
+| A1: sign-off | SIGNOFF PASS | not met: 28 groups passed; frozen open (`tool:` row), record failed (run without `--record`) | `signoff_f3b_a1.txt` (F3b A1) |
+| hand-off views | every view read back | met for A0 and A1 of run F3b (model clock-to-output 6.3 to 8.0 ps late at SS, input limits within 4.8 ps) | `views_f3b` |
+| `make signoff` wall time | six hours on this machine | not met, and not measured as one run: the third full pass took 2 h 26 min to routing, then in run F3b the post-route stage 45 min, the rule check after it 45 min, the final steps 6 min and A0's sign-off 1 h 17 min; A1's two routing attempts with their checks 21 and 26 min, then its final steps, sign-off, XOR and spare map 1 h 30 min: about 7 h 36 min as a sum | `full_pass3`, `full_pass3b` |
 
 ## Using it
 
@@ -135,22 +143,22 @@ sign-off.
   15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
   Its routing keeps M1: each pin of a touched net is routed to an M2 pad at
   A0's VIA12 or inside the pin, and the VIA12 goes in after routing
-  (`runs/a1_r3.rst`); the router's rule check after each attempt sends the
-  nets of markers on A1's nets into another attempt. On run F3b's A0
-  (`runs/full_pass3b.rst`) the first attempt met 7 corner spacings against
-  held wiring and an M2 short where the new pad of
-  `u_packer/u_status/_716_/B` sits 44 nm from a neighbour's pad at its A0
-  VIA12; after the second attempt one M3 corner spacing was left and the
-  router still reported the short, and the third attempt was stopped to
-  land. Its GDS XOR below V1 passes (all 19 layers). A1's sign-off has not
-  run on F3b. Sign-off's frozen check counts each added or
-  removed VIA12 as an M1 change; that item stands as a `tool:` row in
-  `signoff/pending`, and the project's XOR (`make a1-xor`,
-  `scripts/gds_xor.py`) is the check of M1 in its place.
-- `make views` now writes and reads back the views of both revisions. The
-  checks ran on the second pass's A0 and on A1 of run R3s (all 12 views of
-  each read back within tolerance), not yet on run F3b; the Liberty models
-  carry no derates, so hold into the neighbours is to be signed off flat
-  (`doc/integration.rst`).
+  (`runs/a1_r3.rst`); a pad at A0's VIA12 with no way out of its own keeps
+  A0's escape to M3. After each attempt the router's rule check lists the
+  markers on A1's nets, and the next attempt starts again from A0 with each
+  marker's spot a routing keep-out. On run F3b's A0 the first attempt met
+  seven corner spacings against held wiring and the second none
+  (`runs/full_pass3b.rst`). A1's sign-off there passed 28 groups and ends
+  `SIGNOFF FAIL`: the frozen check counts each added or removed VIA12 as an
+  M1 change (33 items, tried again on signoff 1.6d), which stands as a
+  `tool:` row in `signoff/pending` with the project's XOR (`make a1-xor`,
+  `scripts/gds_xor.py`, 19 layers below V1 clean) as the check of M1 in its
+  place; and A1 has no row in `runs/signoff.csv`, since that run was made
+  without `--record`. With the `tool:` row open, A1 cannot reach SIGNOFF
+  PASS, and no release is declared.
+- `make views` writes and reads back the views of both revisions. On run
+  F3b's A0 and A1 every view was read back within tolerance
+  (`runs/views_f3b.rst`); the Liberty models carry no derates, so hold into
+  the neighbours is to be signed off flat (`doc/integration.rst`).
 - Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
   20 in control logic; the survivors are listed in `runs/mutants.rst`.
