@@ -63,12 +63,14 @@ of at most 16 registers), ``routing.rst`` (where the router's violations
 gather, runs R1 to R3), ``post_route_eco.rst`` (the post-route stage for
 the port registers' clock arrival and the last hold misses),
 ``spare_map.rst`` (the spare groups and what revision A1 took from them,
-on R3), ``a1_r3.rst`` (revision A1 on R3's final database and on R3s's),
+on F3b), ``a1_r3.rst`` (revision A1 on R3's final database and on R3s's),
 ``full_pass3.rst`` (the third ``make signoff`` from a clean checkout, with
 ``--record``), ``full_pass3b.rst`` (its build taken on from the post-route
 stage to A0's SIGNOFF PASS, and A1 on it), ``signoff_f3b.txt`` (that
-sign-off's group lines and verdict) and ``signoff.csv`` (its recorded
-figures, written by sign-off).
+sign-off's group lines and verdict), ``signoff_f3b_a1.txt`` (the same for
+A1 on it), ``views_f3b.rst`` (the hand-off views of both revisions of run
+F3b, read back) and ``signoff.csv`` (A0's recorded figures, written by
+sign-off).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 
