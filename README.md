@@ -58,12 +58,12 @@ IR drop, for the same reason.
 | routing, DRC, LVS | clean | met: 0 rule violations, 0 shorts and 0 opens; the deck's 258 rules pass; lvs 7 of 7 (after the post-route stage's extraction in a session of its own and the rule check after the stage) | `full_pass3b` (F3b, 2720cb0), `post_route_eco` |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
-| A1: routing | clean, as A0 | met on F3b's A0: 0 markers on A1's 37 nets by the router's rule check after the second attempt (the first attempt's seven corner spacings against held wiring kept out); sign-off routing 5 of 5, DRC 3 of 3, lvs 7 of 7 | `full_pass3b` (F3b A1), `signoff_f3b_a1.txt` |
-| A1: timing, equivalence, bench | as A0 | met: setup +27.2 ps, hold +1.7 ps; equiv 6 of 6 and rtl 6 of 6 against A1's RTL and synthesis; bench 17 of 17, 196 cycles a worst-case macroblock | `signoff_f3b_a1.txt` (F3b A1) |
-| A1: cells added, moved, resized, removed | 0 | 0 (sign-off goals 6 of 6; the stall change took 1 spare cell, the escape mode 3 flag 21) | `signoff_f3b_a1.txt`, `spare_map` |
-| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean on F3b's A1; sign-off's frozen check lists 33 VIA12 changes on M1 as changes (`tool:` row, tried again on signoff 1.6d) | `signoff_f3b_a1.txt`, `full_pass3b` |
-| A1: sign-off | SIGNOFF PASS | not met: 28 groups passed; frozen open (`tool:` row), record failed (run without `--record`) | `signoff_f3b_a1.txt` (F3b A1) |
-| hand-off views | every view read back | met for A0 and A1 of run F3b (model clock-to-output 6.3 to 8.0 ps late at SS, input limits within 4.8 ps) | `views_f3b` |
+| A1: routing | clean, as A0 | met on F3b's A0: 0 markers on A1's 37 nets by the router's rule check after the second attempt (the first attempt's seven corner spacings against held wiring kept out); sign-off routing 5 of 5, DRC 3 of 3, lvs 7 of 7 | `full_pass3b`, `signoff_f3b_a1.txt` (F3b A1, c95dd10) |
+| A1: timing, equivalence, bench | as A0 | met: setup +27.2 ps, hold +1.7 ps; equiv 6 of 6 and rtl 6 of 6 against A1's RTL and synthesis; bench 17 of 17, 196 cycles a worst-case macroblock | `signoff_f3b_a1.txt` (F3b A1, c95dd10) |
+| A1: cells added, moved, resized, removed | 0 | 0 (sign-off goals 6 of 6; the stall change took 1 spare cell, the escape mode 3 flag 21) | `signoff_f3b_a1.txt`, `spare_map` (F3b A1, c95dd10) |
+| A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean on F3b's A1; sign-off's frozen check lists 33 VIA12 changes on M1 as changes (`tool:` row, tried again on signoff 1.6d) | `signoff_f3b_a1.txt`, `full_pass3b` (F3b A1, c95dd10) |
+| A1: sign-off | SIGNOFF PASS | not met: 28 groups passed; frozen open (`tool:` row), record failed (run without `--record`) | `signoff_f3b_a1.txt` (F3b A1, c95dd10) |
+| hand-off views | every view read back | met for A0 and A1 of run F3b (model clock-to-output 6.3 to 8.0 ps late at SS, input limits within 4.8 ps) | `views_f3b` (F3b, c95dd10) |
 | `make signoff` wall time | six hours on this machine | not met, and not measured as one run: the third full pass took 2 h 26 min to routing, then in run F3b the post-route stage 45 min, the rule check after it 45 min, the final steps 6 min and A0's sign-off 1 h 17 min; A1's two routing attempts with their checks 21 and 26 min, then its final steps, sign-off, XOR and spare map 1 h 30 min: about 7 h 36 min as a sum | `full_pass3`, `full_pass3b` |
 
 ## Using it
