@@ -328,8 +328,13 @@ needed) and 16 of 20 in control logic, where A0's sign-off on F3b caught
 28 of 30 and 16 of 20. The survivors are listed in
 ``signoff_f3b_a1.txt``; two of them lie in the bitplane counter
 (``vlc_bitplane_count.v:252``, ``col`` bit 5 stuck at 0) and its row
-buffer (``vlc_bitplane_rowbuf.v:24``, an entry select stuck at 1). They
-have not yet been given better tests and stand as misses of the bench.
+buffer (``vlc_bitplane_rowbuf.v:24``, an entry select stuck at 1). The
+same two mutants were caught on A0 by the ``bitplane`` and ``bigplane``
+runs (A0's ``mutants.csv`` of F3b), which A1's sign-off bench leaves out:
+it holds at most twelve runs, and ``eco/a1_bench.patch`` gives the three
+A1 runs those places, with ``bitplane``, ``bigplane`` and ``reset_fab``
+run outside sign-off only. The two stand as misses of A1's sign-off bench
+until its run list covers the bitplane coder again.
 
 The spare map is unchanged (stall 1 spare cell of group 13, escape mode 3
 21 of groups 18 and 24).
