@@ -9,8 +9,9 @@ A1_PATCHES = eco/a1_stall.patch $(if $(filter yes,$(A1_ESC3)),eco/a1_esc3.patch)
 A1_BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(A1_SRC)/design.json'))['files']))")
 A1_BENCH_THREADS = 4
 
-# runs beyond the twelve of A1's design.json
-A1_MORE_RUNS = bitplane bigplane reset_fab
+# runs beyond the twelve of A1's design.json: the parts of its three joined runs,
+# each alone, so that a failing joined run points at its part
+A1_MORE_RUNS = codes_a codes_b bitplane bigplane fifo reset_fab
 
 .PHONY: a1-rtl a1-bench
 
