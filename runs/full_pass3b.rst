@@ -326,7 +326,7 @@ resized or removed). Two groups keep A1 from SIGNOFF PASS:
 Mutants on A1's RTL and bench: 26 of 30 over all modules (at least 26
 needed) and 16 of 20 in control logic, where A0's sign-off on F3b caught
 28 of 30 and 16 of 20. The survivors are listed in
-``signoff_f3b_a1.txt``; two of them lie in the bitplane counter
+sign-off's report; two of them lie in the bitplane counter
 (``vlc_bitplane_count.v:252``, ``col`` bit 5 stuck at 0) and its row
 buffer (``vlc_bitplane_rowbuf.v:24``, an entry select stuck at 1). The
 same two mutants were caught on A0 by the ``bitplane`` and ``bigplane``
@@ -338,3 +338,41 @@ until its run list covers the bitplane coder again.
 
 The spare map is unchanged (stall 1 spare cell of group 13, escape mode 3
 21 of groups 18 and 24).
+
+A1's bench with every A0 run, and A1's record
+---------------------------------------------
+
+A1's sign-off bench now holds A1's three runs and every A0 run in its
+twelve: ``tests/a1_cases.py`` (in ``eco/a1_bench.patch``, commit ee3d236)
+joins ``codes_a`` with ``codes_b``, ``bitplane`` with ``bigplane`` and
+``fifo`` with ``reset_fab`` into one run each (``codes``, ``planes``,
+``fabric``): the records of single-phase runs one after another, with no
+reset between them, their control events on the same records, the sum of
+their watchdogs, and the expected words from the model over the joined
+beats. The joined runs carry the sums of their parts' words (21,934,
+3,085 and 7,474). ``make a1-bench`` on a copy of the checkout: all twelve
+and the six parts alone pass; the twelve took 31.6 s together, one after
+another (``planes`` 12.9 s of it).
+
+Sign-off of F3b's A1 again, with ``--record``, from the checkout at
+ee3d236 with its A1 RTL and cases written again by ``make a1-rtl`` (the
+database unchanged; 4,559 s at ``-j 4``, largest process 25.9 GB; lines
+in ``signoff_f3b_a1.txt``)::
+
+   SIGNOFF OPEN vc1_vlc_a1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, record
+
+- mutants: 28 of 30 over all modules and 16 of 20 in control logic. The
+  two survivors of the bitplane counter and row buffer are caught now;
+  the six that are left (5, 12, 94, 102, 107, 108) are the same mutations
+  as the six survivors of A0's sign-off of F3b (where the last is numbered
+  109; ``mutants.rst``).
+- coverage: 99.5% of lines and 98.8% of branches, as A0's.
+- record: the run wrote A1's 14 figures to ``signoff.csv`` beside A0's,
+  whose rows it left as they were; the next run compares with them.
+- lock: passed (the run was made in the checkout, where the earlier copy
+  had none to compare).
+- frozen: open under its ``tool:`` row, the same 33 items. A run of the
+  frozen group alone before it, on signoff 1.6d, listed the same.
+
+With the frozen group open under its ``tool:`` row, A1's verdict is
+SIGNOFF OPEN, not PASS, and release 1.0 is not signed off.

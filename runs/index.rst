@@ -69,8 +69,10 @@ on F3b), ``a1_r3.rst`` (revision A1 on R3's final database and on R3s's),
 stage to A0's SIGNOFF PASS, and A1 on it), ``signoff_f3b.txt`` (that
 sign-off's group lines and verdict), ``signoff_f3b_a1.txt`` (the same for
 A1 on it), ``views_f3b.rst`` (the hand-off views of both revisions of run
-F3b, read back) and ``signoff.csv`` (A0's recorded figures, written by
-sign-off).
+F3b, read back), ``s3_core_tree.rst`` (core_clk's tree raised at the tree
+stage on F3b's placement, for review case S3, with the experiment's change
+in ``s3_core_tree.patch``) and ``signoff.csv`` (the recorded figures of
+A0 and A1, written by sign-off).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 

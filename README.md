@@ -18,11 +18,11 @@ checkout, but it was made by several invocations of make, not by one
 `make signoff`, and the project's own clock check fails on review case S3
 (core_clk's port registers at 299.7 to 332.8 ps, outside 335 to 350 ps),
 so `make signoff` ends with an error even where sign-off passes. Revision
-A1 on that A0 passed 28 groups of its sign-off, routing, DRC, lvs, timing,
-equivalence and bench among them, but ends `SIGNOFF FAIL vc1_vlc_a1`: its
-frozen group stays open under a `tool:` row (the project's GDS XOR below
-V1 passes in its place), and its record group fails because the run was
-made without `--record` (`runs/signoff_f3b_a1.txt`). Release 1.0 is
+A1 on that A0 ends `SIGNOFF OPEN vc1_vlc_a1 (not signed off): 29 passed;
+open: frozen` (run with `--record` at commit ee3d236,
+`runs/signoff_f3b_a1.txt`): routing, DRC, lvs, timing, equivalence, bench
+and mutants pass, and its frozen group stays open under a `tool:` row,
+with the project's GDS XOR below V1 passing in its place. Release 1.0 is
 therefore not signed off (see *Open items*).
 
 ## RTL freeze
@@ -59,10 +59,10 @@ IR drop, for the same reason.
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
 | A1: routing | clean, as A0 | met on F3b's A0: 0 markers on A1's 37 nets by the router's rule check after the second attempt (the first attempt's seven corner spacings against held wiring kept out); sign-off routing 5 of 5, DRC 3 of 3, lvs 7 of 7 | `full_pass3b`, `signoff_f3b_a1.txt` (F3b A1, c95dd10) |
-| A1: timing, equivalence, bench | as A0 | met: setup +27.2 ps, hold +1.7 ps; equiv 6 of 6 and rtl 6 of 6 against A1's RTL and synthesis; bench 17 of 17, 196 cycles a worst-case macroblock | `signoff_f3b_a1.txt` (F3b A1, c95dd10) |
+| A1: timing, equivalence, bench | as A0 | met: setup +27.2 ps, hold +1.7 ps; equiv 6 of 6 and rtl 6 of 6 against A1's RTL and synthesis; bench 17 of 17 (A1's three runs and every A0 run, three pairs joined), 196 cycles a worst-case macroblock; mutants 28 of 30 and 16 of 20; coverage 99.5% of lines, 98.8% of branches | `signoff_f3b_a1.txt` (F3b A1, c95dd10; sign-off at ee3d236) |
 | A1: cells added, moved, resized, removed | 0 | 0 (sign-off goals 6 of 6; the stall change took 1 spare cell, the escape mode 3 flag 21) | `signoff_f3b_a1.txt`, `spare_map` (F3b A1, c95dd10) |
 | A1: layers below V1 | as in A0 | GDS XOR of all 19 layers below V1 clean on F3b's A1; sign-off's frozen check lists 33 VIA12 changes on M1 as changes (`tool:` row, tried again on signoff 1.6d) | `signoff_f3b_a1.txt`, `full_pass3b` (F3b A1, c95dd10) |
-| A1: sign-off | SIGNOFF PASS | not met: 28 groups passed; frozen open (`tool:` row), record failed (run without `--record`) | `signoff_f3b_a1.txt` (F3b A1, c95dd10) |
+| A1: sign-off | SIGNOFF PASS | not met: SIGNOFF OPEN, 29 groups passed, frozen open (`tool:` row); A1's figures recorded in `runs/signoff.csv` | `signoff_f3b_a1.txt` (F3b A1, c95dd10; sign-off at ee3d236) |
 | hand-off views | every view read back | met for A0 and A1 of run F3b (model clock-to-output 6.3 to 8.0 ps late at SS, input limits within 4.8 ps) | `views_f3b` (F3b, c95dd10) |
 | `make signoff` wall time | six hours on this machine | not met, and not measured as one run: the third full pass took 2 h 26 min to routing, then in run F3b the post-route stage 45 min, the rule check after it 45 min, the final steps 6 min and A0's sign-off 1 h 17 min; A1's two routing attempts with their checks 21 and 26 min, then its final steps, sign-off, XOR and spare map 1 h 30 min: about 7 h 36 min as a sum | `full_pass3`, `full_pass3b` |
 
@@ -131,6 +131,11 @@ sign-off.
   332.8 ps at SS, and sign-off's port skew limit (5% of the period from
   the mean of all sinks) keeps them there unless the core_clk tree is
   rebuilt with its mean at 291 ps or more and no sink over 350 ps.
+  A study at the tree stage on F3b's placement (`runs/s3_core_tree.rst`,
+  not routed) raised core_clk's early sinks with delay cells sized by
+  their loads: the estimated mean rose by 15.4 ps with the latest sink
+  unchanged, for about 1,100 more hold buffers, but the port registers
+  stay 33 ps wide against the 15 ps window.
   `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
   error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
@@ -140,7 +145,9 @@ sign-off.
   by side with anything heavy, a sign-off run was killed for memory twice
   (it peaks near 40 GB with its comparison with the RTL).
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
-  15 of 15 runs pass) and as ECO scripts on the spare cells (`make a1-eco`).
+  18 of 18 runs pass, the twelve of A1's sign-off bench, where pairs of
+  A0 runs are joined so that every A0 run is among them, and the six
+  parts alone) and as ECO scripts on the spare cells (`make a1-eco`).
   Its routing keeps M1: each pin of a touched net is routed to an M2 pad at
   A0's VIA12 or inside the pin, and the VIA12 goes in after routing
   (`runs/a1_r3.rst`); a pad at A0's VIA12 with no way out of its own keeps
@@ -148,17 +155,18 @@ sign-off.
   markers on A1's nets, and the next attempt starts again from A0 with each
   marker's spot a routing keep-out. On run F3b's A0 the first attempt met
   seven corner spacings against held wiring and the second none
-  (`runs/full_pass3b.rst`). A1's sign-off there passed 28 groups and ends
-  `SIGNOFF FAIL`: the frozen check counts each added or removed VIA12 as an
+  (`runs/full_pass3b.rst`). A1's sign-off there passed 29 groups and ends
+  `SIGNOFF OPEN`: the frozen check counts each added or removed VIA12 as an
   M1 change (33 items, tried again on signoff 1.6d), which stands as a
   `tool:` row in `signoff/pending` with the project's XOR (`make a1-xor`,
   `scripts/gds_xor.py`, 19 layers below V1 clean) as the check of M1 in its
-  place; and A1 has no row in `runs/signoff.csv`, since that run was made
-  without `--record`. With the `tool:` row open, A1 cannot reach SIGNOFF
+  place. With the `tool:` row open, A1 cannot reach SIGNOFF
   PASS, and no release is declared.
 - `make views` writes and reads back the views of both revisions. On run
   F3b's A0 and A1 every view was read back within tolerance
   (`runs/views_f3b.rst`); the Liberty models carry no derates, so hold into
   the neighbours is to be signed off flat (`doc/integration.rst`).
 - Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
-  20 in control logic; the survivors are listed in `runs/mutants.rst`.
+  20 in control logic, on A0 and on A1 alike; the survivors are listed in
+  `runs/mutants.rst`, and A1's are the same six mutations
+  (`runs/full_pass3b.rst`).
