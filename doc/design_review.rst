@@ -87,7 +87,7 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        escape mode 3 code in its last block, on lane 1 alone, then one
        without, and the reverse; a core reset in mid-picture) and
        ``a1_stall`` (two status words queued with flags 1 and 0, then 0
-       and 1); 15 of 15 runs pass on the patched RTL, and both runs fail on
+       and 1); 18 of 18 runs pass on the patched RTL, and both runs fail on
        A0's RTL and on a single shared flag
    * - R10
      - Spare groups as first listed came to 0.6% of cell area.
