@@ -74,25 +74,77 @@ up to 4.
 - Global route: no overflow (M2 56.45%); setup +1.0 ps at SS, hold
   +10.0 ps at FF; cell area 16,935 um2.
 
+Attempt C: B with a floor of 318 ps
+------------------------------------
+
+As B with a window of 30 ps under the 348 ps target (floor 318 ps at the
+estimate; ``s3_core_tree.patch`` with 30 in place of 40).
+
+- 234 buffers in five rounds (198 of them in the database after repair);
+  mean 329.8 ps at the estimate (+23.7 ps), earliest 317.8 ps, latest
+  357.6 ps (+2.8 ps), 730 sinks over 350 ps (F3b: 721).
+- Hold buffers of the tree stage's repair: 3,481; test modes 30 more in
+  capture and none in shift.
+- Global route: no overflow (M2 56.52%); setup +2.8 ps at SS, hold
+  +10.0 ps at FF; cell area 16,953 um2.
+
+The step of one delay cell
+--------------------------
+
+On attempt C's tree, one buffer was put ahead of the clock pin of a port
+register alone, and its master swapped through eleven cells, with the
+arrival at the estimate read after each (``insert_buffer`` and
+``swapMaster`` in a scratch session; seven registers sampled, 320.5 to
+347.2 ps before; the later the register, the larger the step):
+
+==============  ================  ==============  ================
+Cell            added (ps)        Cell            added (ps)
+==============  ================  ==============  ================
+BUFx2 (SLVT)    16.4 to 19.0      BUFx2 (LVT)     19.4 to 23.0
+BUFx12f (SLVT)  15.9 to 20.2      BUFx12f (LVT)   18.6 to 23.8
+BUFx6f (LVT)    17.8 to 21.5      BUFx16f (LVT)   21.8 to 27.5
+BUFx3 (LVT)     18.2 to 21.8      BUFx8 (LVT)     24.8 to 28.8
+BUFx4 (SLVT)    22.0 to 25.3      BUFx4 (LVT)     25.7 to 29.7
+BUFx24 (LVT)    26.8 to 32.9
+==============  ================  ==============  ================
+
+No buffer adds less than about 16 ps, so a register short of the window
+by 10 to 16 ps cannot be brought into it without passing its top. The
+choice of cell does give steps about 1 to 2 ps apart between 16 and
+33 ps, and a Vt swap of the same size (no change of footprint, so no new
+routing after the router) moves a step by 3 to 4 ps.
+
 Reading
 -------
 
 With the estimate's shift to routed wires as in F3b, B puts core_clk's
 mean near 302 ps by the extracted measure, which is just what the window
 needs and leaves nothing for the spread of the shift (8 to 35 ps); A puts
-it near 307 ps, but with its latest sinks near 348 ps. A floor of about
-318 ps at the estimate with B's cell choice is the next setting to try.
+it near 307 ps, but with its latest sinks near 348 ps; C near 310 ps with
+its latest near 337 ps, which leaves about 8 ps of margin on the mean and
+13 ps under the insertion limit.
 
-Neither moves the port registers. They stay at 318 to 349 ps at the
+None of them moves the port registers. They stay at 318 to 349 ps at the
 estimate and would land near 300 to 333 ps again; the post-route stage
 would then have to bring them into the 15 ps window with delay cells whose
 step (a BUFx4, about 26 ps) is wider than the window, across a spread of
-33 ps. The tree stage's port balance needs a narrower window with a finer
-step for S3 to close.
+33 ps. Their shift from the estimate to extracted wires varied by only
+4.4 ps in F3b, so a window of about 10 ps at the estimate would land
+within the 15 ps at SS. The plan for the next full pass, from these
+figures: C's tree; the tree stage's port balance aimed at the middle of a
+window about 10 ps wide at the estimate (about 355 to 366 ps), each short
+group given the cell whose step lies nearest its shortfall plus 5 ps.
+With steps 1 to 2 ps apart from 16 to 33 ps, a group short by 11 ps or
+more lands within about 2 ps of the middle; a group short by less than
+about 5 ps has no step that keeps it under the top, and is the case still
+to be solved (its leaf's driver, or a window placed where the tree leaves
+none). After routing, Vt swaps of the port delay cells give the last few
+picoseconds on extracted wires, in the post-route stage that now puts
+fab_clk's registers into the window.
 
 The costs seen so far: about 1,100 more hold buffers after the tree
-(3,445 against 2,327), setup at global route 14 ps nearer zero, and
-114 um2 of cell area. None of it has
-been through detailed routing, post-route repair or sign-off, and the RTL
-and the committed flow are unchanged by it. Review case S3 stays open
+(3,445 and 3,481 against 2,327), setup at global route 12 to 14 ps nearer
+zero, and 114 to 132 um2 of cell area. None of it has been through
+detailed routing, post-route repair or sign-off, and the RTL and the
+committed flow are unchanged by it. Review case S3 stays open
 under the pending row ``port_registers``.

@@ -133,9 +133,10 @@ sign-off.
   rebuilt with its mean at 291 ps or more and no sink over 350 ps.
   A study at the tree stage on F3b's placement (`runs/s3_core_tree.rst`,
   not routed) raised core_clk's early sinks with delay cells sized by
-  their loads: the estimated mean rose by 15.4 ps with the latest sink
-  unchanged, for about 1,100 more hold buffers, but the port registers
-  stay 33 ps wide against the 15 ps window.
+  their loads: the estimated mean rose by 15.4 and 23.7 ps (floors of
+  308 and 318 ps) with the latest sink up by at most 2.8 ps, for about
+  1,100 more hold buffers, but the port registers stay 33 ps wide against
+  the 15 ps window, and no delay cell adds less than about 16 ps.
   `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
   error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
