@@ -45,7 +45,7 @@ target of 348 ps and a window of 40 ps: each round puts a BUFx4 ahead of
 the highest nets whose whole subtree lies under 308 ps at the estimate,
 and ahead of the early registers of the others. Tree stage, capture and
 shift hold, then global route, 4 threads, on a copy of F3b's placement
-(commit ee3d236 with ``s3_core_tree.patch`` less its cell choice).
+(commit ee3d236; ``s3_core_tree.patch`` gives each attempt's change).
 
 - 135 buffers in four rounds; core_clk's mean 326.7 ps at the estimate
   (+20.6 ps), earliest 308.0 ps, but latest 367.5 ps and 825 sinks over
@@ -61,8 +61,7 @@ shift hold, then global route, 4 threads, on a copy of F3b's placement
 Attempt B: the delay cell by what it drives
 -------------------------------------------
 
-As A, with the cell chosen by its loads on core_clk only
-(``s3_core_tree.patch``): BUFx12f ahead of tree buffers, clock gates or
+As A, with the cell chosen by its loads on core_clk only: BUFx12f ahead of tree buffers, clock gates or
 more than 12 registers, BUFx8 ahead of 5 to 12 registers, BUFx4 ahead of
 up to 4.
 
@@ -78,7 +77,7 @@ Attempt C: B with a floor of 318 ps
 ------------------------------------
 
 As B with a window of 30 ps under the 348 ps target (floor 318 ps at the
-estimate; ``s3_core_tree.patch`` with 30 in place of 40).
+estimate).
 
 - 234 buffers in five rounds (198 of them in the database after repair);
   mean 329.8 ps at the estimate (+23.7 ps), earliest 317.8 ps, latest
@@ -114,6 +113,33 @@ choice of cell does give steps about 1 to 2 ps apart between 16 and
 33 ps, and a Vt swap of the same size (no change of footprint, so no new
 routing after the router) moves a step by 3 to 4 ps.
 
+Attempts D and E: core_clk's port registers by the step table
+-------------------------------------------------------------
+
+C's tree, with core_clk's port registers taken out of the BUFx4 balance
+and balanced on their own (``balance_ports_fine`` in
+``s3_core_tree.patch``) before the early sinks are raised, and again
+after: each leaf's short registers get a chain of cells whose steps (from
+the table above) add up to their shortfall to the middle of a window at
+the estimate, and in later rounds the cell nearest the registers is
+swapped (``replace_cell``) for the one whose step moves the group's mean
+nearest the middle. D aimed at 356 to 366 ps and swapped while a group's
+mean lay more than 2 ps off; E at 357 to 365 ps, 1 ps, with each leaf's
+registers split in clusters no wider than 3 ps (none was split).
+
+- At the balance, D brought all 274 port registers from 278.4 to 321.0 ps
+  into 354.2 to 366.3 ps in four rounds, 240 of them inside 356 to 366;
+  E the same range, 220 inside its narrower window. Raising the early
+  sinks after it moved them by at most 3 ps (351.3 to 366.3 ps in D).
+- After the rest of the tree stage (setup and hold repair, legalization
+  of about 23 mm of displacement in all), the port registers lay at 351.5
+  to 374.0 ps in D (mean 367.1 ps, 121 inside 355.7 to 366.3 ps) and
+  351.5 to 375.6 ps in E (97 inside): the later steps move the delay
+  cells and their loads, and undo most of the window.
+- Setup endpoints failing before the repair: 379 (C: 39), repaired to
+  +0.37 ps at the estimate; hold buffers 3,685 (D) and 3,681 (E).
+  core_clk's mean at the estimate 330.5 ps, other sinks at most 357.6 ps.
+
 Reading
 -------
 
@@ -124,27 +150,23 @@ it near 307 ps, but with its latest sinks near 348 ps; C near 310 ps with
 its latest near 337 ps, which leaves about 8 ps of margin on the mean and
 13 ps under the insertion limit.
 
-None of them moves the port registers. They stay at 318 to 349 ps at the
-estimate and would land near 300 to 333 ps again; the post-route stage
-would then have to bring them into the 15 ps window with delay cells whose
-step (a BUFx4, about 26 ps) is wider than the window, across a spread of
-33 ps. Their shift from the estimate to extracted wires varied by only
-4.4 ps in F3b, so a window of about 10 ps at the estimate would land
-within the 15 ps at SS. The plan for the next full pass, from these
-figures: C's tree; the tree stage's port balance aimed at the middle of a
-window about 10 ps wide at the estimate (about 355 to 366 ps), each short
-group given the cell whose step lies nearest its shortfall plus 5 ps.
-With steps 1 to 2 ps apart from 16 to 33 ps, a group short by 11 ps or
-more lands within about 2 ps of the middle; a group short by less than
-about 5 ps has no step that keeps it under the top, and is the case still
-to be solved (its leaf's driver, or a window placed where the tree leaves
-none). After routing, Vt swaps of the port delay cells give the last few
-picoseconds on extracted wires, in the post-route stage that now puts
-fab_clk's registers into the window.
+A to C do not move the port registers. They stay at 318 to 349 ps at
+the estimate and would land near 300 to 333 ps again; their shift from
+the estimate to extracted wires varied by only 4.4 ps in F3b, so a window
+of about 10 ps at the estimate would land within the 15 ps at SS. D and
+E show that delay cells chosen by their step reach about 12 ps at the
+point of balance, with no cell under about 16 ps, but that the tree
+stage's own later repair and legalization spread them to 24 ps and take
+them about 6 ps up. The plan for the next full pass, from these figures:
+C's tree; the port registers' balance by the step table as the last
+clock change of the tree stage, after its repair and legalization, with
+the cells placed beside their registers; and after routing, on extracted
+wires, swaps between cells of one footprint (Vt, 3 to 4 ps a swap) in the
+post-route stage, where it now puts fab_clk's registers into the window.
 
-The costs seen so far: about 1,100 more hold buffers after the tree
-(3,445 and 3,481 against 2,327), setup at global route 12 to 14 ps nearer
-zero, and 114 to 132 um2 of cell area. None of it has been through
+The costs seen so far: 1,100 to 1,350 more hold buffers after the tree
+(3,445 to 3,685 against 2,327), setup at global route 12 to 14 ps nearer
+zero (B and C), and 114 to 132 um2 of cell area. None of it has been through
 detailed routing, post-route repair or sign-off, and the RTL and the
 committed flow are unchanged by it. Review case S3 stays open
 under the pending row ``port_registers``.

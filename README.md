@@ -135,8 +135,10 @@ sign-off.
   not routed) raised core_clk's early sinks with delay cells sized by
   their loads: the estimated mean rose by 15.4 and 23.7 ps (floors of
   308 and 318 ps) with the latest sink up by at most 2.8 ps, for about
-  1,100 more hold buffers, but the port registers stay 33 ps wide against
-  the 15 ps window, and no delay cell adds less than about 16 ps.
+  1,100 more hold buffers. Delay cells chosen by their measured step
+  (16 to 33 ps; none is smaller) brought core_clk's port registers within
+  12 ps at the point of balance, but the tree stage's later repair and
+  legalization widened them to 24 ps, against the 15 ps window.
   `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
   error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
