@@ -140,6 +140,19 @@ registers split in clusters no wider than 3 ps (none was split).
   +0.37 ps at the estimate; hold buffers 3,685 (D) and 3,681 (E).
   core_clk's mean at the estimate 330.5 ps, other sinks at most 357.6 ps.
 
+Attempt F: a last trim by threshold flavour
+-------------------------------------------
+
+E, with one more step after the tree stage's repair and legalization
+(``fine_vt_trim``): each group's cell is swapped one flavour at a time
+(SLVT, LVT, RVT, fastest to slowest; the same footprint, so nothing
+moves) while the group's mean lies more than 1.5 ps off the middle of 357
+to 365 ps. Before it, the port registers lay at 351.5 to 375.6 ps, 70 of
+274 in the window; it swapped 2 cells, then 1 in each of three more
+rounds, and left 358.1 to 375.6 ps, 73 inside. The groups' means were
+near the middle: what lies outside is the spread inside groups, which
+legalization made by moving the cells away from their registers.
+
 Reading
 -------
 
@@ -157,10 +170,12 @@ of about 10 ps at the estimate would land within the 15 ps at SS. D and
 E show that delay cells chosen by their step reach about 12 ps at the
 point of balance, with no cell under about 16 ps, but that the tree
 stage's own later repair and legalization spread them to 24 ps and take
-them about 6 ps up. The plan for the next full pass, from these figures:
+them about 6 ps up, and F shows that this spread lies inside the groups,
+where no swap of a group's cell reaches. The plan for the next full pass, from these figures:
 C's tree; the port registers' balance by the step table as the last
 clock change of the tree stage, after its repair and legalization, with
-the cells placed beside their registers; and after routing, on extracted
+each cell placed and legalized beside its registers before its step is
+read, and groups split where their registers lie apart; and after routing, on extracted
 wires, swaps between cells of one footprint (Vt, 3 to 4 ps a swap) in the
 post-route stage, where it now puts fab_clk's registers into the window.
 

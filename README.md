@@ -138,7 +138,8 @@ sign-off.
   1,100 more hold buffers. Delay cells chosen by their measured step
   (16 to 33 ps; none is smaller) brought core_clk's port registers within
   12 ps at the point of balance, but the tree stage's later repair and
-  legalization widened them to 24 ps, against the 15 ps window.
+  legalization widened them to 24 ps, against the 15 ps window, and a
+  last trim by threshold flavour did not narrow them.
   `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
   error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
