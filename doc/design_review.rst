@@ -144,7 +144,11 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        at most. Moving them to 335 ps took the port skew to 65.9 ps on run
        R3. Both hold only with the mean of all core_clk sinks at 291 ps or
        more and no sink over 350 ps, a change of the tree that has not been
-       made. The integration notes give each clock's port register arrival.
+       made through routing; a study at the tree stage
+       (``runs/s3_core_tree.rst``) raised the estimated mean by 23.7 ps
+       with load-sized delay cells, and found the port registers' own
+       window spread by the stage's later repair and legalization. The
+       integration notes give each clock's port register arrival.
      - ``scripts/check_clocks.tcl`` fails outside the window. Open for
        core_clk (pending row ``port_registers``; the same figures in run
        F3b, ``runs/full_pass3b.rst``, whose sign-off passed); see
