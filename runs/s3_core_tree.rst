@@ -5,8 +5,9 @@ Review case S3 wants the port registers of both clocks at 335 to 350 ps at
 SS. core_clk's sit at 299.7 to 332.8 ps in run F3b, because sign-off's port
 skew limit holds them within 44.4 ps (5% of the period) of the mean of all
 core_clk sinks, and that mean is low. This study asks how far the mean can
-be raised at the tree stage, and at what cost, before a full pass is spent
-on it. Nothing here was routed: the figures are the tree stage's placement
+be raised at the tree stage, how near the port registers can be brought
+to the window there, and at what cost, before a full pass is spent on
+it. Nothing here was routed: the figures are the tree stage's placement
 estimates and global route's, on copies of run F3b's placement. The first
 attempt at S3, port delay cells after routing, is in
 ``post_route_eco.rst``.
@@ -61,8 +62,8 @@ shift hold, then global route, 4 threads, on a copy of F3b's placement
 Attempt B: the delay cell by what it drives
 -------------------------------------------
 
-As A, with the cell chosen by its loads on core_clk only: BUFx12f ahead of tree buffers, clock gates or
-more than 12 registers, BUFx8 ahead of 5 to 12 registers, BUFx4 ahead of
+As A, with the cell chosen by its loads on core_clk only: BUFx12f ahead
+of tree buffers, clock gates or more than 12 registers, BUFx8 ahead of 5 to 12 registers, BUFx4 ahead of
 up to 4.
 
 - 171 buffers in six rounds (150 of them in the database after repair);
@@ -153,6 +154,28 @@ rounds, and left 358.1 to 375.6 ps, 73 inside. The groups' means were
 near the middle: what lies outside is the spread inside groups, which
 legalization made by moving the cells away from their registers.
 
+Attempt G: the port window after the repair, legalized each round
+-----------------------------------------------------------------
+
+C's tree, with core_clk's port registers raised with the other early
+sinks (floor 318 ps) and no port balance of their own before the repair;
+after the tree stage's repair and legalization, ``balance_ports_fine``
+aimed at 357 to 365 ps with ``detailed_placement`` ahead of each round's
+estimate, then the repair again for the paths it moved, and F's trim.
+
+- The balance took the port registers from 318.6 to 346.1 ps to 346.0 to
+  369.6 ps in eight rounds, 231 of 274 in the window; 4 registers, short
+  by less than 15 ps, had no step. After the second repair and the trim:
+  199 in the window, 346.1 to 371.0 ps.
+- At the end of the tree stage: port registers 346.1 to 371.0 ps (mean
+  363.1 ps), 210 of 274 within 355.7 to 366.3 ps, the range that F3b's
+  shift to extracted wires (16.0 to 20.4 ps) puts in 335 to 350 ps; 4
+  under it and 60 over. core_clk's mean 330.7 ps, other sinks at most
+  362.5 ps at the estimate.
+- Hold buffers 3,557 in the first repair and 113 in the second; setup at
+  the estimate +1.3 ps after the second repair (259 endpoints failing
+  before it).
+
 Reading
 -------
 
@@ -171,17 +194,19 @@ E show that delay cells chosen by their step reach about 12 ps at the
 point of balance, with no cell under about 16 ps, but that the tree
 stage's own later repair and legalization spread them to 24 ps and take
 them about 6 ps up, and F shows that this spread lies inside the groups,
-where no swap of a group's cell reaches. The plan for the next full pass, from these figures:
-C's tree; the port registers' balance by the step table as the last
-clock change of the tree stage, after its repair and legalization, with
-each cell placed and legalized beside its registers before its step is
-read, and groups split where their registers lie apart; and after routing, on extracted
-wires, swaps between cells of one footprint (Vt, 3 to 4 ps a swap) in the
-post-route stage, where it now puts fab_clk's registers into the window.
+where no swap of a group's cell reaches. G, balancing after the repair
+with each round legalized, keeps 77% of them in the range that lands in
+the window; the rest lie up to 5 ps over it or, four of them, 10 ps
+under. The plan for the next full pass, from these figures: C's tree;
+G's port balance, with groups split where their registers lie apart and
+the registers short by less than a step given one in an earlier round;
+and after routing, on extracted wires, swaps between cells of one
+footprint (Vt, 3 to 4 ps a swap) in the post-route stage, where it now
+puts fab_clk's registers into the window.
 
 The costs seen so far: 1,100 to 1,350 more hold buffers after the tree
-(3,445 to 3,685 against 2,327), setup at global route 12 to 14 ps nearer
-zero (B and C), and 114 to 132 um2 of cell area. None of it has been through
-detailed routing, post-route repair or sign-off, and the RTL and the
-committed flow are unchanged by it. Review case S3 stays open
-under the pending row ``port_registers``.
+(3,445 to 3,685 against 2,327; G 3,670 in its two repairs), setup at
+global route 12 to 14 ps nearer zero (B and C), and 114 to 132 um2 of
+cell area. None of it has been through detailed routing, post-route
+repair or sign-off, and the RTL and the committed flow are unchanged by
+it. Review case S3 stays open under the pending row ``port_registers``.

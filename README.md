@@ -138,8 +138,10 @@ sign-off.
   1,100 more hold buffers. Delay cells chosen by their measured step
   (16 to 33 ps; none is smaller) brought core_clk's port registers within
   12 ps at the point of balance, but the tree stage's later repair and
-  legalization widened them to 24 ps, against the 15 ps window, and a
-  last trim by threshold flavour did not narrow them.
+  legalization widened them to 24 ps; balanced after the repair with
+  each round legalized, 210 of the 274 ended in the range that lands in
+  the 15 ps window by F3b's shift to extracted wires, 60 up to 5 ps over
+  it and 4 about 10 ps under.
   `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
   error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
