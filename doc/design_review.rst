@@ -146,8 +146,9 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        more and no sink over 350 ps, a change of the tree that has not been
        made through routing; a study at the tree stage
        (``runs/s3_core_tree.rst``) raised the estimated mean by 23.7 ps
-       with load-sized delay cells, and found the port registers' own
-       window spread by the stage's later repair and legalization. The
+       with load-sized delay cells, and balanced the port registers by
+       the measured step of each delay cell after the stage's repair: 210
+       of 274 in the range that lands in the window, none of it routed. The
        integration notes give each clock's port register arrival.
      - ``scripts/check_clocks.tcl`` fails outside the window. Open for
        core_clk (pending row ``port_registers``; the same figures in run
