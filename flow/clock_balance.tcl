@@ -164,11 +164,14 @@ namespace eval vc1_clock {
     # The interfaces are built for the same insertion delay, with no skew
     # allowance, so each port register's clock is delayed up to the target
     # by buffers between its leaf and its clock pin, one stage a round.
-    proc balance_ports {} {
+    proc balance_ports {{clock ""}} {
         variable port_target_ps
         variable port_window_ps
         variable delay_cell
         set names [port_registers]
+        if {$clock ne ""} {
+            set names [clock_registers $names $clock]
+        }
         puts "clock_balance: [llength $names] port registers"
         for {set round 0} {$round < 16} {incr round} {
             estimate_parasitics -placement
@@ -198,6 +201,251 @@ namespace eval vc1_clock {
             }
         }
         error "clock_balance: port registers not balanced after 16 rounds"
+    }
+
+    # The registers among names that one clock reaches
+    proc clock_registers {names clock} {
+        set result {}
+        foreach name $names {
+            set iterm [clock_pin $name]
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $clock} {
+                lappend result $name
+            }
+        }
+        return $result
+    }
+
+    # Delay cells and the step that each adds ahead of one port register at
+    # SS, at the tree stage's placement estimate: measured over seven
+    # registers at 320 to 347 ps on core_clk's raised tree (the middle of
+    # each cell's range, runs/s3_core_tree.rst). No buffer adds less than
+    # about 16 ps.
+    variable fine_steps {BUFx2_ASAP7_75t_SL 17.3 BUFx6f_ASAP7_75t_L 18.9 BUFx3_ASAP7_75t_L 19.5
+        BUFx2_ASAP7_75t_L 20.8 BUFx4_ASAP7_75t_SL 23.2 BUFx16f_ASAP7_75t_L 23.8
+        BUFx8_ASAP7_75t_L 26.0 BUFx4_ASAP7_75t_L 27.1 BUFx24_ASAP7_75t_L 28.8}
+    # the registers that each fine delay cell serves, by the cell's name
+    variable fine_groups [dict create]
+
+    proc nearest_cell {want} {
+        variable fine_steps
+        set best ""
+        set error 1e9
+        foreach {cell step} $fine_steps {
+            if {abs($step - $want) < $error} {
+                set error [expr {abs($step - $want)}]
+                set best $cell
+            }
+        }
+        return $best
+    }
+
+    # A leaf's short registers in groups no wider than 3 ps in arrival and
+    # 10 um in x and in y, so that one delay cell sits near all that it
+    # serves. Entries are {name pin arrival}.
+    proc fine_clusters {entries} {
+        set by_arrival {}
+        set cluster {}
+        set first ""
+        foreach entry [lsort -real -index 2 $entries] {
+            if {$first ne "" && [lindex $entry 2] - $first > 3.0} {
+                lappend by_arrival $cluster
+                set cluster {}
+                set first ""
+            }
+            if {$first eq ""} {
+                set first [lindex $entry 2]
+            }
+            lappend cluster $entry
+        }
+        lappend by_arrival $cluster
+        set unit [[block] getDbUnitsPerMicron]
+        set result {}
+        foreach cluster $by_arrival {
+            set placed {}
+            foreach entry $cluster {
+                lassign [iterm_xy [clock_pin [lindex $entry 0]]] x y
+                lappend placed [list {*}$entry [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+            }
+            foreach axis {3 4} {
+                set split {}
+                foreach group [expr {$axis == 3 ? [list $placed] : $placed}] {
+                    set part {}
+                    set first ""
+                    foreach entry [lsort -real -index $axis $group] {
+                        if {$first ne "" && [lindex $entry $axis] - $first > 10.0} {
+                            lappend split $part
+                            set part {}
+                            set first ""
+                        }
+                        if {$first eq ""} {
+                            set first [lindex $entry $axis]
+                        }
+                        lappend part $entry
+                    }
+                    lappend split $part
+                }
+                set placed $split
+            }
+            foreach group $placed {
+                lappend result [lmap entry $group {lrange $entry 0 2}]
+            }
+        }
+        return $result
+    }
+
+    # Port registers of one clock into low..high at the placement estimate,
+    # after the tree stage's repair, legalized before each round's reading.
+    # Each short group gets a chain of cells whose steps add up to its
+    # shortfall to the middle of the window; in later rounds the cell
+    # nearest a group's registers is swapped for the one whose step moves the
+    # group's mean nearest the middle. A group short by less than the
+    # smallest step that still lands it under high gets none.
+    proc balance_ports_fine {names low high} {
+        variable fine_steps
+        variable fine_groups
+        set mid [expr {($low + $high) / 2.0}]
+        set smallest [tcl::mathfunc::min {*}[dict values $fine_steps]]
+        set largest [tcl::mathfunc::max {*}[dict values $fine_steps]]
+        set least [expr {$smallest - ($high - $mid)}]
+        for {set round 0} {$round < 12} {incr round} {
+            detailed_placement
+            estimate_parasitics -placement
+            set short [dict create]
+            set arrival [dict create]
+            set lo 1e9
+            set hi 0
+            set inside 0
+            set over 0
+            foreach name $names {
+                set iterm [clock_pin $name]
+                set pin [get_pins $name/[[$iterm getMTerm] getName]]
+                set a [get_property $pin arrival_max_rise]
+                dict set arrival $name $a
+                set lo [expr {min($lo, $a)}]
+                set hi [expr {max($hi, $a)}]
+                if {$a >= $low && $a <= $high} { incr inside }
+                if {$a > $high} { incr over }
+                if {$a < $low} {
+                    dict lappend short [[$iterm getNet] getName] [list $name $pin $a]
+                }
+            }
+            set swapped 0
+            dict for {buffer members} $fine_groups {
+                set inst [[block] findInst $buffer]
+                if {$inst eq "NULL"} continue
+                set sum 0.0
+                foreach name $members { set sum [expr {$sum + [dict get $arrival $name]}] }
+                set dev [expr {$sum / [llength $members] - $mid}]
+                if {abs($dev) <= 1.0} continue
+                set cell [[$inst getMaster] getName]
+                if {![dict exists $fine_steps $cell]} continue
+                set next [nearest_cell [expr {[dict get $fine_steps $cell] - $dev}]]
+                if {$next ne $cell} {
+                    replace_cell [get_cells $buffer] [lindex [get_lib_cells */$next] 0]
+                    incr swapped
+                }
+            }
+            set inserted 0
+            set stuck 0
+            set groups {}
+            dict for {net entries} $short {
+                # a group already given a cell is tuned by swaps alone
+                set driver [driver [[block] findNet $net]]
+                if {$driver ne "NULL" && [dict exists $fine_groups [[$driver getInst] getName]]} continue
+                lappend groups {*}[fine_clusters $entries]
+            }
+            foreach entries $groups {
+                set sum 0.0
+                set pins {}
+                set members {}
+                foreach entry $entries {
+                    lassign $entry name pin a
+                    set sum [expr {$sum + $a}]
+                    lappend pins $pin
+                    lappend members $name
+                }
+                set need [expr {$mid - $sum / [llength $entries]}]
+                if {$need < $least} {
+                    incr stuck [llength $entries]
+                    continue
+                }
+                # k cells of about need / k each, k chosen so that the steps
+                # lie nearest the cells' range
+                set best_k 1
+                set best_error 1e9
+                for {set k 1} {$k <= 6} {incr k} {
+                    set per [expr {min($largest, max($smallest, $need / $k))}]
+                    set error [expr {abs($k * $per - $need)}]
+                    if {$error < $best_error - 0.5} {
+                        set best_error $error
+                        set best_k $k
+                    }
+                }
+                set per [expr {$need / $best_k}]
+                # each cell goes between the last and the registers
+                set iterm [clock_pin [lindex $members 0]]
+                for {set k 0} {$k < $best_k} {incr k} {
+                    set name port_fine_${round}_${inserted}_$k
+                    insert_buffer -buffer_cell [nearest_cell $per] -net [[$iterm getNet] getName] -load_pins $pins \
+                        -buffer_name $name -net_name $name
+                }
+                set buffer [[driver [[clock_pin [lindex $members 0]] getNet]] getInst]
+                dict set fine_groups [$buffer getName] $members
+                incr inserted
+            }
+            puts [format "clock_balance: fine round %d, port registers %.1f to %.1f ps, %d of %d in %.1f to %.1f, %d over, %d short by less than a step, %d groups given cells, %d cells swapped" \
+                $round $lo $hi $inside [llength $names] $low $high $over $stuck $inserted $swapped]
+            if {!$inserted && !$swapped} {
+                return
+            }
+        }
+    }
+
+    # After the last repair: each fine cell's group moved toward the middle
+    # by swaps of threshold flavour alone (the same footprint, so nothing
+    # moves), from the fastest to the slowest: SL, L, R
+    proc fine_vt_trim {names low high} {
+        variable fine_groups
+        set mid [expr {($low + $high) / 2.0}]
+        set order {SL L R}
+        for {set round 0} {$round < 4} {incr round} {
+            estimate_parasitics -placement
+            set lo 1e9
+            set hi 0
+            set inside 0
+            set arrival [dict create]
+            foreach name $names {
+                set iterm [clock_pin $name]
+                set a [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+                dict set arrival $name $a
+                set lo [expr {min($lo, $a)}]
+                set hi [expr {max($hi, $a)}]
+                if {$a >= $low && $a <= $high} { incr inside }
+            }
+            set swapped 0
+            dict for {buffer members} $fine_groups {
+                set inst [[block] findInst $buffer]
+                if {$inst eq "NULL"} continue
+                set sum 0.0
+                foreach name $members { set sum [expr {$sum + [dict get $arrival $name]}] }
+                set dev [expr {$sum / [llength $members] - $mid}]
+                if {abs($dev) <= 1.5} continue
+                set cell [[$inst getMaster] getName]
+                if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $cell -> stem flavour]} continue
+                set index [lsearch $order $flavour]
+                set next [expr {$dev > 0 ? $index - 1 : $index + 1}]
+                if {$next < 0 || $next > 2} continue
+                replace_cell [get_cells $buffer] [lindex [get_lib_cells */$stem[lindex $order $next]] 0]
+                incr swapped
+            }
+            puts [format "clock_balance: trim round %d, port registers %.1f to %.1f ps, %d of %d in %.1f to %.1f, %d cells swapped" \
+                $round $lo $hi $inside [llength $names] $low $high $swapped]
+            if {!$swapped} {
+                return
+            }
+        }
     }
 
     # Registers and SRAMs of one clock and their late arrivals
@@ -272,7 +520,27 @@ namespace eval vc1_clock {
     # fab_clk early too. Each round puts one buffer ahead of the highest
     # nets whose whole subtree is early, until every sink lies within the
     # window below the target.
-    proc balance_tree {root_name target window} {
+    # With sized set, the delay cell is chosen by what it drives, so that
+    # one step stays near that of a BUFx4 ahead of a few registers: a BUFx4
+    # ahead of a net of tree buffers gave 65 to 73 ps on core_clk
+    # (runs/s3_core_tree.rst, attempt A).
+    proc tree_delay_cell {loads} {
+        variable delay_cell
+        foreach load $loads {
+            set ref [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $load]]]
+            if {[regexp {(BUF|INV|ICG)} $ref]} {
+                return BUFx12f_ASAP7_75t_L
+            }
+        }
+        if {[llength $loads] > 12} {
+            return BUFx12f_ASAP7_75t_L
+        } elseif {[llength $loads] > 4} {
+            return BUFx8_ASAP7_75t_L
+        }
+        return $delay_cell
+    }
+
+    proc balance_tree {root_name target window {sized 0}} {
         variable delay_cell
         set root [[block] findNet $root_name]
         for {set round 0} {$round < 24} {incr round} {
@@ -317,7 +585,8 @@ namespace eval vc1_clock {
             set index 0
             foreach entry $short {
                 lassign $entry net loads
-                insert_buffer -buffer_cell $delay_cell -net $net -load_pins $loads \
+                set cell [expr {$sized ? [tree_delay_cell $loads] : $delay_cell}]
+                insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
                     -buffer_name tree_delay_${root_name}_${round}_$index -net_name tree_delay_${root_name}_${round}_$index
                 incr index
             }
