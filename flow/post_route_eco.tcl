@@ -338,6 +338,76 @@ proc eco_arrivals {pins} {
     return $arrivals
 }
 
+# With CORE_CLOCK_RAISE, the tree stage put a delay cell ahead of each group
+# of core_clk's port registers (port_fine_*, the last of a chain drives the
+# registers), chosen on the placement estimate. On the extracted wires a
+# group outside the window has that cell swapped for the buffer, of any
+# size or threshold flavour, that leaves its registers nearest the window,
+# then nearest 343 ps. A resized cell is legalized and its nets routed
+# again with the others.
+set port_trimmed 0
+if {[info exists ::env(CORE_CLOCK_RAISE)] && $::env(CORE_CLOCK_RAISE)} {
+    set trim_cells {}
+    foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 20f 24} {
+        foreach vt {R L SL} {
+            set cell BUFx${size}_ASAP7_75t_$vt
+            if {[llength [get_lib_cells -quiet */$cell]]} {
+                lappend trim_cells $cell
+            }
+        }
+    }
+    set port_set [dict create]
+    foreach name $port_names {
+        dict set port_set $name 1
+    }
+    proc eco_window_score {arrivals low high aim} {
+        set outside 0.0
+        foreach a $arrivals {
+            set outside [expr {$outside + max(0.0, $low - $a) + max(0.0, $a - $high)}]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        return [expr {1000.0 * $outside + abs($mean - $aim)}]
+    }
+    foreach inst [$block getInsts] {
+        if {![string match port_fine_* [$inst getName]]} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set name [[$load getInst] getName]
+                if {[$load isInputSignal] && [dict exists $port_set $name]} {
+                    lappend pins [get_pins $name/[[$load getMTerm] getName]]
+                }
+            }
+        }
+        if {![llength $pins]} continue
+        set arrivals [eco_arrivals $pins]
+        if {[tcl::mathfunc::min {*}$arrivals] >= $port_low && [tcl::mathfunc::max {*}$arrivals] <= $port_high} continue
+        set buffer [get_cells [$inst getName]]
+        set first [[$inst getMaster] getName]
+        set before [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        set best $first
+        set best_score [eco_window_score $arrivals $port_low $port_high $port_aim]
+        foreach cell $trim_cells {
+            replace_cell $buffer $cell
+            set score [eco_window_score [eco_arrivals $pins] $port_low $port_high $port_aim]
+            if {$score < $best_score - 0.1} {
+                set best $cell
+                set best_score $score
+            }
+        }
+        replace_cell $buffer $best
+        set arrivals [eco_arrivals $pins]
+        puts [format "post_route_eco: %s %s to %s ahead of %d registers, %.1f to %.1f ps, now %.1f to %.1f ps" \
+            [$inst getName] $first $best [llength $pins] {*}$before \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        if {$best ne $first} {
+            incr port_trimmed
+        }
+    }
+    puts "post_route_eco: $port_trimmed tree-stage port delay cells swapped"
+}
+
 for {set round 0} {$round < 4} {incr round} {
     set short [dict create]
     foreach name $port_names {
