@@ -209,13 +209,16 @@ proc eco_route::route {stem route_args} {
     }
 }
 
-# Nets that the router's report names, from its markers
+# Nets that the router's report names, from its markers. The report writes
+# names as the database has them, a bus bit as cross_read_data\[26\], so
+# the line is split at spaces and not read as a Tcl list, which would drop
+# the backslashes (run F4's post-route stage stopped on that name).
 proc eco_route::marker_nets {report} {
     set names {}
     set stream [open $report]
     while {[gets $stream line] >= 0} {
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
                 lappend names $name
             }
