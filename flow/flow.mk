@@ -167,7 +167,34 @@ flow-eco-check: flow-eco
 	    echo $$sum > $(FLOW_CHECK_SUM); \
 	fi
 
-flow-final: flow-eco-check
+# Port register clock arrival by threshold flavour alone (vt_trim.tcl):
+# 5_5_route_check.odb to 5_6_vt_trim.odb, which becomes 5_route.odb. A swap
+# keeps the cell's footprint, so nothing is legalized or routed. Only with
+# CORE_CLOCK_RAISE=1; otherwise the route check's database is copied as it
+# is. Reruns as flow-eco does, on its own checksum.
+.PHONY: flow-vt
+
+FLOW_VT_INPUTS = flow/vt_trim.tcl flow/post_route_eco.tcl flow/clock_balance.tcl flow/config.mk \
+    $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
+FLOW_VT_SUM = $(FLOW_RESULTS)/5_6_vt_trim.inputs
+
+flow-vt: flow-eco-check
+	sum=$$(cd $(FLOW_PROJECT) && { cat $(FLOW_VT_INPUTS); echo CORE_CLOCK_RAISE=$(CORE_CLOCK_RAISE); } | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(FLOW_RESULTS)/5_6_vt_trim.odb ] || [ $(FLOW_RESULTS)/5_5_route_check.odb -nt $(FLOW_RESULTS)/5_6_vt_trim.odb ] || \
+	        [ "$$(cat $(FLOW_VT_SUM) 2>/dev/null)" != "$$sum" ]; then \
+	    rm -f $(FLOW_VT_SUM) $(FLOW_RESULTS)/5_6_vt_trim.odb && \
+	    if [ "$(CORE_CLOCK_RAISE)" = 1 ]; then \
+	        $(FLOW_WITH_SIZE) $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/vt_trim.tcl \
+	            RUN_LOG_NAME_STEM=5_6_vt_trim; \
+	    else \
+	        cp $(FLOW_RESULTS)/5_5_route_check.odb $(FLOW_RESULTS)/5_6_vt_trim.odb; \
+	    fi && \
+	    test -f $(FLOW_RESULTS)/5_6_vt_trim.odb && \
+	    cp $(FLOW_RESULTS)/5_6_vt_trim.odb $(FLOW_RESULTS)/5_route.odb && \
+	    echo $$sum > $(FLOW_VT_SUM); \
+	fi
+
+flow-final: flow-vt
 
 flow-final: flow-route
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) finish
