@@ -148,11 +148,18 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        (``runs/s3_core_tree.rst``) raised the estimated mean by 23.7 ps
        with load-sized delay cells, and balanced the port registers by
        the measured step of each delay cell after the stage's repair: 210
-       of 274 in the range that lands in the window, none of it routed. The
-       integration notes give each clock's port register arrival.
+       of 274 in the range that lands in the window, none of it routed.
+       That plan is now in the flow behind ``CORE_CLOCK_RAISE=1`` (row T3)
+       and was routed in run F4: core_clk's sink mean rose from 286.8 to
+       312.0 ps by the post-route stage's measure, its port registers read
+       339.6 to 352.4 ps there, and a flavour swap of 3 delay cells brought
+       them to 339.6 to 347.8 ps with no sink over 350 ps. The integration
+       notes give each clock's port register arrival.
      - ``scripts/check_clocks.tcl`` fails outside the window. Open for
        core_clk (pending row ``port_registers``; the same figures in run
-       F3b, ``runs/full_pass3b.rst``, whose sign-off passed); see
+       F3b, ``runs/full_pass3b.rst``, whose sign-off passed; run F4,
+       ``runs/full_pass4.rst``, not yet through its final steps or
+       sign-off); see
        ``runs/post_route_eco.rst``, "Stage revised: fab_clk only, tie nets,
        slew, a routed hold round", for the figures of run R3 through the
        revised stage
@@ -201,3 +208,29 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        grouping, as before.
      - ``make ci-place`` (floorplan and constraint checks) and the early
        sign-off run on the new stitch; ``scripts/scan_shift.sh`` on a routed run, not yet run
+   * - T3
+     - core_clk's tree is raised (``CORE_CLOCK_RAISE=1``, review case S3):
+       delay cells ahead of every branch whose sinks lie under 318 ps at the
+       estimate, and a delay cell by its measured step ahead of each group
+       of port registers after the tree stage's repair. Paths between
+       raised and unraised sinks see new skew in every mode; the tree gains
+       about 220 cells and the repair about 1,300 hold buffers, which crowd
+       M2; a resized port delay cell is legalized and routed again, which
+       moves its registers after their arrival was judged; and the latest
+       sink may pass 350 ps.
+     - medium
+     - The tree stage repairs setup and hold after the raise and again
+       after the port balance; the post-route stage times every mode on
+       extracted wires and repairs hold; a last step after the rule check
+       (``flow/vt_trim.tcl``) swaps threshold flavours only, which moves
+       no cell and no wire, until every port register lies in 335 to
+       349.5 ps with no sink over 350 ps. The default flow
+       (``CORE_CLOCK_RAISE=0``) builds the signed-off tree of run F3b until
+       this one is signed off.
+     - run F4 (``runs/full_pass4.rst``): global route with no overflow,
+       detailed route clean, post-route setup +45.1 ps and hold +3.8 ps at
+       the stage's own reading; on the post-route result with the
+       flavour step tried, ``scripts/check_clocks.tcl`` passed and
+       sign-off's slack (54 of 54) and electrical (19 of 19) groups passed.
+       The rule check's result, the final database and the rest of
+       sign-off: not yet run

@@ -25,6 +25,7 @@ R3s                sign-off (6)         +27.3       0           +1.6         0  
 R3s2               sign-off (8)         +27.3       0           +5.2         0         0      n/r
 full_pass3         sign-off (7)         +27.3       0           see (7)      0         0      10,431.2 (std cells)
 F3b                sign-off (9)         +27.2       0           +1.7         0         0      10,437.7 (std cells)
+F4                 post-route (10)      +45.1       0           +3.8         0         0      16,969 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -47,7 +48,11 @@ only; slack and hold are the stage's own extracted figures (FF, func).
 (9) the third full pass's build taken on from the post-route stage, with
 the rule check after it, to ``SIGNOFF PASS`` (``full_pass3b.rst``);
 sign-off's slack (hold the worst mode, capture), DRC sign-off's rule
-check.
+check. (10) F3b's placement with core_clk's tree raised
+(``CORE_CLOCK_RAISE=1``, ``full_pass4.rst``): slack and hold are the
+post-route stage's own extracted figures (SS setup, FF hold, func), DRC
+the router's count, area the cells at global route; its rule check, final
+steps and sign-off not yet run.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -71,7 +76,8 @@ sign-off's group lines and verdict), ``signoff_f3b_a1.txt`` (the same for
 A1 on it), ``views_f3b.rst`` (the hand-off views of both revisions of run
 F3b, read back), ``s3_core_tree.rst`` (core_clk's tree raised at the tree
 stage on F3b's placement, for review case S3, with the experiment's change
-in ``s3_core_tree.patch``) and ``signoff.csv`` (the recorded figures of
+in ``s3_core_tree.patch``), ``full_pass4.rst`` (that tree in the flow,
+routed from F3b's placement, run F4) and ``signoff.csv`` (the recorded figures of
 A0 and A1, written by sign-off).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).

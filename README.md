@@ -80,7 +80,7 @@ sign-off.
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
 | `make flow-place` | synthesis to detailed placement |
-| `make signoff` | clean checkout to GDS (with the post-route stage, `make flow-eco`, and the rule check after it, `make flow-eco-check`), then sign-off at 4 groups a time and beside it the own checks (clocks, scan shift, four-state run, constraints, floorplan on the final design); then revision A1 on A0's final database (synthesized beside A0's flow), its sign-off, the GDS XOR below V1 and the spare map; `SIGNOFF_FLAGS=--record` applies to both (`make signoff-a0` and `make signoff-a1` run one revision) |
+| `make signoff` | clean checkout to GDS (with the post-route stage, `make flow-eco`, the rule check after it, `make flow-eco-check`, and the threshold-flavour step, `make flow-vt`, which acts only with `CORE_CLOCK_RAISE=1`), then sign-off at 4 groups a time and beside it the own checks (clocks, scan shift, four-state run, constraints, floorplan on the final design); then revision A1 on A0's final database (synthesized beside A0's flow), its sign-off, the GDS XOR below V1 and the spare map; `SIGNOFF_FLAGS=--record` applies to both (`make signoff-a0` and `make signoff-a1` run one revision) |
 | `make signoff RELEASE=1` | the same with sign-off's release bars (`--release`) for both revisions, then `make views` |
 | `make views` | hand-off views of A0 and A1 in `build/orfs/views/base` and `build/orfs/views/a1`, each read back (`views-only` writes one revision's views of an existing database, `views-check` reads them back) |
 | `make picture` | unit-coloured layout picture with the routed wires (`runs/layout_final.png`); with `PICTURE_GUIDE` and `PICTURE_DRC` also the routing-pressure picture and the hottest 10 um bins |
@@ -142,8 +142,20 @@ sign-off.
   each round legalized, 210 of the 274 ended in the range that lands in
   the 15 ps window by F3b's shift to extracted wires, 60 up to 5 ps over
   it and 4 about 10 ps under.
-  `scripts/check_clocks.tcl` fails on it, so `make signoff` exits with an
-  error even where sign-off passes. The integration notes state what it
+  That plan is in the flow behind `CORE_CLOCK_RAISE=1` (`flow/config.mk`;
+  design review row T3), with the post-route stage swapping those delay
+  cells on extracted wires and a last step after the rule check
+  (`make flow-vt`, `flow/vt_trim.tcl`) swapping threshold flavours only.
+  Run F4 (`runs/full_pass4.rst`, commits 0945a02 to 0a0ea4b) routed it
+  clean from F3b's placement: core_clk's port registers read 339.6 to
+  352.4 ps after the post-route stage, and 339.6 to 347.8 ps with no sink
+  over 350 ps once 3 flavour swaps were tried on that stage's result,
+  where `scripts/check_clocks.tcl` passed at SS, TT and FF and sign-off's
+  slack and electrical groups passed.
+  F4's rule check, final steps and sign-off have not run, so the default
+  (`CORE_CLOCK_RAISE=0`) still builds F3b's tree.
+  `scripts/check_clocks.tcl` fails on F3b's tree, so `make signoff` exits
+  with an error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
 - No single `make signoff` has run from a clean checkout to both verdicts:
   run F3b's A0 was made by several invocations on one clean checkout
