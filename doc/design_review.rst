@@ -231,6 +231,7 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        detailed route clean, post-route setup +45.1 ps and hold +3.8 ps at
        the stage's own reading; on the post-route result with the
        flavour step tried, ``scripts/check_clocks.tcl`` passed and
-       sign-off's slack (54 of 54) and electrical (19 of 19) groups passed.
+       sign-off's clocks (18 of 18; core_clk's port skew 33.3 of 44.4 ps),
+       slack (54 of 54) and electrical (19 of 19) groups passed.
        The rule check's result, the final database and the rest of
        sign-off: not yet run

@@ -199,8 +199,27 @@ one; the GDS is not read by these groups)::
    PASS  electrical   19 of 19 items passed, 671 s
    PASS  slack        54 of 54 items passed, 673 s
 
-The clocks group (port skew and clock slew) had not ended when this record
-was written.
+   PASS  clocks       18 of 18 items passed, 1887 s
+   figures: period_ns=0.88889 setup_slack_ns=0.045045 hold_slack_ns=0.00376
+   SIGNOFF PARTIAL vc1_vlc (not signed off): 3 passed; not run: lock, design, bench, [...], record
+
+Items read from its report:
+
+======================  ==================================================================
+Item                    Figure
+======================  ==================================================================
+setup, SS               +45.0 ps (every mode)
+hold, FF                +3.8 ps (every mode)
+port skew, SS           core_clk 33.3 ps (at most 44.4) about a mean of 290.4 ps (F3b:
+                        42.5 ps about 266.8 ps); fab_clk 7.6 ps (at most 62.5)
+port skew, TT and FF    core_clk 25.8 and 22.2 ps; fab_clk 5.4 and 4.6 ps
+clock slew, TT          47.55 ps (at most 60; F3b 46.8 ps)
+======================  ==================================================================
+
+So sign-off's port skew limit no longer holds core_clk's port registers
+under the window: its measure of core_clk's mean rose by 23.6 ps, as the
+study's attempt C foresaw (about 310 ps by the stage's measure, 312.0 ps
+read).
 
 The rule check after the stage
 ------------------------------
@@ -233,7 +252,9 @@ What this run shows, and what it does not
 - The tree of the S3 study routes clean and reaches S3's window: on the
   post-route stage's result with 3 flavour swaps, ``check_clocks.tcl``
   passes at SS, TT and FF (port registers 339.6 to 347.8 ps for core_clk,
-  336.6 to 348.6 ps for fab_clk, no sink over 348.6 ps at SS).
+  336.6 to 348.6 ps for fab_clk, no sink over 348.6 ps at SS), and
+  sign-off's clocks, slack and electrical groups pass (core_clk's port
+  skew 33.3 of 44.4 ps, setup +45.0 ps, hold +3.8 ps).
 - Its costs against F3b: 1,335 more hold buffers in the tree stage's
   repairs, 1,631 more cells and 148 um2 more at global route, M2 usage
   0.66 points higher; the tree stage 11 minutes longer, the router 7 and

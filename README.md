@@ -151,7 +151,8 @@ sign-off.
   352.4 ps after the post-route stage, and 339.6 to 347.8 ps with no sink
   over 350 ps once 3 flavour swaps were tried on that stage's result,
   where `scripts/check_clocks.tcl` passed at SS, TT and FF and sign-off's
-  slack and electrical groups passed.
+  clocks, slack and electrical groups passed (core_clk's port skew 33.3
+  of 44.4 ps about a mean of 290.4 ps; setup +45.0 ps, hold +3.8 ps).
   F4's rule check, final steps and sign-off have not run, so the default
   (`CORE_CLOCK_RAISE=0`) still builds F3b's tree.
   `scripts/check_clocks.tcl` fails on F3b's tree, so `make signoff` exits
