@@ -31,7 +31,7 @@ global route (5_1_grt)          0945a02      8        8 min 27 s          no ove
 detailed route (5_2_route)      0945a02      14       1 h 56 min 42 s     0 violations after 5 passes, 28.8 GB
 post-route stage, first         ac6531d      14       24 min, stopped     a marker on a bus bit, below
 post-route stage (flow-eco)     456f9c8      14       59 min 33 s         below
-rule check after the stage      456f9c8      8        not ended          still routing at round 4, below
+rule check after the stage      456f9c8      8        not ended          still routing after round 4, below
 flavour step (flow-vt)          0a0ea4b      8        not run             see below: tried on the stage's result
 final steps                     0a0ea4b      8        not run
 ==============================  ===========  =======  ==================  ========================================
@@ -236,15 +236,16 @@ The markers on the nets that the stage routed did not fall as on F3b
    route_check: round 2, 18 nets to route again
    route_check: round 3, 851 markers, 17 on the routed nets
    route_check: round 3, 18 nets to route again
+   route_check: round 4, 844 markers, 10 on the routed nets
 
 Most are corner spacings on M3 and M2 against held wiring, which move to
 other neighbours each round, as on F3b. One kind stays from round 2 on, a
 metal spacing and three end-of-line keep-outs on M3 at about (8.0,
 84.8) um that name only ``port_fine_0_2_111525``, the output net of a
 port delay cell near the west edge; why it stays has not been read yet.
-The check was in its fourth round (of at most five), about 60 minutes
-in, when this record was written; the flavour step and the final steps
-have not run on its result.
+The check was routing after its fifth round (rounds 0 to 4; the script
+allows five), about 80 minutes in, when this record was written; the
+flavour step and the final steps have not run on its result.
 
 What this run shows, and what it does not
 -----------------------------------------

@@ -153,8 +153,10 @@ sign-off.
   where `scripts/check_clocks.tcl` passed at SS, TT and FF and sign-off's
   clocks, slack and electrical groups passed (core_clk's port skew 33.3
   of 44.4 ps about a mean of 290.4 ps; setup +45.0 ps, hold +3.8 ps).
-  F4's rule check, final steps and sign-off have not run, so the default
-  (`CORE_CLOCK_RAISE=0`) still builds F3b's tree.
+  F4's rule check after the post-route stage had not ended (23, 16, 14,
+  17 and 10 markers on the stage's nets in its rounds 0 to 4, against
+  F3b's 11, 6, 2, 0), and its final steps and full sign-off have not run,
+  so the default (`CORE_CLOCK_RAISE=0`) still builds F3b's tree.
   `scripts/check_clocks.tcl` fails on F3b's tree, so `make signoff` exits
   with an error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
