@@ -150,16 +150,17 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        the measured step of each delay cell after the stage's repair: 210
        of 274 in the range that lands in the window, none of it routed.
        That plan is now in the flow behind ``CORE_CLOCK_RAISE=1`` (row T3)
-       and was routed in run F4: core_clk's sink mean rose from 286.8 to
-       312.0 ps by the post-route stage's measure, its port registers read
-       339.6 to 352.4 ps there, and a flavour swap of 3 delay cells brought
-       them to 339.6 to 347.8 ps with no sink over 350 ps. The integration
-       notes give each clock's port register arrival.
+       and was built to sign-off in run F4: core_clk's sink mean rose from
+       286.8 to 312.0 ps by the post-route stage's measure, its port
+       registers read 339.6 to 352.4 ps there, and a flavour swap of 3
+       delay cells brought them to 339.6 to 347.4 ps on the final database
+       with no sink over 350 ps. The integration notes give each clock's
+       port register arrival.
      - ``scripts/check_clocks.tcl`` fails outside the window. Open for
        core_clk (pending row ``port_registers``; the same figures in run
        F3b, ``runs/full_pass3b.rst``, whose sign-off passed; run F4,
-       ``runs/full_pass4.rst``, not yet through its final steps or
-       sign-off); see
+       ``runs/full_pass4.rst``, where the check passed and sign-off failed
+       on three routing corner spacings); see
        ``runs/post_route_eco.rst``, "Stage revised: fab_clk only, tie nets,
        slew, a routed hold round", for the figures of run R3 through the
        revised stage
@@ -232,6 +233,9 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        the stage's own reading; on the post-route result with the
        flavour step tried, ``scripts/check_clocks.tcl`` passed and
        sign-off's clocks (18 of 18; core_clk's port skew 33.3 of 44.4 ps),
-       slack (54 of 54) and electrical (19 of 19) groups passed.
-       The rule check's result, the final database and the rest of
-       sign-off: not yet run
+       slack (54 of 54) and electrical (19 of 19) groups passed. On its
+       final database (rule check of eight rounds, flavour step, final
+       steps at 25f9ff3): ``scripts/check_clocks.tcl`` passed and sign-off
+       ended ``SIGNOFF FAIL`` on routing (three M3 corner spacings left by
+       the rule check) and record (against F3b's recorded figures), every
+       other group passing. Open until a build of it signs off

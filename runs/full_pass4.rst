@@ -31,9 +31,13 @@ global route (5_1_grt)          0945a02      8        8 min 27 s          no ove
 detailed route (5_2_route)      0945a02      14       1 h 56 min 42 s     0 violations after 5 passes, 28.8 GB
 post-route stage, first         ac6531d      14       24 min, stopped     a marker on a bus bit, below
 post-route stage (flow-eco)     456f9c8      14       59 min 33 s         below
-rule check after the stage      456f9c8      8        not ended          still routing after round 4, below
-flavour step (flow-vt)          0a0ea4b      8        not run             see below: tried on the stage's result
-final steps                     0a0ea4b      8        not run
+rule check, first               456f9c8      8        80 min, stopped     not converging after round 4, below
+rule check, second              not landed   8        about 30 min        stopped: a non-default rule, below
+rule check (flow-eco-check)     25f9ff3      8        1 h 47 min 40 s     8 rounds, 5 markers left, 9.5 GB, below
+flavour step (flow-vt)          25f9ff3      8        about 7 min         3 swaps, every port register in the window
+final steps                     25f9ff3      8        about 5 min         6_final.odb, GDS
+sign-off, first start           25f9ff3      4        27 min, stopped     lvs: GDS of dummy cells, below
+sign-off and own checks         25f9ff3      4        1 h 22 min          SIGNOFF FAIL: routing, record; below
 ==============================  ===========  =======  ==================  ========================================
 
 The tree stage
@@ -169,6 +173,17 @@ stands::
    vt_trim: after setup WNS 45.05 ps at slow (u_scan/step_index[7]$_DFFE_PN_/D)
    vt_trim: after hold WNS 3.76 ps at fast (u_output/u_side/pointer[2]$_SDFFE_PP0P_/SI)
 
+As a flow step (``make flow-vt`` at 25f9ff3) on the rule check's result
+below, it took the same three cells::
+
+   vt_trim: before, 19 port registers outside 335.0 to 349.5 ps by 35.3 ps in all, latest sink 351.9 ps at SS
+   vt_trim: round 0, port_fine_0_6_111534 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL, 8 port registers outside by 17.1 ps in all, latest sink 351.9 ps
+   vt_trim: round 1, tree_delay_clk_1_477899 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, 4 port registers outside by 7.8 ps in all, latest sink 351.6 ps
+   vt_trim: round 2, tree_delay_clk_0_897848 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, 0 port registers outside by 0.0 ps in all, latest sink 348.8 ps
+   vt_trim: after, 3 swaps, 0 port registers outside 335.0 to 349.5 ps, latest sink 348.8 ps at SS
+   vt_trim: after setup WNS 45.05 ps at slow (u_scan/step_index[7]$_DFFE_PN_/D)
+   vt_trim: after hold WNS 3.77 ps at fast (u_output/u_side/pointer[2]$_SDFFE_PP0P_/SI)
+
 ``scripts/check_clocks.tcl`` on that trial's database (not the rule
 check's result, not the final database)::
 
@@ -225,46 +240,181 @@ The rule check after the stage
 ------------------------------
 
 ``flow/route_check.tcl`` at 8 threads, on the post-route stage's result.
-The markers on the nets that the stage routed did not fall as on F3b
-(11, 6, 2, 0)::
+Its first run (at 456f9c8, five rounds allowed) did not fall as on F3b
+(11, 6, 2, 0) and was stopped by the end of a session in its fifth
+routing::
 
    route_check: round 0, 869 markers, 23 on the routed nets
-   route_check: round 0, 34 nets to route again
    route_check: round 1, 862 markers, 16 on the routed nets
-   route_check: round 1, 22 nets to route again
    route_check: round 2, 856 markers, 14 on the routed nets
-   route_check: round 2, 18 nets to route again
    route_check: round 3, 851 markers, 17 on the routed nets
-   route_check: round 3, 18 nets to route again
    route_check: round 4, 844 markers, 10 on the routed nets
 
-Most are corner spacings on M3 and M2 against held wiring, which move to
-other neighbours each round, as on F3b. One kind stays from round 2 on, a
-metal spacing and three end-of-line keep-outs on M3 at about (8.0,
-84.8) um that name only ``port_fine_0_2_111525``, the output net of a
-port delay cell near the west edge; why it stays has not been read yet.
-The check was routing after its fifth round (rounds 0 to 4; the script
-allows five), about 80 minutes in, when this record was written; the
-flavour step and the final steps have not run on its result.
+Two causes were read in its reports:
+
+- Four of each round's markers (one metal spacing and three end-of-line
+  keep-outs on M3 at (7.992, 84.797) to (8.010, 84.811) um) name one net
+  alone, ``port_fine_0_2_111525``, at the clock pin of
+  ``u_input/u_skid/out_data[100]``, and came back at the same box after
+  each of five routings of that net. The router gives the pin the same
+  access each time; 143 more single-net metal spacing markers of round 0
+  lie on nets the stage never routed (the router's own result).
+- The rest are corner spacings on M3 and M2 (0.020 um corner to corner;
+  adjacent tracks leave 0.018 um) between a net routed in that round and
+  a held neighbour, at new places each round: 19, 12, 10, 13 and 6
+  without the four above.
+
+A non-default rule of twice the spacing on M2 and M3 for the nets routed
+again (which the router judges against special wiring, as it does not
+judge corner spacing) was then tried, at the same threads: the router's
+first pass on round 0's 34 nets ended at 483 violations, and it held 70
+through passes 4 to 8 at pins where the wider spacing cannot be met,
+while its memory grew to 26.7 GB in the eighth; the run was stopped and
+the rule dropped.
+
+The check as committed at 25f9ff3 leaves a marker that comes back
+unchanged after every net it names was routed again, and allows eight
+rounds. Its run (``make flow-eco-check``, 20:31 to 22:19, router peak
+9.5 GB)::
+
+   route_check: 71 nets routed since 5_3_fillcell.odb
+   route_check: round 0, 869 markers, 23 on the routed nets, 0 more left unchanged
+   route_check: round 1, 862 markers, 12 on the routed nets, 4 more left unchanged
+   route_check: round 2, 856 markers, 14 on the routed nets, 0 more left unchanged
+   route_check: round 3, 851 markers, 13 on the routed nets, 4 more left unchanged
+   route_check: round 4, 844 markers, 10 on the routed nets, 0 more left unchanged
+   route_check: round 5, 844 markers, 6 on the routed nets, 4 more left unchanged
+   route_check: round 6, 620 markers, 8 on the routed nets, 0 more left unchanged
+   route_check: round 7, 401 markers, 9 on the routed nets, 0 more left unchanged
+   route_check: round 8, 568 markers, 5 on the routed nets, 0 more left unchanged
+   route_check: round 8 Lef58EolKeepOut on M3 (109.9980, 95.7550) - (110.0160, 95.7550): u_bitplane/u_count/g_plane\[0\].u_plane/u_rows/_1307_ u_bitplane/u_count/g_plane\[0\].u_plane/u_rows/net6938
+   route_check: round 8 Corner Spacing on M3 (103.1580, 96.1790) - (103.1760, 96.1820): clknet_2_0__leaf_u_bitplane\/u_count\/g_plane\[1\].u_plane\/gated_clk_copy8 u_bitplane/u_count/g_plane\[1\].u_plane/u_rows/_1308_
+   route_check: round 8 Corner Spacing on M3 (113.4900, 92.8180) - (113.5080, 92.8210): u_bitplane/u_count/net6992 u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/net6735
+   route_check: round 8 Min Width on M3 (109.9800, 95.7470) - (109.9980, 95.7560): u_bitplane/u_count/g_plane\[0\].u_plane/u_rows/_1307_
+   route_check: round 8 Corner Spacing on M3 (129.7620, 114.2380) - (129.7800, 114.2410): u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/_1161_ u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/net6742
+   route_check: 5 markers on the routed nets are left after 8 rounds
+
+The rule as written counts a left marker again in the round after it
+was left, since its net was not routed in that round (rounds 2 and 4),
+and routes it once more; that cost one net's routing in those rounds and
+changed nothing else. The marker on ``port_fine_0_2_111525`` stays in the
+result, in a strip that the last rounds did not check again.
+
+From round 5 on, every marker lay in ``u_bitplane/u_count`` between x =
+103 and 130 um, among a few long nets routed again and again
+(``u_count/net6991``, ``net6993``, ``net6998``, ``net7000``,
+``u_rows/net6742``). Two of the three corner spacings left were read in
+the result's DEF: each is at a patch that the router drew above a VIA34
+at the end of an M3 wire of the net it had routed (``net6742``: ``RECT
+( -9 17 9 34 )`` at (129.753, 114.204) um, reaching 114.238 um, against
+the held VIA23 of ``_1161_`` whose M3 starts at 114.241 um, 0.018 um to
+the side; ``net6735``: ``RECT ( -9 17 9 22 )`` at (113.517, 92.796) um).
+So the router places those end patches without judging corner spacing
+against the held special wiring. Not tried yet: a rule for those
+patches, or routing only the shorter net of a pair once both have been
+routed again.
+
+The final steps and sign-off
+----------------------------
+
+``make signoff-a0 CORE_CLOCK_RAISE=1`` in the copy of the checkout at
+25f9ff3 (the flavour step, the final steps, then sign-off at 4 groups a
+time with the own checks beside it). Its first start failed lvs at once
+(``gds/cells``: 189,566 cells not at their place in the GDS): the GDS
+merge's technology file (``objects/.../klayout.lyt``) had been copied
+from F3b's build with the rest of the early stages, and its LEF paths
+count from the results folder, which lies one level deeper in the copy,
+so KLayout found no LEF and drew 216 dummy cells (``Macro not found in
+LEF file`` in ``6_1_merge.log``). That start was stopped, the file
+removed, ``make flow-final`` wrote it again and merged a GDS without the
+warning, and sign-off started again. A clean checkout writes the file in
+place and does not meet this.
+
+The second start (23:02 to 00:24)::
+
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  lvs          7 of 7 items passed, 296 s
+   PASS  equiv        6 of 6 items passed, 388 s
+   PASS  electrical   19 of 19 items passed, 784 s
+   PASS  slack        54 of 54 items passed, 790 s
+   PASS  clocks       18 of 18 items passed, 1871 s
+   PASS  power        4 of 4 items passed, 2730 s
+   PASS  ir           2 of 2 items passed, 3424 s
+   FAIL  routing      4 of 5 items passed, 3753 s
+   fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt: clknet_2_0__leaf_u_bitplane/u_count/g_plane[1].u_plane/gated_clk_copy8 and u_bitplane/u_count/g_plane[1].u_plane/u_rows/_1308_ at 103.167 96.180 um, u_bitplane/u_count/g_plane[3].u_plane/u_rows/_1161_ and u_bitplane/u_count/g_plane[3].u_plane/u_rows/net6742 at 129.771 114.239 um, u_bitplane/u_count/g_plane[3].u_plane/u_rows/net6735 and u_bitplane/u_count/net6992 at 113.499 92.820 um
+   PASS  rtl          6 of 6 items passed, 3986 s
+   PASS  drc          3 of 3 items passed, 4335 s
+   PASS  mutants      2 of 2 items passed, 4828 s
+   FAIL  record       14 of 16 items passed, 0 s
+   fail setup_slack_ns: 0.045045, recorded as 0.02718 (within 0.0178)
+   fail wire_length_um: 5.0267e+05, recorded as 4.8196e+05 (within 9.64e+03)
+   SIGNOFF FAIL vc1_vlc (not signed off): 27 passed; failed: routing, record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+(Lines shortened to the groups named here; every other group passed.
+``lock`` is not applicable in the copy, which lies outside the project's
+folder.) Routing fails on exactly the three two-net corner spacings that
+the rule check left; its two other markers (an end-of-line keep-out and a
+minimum width on ``_1307_`` at (110.0, 95.75) um) and the marker on
+``port_fine_0_2_111525`` are not among sign-off's violations, and the
+DRC deck found nothing. ``record`` compares the figures with
+``runs/signoff.csv``, which holds F3b's: setup is 17.9 ps better and the
+wire 4.3% longer (the 1,618 more cells, hold buffers most of them).
+
+The own checks beside it::
+
+   check_clocks: SS core_clk ports 339.6 to 347.4 ps (earliest u_core_reset/u_sync/stage2$_DFF_P_, latest u_input/u_skid/spare_data\[18\]$_DFF_P_)
+   check_clocks: SS fab_clk ports 336.6 to 348.8 ps (earliest u_output/f_tdata\[15\]$_DFFE_PP_, latest u_output/f_tdata\[54\]$_DFFE_PP_)
+   check_clocks: SS core_clk insertion 283.4 to 347.4 ps over 12405 sinks (latest u_input/u_skid/spare_data\[18\]$_DFF_P_)
+   check_clocks: SS fab_clk insertion 317.8 to 348.8 ps over 103 sinks (latest u_output/f_tdata\[54\]$_DFFE_PP_)
+   check_clocks: FF core_clk ports 210.0 to 219.7 ps (earliest u_input/u_skid/out_valid$_SDFFE_PP0P_, latest u_input/u_skid/out_data\[45\]$_DFF_P_)
+   check_clocks: FF fab_clk ports 201.0 to 205.9 ps (earliest u_output/f_tdata\[59\]$_DFFE_PP_, latest u_output/f_tdata\[9\]$_DFFE_PP_)
+   check_clocks: PASSED
+   SCAN PASS
+   XCHECK PASS
+   ci_check: func passed
+   ci_check: shift passed
+   ci_check: capture passed
+   check_floorplan: ok   38 spare groups, 241.6 um2, 2.28% of 10579.8 um2 of cells
+   check_floorplan: ok   SLVT 24.2% of 71917 cells
+   check_floorplan: all checks passed
+
+Figures from sign-off's report, F3b's run against F4's:
+
+==========================  ==============  ==============
+Figure                      F3b             F4
+==========================  ==============  ==============
+placed cells                70,449          72,067
+cell area (um2)             10,437.7        10,586.4
+wire length (um)            481,959         502,667
+vias                        785,612         802,393
+setup, SS (ps)              +27.2           +45.0
+hold, FF (ps)               +1.7            +3.8
+power (mW)                  74.25           74.96
+clock power (mW)            10.22           10.84
+IR drop                     0.54%           0.60%
+router violations           0               3
+==========================  ==============  ==============
+
+Power rests on the SRAMs' typical views and is an estimate.
 
 What this run shows, and what it does not
 -----------------------------------------
 
-- The tree of the S3 study routes clean and reaches S3's window: on the
-  post-route stage's result with 3 flavour swaps, ``check_clocks.tcl``
-  passes at SS, TT and FF (port registers 339.6 to 347.8 ps for core_clk,
-  336.6 to 348.6 ps for fab_clk, no sink over 348.6 ps at SS), and
-  sign-off's clocks, slack and electrical groups pass (core_clk's port
-  skew 33.3 of 44.4 ps, setup +45.0 ps, hold +3.8 ps).
-- Its costs against F3b: 1,335 more hold buffers in the tree stage's
-  repairs, 1,631 more cells and 148 um2 more at global route, M2 usage
-  0.66 points higher; the tree stage 11 minutes longer, the router 7 and
-  the post-route stage 15.
-- Not shown: the rule check's result and what its persistent marker is;
-  the flavour step on that result as a flow step; the final database and
-  GDS; sign-off's other groups (routing, drc, lvs, rtl, equiv and the
-  rest); revision A1 on this A0; the views. Until those pass, the default
-  (``CORE_CLOCK_RAISE=0``) stays F3b's signed-off tree.
+- The tree of the S3 study goes through the whole flow and meets S3:
+  on the final database ``scripts/check_clocks.tcl`` passes at SS, TT and
+  FF (core_clk's port registers 339.6 to 347.4 ps, fab_clk's 336.6 to
+  348.8 ps, no sink over 348.8 ps at SS), and sign-off's clocks, slack,
+  lvs, DRC, equivalence, RTL, power and IR groups pass, with setup +45.0
+  ps and hold +3.8 ps.
+- It is not signed off: sign-off's routing group fails on three M3 corner
+  spacings that the rule check after the post-route stage left after
+  eight rounds, each between a net it had routed again and a held
+  neighbour, two of them at an end patch that the router drew above a
+  VIA34. Its record group fails only against F3b's recorded figures.
+- Its costs against F3b: 1,618 more placed cells and 149 um2 more cell
+  area, 4.3% more wire; the tree stage 11 minutes longer, the router 7,
+  the post-route stage 15, and the rule check 1 h 48 min against 45.
+- Not run on F4: revision A1 and the views. Until F4 signs off, the
+  default (``CORE_CLOCK_RAISE=0``) stays F3b's signed-off tree.
 - Timing read through an SRAM is an estimate (the SRAMs' views are
   typical only).
-
