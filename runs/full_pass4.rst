@@ -38,6 +38,8 @@ flavour step (flow-vt)          25f9ff3      8        about 7 min         3 swap
 final steps                     25f9ff3      8        about 5 min         6_final.odb, GDS
 sign-off, first start           25f9ff3      4        27 min, stopped     lvs: GDS of dummy cells, below
 sign-off and own checks         25f9ff3      4        1 h 22 min          SIGNOFF FAIL: routing, record; below
+rule check, trial 1             not landed   8        20 min, stopped     5 markers to 2 in one round, below
+rule check, trial 2             not landed   8        21 min, stopped     a pair that stays either way, below
 ==============================  ===========  =======  ==================  ========================================
 
 The tree stage
@@ -396,6 +398,56 @@ router violations           0               3
 ==========================  ==============  ==============
 
 Power rests on the SRAMs' typical views and is an estimate.
+
+Trials of the rule check on F4's final database
+-----------------------------------------------
+
+After the sign-off, two changed copies of ``flow/route_check.tcl`` (not
+committed) were run by hand on the flavour step's result
+(``5_6_vt_trim.odb``), at 8 threads, each writing under a stem of its
+own in F4's build; neither result was taken further.
+
+Trial 1 routes again only the net of a marker's pair whose pins span the
+narrowest, and keeps a marker left once it has been left::
+
+   route_check: 140 nets routed since 5_3_fillcell.odb
+   route_check: round 0, 846 markers, 9 on the routed nets, 0 more left unchanged
+   route_check: round 0, 5 nets to route again
+   route_check: round 1, 460 markers, 2 on the routed nets, 4 more left unchanged
+   route_check: round 1, 2 nets to route again
+   route_check: round 2, 394 markers, 2 on the routed nets, 0 more left unchanged
+
+One routing took the five markers (the three of sign-off and the two
+single-net ones on ``_1307_``) to two, one of them new
+(``u_count/net6992`` against ``u_rows/net6809`` at (113.13, 97.09) um).
+The other, ``_1161_`` against ``net6742`` at (129.76, 114.24) um, came
+back unchanged after ``_1161_`` was routed again, as it would: it is
+``net6742``'s end patch. The trial was stopped in its third round.
+
+Trial 2 adds one rule to trial 1: a marker that stays after one net of
+its pair was routed again gets the other net routed::
+
+   route_check: round 0, 846 markers, 9 on the routed nets, 0 more left unchanged
+   route_check: round 0, 5 nets to route again
+   route_check: round 1, 460 markers, 2 on the routed nets, 4 more left unchanged
+   route_check: round 1, 2 nets to route again
+   route_check: round 2 Corner Spacing on M3 (113.1300, 97.0850) - (113.1480, 97.0850): u_bitplane/u_count/net6992 u_bitplane/u_count/g_plane\[2\].u_plane/u_rows/net6809 (routing u_bitplane/u_count/g_plane\[2\].u_plane/u_rows/net6809)
+   route_check: round 2 Corner Spacing on M3 (122.6700, 95.9500) - (122.6880, 95.9530): u_bitplane/u_count/net6998 u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/net6742 (routing u_bitplane/u_count/net6998)
+   route_check: round 2 Corner Spacing on M3 (129.7620, 114.2380) - (129.7800, 114.2410): u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/_1161_ u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/net6742 (routing u_bitplane/u_count/g_plane\[3\].u_plane/u_rows/_1161_)
+   route_check: round 2, 395 markers, 3 on the routed nets, 0 more left unchanged
+
+Rounds 0 and 1 were trial 1's. In round 1 ``net6742`` was routed in
+place of ``_1161_``; the marker at (129.76, 114.24) um came back
+unchanged all the same, and ``net6742``'s new wire met ``net6998`` at
+(122.67, 95.95) um. So that pair stays whichever one net is routed
+again, each time with the other held: the router draws the same end
+patch and the same via there. The trial was stopped in its third round.
+
+Read together, the runs say that single-side routing clears most of
+these markers in one round (5 to 2) where both-side routing did not
+converge, and that a pair whose geometry the router repeats needs both
+nets routed in the same round, or the end patch handled. Neither is in
+the committed script yet.
 
 What this run shows, and what it does not
 -----------------------------------------
