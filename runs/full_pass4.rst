@@ -36,7 +36,7 @@ rule check, second              not landed   8        about 30 min        stoppe
 rule check (flow-eco-check)     25f9ff3      8        1 h 47 min 40 s     8 rounds, 5 markers left, 9.5 GB, below
 flavour step (flow-vt)          25f9ff3      8        about 7 min         3 swaps, every port register in the window
 final steps                     25f9ff3      8        about 5 min         6_final.odb, GDS
-sign-off, first start           25f9ff3      4        27 min, stopped     lvs: GDS of dummy cells, below
+sign-off, first start           25f9ff3      4        22 min, stopped     lvs: GDS of dummy cells, below
 sign-off and own checks         25f9ff3      4        1 h 22 min          SIGNOFF FAIL: routing, record; below
 rule check, trial 1             not landed   8        20 min, stopped     5 markers to 2 in one round, below
 rule check, trial 2             not landed   8        21 min, stopped     a pair that stays either way, below
