@@ -9,8 +9,9 @@
 # router does not judge corner spacing against special wiring. This stage
 # runs that rule check (check_drc) on the stage's result, takes the markers
 # that name a net the stage routed, routes the nets they name again (the
-# held neighbour too, which is then an ordinary net to the router) with every
-# other net held, and checks again, for up to five rounds (run F3b needed three).
+# held neighbour too when one net alone did not clear it, see below) with
+# every other net held, and checks again, for up to eight rounds (run F3b
+# needed three).
 #
 # Markers between two nets that the stage never routed are reported and
 # left alone: they are the router's own result on R3, whose whole sign-off
@@ -35,6 +36,25 @@
 #   that the router could not clear through eight passes, while its memory
 #   grew to 26.7 GB, and the run was stopped. The round limit is raised from
 #   five to eight instead.
+#
+# With that rule, run F4's check still alternated (23, 12, 14, 13, 10, 6, 8,
+# 9 and 5 markers in rounds 0 to 8) and left three M3 corner spacings that
+# sign-off found. Read in its DEF, two of them were end patches that the
+# router drew above a VIA34 on a net it had routed again, against the other
+# net's held via: routing both nets of a pair again sends two nets out
+# among held wiring, each able to meet a third. Two trials on F4's final
+# database gave the present rule:
+# - a new marker sends only the net of the pair whose pins span the
+#   narrowest width to be routed again (F4's 5 markers went to 2 in one
+#   round, one of them new);
+# - a marker that comes back after one of its nets was routed again sends
+#   every net it names, in the same round, so that the router sees them as
+#   ordinary nets to each other and judges their corner spacing. Routing
+#   the other net alone was tried: the pair net6742 and _1161_ at (129.76,
+#   114.24) um came back unchanged with either net routed again;
+# - a marker that comes back unchanged after every net it names was routed
+#   again is left for the rest of the check (before, it was counted again the
+#   round after, and its nets sent again).
 #
 # Revision A1 routes its touched nets the same way (eco/a1_route.tcl) and
 # uses this script as a check only: ROUTE_CHECK_BEFORE, ROUTE_CHECK_IN and
@@ -260,6 +280,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
 set rounds 8
 set spans {}
 set previous [dict create]
+set left [dict create]
 set rerouted {}
 for {set round 0} {1} {incr round} {
     set markers [route_check_strips $round $spans]
@@ -272,18 +293,47 @@ for {set round 0} {1} {incr round} {
         set ours [llength [lmap name $sources {expr {[dict exists $routed $name] ? $name : [continue]}}]]
         if {!$ours} continue
         dict set current $marker 1
-        # unchanged after every net it names was routed again last round
+        # left earlier, or unchanged after every net it names was routed
+        # again last round
         set nets [lmap name $sources {expr {$name in {VDD VSS} ? [continue] : $name}}]
-        if {[dict exists $previous $marker] && [llength $nets] &&
-                ![llength [lmap name $nets {expr {$name in $rerouted ? [continue] : $name}}]]} {
+        set others [lmap name $nets {expr {$name in $rerouted ? [continue] : $name}}]
+        if {[dict exists $left $marker] ||
+                ([dict exists $previous $marker] && [llength $nets] && ![llength $others])} {
+            dict set left $marker 1
             incr kept
             puts "route_check: round $round $type on $layer $box: [join $sources { }] (unchanged after routing again, left)"
             continue
         }
         incr own
-        puts "route_check: round $round $type on $layer $box: [join $sources { }]"
-        foreach name $sources {
-            if {$name ni {VDD VSS} && $name ni $names} {
+        if {[info exists ::env(ROUTE_CHECK_NETS)]} {
+            # revision A1: every net named, as on run F3b's A1
+            set chosen $nets
+            set how "all its nets"
+        } elseif {[dict exists $previous $marker]} {
+            # back after one of its nets was routed again: all of them now
+            set chosen $nets
+            set how "all its nets, back after one was routed again"
+        } else {
+            # new: the net whose pins span the narrowest width
+            set chosen {}
+            set narrowest 0
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "route_check: $name is not in the design"
+                }
+                set span [route_check_span $net]
+                set width [expr {[lindex $span 1] - [lindex $span 0]}]
+                if {![llength $chosen] || $width < $narrowest} {
+                    set chosen [list $name]
+                    set narrowest $width
+                }
+            }
+            set how "the narrowest net"
+        }
+        puts "route_check: round $round $type on $layer $box: [join $sources { }] (routing $how: [join $chosen { }])"
+        foreach name $chosen {
+            if {$name ni $names} {
                 lappend names $name
             }
         }
