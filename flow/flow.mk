@@ -68,8 +68,9 @@ flow-timing:
 	    RUN_LOG_NAME_STEM=3_6_place_timing
 	test -f $(FLOW_REPORTS)/place_timing.ok
 
-# every mode's constraints, supplies and macros of the placed design, then
-# the floorplan and scan targets
+# every mode's constraints, supplies and macros of the placed design, one
+# session a mode, side by side with the floorplan and scan targets (about
+# 2 minutes each; one after another they took 6 of CI's 30 minutes)
 FLOW_MODES = func shift capture
 
 define FLOW_CHECK
@@ -77,15 +78,23 @@ define FLOW_CHECK
 	for mode in $(FLOW_MODES); do \
 	    rm -f $(FLOW_REPORTS)/ci_check_$$mode.ok; \
 	    $(FLOW_WITH_SIZE) SIGNOFF_MODE=$$mode $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/ci_check.tcl \
-	        RUN_LOG_NAME_STEM=3_7_ci_check_$$mode || exit 1; \
-	    test -f $(FLOW_REPORTS)/ci_check_$$mode.ok || exit 1; \
-	    if sed -n '/^ci_check: constraints of .* begin/,/^ci_check: constraints of .* end/p' \
-	            $(FLOW_LOGS)/3_7_ci_check_$$mode.log | grep -i "warning\|error"; then \
-	        echo "ci-place: the $$mode constraints name something that is not there"; exit 1; \
-	    fi; \
-	done
+	        RUN_LOG_NAME_STEM=3_7_ci_check_$$mode >/dev/null 2>&1 & \
+	done; \
 	PLACED_ODB=$(FLOW_PLACED) SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
-	    $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+	    $(FLOW_OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl; \
+	status=$$?; \
+	wait; \
+	for mode in $(FLOW_MODES); do \
+	    log=$(FLOW_LOGS)/3_7_ci_check_$$mode.log; \
+	    if [ ! -f $(FLOW_REPORTS)/ci_check_$$mode.ok ]; then \
+	        echo "ci-place: the $$mode check failed, last lines of $$log:"; tail -n 20 $$log; status=1; \
+	    elif sed -n '/^ci_check: constraints of .* begin/,/^ci_check: constraints of .* end/p' $$log | grep -i "warning\|error"; then \
+	        echo "ci-place: the $$mode constraints name something that is not there"; status=1; \
+	    else \
+	        grep "^ci_check: " $$log; \
+	    fi; \
+	done; \
+	exit $$status
 endef
 
 flow-check:
