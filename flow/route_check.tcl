@@ -54,7 +54,13 @@
 #   114.24) um came back unchanged with either net routed again;
 # - a marker that comes back unchanged after every net it names was routed
 #   again is left for the rest of the check (before, it was counted again the
-#   round after, and its nets sent again).
+#   round after, and its nets sent again);
+# - each marker's spot, grown by its layer's wire width, is a routing
+#   obstruction while the nets are routed again, in its round and each one
+#   after (route_check_keepout below). With the two rules above alone, the
+#   routed nets met held ones again at other places in the crowded bitplane
+#   counter (23, 14, 6, 6 and 8 markers in rounds 0 to 4 from F4's
+#   post-route database).
 #
 # Revision A1 routes its touched nets the same way (eco/a1_route.tcl) and
 # uses this script as a check only: ROUTE_CHECK_BEFORE, ROUTE_CHECK_IN and
@@ -277,10 +283,74 @@ proc eco_route::marker_nets {report} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
     -output_maze $results/maze.log -verbose 1]
 
+# A marker's spot, grown by its layer's wire width, as a routing
+# obstruction (a keep-out) while the nets are routed again, so that the
+# routed net keeps clear of the held neighbour there: the router judges
+# spacing to an obstruction, not corner spacing to special wiring. Revision
+# A1 routes its nets so (eco/a1_route.tcl), and there one attempt with its
+# rule check's seven corner spacings as keep-outs left none.
+proc route_check_keepout {layer box} {
+    set block [ord::get_db_block]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+        error "route_check: marker on unknown layer $layer"
+    }
+    if {![regexp {^\((-?[0-9.]+), (-?[0-9.]+)\) - \((-?[0-9.]+), (-?[0-9.]+)\)$} $box -> x0 y0 x1 y1]} {
+        error "route_check: unread marker box $box"
+    }
+    set unit [$block getDbUnitsPerMicron]
+    set grow [$tech_layer getWidth]
+    return [list $layer [expr {round($x0 * $unit) - $grow}] [expr {round($y0 * $unit) - $grow}] \
+        [expr {round($x1 * $unit) + $grow}] [expr {round($y1 * $unit) + $grow}]]
+}
+
+# Keep-outs for a round: each one so far, but one on M1, V1 or M2 over a
+# pin of a net routed in the round, or over a port's shape on its layer, is
+# left out, since the pin must stay reachable.
+proc route_check_obstruct {keepouts names} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list {M1 V1 M2} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set made {}
+    set left_out 0
+    foreach keepout $keepouts {
+        lassign $keepout layer kx0 ky0 kx1 ky1
+        set touches 0
+        foreach pin $pins {
+            lassign $pin layers px0 py0 px1 py1
+            if {$layer in $layers && $px0 < $kx1 && $px1 > $kx0 && $py0 < $ky1 && $py1 > $ky0} {
+                set touches 1
+                break
+            }
+        }
+        if {$touches} {
+            incr left_out
+            continue
+        }
+        lappend made [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $kx0 $ky0 $kx1 $ky1]
+    }
+    puts "route_check: [llength $made] keep-outs, $left_out left out over a pin of a net routed again"
+    return $made
+}
+
 set rounds 8
 set spans {}
 set previous [dict create]
 set left [dict create]
+set keepouts {}
 set rerouted {}
 for {set round 0} {1} {incr round} {
     set markers [route_check_strips $round $spans]
@@ -332,6 +402,10 @@ for {set round 0} {1} {incr round} {
             set how "the narrowest net"
         }
         puts "route_check: round $round $type on $layer $box: [join $sources { }] (routing $how: [join $chosen { }])"
+        set keepout [route_check_keepout $layer $box]
+        if {$keepout ni $keepouts} {
+            lappend keepouts $keepout
+        }
         foreach name $chosen {
             if {$name ni $names} {
                 lappend names $name
@@ -374,11 +448,15 @@ for {set round 0} {1} {incr round} {
     puts "route_check: round $round, [llength $names] nets to route again"
     eco_route::read_patches $results/${stem}_held.def
     eco_route::hold_routed
+    set obstructions [route_check_obstruct $keepouts $names]
     pin_access
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}_$round.rpt
     eco_route::clear_access
     eco_route::route_clean ${stem}_$round $route_args
     eco_route::release_all
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
     if {![design_is_routed]} {
         error "route_check: nets left unrouted in round $round"
     }
