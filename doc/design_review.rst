@@ -160,7 +160,8 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        core_clk (pending row ``port_registers``; the same figures in run
        F3b, ``runs/full_pass3b.rst``, whose sign-off passed; run F4,
        ``runs/full_pass4.rst``, where the check passed and sign-off failed
-       on three routing corner spacings); see
+       on three routing corner spacings at 25f9ff3 and on one, in routing
+       and DRC, at 2e1ce2e); see
        ``runs/post_route_eco.rst``, "Stage revised: fab_clk only, tie nets,
        slew, a routed hold round", for the figures of run R3 through the
        revised stage
@@ -238,4 +239,6 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        steps at 25f9ff3): ``scripts/check_clocks.tcl`` passed and sign-off
        ended ``SIGNOFF FAIL`` on routing (three M3 corner spacings left by
        the rule check) and record (against F3b's recorded figures), every
-       other group passing. Open until a build of it signs off
+       other group passing. With the rule check's keep-outs (2e1ce2e) the
+       check passed again and sign-off failed on routing and DRC alone,
+       one M2 corner spacing found in the check's last round. Open until a build of it signs off

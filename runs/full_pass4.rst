@@ -40,6 +40,9 @@ sign-off, first start           25f9ff3      4        22 min, stopped     lvs: G
 sign-off and own checks         25f9ff3      4        1 h 22 min          SIGNOFF FAIL: routing, record; below
 rule check, trial 1             not landed   8        20 min, stopped     5 markers to 2 in one round, below
 rule check, trial 2             not landed   8        21 min, stopped     a pair that stays either way, below
+rule check, third rule          36ac093      8        1 h 20 min          8 rounds, 13 markers left, below
+rule check, fourth rule         2e1ce2e      8        1 h 14 min          8 rounds, 2 markers left, 8.3 GB, below
+flavour step, final, sign-off   2e1ce2e      4        1 h 37 min          SIGNOFF FAIL: routing, drc (one spot); below
 ==============================  ===========  =======  ==================  ========================================
 
 The tree stage
@@ -449,6 +452,123 @@ converge, and that a pair whose geometry the router repeats needs both
 nets routed in the same round, or the end patch handled. Neither is in
 the committed script yet.
 
+Two more rule checks from the post-route database
+-------------------------------------------------
+
+Both run ``make flow-eco-check CORE_CLOCK_RAISE=1`` from F4's
+``5_4_eco.odb`` (the post-route stage of 456f9c8, unchanged), at 8
+threads, each in a copy of the checkout with its own build folder.
+
+**Third rule (36ac093)**, in F4's copy. A new marker sends only the net
+of its pair whose pins span the narrowest width; a marker that comes
+back after one of its nets was routed again sends every net it names, in
+the same round; a marker that comes back unchanged after all its nets
+were routed again is left for the rest of the check. 1 h 20 min::
+
+   route_check: round 0, 869 markers, 23 on the routed nets, 0 more left unchanged
+   route_check: round 1, 864 markers, 14 on the routed nets, 4 more left unchanged
+   route_check: round 2, 856 markers, 6 on the routed nets, 4 more left unchanged
+   route_check: round 3, 786 markers, 6 on the routed nets, 0 more left unchanged
+   route_check: round 4, 739 markers, 8 on the routed nets, 0 more left unchanged
+   route_check: round 5, 572 markers, 4 on the routed nets, 0 more left unchanged
+   route_check: round 6, 399 markers, 2 on the routed nets, 0 more left unchanged
+   route_check: round 7, 401 markers, 4 on the routed nets, 0 more left unchanged
+   route_check: round 8, 405 markers, 13 on the routed nets, 0 more left unchanged
+   route_check: 13 markers on the routed nets are left after 8 rounds
+
+Round 0 is the same as in the run of 25f9ff3, marker for marker. In round
+1, 7 of the 14 markers were back at the same box after the narrowest net
+alone had been routed, and the marker on ``port_fine_0_2_111525`` was
+left from round 1 on. From round 4 the markers gathered in
+``u_bitplane/u_code/u_look_here`` and ``u_bitplane/u_count`` (x = 105 to
+140 um, y = 91 to 107 um), and in round 8 the long ``u_count/net6991``
+and ``net6998``, routed again in round 7, met eight held neighbours. Not
+taken further.
+
+**Fourth rule (2e1ce2e)**, in a second copy with F4's build folder
+copied up to ``5_4_eco.odb``. The same rule, and each marker's spot,
+grown by its layer's wire width, becomes a routing obstruction while the
+nets are routed again, in its round and each round after, as revision
+A1's keep-outs; one on M1, V1 or M2 over a pin of a net routed in that
+round is left out. 1 h 14 min, router peak 8.3 GB::
+
+   route_check: round 0, 869 markers, 23 on the routed nets, 0 more left unchanged
+   route_check: 20 keep-outs, 2 left out over a pin of a net routed again
+   route_check: round 1, 855 markers, 9 on the routed nets, 0 more left unchanged
+   route_check: 27 keep-outs, 2 left out over a pin of a net routed again
+   route_check: round 2, 783 markers, 3 on the routed nets, 0 more left unchanged
+   route_check: 30 keep-outs, 2 left out over a pin of a net routed again
+   route_check: round 3, 350 markers, 3 on the routed nets, 0 more left unchanged
+   route_check: 32 keep-outs, 2 left out over a pin of a net routed again
+   route_check: round 4, 337 markers, 7 on the routed nets, 0 more left unchanged
+   route_check: 37 keep-outs, 4 left out over a pin of a net routed again
+   route_check: round 5, 181 markers, 6 on the routed nets, 0 more left unchanged
+   route_check: 46 keep-outs, 1 left out over a pin of a net routed again
+   route_check: round 6, 401 markers, 4 on the routed nets, 0 more left unchanged
+   route_check: 47 keep-outs, 4 left out over a pin of a net routed again
+   route_check: round 7, 177 markers, 2 on the routed nets, 0 more left unchanged
+   route_check: 47 keep-outs, 6 left out over a pin of a net routed again
+   route_check: round 8 Corner Spacing on M2 (131.6390, 98.4780) - (131.6420, 98.4960): u_bitplane/u_code/u_look_here/_025_ u_bitplane/u_code/u_look_here/_145_ (routing the narrowest net: u_bitplane/u_code/u_look_here/_145_)
+   route_check: round 8 Corner Spacing on M3 (131.6700, 98.4770) - (131.6880, 98.4910): u_bitplane/u_code/u_look_here/_025_ u_bitplane/u_code/u_look_up/_141_ (routing the narrowest net: u_bitplane/u_code/u_look_up/_141_)
+   route_check: round 8, 177 markers, 2 on the routed nets, 0 more left unchanged
+   route_check: 2 markers on the routed nets are left after 8 rounds
+
+(The last round's lines name the net that the next round would route;
+after the eighth round none is routed.) The marker on
+``port_fine_0_2_111525`` was gone after round 0: its spot on M3 became
+a keep-out, and the router took another way there.
+Round 1's nine markers were all among the third rule's fourteen of
+round 1: the keep-outs cleared the four that had come back at a spot
+already seen, not the new ones that round 0's routing made elsewhere.
+Every later marker was in ``u_bitplane/u_code`` and
+``u_bitplane/u_count`` between x = 77 and 140 um, most of them around
+``u_look_here``'s nets ``_017_``, ``_025_`` and ``net6175``. The two
+left are one spot: ``u_look_here/_025_``'s VIA23 at (131.66, 98.48) um
+against ``_145_`` on M2 and ``u_look_up/_141_`` on M3, new in round 8.
+The router's own rule check ended clean in rounds 0 to 6; in round 7 it
+left markers of ``u_look_here/net6175`` against keep-outs (below).
+
+Sign-off of the fourth rule's database
+--------------------------------------
+
+``make signoff-a0 CORE_CLOCK_RAISE=1 SIGNOFF_FLAGS=--record`` in the
+second copy at 2e1ce2e (03:55 to 05:33, 96 min 58 s with the flavour
+step and the final steps; sign-off at 4 groups, alone on the machine but
+for one more rule check started in its last 20 minutes). The flavour
+step made the same three swaps as before (latest sink 348.6 ps at SS).
+The groups that failed::
+
+   FAIL  routing      4 of 5 items passed, 4180 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: u_bitplane/u_code/u_look_here/_025_ and u_bitplane/u_code/u_look_here/_145_ at 131.641 98.487 um
+   FAIL  drc          3 of 4 items passed, 4589 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (131.64, 98.49) in vc1_vlc; stock blocks have none
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vc1_vlc (not signed off): 26 passed; failed: routing, drc; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Every other group passed, with the figures of the first sign-off within
+rounding: setup +45.0 ps at SS, hold +3.8 ps at FF, core_clk's port skew
+33.3 of 44.4 ps about a mean of 290.4 ps, fab_clk's 7.6 of 62.5 ps, wire
+502,653 um, power 74.96 mW (an estimate: typical SRAM views), IR drop
+0.60%. The csv it wrote is not committed, since the run failed. The own
+checks passed beside it: ``check_clocks: PASSED`` (core_clk's port
+registers 339.6 to 347.8 ps and fab_clk's 336.6 to 348.6 ps at SS; 210.0
+to 219.6 and 201.1 to 205.9 ps at FF), ``SCAN PASS``, ``XCHECK PASS``,
+the three mode checks and ``check_floorplan`` (SLVT 24.2% of 71,917
+cells).
+
+So the one spot both routing and DRC fail is the first of the two
+markers the rule check left; the second, on M3 against ``_141_`` at the
+same via, is in neither list. Read in the rule check's DEF:
+``_025_``'s VIA23 at (131.661, 98.505) um carries an M2 patch
+``RECT ( -19 -9 -14 9 )`` whose corner at x = 131.642 um meets the end of
+``_145_``'s short M2 wire (131.589 to 131.625 um at y = 98.469 um, a
+VIA12 at each end) 18 nm below it. The spot was new in round 8, the
+last. In round 7 the router's own repair loop inside the round
+(``eco_route::route_clean``) released one held net that its markers
+named beside ``net6175`` and routed it again, and ended with markers of
+``net6175`` against keep-outs, which go once the obstructions are
+removed; which net it released is not logged.
+
 What this run shows, and what it does not
 -----------------------------------------
 
@@ -458,14 +578,18 @@ What this run shows, and what it does not
   348.8 ps, no sink over 348.8 ps at SS), and sign-off's clocks, slack,
   lvs, DRC, equivalence, RTL, power and IR groups pass, with setup +45.0
   ps and hold +3.8 ps.
-- It is not signed off: sign-off's routing group fails on three M3 corner
-  spacings that the rule check after the post-route stage left after
-  eight rounds, each between a net it had routed again and a held
-  neighbour, two of them at an end patch that the router drew above a
-  VIA34. Its record group fails only against F3b's recorded figures.
+- It is not signed off. At 25f9ff3 sign-off's routing group failed on
+  three M3 corner spacings that the rule check after the post-route
+  stage left after eight rounds, each between a net it had routed again
+  and a held neighbour, two of them at an end patch that the router drew
+  above a VIA34, and its record group only against F3b's recorded
+  figures. At 2e1ce2e (keep-outs in the rule check) routing and DRC fail
+  on one M2 corner spacing, at a spot that was new in the check's last
+  round.
 - Its costs against F3b: 1,618 more placed cells and 149 um2 more cell
   area, 4.3% more wire; the tree stage 11 minutes longer, the router 7,
-  the post-route stage 15, and the rule check 1 h 48 min against 45.
+  the post-route stage 15, and the rule check 1 h 48 min (25f9ff3) or
+  1 h 14 min (2e1ce2e) against 45.
 - Not run on F4: revision A1 and the views. Until F4 signs off, the
   default (``CORE_CLOCK_RAISE=0``) stays F3b's signed-off tree.
 - Timing read through an SRAM is an estimate (the SRAMs' views are
