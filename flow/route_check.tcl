@@ -10,8 +10,8 @@
 # runs that rule check (check_drc) on the stage's result, takes the markers
 # that name a net the stage routed, routes the nets they name again (the
 # held neighbour too when one net alone did not clear it, see below) with
-# every other net held, and checks again, for up to eight rounds (run F3b
-# needed three).
+# every other net held, and checks again, for up to twelve rounds (run F3b
+# needed three, run F4 four).
 #
 # Markers between two nets that the stage never routed are reported and
 # left alone: they are the router's own result on R3, whose whole sign-off
@@ -60,7 +60,14 @@
 #   after (route_check_keepout below). With the two rules above alone, the
 #   routed nets met held ones again at other places in the crowded bitplane
 #   counter (23, 14, 6, 6 and 8 markers in rounds 0 to 4 from F4's
-#   post-route database).
+#   post-route database);
+# - a new marker sends, of the nets whose pins its keep-out leaves clear,
+#   the one whose pins span the narrowest width, so that its keep-out is
+#   made. Choosing the narrowest net alone, the keep-out was left out over
+#   that net's pin for up to six markers a round, and the rounds went 23,
+#   9, 3, 3, 7, 6, 4, 2 and 2 with one M2 corner spacing left for
+#   sign-off; with this choice none was left out and F4's rounds went 23,
+#   7, 3, 3 and 0 in 42 minutes. The round limit is twelve.
 #
 # Revision A1 routes its touched nets the same way (eco/a1_route.tcl) and
 # uses this script as a check only: ROUTE_CHECK_BEFORE, ROUTE_CHECK_IN and
@@ -304,10 +311,9 @@ proc route_check_keepout {layer box} {
         [expr {round($x1 * $unit) + $grow}] [expr {round($y1 * $unit) + $grow}]]
 }
 
-# Keep-outs for a round: each one so far, but one on M1, V1 or M2 over a
-# pin of a net routed in the round, or over a port's shape on its layer, is
-# left out, since the pin must stay reachable.
-proc route_check_obstruct {keepouts names} {
+# Pins of nets, as {layers x0 y0 x1 y1}: a cell pin for M1, V1 and M2
+# (its access reaches M2), a port's shape on its own layer
+proc route_check_pins {names} {
     set block [ord::get_db_block]
     set pins {}
     foreach name $names {
@@ -324,19 +330,31 @@ proc route_check_obstruct {keepouts names} {
             }
         }
     }
+    return $pins
+}
+
+proc route_check_over_pin {keepout pins} {
+    lassign $keepout layer kx0 ky0 kx1 ky1
+    foreach pin $pins {
+        lassign $pin layers px0 py0 px1 py1
+        if {$layer in $layers && $px0 < $kx1 && $px1 > $kx0 && $py0 < $ky1 && $py1 > $ky0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Keep-outs for a round: each one so far, but one on M1, V1 or M2 over a
+# pin of a net routed in the round, or over a port's shape on its layer, is
+# left out, since the pin must stay reachable.
+proc route_check_obstruct {keepouts names} {
+    set block [ord::get_db_block]
+    set pins [route_check_pins $names]
     set made {}
     set left_out 0
     foreach keepout $keepouts {
         lassign $keepout layer kx0 ky0 kx1 ky1
-        set touches 0
-        foreach pin $pins {
-            lassign $pin layers px0 py0 px1 py1
-            if {$layer in $layers && $px0 < $kx1 && $px1 > $kx0 && $py0 < $ky1 && $py1 > $ky0} {
-                set touches 1
-                break
-            }
-        }
-        if {$touches} {
+        if {[route_check_over_pin $keepout $pins]} {
             incr left_out
             continue
         }
@@ -346,7 +364,7 @@ proc route_check_obstruct {keepouts names} {
     return $made
 }
 
-set rounds 8
+set rounds 12
 set spans {}
 set previous [dict create]
 set left [dict create]
@@ -384,22 +402,29 @@ for {set round 0} {1} {incr round} {
             set chosen $nets
             set how "all its nets, back after one was routed again"
         } else {
-            # new: the net whose pins span the narrowest width
-            set chosen {}
-            set narrowest 0
+            # new: of the nets whose pins the marker's keep-out leaves
+            # clear, the one whose pins span the narrowest width; if it
+            # covers a pin of each, the narrowest net
+            set widths {}
             foreach name $nets {
                 set net [$block findNet $name]
                 if {$net eq "NULL"} {
                     error "route_check: $name is not in the design"
                 }
                 set span [route_check_span $net]
-                set width [expr {[lindex $span 1] - [lindex $span 0]}]
-                if {![llength $chosen] || $width < $narrowest} {
-                    set chosen [list $name]
-                    set narrowest $width
+                lappend widths [list $name [expr {[lindex $span 1] - [lindex $span 0]}]]
+            }
+            set widths [lsort -integer -index 1 $widths]
+            set keepout [route_check_keepout $layer $box]
+            set chosen [list [lindex $widths 0 0]]
+            set how "the narrowest net, the keep-out over a pin of each"
+            foreach entry $widths {
+                if {![route_check_over_pin $keepout [route_check_pins [list [lindex $entry 0]]]]} {
+                    set chosen [list [lindex $entry 0]]
+                    set how "the narrowest net whose pins the keep-out leaves clear"
+                    break
                 }
             }
-            set how "the narrowest net"
         }
         puts "route_check: round $round $type on $layer $box: [join $sources { }] (routing $how: [join $chosen { }])"
         set keepout [route_check_keepout $layer $box]
