@@ -241,4 +241,6 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        the rule check) and record (against F3b's recorded figures), every
        other group passing. With the rule check's keep-outs (2e1ce2e) the
        check passed again and sign-off failed on routing and DRC alone,
-       one M2 corner spacing found in the check's last round. Open until a build of it signs off
+       one M2 corner spacing found in the check's last round; with the
+       rule check of 514fa1f sign-off's routing and DRC groups pass on
+       the final database, whose whole sign-off is still to be run. Open until a build of it signs off

@@ -43,6 +43,10 @@ rule check, trial 2             not landed   8        21 min, stopped     a pair
 rule check, third rule          36ac093      8        1 h 20 min          8 rounds, 13 markers left, below
 rule check, fourth rule         2e1ce2e      8        1 h 14 min          8 rounds, 2 markers left, 8.3 GB, below
 flavour step, final, sign-off   2e1ce2e      4        1 h 37 min          SIGNOFF FAIL: routing, drc (one spot); below
+rule check, rounds to twelve    not landed   8        stopped             2e1ce2e with twelve rounds; stopped, below
+rule check, fifth rule          514fa1f      8        42 min              0 markers after four rounds, 7.6 GB, below
+flavour, final, routing and drc 514fa1f      8        48 min              routing and drc pass (-j 2), below
+rule check again at 514fa1f     514fa1f      8        41 min              the same database, byte for byte, below
 ==============================  ===========  =======  ==================  ========================================
 
 The tree stage
@@ -569,6 +573,61 @@ named beside ``net6175`` and routed it again, and ended with markers of
 ``net6175`` against keep-outs, which go once the obstructions are
 removed; which net it released is not logged.
 
+The fifth rule: keep-outs that are made
+---------------------------------------
+
+In the fourth rule's rounds up to six keep-outs a round were left out,
+since each lay over a pin of the narrowest net, the one routed again;
+that net then met the held neighbour at the same spot or beside it. The
+fifth rule sends, for a new marker, the narrowest of the nets whose pins
+the marker's keep-out leaves clear (the narrowest net if it covers a pin
+of each), so that the keep-out is made, and allows twelve rounds.
+
+It ran in a third copy with F4's build up to ``5_4_eco.odb`` (05:18 to
+06:01, router peak 7.6 GB), with the code of 514fa1f; the commit then
+brought the script's header comments up to date, and make runs the check
+again for that change of content (a fourth copy at 514fa1f, below)::
+
+   route_check: round 0, 869 markers, 23 on the routed nets, 0 more left unchanged
+   route_check: 22 keep-outs, 0 left out over a pin of a net routed again
+   route_check: round 1, 853 markers, 7 on the routed nets, 0 more left unchanged
+   route_check: 29 keep-outs, 0 left out over a pin of a net routed again
+   route_check: round 2, 783 markers, 3 on the routed nets, 0 more left unchanged
+   route_check: 32 keep-outs, 0 left out over a pin of a net routed again
+   route_check: round 3, 505 markers, 3 on the routed nets, 0 more left unchanged
+   route_check: 35 keep-outs, 0 left out over a pin of a net routed again
+   route_check: round 4, 175 markers, 0 on the routed nets, 0 more left unchanged
+
+Round 0's nets differ from the fourth rule's in two of nineteen
+(``u_count/_0066_`` in place of ``_0067_`` and ``u_packer/u_queue/_0187_``
+in place of ``net11935``, whose pins lay under the keep-outs). The last markers were again around
+``u_look_here/_025_``, whose neighbours were routed clear of it. A run of
+the fourth rule with twelve rounds, started beside it to see whether
+more rounds alone would do, was stopped in its first round to leave the
+memory to the sign-off runs.
+
+In the same copy, ``make flow-final CORE_CLOCK_RAISE=1`` (the flavour
+step made the same three swaps, latest sink 348.6 ps at SS, setup +45.05
+ps and hold +3.78 ps by its reading) and then sign-off's two groups that
+had failed, alone with their own output folder (``signoff run
+signoff/vc1_vlc.toml --only routing,drc -j 2``, 06:12 to 07:00)::
+
+   PASS  routing      5 of 5 items passed, 1424 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed, 2709 s
+   SIGNOFF PARTIAL vc1_vlc (not signed off): 2 passed; not run: ...
+
+The rule check was then run again by make in a fourth copy at 514fa1f,
+whose script differs from the run's only in its comments (06:01 to
+06:43): the same rounds, and ``5_5_route_check.odb`` equal byte for byte
+to the third copy's (``cmp``). So the routing and DRC result above is
+514fa1f's; the fourth copy's final steps gave a ``6_final.odb`` equal
+byte for byte to the third copy's as well (the GDS differs in its header
+date). The whole sign-off of that database, with ``--record``, has
+not been run; every group but routing, drc and record passed on the
+fourth rule's database, which differs from it only in the nets the
+rule checks routed again.
+
 What this run shows, and what it does not
 -----------------------------------------
 
@@ -585,11 +644,13 @@ What this run shows, and what it does not
   above a VIA34, and its record group only against F3b's recorded
   figures. At 2e1ce2e (keep-outs in the rule check) routing and DRC fail
   on one M2 corner spacing, at a spot that was new in the check's last
-  round.
+  round. At 514fa1f the rule check ends at 0 markers after four rounds,
+  and sign-off's routing and DRC groups pass on the final database; the
+  whole sign-off of that database is still to be run.
 - Its costs against F3b: 1,618 more placed cells and 149 um2 more cell
   area, 4.3% more wire; the tree stage 11 minutes longer, the router 7,
-  the post-route stage 15, and the rule check 1 h 48 min (25f9ff3) or
-  1 h 14 min (2e1ce2e) against 45.
+  the post-route stage 15, and the rule check 1 h 48 min (25f9ff3),
+  1 h 14 min (2e1ce2e) or 42 min (514fa1f) against 45.
 - Not run on F4: revision A1 and the views. Until F4 signs off, the
   default (``CORE_CLOCK_RAISE=0``) stays F3b's signed-off tree.
 - Timing read through an SRAM is an estimate (the SRAMs' views are

@@ -53,6 +53,8 @@ check. (10) F3b's placement with core_clk's tree raised
 with the rule check of 2e1ce2e on routing and DRC, one M2 corner spacing
 that both find (DRC column); at 25f9ff3 on routing (three M3 corner
 spacings, which its DRC deck did not find) and record; sign-off's slack.
+At 514fa1f sign-off's routing and DRC groups pass (run alone); the whole
+sign-off of that database has not been run.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),

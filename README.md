@@ -51,7 +51,7 @@ IR drop, for the same reason.
 | starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
-| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | fab_clk met: 337.2 to 346.9 ps; core_clk not met: 299.7 to 332.8 ps, held within sign-off's port skew limit of the core_clk mean (42.5 of 44.4 ps; review case S3 open); with `CORE_CLOCK_RAISE=1`, 339.6 to 347.8 ps (fab_clk 336.6 to 348.6 ps), but that build fails sign-off's routing and DRC on one M2 corner spacing | `full_pass3b` (F3b, 2720cb0); `full_pass4` (F4, 2e1ce2e) |
+| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | fab_clk met: 337.2 to 346.9 ps; core_clk not met: 299.7 to 332.8 ps, held within sign-off's port skew limit of the core_clk mean (42.5 of 44.4 ps; review case S3 open); with `CORE_CLOCK_RAISE=1`, 339.6 to 347.8 ps (fab_clk 336.6 to 348.6 ps); that build failed sign-off's routing and DRC on one M2 corner spacing at 2e1ce2e, and passes both groups at 514fa1f, whose whole sign-off is still to be run | `full_pass3b` (F3b, 2720cb0); `full_pass4` (F4, 2e1ce2e, 514fa1f) |
 | static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% (estimate, SRAMs at their typical view) | `full_pass3b` (F3b, 2720cb0) |
 | spare cells | 2 to 3% of cell area, 20 um reach | 38 groups, 2.32% of the final cell area, 19.8 um worst | `full_pass3b` (F3b, 2720cb0) |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass3b` (F3b, 2720cb0, sign-off coverage) |
@@ -125,15 +125,16 @@ sign-off.
   other net held as special wiring, and the router does not judge corner
   spacing against held wiring: `make flow-eco-check` (`flow/route_check.tcl`)
   runs the router's rule check on the result and routes such markers'
-  nets again for up to eight rounds: the narrowest net of a new marker,
-  every net of one that came back after one net was routed, each marker's
-  spot a routing obstruction (keep-out) from then on, and a marker that
-  comes back unchanged after all its nets were routed is left. Run F3b's
-  check (an earlier rule, both nets at once) went 11, 6, 2 and then 0
-  markers in 45 minutes. On run F4 no rule has converged yet: both nets
-  at once left three corner spacings after 1 h 48 min, and the present
-  rule (2e1ce2e) went 23, 9, 3, 3, 7, 6, 4, 2 and 2 in 1 h 14 min, of
-  which sign-off's routing and DRC groups fail one (see below).
+  nets again for up to twelve rounds: for a new marker the narrowest of
+  the nets whose pins its spot leaves clear, every net of one that came
+  back after one net was routed, each marker's spot a routing obstruction
+  (keep-out) from then on, and a marker that comes back unchanged after
+  all its nets were routed is left. Run F3b's check (an earlier rule,
+  both nets at once) went 11, 6, 2 and then 0 markers in 45 minutes. On
+  run F4 both nets at once left three corner spacings after 1 h 48 min,
+  keep-outs with the narrowest net alone (2e1ce2e) left one that sign-off's
+  routing and DRC groups fail, and the present rule (514fa1f) went 23, 7,
+  3, 3 and 0 in 42 minutes (see below).
 - Review case S3 is open for core_clk: its port registers sit at 299.7 to
   332.8 ps at SS, and sign-off's port skew limit (5% of the period from
   the mean of all sinks) keeps them there unless the core_clk tree is
@@ -164,8 +165,10 @@ sign-off.
   (131.64, 98.49) um between `u_look_here/_025_`'s via and `_145_`, a
   spot that the rule check found only in its last round. (At 25f9ff3 the
   same build failed routing on three M3 corner spacings, and record
-  against F3b's figures.) So the default (`CORE_CLOCK_RAISE=0`) still
-  builds F3b's tree.
+  against F3b's figures.) With the rule check of 514fa1f (0 markers after
+  four rounds) sign-off's routing and DRC groups pass on F4's final
+  database (`--only routing,drc`); its whole sign-off has not been run
+  yet. So the default (`CORE_CLOCK_RAISE=0`) still builds F3b's tree.
   `scripts/check_clocks.tcl` fails on F3b's tree, so `make signoff` exits
   with an error even where sign-off passes. The integration notes state what it
   costs at the quantizer interface.
