@@ -5,14 +5,22 @@ module vlc_lane_escape_rom (
     output wire [3:0]  length
 );
 
-    // {length, code} of the AC escape entry at set, highest address first
-    localparam [135:0] TABLE = {
-        17'h0e06e, 17'h0e071, 17'h0e075, 17'h0e074, 17'h0c02b, 17'h0c02c, 17'h0e06b, 17'h0c02b  // 7 to 0
-    };
+    // {length, code} of the AC escape entry at set
+    reg [16:0] entry;
 
-    wire [16:0] entry;
+    always @(*) begin
+        case (address)
+            3'd0: entry = 17'h0c02b;
+            3'd1: entry = 17'h0e06b;
+            3'd2: entry = 17'h0c02c;
+            3'd3: entry = 17'h0c02b;
+            3'd4: entry = 17'h0e074;
+            3'd5: entry = 17'h0e075;
+            3'd6: entry = 17'h0e071;
+            3'd7: entry = 17'h0e06e;
+        endcase
+    end
 
-    assign entry = TABLE[17 * address +: 17];
     assign code = entry[12:0];
     assign length = entry[16:13];
 

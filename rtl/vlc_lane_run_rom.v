@@ -5,77 +5,526 @@ module vlc_lane_run_rom (
     output wire [5:0] max_run
 );
 
-    // {found, max_run} at {set, last, level}, highest address first
-    localparam [3583:0] TABLE = {
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 511 to 504
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 503 to 496
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 495 to 488
-        7'h00, 7'h00, 7'h40, 7'h41, 7'h43, 7'h45, 7'h73, 7'h00,  // 487 to 480
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 479 to 472
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h40,  // 471 to 464
-        7'h40, 7'h40, 7'h40, 7'h41, 7'h41, 7'h41, 7'h42, 7'h42,  // 463 to 456
-        7'h42, 7'h43, 7'h44, 7'h44, 7'h45, 7'h47, 7'h7c, 7'h00,  // 455 to 448
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 447 to 440
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 439 to 432
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 431 to 424
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h43, 7'h5e, 7'h00,  // 423 to 416
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 415 to 408
-        7'h00, 7'h40, 7'h40, 7'h40, 7'h40, 7'h40, 7'h40, 7'h41,  // 407 to 400
-        7'h41, 7'h41, 7'h41, 7'h41, 7'h42, 7'h42, 7'h42, 7'h43,  // 399 to 392
-        7'h43, 7'h44, 7'h44, 7'h45, 7'h46, 7'h48, 7'h7c, 7'h00,  // 391 to 384
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 383 to 376
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 375 to 368
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 367 to 360
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h43, 7'h66, 7'h00,  // 359 to 352
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 351 to 344
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 343 to 336
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h40,  // 335 to 328
-        7'h40, 7'h41, 7'h42, 7'h42, 7'h43, 7'h45, 7'h64, 7'h00,  // 327 to 320
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 319 to 312
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 311 to 304
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 303 to 296
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h41, 7'h60, 7'h00,  // 295 to 288
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 287 to 280
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 279 to 272
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h40, 7'h40, 7'h41,  // 271 to 264
-        7'h41, 7'h42, 7'h42, 7'h43, 7'h44, 7'h46, 7'h65, 7'h00,  // 263 to 256
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 255 to 248
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 247 to 240
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 239 to 232
-        7'h40, 7'h41, 7'h41, 7'h43, 7'h44, 7'h46, 7'h6d, 7'h00,  // 231 to 224
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 223 to 216
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h40, 7'h40,  // 215 to 208
-        7'h40, 7'h40, 7'h41, 7'h41, 7'h41, 7'h41, 7'h42, 7'h42,  // 207 to 200
-        7'h43, 7'h43, 7'h44, 7'h44, 7'h46, 7'h47, 7'h5c, 7'h00,  // 199 to 192
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 191 to 184
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 183 to 176
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 175 to 168
-        7'h00, 7'h00, 7'h40, 7'h41, 7'h43, 7'h45, 7'h61, 7'h00,  // 167 to 160
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 159 to 152
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h40, 7'h40, 7'h40,  // 151 to 144
-        7'h40, 7'h41, 7'h41, 7'h41, 7'h41, 7'h42, 7'h42, 7'h42,  // 143 to 136
-        7'h43, 7'h43, 7'h44, 7'h45, 7'h46, 7'h47, 7'h5c, 7'h00,  // 135 to 128
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 127 to 120
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 119 to 112
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 111 to 104
-        7'h40, 7'h41, 7'h41, 7'h43, 7'h44, 7'h46, 7'h6f, 7'h00,  // 103 to 96
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 95 to 88
-        7'h00, 7'h40, 7'h40, 7'h40, 7'h40, 7'h40, 7'h40, 7'h41,  // 87 to 80
-        7'h41, 7'h41, 7'h41, 7'h41, 7'h42, 7'h42, 7'h42, 7'h43,  // 79 to 72
-        7'h43, 7'h44, 7'h44, 7'h45, 7'h46, 7'h48, 7'h61, 7'h00,  // 71 to 64
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 63 to 56
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 55 to 48
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h00,  // 47 to 40
-        7'h40, 7'h41, 7'h41, 7'h43, 7'h44, 7'h46, 7'h6c, 7'h00,  // 39 to 32
-        7'h00, 7'h00, 7'h00, 7'h00, 7'h00, 7'h40, 7'h40, 7'h40,  // 31 to 24
-        7'h40, 7'h40, 7'h40, 7'h40, 7'h41, 7'h41, 7'h41, 7'h41,  // 23 to 16
-        7'h41, 7'h41, 7'h42, 7'h42, 7'h42, 7'h43, 7'h43, 7'h43,  // 15 to 8
-        7'h44, 7'h44, 7'h45, 7'h46, 7'h47, 7'h48, 7'h66, 7'h00  // 7 to 0
-    };
+    // {found, max_run} at {set, last, level}
+    reg [6:0] entry;
 
-    wire [6:0] entry;
+    always @(*) begin
+        case (address)
+            9'd0: entry = 7'h00;
+            9'd1: entry = 7'h66;
+            9'd2: entry = 7'h48;
+            9'd3: entry = 7'h47;
+            9'd4: entry = 7'h46;
+            9'd5: entry = 7'h45;
+            9'd6: entry = 7'h44;
+            9'd7: entry = 7'h44;
+            9'd8: entry = 7'h43;
+            9'd9: entry = 7'h43;
+            9'd10: entry = 7'h43;
+            9'd11: entry = 7'h42;
+            9'd12: entry = 7'h42;
+            9'd13: entry = 7'h42;
+            9'd14: entry = 7'h41;
+            9'd15: entry = 7'h41;
+            9'd16: entry = 7'h41;
+            9'd17: entry = 7'h41;
+            9'd18: entry = 7'h41;
+            9'd19: entry = 7'h41;
+            9'd20: entry = 7'h40;
+            9'd21: entry = 7'h40;
+            9'd22: entry = 7'h40;
+            9'd23: entry = 7'h40;
+            9'd24: entry = 7'h40;
+            9'd25: entry = 7'h40;
+            9'd26: entry = 7'h40;
+            9'd27: entry = 7'h00;
+            9'd28: entry = 7'h00;
+            9'd29: entry = 7'h00;
+            9'd30: entry = 7'h00;
+            9'd31: entry = 7'h00;
+            9'd32: entry = 7'h00;
+            9'd33: entry = 7'h6c;
+            9'd34: entry = 7'h46;
+            9'd35: entry = 7'h44;
+            9'd36: entry = 7'h43;
+            9'd37: entry = 7'h41;
+            9'd38: entry = 7'h41;
+            9'd39: entry = 7'h40;
+            9'd40: entry = 7'h00;
+            9'd41: entry = 7'h00;
+            9'd42: entry = 7'h00;
+            9'd43: entry = 7'h00;
+            9'd44: entry = 7'h00;
+            9'd45: entry = 7'h00;
+            9'd46: entry = 7'h00;
+            9'd47: entry = 7'h00;
+            9'd48: entry = 7'h00;
+            9'd49: entry = 7'h00;
+            9'd50: entry = 7'h00;
+            9'd51: entry = 7'h00;
+            9'd52: entry = 7'h00;
+            9'd53: entry = 7'h00;
+            9'd54: entry = 7'h00;
+            9'd55: entry = 7'h00;
+            9'd56: entry = 7'h00;
+            9'd57: entry = 7'h00;
+            9'd58: entry = 7'h00;
+            9'd59: entry = 7'h00;
+            9'd60: entry = 7'h00;
+            9'd61: entry = 7'h00;
+            9'd62: entry = 7'h00;
+            9'd63: entry = 7'h00;
+            9'd64: entry = 7'h00;
+            9'd65: entry = 7'h61;
+            9'd66: entry = 7'h48;
+            9'd67: entry = 7'h46;
+            9'd68: entry = 7'h45;
+            9'd69: entry = 7'h44;
+            9'd70: entry = 7'h44;
+            9'd71: entry = 7'h43;
+            9'd72: entry = 7'h43;
+            9'd73: entry = 7'h42;
+            9'd74: entry = 7'h42;
+            9'd75: entry = 7'h42;
+            9'd76: entry = 7'h41;
+            9'd77: entry = 7'h41;
+            9'd78: entry = 7'h41;
+            9'd79: entry = 7'h41;
+            9'd80: entry = 7'h41;
+            9'd81: entry = 7'h40;
+            9'd82: entry = 7'h40;
+            9'd83: entry = 7'h40;
+            9'd84: entry = 7'h40;
+            9'd85: entry = 7'h40;
+            9'd86: entry = 7'h40;
+            9'd87: entry = 7'h00;
+            9'd88: entry = 7'h00;
+            9'd89: entry = 7'h00;
+            9'd90: entry = 7'h00;
+            9'd91: entry = 7'h00;
+            9'd92: entry = 7'h00;
+            9'd93: entry = 7'h00;
+            9'd94: entry = 7'h00;
+            9'd95: entry = 7'h00;
+            9'd96: entry = 7'h00;
+            9'd97: entry = 7'h6f;
+            9'd98: entry = 7'h46;
+            9'd99: entry = 7'h44;
+            9'd100: entry = 7'h43;
+            9'd101: entry = 7'h41;
+            9'd102: entry = 7'h41;
+            9'd103: entry = 7'h40;
+            9'd104: entry = 7'h00;
+            9'd105: entry = 7'h00;
+            9'd106: entry = 7'h00;
+            9'd107: entry = 7'h00;
+            9'd108: entry = 7'h00;
+            9'd109: entry = 7'h00;
+            9'd110: entry = 7'h00;
+            9'd111: entry = 7'h00;
+            9'd112: entry = 7'h00;
+            9'd113: entry = 7'h00;
+            9'd114: entry = 7'h00;
+            9'd115: entry = 7'h00;
+            9'd116: entry = 7'h00;
+            9'd117: entry = 7'h00;
+            9'd118: entry = 7'h00;
+            9'd119: entry = 7'h00;
+            9'd120: entry = 7'h00;
+            9'd121: entry = 7'h00;
+            9'd122: entry = 7'h00;
+            9'd123: entry = 7'h00;
+            9'd124: entry = 7'h00;
+            9'd125: entry = 7'h00;
+            9'd126: entry = 7'h00;
+            9'd127: entry = 7'h00;
+            9'd128: entry = 7'h00;
+            9'd129: entry = 7'h5c;
+            9'd130: entry = 7'h47;
+            9'd131: entry = 7'h46;
+            9'd132: entry = 7'h45;
+            9'd133: entry = 7'h44;
+            9'd134: entry = 7'h43;
+            9'd135: entry = 7'h43;
+            9'd136: entry = 7'h42;
+            9'd137: entry = 7'h42;
+            9'd138: entry = 7'h42;
+            9'd139: entry = 7'h41;
+            9'd140: entry = 7'h41;
+            9'd141: entry = 7'h41;
+            9'd142: entry = 7'h41;
+            9'd143: entry = 7'h40;
+            9'd144: entry = 7'h40;
+            9'd145: entry = 7'h40;
+            9'd146: entry = 7'h40;
+            9'd147: entry = 7'h40;
+            9'd148: entry = 7'h00;
+            9'd149: entry = 7'h00;
+            9'd150: entry = 7'h00;
+            9'd151: entry = 7'h00;
+            9'd152: entry = 7'h00;
+            9'd153: entry = 7'h00;
+            9'd154: entry = 7'h00;
+            9'd155: entry = 7'h00;
+            9'd156: entry = 7'h00;
+            9'd157: entry = 7'h00;
+            9'd158: entry = 7'h00;
+            9'd159: entry = 7'h00;
+            9'd160: entry = 7'h00;
+            9'd161: entry = 7'h61;
+            9'd162: entry = 7'h45;
+            9'd163: entry = 7'h43;
+            9'd164: entry = 7'h41;
+            9'd165: entry = 7'h40;
+            9'd166: entry = 7'h00;
+            9'd167: entry = 7'h00;
+            9'd168: entry = 7'h00;
+            9'd169: entry = 7'h00;
+            9'd170: entry = 7'h00;
+            9'd171: entry = 7'h00;
+            9'd172: entry = 7'h00;
+            9'd173: entry = 7'h00;
+            9'd174: entry = 7'h00;
+            9'd175: entry = 7'h00;
+            9'd176: entry = 7'h00;
+            9'd177: entry = 7'h00;
+            9'd178: entry = 7'h00;
+            9'd179: entry = 7'h00;
+            9'd180: entry = 7'h00;
+            9'd181: entry = 7'h00;
+            9'd182: entry = 7'h00;
+            9'd183: entry = 7'h00;
+            9'd184: entry = 7'h00;
+            9'd185: entry = 7'h00;
+            9'd186: entry = 7'h00;
+            9'd187: entry = 7'h00;
+            9'd188: entry = 7'h00;
+            9'd189: entry = 7'h00;
+            9'd190: entry = 7'h00;
+            9'd191: entry = 7'h00;
+            9'd192: entry = 7'h00;
+            9'd193: entry = 7'h5c;
+            9'd194: entry = 7'h47;
+            9'd195: entry = 7'h46;
+            9'd196: entry = 7'h44;
+            9'd197: entry = 7'h44;
+            9'd198: entry = 7'h43;
+            9'd199: entry = 7'h43;
+            9'd200: entry = 7'h42;
+            9'd201: entry = 7'h42;
+            9'd202: entry = 7'h41;
+            9'd203: entry = 7'h41;
+            9'd204: entry = 7'h41;
+            9'd205: entry = 7'h41;
+            9'd206: entry = 7'h40;
+            9'd207: entry = 7'h40;
+            9'd208: entry = 7'h40;
+            9'd209: entry = 7'h40;
+            9'd210: entry = 7'h40;
+            9'd211: entry = 7'h00;
+            9'd212: entry = 7'h00;
+            9'd213: entry = 7'h00;
+            9'd214: entry = 7'h00;
+            9'd215: entry = 7'h00;
+            9'd216: entry = 7'h00;
+            9'd217: entry = 7'h00;
+            9'd218: entry = 7'h00;
+            9'd219: entry = 7'h00;
+            9'd220: entry = 7'h00;
+            9'd221: entry = 7'h00;
+            9'd222: entry = 7'h00;
+            9'd223: entry = 7'h00;
+            9'd224: entry = 7'h00;
+            9'd225: entry = 7'h6d;
+            9'd226: entry = 7'h46;
+            9'd227: entry = 7'h44;
+            9'd228: entry = 7'h43;
+            9'd229: entry = 7'h41;
+            9'd230: entry = 7'h41;
+            9'd231: entry = 7'h40;
+            9'd232: entry = 7'h00;
+            9'd233: entry = 7'h00;
+            9'd234: entry = 7'h00;
+            9'd235: entry = 7'h00;
+            9'd236: entry = 7'h00;
+            9'd237: entry = 7'h00;
+            9'd238: entry = 7'h00;
+            9'd239: entry = 7'h00;
+            9'd240: entry = 7'h00;
+            9'd241: entry = 7'h00;
+            9'd242: entry = 7'h00;
+            9'd243: entry = 7'h00;
+            9'd244: entry = 7'h00;
+            9'd245: entry = 7'h00;
+            9'd246: entry = 7'h00;
+            9'd247: entry = 7'h00;
+            9'd248: entry = 7'h00;
+            9'd249: entry = 7'h00;
+            9'd250: entry = 7'h00;
+            9'd251: entry = 7'h00;
+            9'd252: entry = 7'h00;
+            9'd253: entry = 7'h00;
+            9'd254: entry = 7'h00;
+            9'd255: entry = 7'h00;
+            9'd256: entry = 7'h00;
+            9'd257: entry = 7'h65;
+            9'd258: entry = 7'h46;
+            9'd259: entry = 7'h44;
+            9'd260: entry = 7'h43;
+            9'd261: entry = 7'h42;
+            9'd262: entry = 7'h42;
+            9'd263: entry = 7'h41;
+            9'd264: entry = 7'h41;
+            9'd265: entry = 7'h40;
+            9'd266: entry = 7'h40;
+            9'd267: entry = 7'h40;
+            9'd268: entry = 7'h00;
+            9'd269: entry = 7'h00;
+            9'd270: entry = 7'h00;
+            9'd271: entry = 7'h00;
+            9'd272: entry = 7'h00;
+            9'd273: entry = 7'h00;
+            9'd274: entry = 7'h00;
+            9'd275: entry = 7'h00;
+            9'd276: entry = 7'h00;
+            9'd277: entry = 7'h00;
+            9'd278: entry = 7'h00;
+            9'd279: entry = 7'h00;
+            9'd280: entry = 7'h00;
+            9'd281: entry = 7'h00;
+            9'd282: entry = 7'h00;
+            9'd283: entry = 7'h00;
+            9'd284: entry = 7'h00;
+            9'd285: entry = 7'h00;
+            9'd286: entry = 7'h00;
+            9'd287: entry = 7'h00;
+            9'd288: entry = 7'h00;
+            9'd289: entry = 7'h60;
+            9'd290: entry = 7'h41;
+            9'd291: entry = 7'h00;
+            9'd292: entry = 7'h00;
+            9'd293: entry = 7'h00;
+            9'd294: entry = 7'h00;
+            9'd295: entry = 7'h00;
+            9'd296: entry = 7'h00;
+            9'd297: entry = 7'h00;
+            9'd298: entry = 7'h00;
+            9'd299: entry = 7'h00;
+            9'd300: entry = 7'h00;
+            9'd301: entry = 7'h00;
+            9'd302: entry = 7'h00;
+            9'd303: entry = 7'h00;
+            9'd304: entry = 7'h00;
+            9'd305: entry = 7'h00;
+            9'd306: entry = 7'h00;
+            9'd307: entry = 7'h00;
+            9'd308: entry = 7'h00;
+            9'd309: entry = 7'h00;
+            9'd310: entry = 7'h00;
+            9'd311: entry = 7'h00;
+            9'd312: entry = 7'h00;
+            9'd313: entry = 7'h00;
+            9'd314: entry = 7'h00;
+            9'd315: entry = 7'h00;
+            9'd316: entry = 7'h00;
+            9'd317: entry = 7'h00;
+            9'd318: entry = 7'h00;
+            9'd319: entry = 7'h00;
+            9'd320: entry = 7'h00;
+            9'd321: entry = 7'h64;
+            9'd322: entry = 7'h45;
+            9'd323: entry = 7'h43;
+            9'd324: entry = 7'h42;
+            9'd325: entry = 7'h42;
+            9'd326: entry = 7'h41;
+            9'd327: entry = 7'h40;
+            9'd328: entry = 7'h40;
+            9'd329: entry = 7'h40;
+            9'd330: entry = 7'h00;
+            9'd331: entry = 7'h00;
+            9'd332: entry = 7'h00;
+            9'd333: entry = 7'h00;
+            9'd334: entry = 7'h00;
+            9'd335: entry = 7'h00;
+            9'd336: entry = 7'h00;
+            9'd337: entry = 7'h00;
+            9'd338: entry = 7'h00;
+            9'd339: entry = 7'h00;
+            9'd340: entry = 7'h00;
+            9'd341: entry = 7'h00;
+            9'd342: entry = 7'h00;
+            9'd343: entry = 7'h00;
+            9'd344: entry = 7'h00;
+            9'd345: entry = 7'h00;
+            9'd346: entry = 7'h00;
+            9'd347: entry = 7'h00;
+            9'd348: entry = 7'h00;
+            9'd349: entry = 7'h00;
+            9'd350: entry = 7'h00;
+            9'd351: entry = 7'h00;
+            9'd352: entry = 7'h00;
+            9'd353: entry = 7'h66;
+            9'd354: entry = 7'h43;
+            9'd355: entry = 7'h40;
+            9'd356: entry = 7'h00;
+            9'd357: entry = 7'h00;
+            9'd358: entry = 7'h00;
+            9'd359: entry = 7'h00;
+            9'd360: entry = 7'h00;
+            9'd361: entry = 7'h00;
+            9'd362: entry = 7'h00;
+            9'd363: entry = 7'h00;
+            9'd364: entry = 7'h00;
+            9'd365: entry = 7'h00;
+            9'd366: entry = 7'h00;
+            9'd367: entry = 7'h00;
+            9'd368: entry = 7'h00;
+            9'd369: entry = 7'h00;
+            9'd370: entry = 7'h00;
+            9'd371: entry = 7'h00;
+            9'd372: entry = 7'h00;
+            9'd373: entry = 7'h00;
+            9'd374: entry = 7'h00;
+            9'd375: entry = 7'h00;
+            9'd376: entry = 7'h00;
+            9'd377: entry = 7'h00;
+            9'd378: entry = 7'h00;
+            9'd379: entry = 7'h00;
+            9'd380: entry = 7'h00;
+            9'd381: entry = 7'h00;
+            9'd382: entry = 7'h00;
+            9'd383: entry = 7'h00;
+            9'd384: entry = 7'h00;
+            9'd385: entry = 7'h7c;
+            9'd386: entry = 7'h48;
+            9'd387: entry = 7'h46;
+            9'd388: entry = 7'h45;
+            9'd389: entry = 7'h44;
+            9'd390: entry = 7'h44;
+            9'd391: entry = 7'h43;
+            9'd392: entry = 7'h43;
+            9'd393: entry = 7'h42;
+            9'd394: entry = 7'h42;
+            9'd395: entry = 7'h42;
+            9'd396: entry = 7'h41;
+            9'd397: entry = 7'h41;
+            9'd398: entry = 7'h41;
+            9'd399: entry = 7'h41;
+            9'd400: entry = 7'h41;
+            9'd401: entry = 7'h40;
+            9'd402: entry = 7'h40;
+            9'd403: entry = 7'h40;
+            9'd404: entry = 7'h40;
+            9'd405: entry = 7'h40;
+            9'd406: entry = 7'h40;
+            9'd407: entry = 7'h00;
+            9'd408: entry = 7'h00;
+            9'd409: entry = 7'h00;
+            9'd410: entry = 7'h00;
+            9'd411: entry = 7'h00;
+            9'd412: entry = 7'h00;
+            9'd413: entry = 7'h00;
+            9'd414: entry = 7'h00;
+            9'd415: entry = 7'h00;
+            9'd416: entry = 7'h00;
+            9'd417: entry = 7'h5e;
+            9'd418: entry = 7'h43;
+            9'd419: entry = 7'h40;
+            9'd420: entry = 7'h00;
+            9'd421: entry = 7'h00;
+            9'd422: entry = 7'h00;
+            9'd423: entry = 7'h00;
+            9'd424: entry = 7'h00;
+            9'd425: entry = 7'h00;
+            9'd426: entry = 7'h00;
+            9'd427: entry = 7'h00;
+            9'd428: entry = 7'h00;
+            9'd429: entry = 7'h00;
+            9'd430: entry = 7'h00;
+            9'd431: entry = 7'h00;
+            9'd432: entry = 7'h00;
+            9'd433: entry = 7'h00;
+            9'd434: entry = 7'h00;
+            9'd435: entry = 7'h00;
+            9'd436: entry = 7'h00;
+            9'd437: entry = 7'h00;
+            9'd438: entry = 7'h00;
+            9'd439: entry = 7'h00;
+            9'd440: entry = 7'h00;
+            9'd441: entry = 7'h00;
+            9'd442: entry = 7'h00;
+            9'd443: entry = 7'h00;
+            9'd444: entry = 7'h00;
+            9'd445: entry = 7'h00;
+            9'd446: entry = 7'h00;
+            9'd447: entry = 7'h00;
+            9'd448: entry = 7'h00;
+            9'd449: entry = 7'h7c;
+            9'd450: entry = 7'h47;
+            9'd451: entry = 7'h45;
+            9'd452: entry = 7'h44;
+            9'd453: entry = 7'h44;
+            9'd454: entry = 7'h43;
+            9'd455: entry = 7'h42;
+            9'd456: entry = 7'h42;
+            9'd457: entry = 7'h42;
+            9'd458: entry = 7'h41;
+            9'd459: entry = 7'h41;
+            9'd460: entry = 7'h41;
+            9'd461: entry = 7'h40;
+            9'd462: entry = 7'h40;
+            9'd463: entry = 7'h40;
+            9'd464: entry = 7'h40;
+            9'd465: entry = 7'h40;
+            9'd466: entry = 7'h00;
+            9'd467: entry = 7'h00;
+            9'd468: entry = 7'h00;
+            9'd469: entry = 7'h00;
+            9'd470: entry = 7'h00;
+            9'd471: entry = 7'h00;
+            9'd472: entry = 7'h00;
+            9'd473: entry = 7'h00;
+            9'd474: entry = 7'h00;
+            9'd475: entry = 7'h00;
+            9'd476: entry = 7'h00;
+            9'd477: entry = 7'h00;
+            9'd478: entry = 7'h00;
+            9'd479: entry = 7'h00;
+            9'd480: entry = 7'h00;
+            9'd481: entry = 7'h73;
+            9'd482: entry = 7'h45;
+            9'd483: entry = 7'h43;
+            9'd484: entry = 7'h41;
+            9'd485: entry = 7'h40;
+            9'd486: entry = 7'h00;
+            9'd487: entry = 7'h00;
+            9'd488: entry = 7'h00;
+            9'd489: entry = 7'h00;
+            9'd490: entry = 7'h00;
+            9'd491: entry = 7'h00;
+            9'd492: entry = 7'h00;
+            9'd493: entry = 7'h00;
+            9'd494: entry = 7'h00;
+            9'd495: entry = 7'h00;
+            9'd496: entry = 7'h00;
+            9'd497: entry = 7'h00;
+            9'd498: entry = 7'h00;
+            9'd499: entry = 7'h00;
+            9'd500: entry = 7'h00;
+            9'd501: entry = 7'h00;
+            9'd502: entry = 7'h00;
+            9'd503: entry = 7'h00;
+            9'd504: entry = 7'h00;
+            9'd505: entry = 7'h00;
+            9'd506: entry = 7'h00;
+            9'd507: entry = 7'h00;
+            9'd508: entry = 7'h00;
+            9'd509: entry = 7'h00;
+            9'd510: entry = 7'h00;
+            9'd511: entry = 7'h00;
+        endcase
+    end
 
-    assign entry = TABLE[7 * address +: 7];
     assign found = entry[6];
     assign max_run = entry[5:0];
 

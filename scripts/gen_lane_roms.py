@@ -100,30 +100,28 @@ def escape_rom(layout):
     return [pack(*item["table"]["escape"]) for item in layout]
 
 
-def table_lines(entries, width, per_line):
+def module(name, ports, table_label, entries, width, address_bits, outputs):
+    # A case statement, one arm per address, rather than a constant vector
+    # indexed by width * address: read as written, without synthesis (as
+    # sign-off compares the netlist with the RTL), the indexed vector is a
+    # shifter of the whole table by a 32-bit amount, and the design's four
+    # tables in two lanes took Yosys about 30 GB and 30 minutes; as case
+    # statements the whole design reads in about 2 GB and one minute.
+    assert len(entries) == 2 ** address_bits
     digits = (width + 3) // 4
-    lines = []
-    top = len(entries) - 1
-    for high in range(top, -1, -per_line):
-        low = max(high - per_line + 1, 0)
-        words = ["%d'h%0*x" % (width, digits, entries[a]) for a in range(high, low - 1, -1)]
-        tail = "," if low > 0 else ""
-        lines.append("        %s%s  // %d to %d" % (", ".join(words), tail, high, low))
-    return lines
-
-
-def module(name, ports, table_label, entries, width, per_line, address_bits, outputs):
     text = [HEADER, "module %s (\n" % name]
     text.append(",\n".join("    " + port for port in ports) + "\n);\n\n")
-    text.append("    // %s, highest address first\n" % table_label)
-    text.append("    localparam [%d:0] TABLE = {\n" % (width * len(entries) - 1))
-    text.append("\n".join(table_lines(entries, width, per_line)) + "\n    };\n\n")
-    text.append("    wire [%d:0] entry;\n\n" % (width - 1))
-    text.append("    assign entry = TABLE[%d * address +: %d];\n" % (width, width))
+    text.append("    // %s\n" % table_label)
+    text.append("    reg [%d:0] entry;\n\n" % (width - 1))
+    text.append("    always @(*) begin\n")
+    text.append("        case (address)\n")
+    for address, value in enumerate(entries):
+        text.append("            %d'd%d: entry = %d'h%0*x;\n" % (address_bits, address, width, digits, value))
+    text.append("        endcase\n")
+    text.append("    end\n\n")
     for line in outputs:
         text.append("    %s\n" % line)
     text.append("\nendmodule\n")
-    assert len(entries) == 2 ** address_bits
     return "".join(text)
 
 
@@ -137,7 +135,7 @@ def main():
             ["input  wire [9:0]  address", "output wire [4:0]  max_level",
              "output wire [10:0] base"],
             "{max_level, first index - 1} at {set, last, run}",
-            level_rom(layout), LEVEL_BITS + ADDRESS_BITS, 8, 10,
+            level_rom(layout), LEVEL_BITS + ADDRESS_BITS, 10,
             ["assign max_level = entry[15:11];", "assign base = entry[10:0];"],
         ),
         "vlc_lane_run_rom": module(
@@ -145,7 +143,7 @@ def main():
             ["input  wire [8:0] address", "output wire       found",
              "output wire [5:0] max_run"],
             "{found, max_run} at {set, last, level}",
-            run_rom(layout), 1 + RUN_BITS, 8, 9,
+            run_rom(layout), 1 + RUN_BITS, 9,
             ["assign found = entry[6];", "assign max_run = entry[5:0];"],
         ),
         "vlc_lane_code_rom": module(
@@ -154,7 +152,7 @@ def main():
              "output wire [3:0]  length"],
             "{length, code}: AC sets from 0, DC table t from %d + %d t"
             % (DC_START, DC_STRIDE),
-            code_rom(layout), LENGTH_BITS + CODE_BITS, 8, 11,
+            code_rom(layout), LENGTH_BITS + CODE_BITS, 11,
             ["assign code = entry[12:0];", "assign length = entry[16:13];"],
         ),
         "vlc_lane_escape_rom": module(
@@ -162,7 +160,7 @@ def main():
             ["input  wire [2:0]  address", "output wire [12:0] code",
              "output wire [3:0]  length"],
             "{length, code} of the AC escape entry at set",
-            escape_rom(layout), LENGTH_BITS + CODE_BITS, 8, 3,
+            escape_rom(layout), LENGTH_BITS + CODE_BITS, 3,
             ["assign code = entry[12:0];", "assign length = entry[16:13];"],
         ),
     }

@@ -34,6 +34,19 @@ core 181.602 x 145.260 um, which gives a starting utilization of 47.01%
 From here an RTL change needs a reason from a report, a review finding or a
 failing test.
 
+One change since: the four lane table modules (`rtl/vlc_lane_*_rom.v`) are
+written by `scripts/gen_lane_roms.py` as case statements instead of a
+constant vector indexed by `17 * address` (commit after 514fa1f, recorded
+in `runs/full_pass4.rst`, "Sign-off's RTL comparison and the lane
+tables"). The tables and the function are unchanged: each new module was
+proved equal to the old one by SAT, and the final netlist of run F4 proves
+equal to the new RTL in sign-off's rtl group. The reason: read as written,
+without synthesis, the indexed vector is a shifter of the whole table by a
+32-bit amount, and sign-off's comparison of the netlist with the RTL then
+took about 30 GB and 30 minutes in each of its two readers, which run side
+by side; both were killed, one for memory and one at its time-out, in two
+sign-off runs of run F4.
+
 ## Targets and results
 
 Each figure names its record in `runs/`. Figures that pass through an SRAM are
