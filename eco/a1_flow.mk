@@ -48,6 +48,11 @@ a1-eco: $(A1_RESULTS)/6_final.gds
 # that had no way out of its own across a held neighbour's VIA12; such a
 # pad now keeps A0's escape (eco/a1_route.tcl).
 A1_ROUTE_END_ITERATION ?= 10
+# A spare with a pin that has no place for a new VIA12 clear of other nets
+# is avoided, and the changes are made again with the next spare (at most
+# A1_AVOID_MAX spares in all)
+A1_AVOID = $(A1_RESULTS)/6_0_avoided.txt
+A1_AVOID_MAX = 8
 A1_LOGS = $(FLOW_WORK)/logs/asap7/vc1_vlc/a1
 A1_KEEPOUTS = $(A1_RESULTS)/6_0_keepouts.txt
 A1_CHECKED = $(A1_RESULTS)/6_0_check_nets.txt
@@ -56,12 +61,19 @@ A1_MARKER_BOX = s/^route_check: round [0-9]* .* on \([A-Za-z0-9]*\) (\([-0-9.]*\
 
 $(A1_RESULTS)/6_1_fill.odb: $(A1_START) $(A1_SRC)/design.json $(A1_ECO_SCRIPTS) $(FLOW_PROJECT)/eco/a1_route.tcl \
         $(FLOW_PROJECT)/flow/route_check.tcl
-	rm -f $@ $(A1_KEEPOUTS)
+	rm -f $@ $(A1_KEEPOUTS) $(A1_AVOID)
+	touch $(A1_AVOID)
 	for attempt in 1 2 3; do \
 	    rm -f $@ $(A1_CHECKED); \
-	    $(A1_TIME) env A1_START=$(A1_START) A1_ECO_SCRIPTS='$(A1_ECO_SCRIPTS)' A1_KEEPOUTS=$(A1_KEEPOUTS) \
-	        $(A1_ORFS) DETAILED_ROUTE_END_ITERATION=$(A1_ROUTE_END_ITERATION) \
-	        run RUN_SCRIPT=$(FLOW_PROJECT)/eco/a1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt || exit 1; \
+	    while :; do \
+	        avoided=$$(wc -l < $(A1_AVOID)); \
+	        $(A1_TIME) env A1_START=$(A1_START) A1_ECO_SCRIPTS='$(A1_ECO_SCRIPTS)' A1_KEEPOUTS=$(A1_KEEPOUTS) \
+	            A1_AVOID=$(A1_AVOID) $(A1_ORFS) DETAILED_ROUTE_END_ITERATION=$(A1_ROUTE_END_ITERATION) \
+	            run RUN_SCRIPT=$(FLOW_PROJECT)/eco/a1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$$attempt && break; \
+	        [ $$(wc -l < $(A1_AVOID)) -gt $$avoided ] || exit 1; \
+	        [ $$(wc -l < $(A1_AVOID)) -le $(A1_AVOID_MAX) ] || { echo "a1: more than $(A1_AVOID_MAX) spares avoided"; exit 1; }; \
+	        echo "a1: attempt $$attempt again without $$(tail -n 1 $(A1_AVOID))"; \
+	    done; \
 	    test -f $@ || exit 1; \
 	    $(A1_TIME) env ROUTE_CHECK_BEFORE=$(A1_START) ROUTE_CHECK_IN=$@ ROUTE_CHECK_STEM=6_0_route_check_$$attempt \
 	        ROUTE_CHECK_NETS=$(A1_CHECKED) \

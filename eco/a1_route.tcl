@@ -35,13 +35,26 @@ proc a1_centre {cell} {
 
 # Nearest spare of a master (pattern) to x y that nothing uses yet: a gate
 # with its output open, or a core_clk flop whose D is still on its group's
-# tie net.
+# tie net. A spare listed in A1_AVOID is passed over: an earlier try found no
+# place for a new VIA12 on one of its pins (below).
+proc a1_avoided {} {
+    if {![info exists ::env(A1_AVOID)] || ![file exists $::env(A1_AVOID)]} {
+        return {}
+    }
+    set stream [open $::env(A1_AVOID)]
+    set names [regexp -all -inline {\S+} [read $stream]]
+    close $stream
+    return $names
+}
+
 proc a1_spare {master x y} {
     set best ""
     set best_distance 1e9
+    set avoided [a1_avoided]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![string match spare_group* $name] || ![string match $master [[$inst getMaster] getName]]} continue
+        if {$name in $avoided} continue
         if {[$inst findITerm SE] ne "NULL"} {
             set d [[$inst findITerm D] getNet]
             if {$d eq "NULL" || ![string match spare_group*_low [$d getName]]} continue
@@ -712,6 +725,16 @@ foreach pin $open_pins {
         }
     }
     if {$best eq ""} {
+        # A spare whose pin has no such place goes on the avoid list, and
+        # make runs the changes again with the next spare (eco/a1_flow.mk):
+        # on run F4's A0, spare_group13_ao22_5/A2 had none.
+        set inst [file dirname $pin]
+        if {[string match spare_group* $inst] && [info exists ::env(A1_AVOID)]} {
+            set stream [open $::env(A1_AVOID) a]
+            puts $stream $inst
+            close $stream
+            error "a1: no VIA12 inside $pin that is clear of other nets and can be reached; $inst is avoided from now on"
+        }
         error "a1: no VIA12 inside $pin that is clear of other nets and can be reached"
     }
     lassign $best x y
