@@ -156,8 +156,13 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        delay cells brought them to 339.6 to 347.4 ps on the final database
        with no sink over 350 ps. The integration notes give each clock's
        port register arrival.
-     - ``scripts/check_clocks.tcl`` fails outside the window. Open for
-       core_clk (pending row ``port_registers``; the same figures in run
+     - ``scripts/check_clocks.tcl`` fails outside the window. Met in run
+       F4 with the rule check of 514fa1f and the RTL of 5289164:
+       ``SIGNOFF PASS vc1_vlc: 28 passed`` and the check passed (core_clk's
+       port registers 339.6 to 347.8 ps at SS, fab_clk's 336.6 to 348.6 ps,
+       ``runs/full_pass4.rst``, "Sign-off's RTL comparison and the lane
+       tables"); ``CORE_CLOCK_RAISE=1`` is the default since. Earlier: open
+       for core_clk (the same figures in run
        F3b, ``runs/full_pass3b.rst``, whose sign-off passed; run F4,
        ``runs/full_pass4.rst``, where the check passed and sign-off failed
        on three routing corner spacings at 25f9ff3 and on one, in routing
@@ -227,8 +232,8 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        (``flow/vt_trim.tcl``) swaps threshold flavours only, which moves
        no cell and no wire, until every port register lies in 335 to
        349.5 ps with no sink over 350 ps. The default flow
-       (``CORE_CLOCK_RAISE=0``) builds the signed-off tree of run F3b until
-       this one is signed off.
+       (``CORE_CLOCK_RAISE=0``) built the signed-off tree of run F3b until
+       run F4 signed off; ``CORE_CLOCK_RAISE=1`` is the default since.
      - run F4 (``runs/full_pass4.rst``): global route with no overflow,
        detailed route clean, post-route setup +45.1 ps and hold +3.8 ps at
        the stage's own reading; on the post-route result with the
@@ -243,4 +248,4 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        check passed again and sign-off failed on routing and DRC alone,
        one M2 corner spacing found in the check's last round; with the
        rule check of 514fa1f sign-off's routing and DRC groups pass on
-       the final database, whose whole sign-off is still to be run. Open until a build of it signs off
+       the final database; its whole sign-off then passed with the lane tables as case statements (5289164), and the default became ``CORE_CLOCK_RAISE=1``. Closed by run F4

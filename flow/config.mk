@@ -68,8 +68,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export VC1_VLC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 # 1: core_clk's tree raised and its port registers balanced into the
-# interfaces' window at the tree stage (post_cts.tcl); 0 builds run F3b's tree
-export CORE_CLOCK_RAISE ?= 0
+# interfaces' window at the tree stage (post_cts.tcl), the default since run
+# F4 signed off (runs/full_pass4.rst); 0 builds run F3b's tree
+export CORE_CLOCK_RAISE ?= 1
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree: SRAM clock pins off the tree builder's macro tree, big

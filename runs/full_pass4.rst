@@ -655,3 +655,81 @@ What this run shows, and what it does not
   default (``CORE_CLOCK_RAISE=0``) stays F3b's signed-off tree.
 - Timing read through an SRAM is an estimate (the SRAMs' views are
   typical only).
+
+Sign-off's RTL comparison and the lane tables
+---------------------------------------------
+
+The whole sign-off of the 514fa1f database (``make signoff-a0
+CORE_CLOCK_RAISE=1 SIGNOFF_FLAGS=--record``, alone, 07:28 to 08:42) ended::
+
+   SIGNOFF FAIL vc1_vlc (not signed off): 27 passed; failed: rtl
+
+Every other group passed, with the own checks. The rtl group's two
+readers of the RTL (read_verilog and read_slang, which sign-off runs side
+by side) grew to 28 and 18 GB about 23 minutes in, beside the mutant
+group's Yosys; the kernel killed read_slang for memory (47.9 GB in use, a
+sampler of ``free`` every 20 s) and read_verilog then stopped at its
+30-minute time-out. Run again with ``SIGNOFF_JOBS=3`` (stopped at 09:18),
+the kernel killed read_verilog at 28.4 GB. The earlier passes of this
+group at 4 jobs (F3b, the 2e1ce2e database) had only missed the overlap.
+
+Cause: the four lane table modules were a constant vector indexed by
+``17 * address``, a 32-bit product. Read as written (``proc -norom``,
+``memory_map``, the readers' own techmap, no optimisation), that is a
+shifter of the whole table (34,816 bits for the code table) by a 32-bit
+amount, in two lanes. Fix (5289164): ``scripts/gen_lane_roms.py`` writes
+each table as a case statement, one arm an address. Each new module was
+proved equal to the old one (Yosys ``miter -equiv``, ``sat -verify
+-prove-asserts``; 20 s for the code table), and the proof fails on a
+table with one entry changed. The read_verilog reader's script on the
+whole design now takes 60 s and 1.8 GB. The flow's synthesis of the new
+RTL gives a different netlist (11,176 lines of difference), so a clean
+checkout builds a new layout, not run yet.
+
+Run F4's layout, synthesized from the RTL before the change, was then
+signed off against the new RTL (the four table files and the generator
+copied into the run's checkout with the old file dates, so that nothing
+was built again; 09:47 to 10:38, A1's routing running beside it from
+10:12)::
+
+   SIGNOFF PASS vc1_vlc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+- 50 min 54 s, against 74 to 97 min before the change; at most 26.9 GB
+  in use on the machine with A1's routing beside it (sampler).
+- rtl 6 of 6: the F4 netlist proves equal to the new RTL.
+- setup +45.0 ps (func, SS), hold +3.8 ps (FF); core_clk's port skew
+  33.3 of 44.4 ps about a mean of 290.4 ps; power 74.96 mW and IR drop
+  0.60% (estimates, the SRAMs' views are typical only); 502,641 um of
+  wire; DRC 0; mutants 28 of 30 and 16 of 20.
+- Coverage fell to 91.7% of lines and 90.2% of branches (99.5% and 98.8%
+  before), against the limit of 90%: each case arm of the tables is now a
+  line and a branch, and the bench reaches only the table entries that its
+  cases use. Not yet addressed.
+- Own checks (beside it): ``check_clocks: PASSED`` (core_clk's port
+  registers 339.6 to 347.8 ps at SS, fab_clk's 336.6 to 348.6 ps, no sink
+  over 348.6 ps; at FF 210.0 to 219.6 and 201.1 to 205.9 ps), SCAN PASS,
+  XCHECK PASS, the three mode checks and ``check_floorplan`` (SLVT 24.2%
+  of 71,917 cells).
+
+``runs/signoff.csv`` holds this run's figures for A0 (``--record``);
+``runs/signoff_f4.txt`` its group lines. Review case S3 is met by this
+run, and ``CORE_CLOCK_RAISE=1`` is now the default.
+
+What this does not show: it is not one ``make signoff`` from a clean
+checkout. The layout was built from F3b's placement by several make runs
+(the table at the top), and its netlist came from the RTL before
+5289164. A clean checkout now synthesizes the new RTL into a different
+netlist, which has been through CI's placement (``make ci-place``, the
+mode and floorplan checks pass; the early sign-off run passes) but not
+through the tree, routing or sign-off.
+
+Revision A1 on F4
+-----------------
+
+``make a1-eco`` on F4's final database stopped at its first step:
+``no VIA12 inside spare_group13_ao22_5/A2 that is clear of other nets and
+can be reached``. With the avoid list (a spare with such a pin is passed
+over and the changes run again with the next one) it took
+``spare_group13_ao22_2`` and routed; the rule check found 13, 3 and 2
+markers on A1's nets after the three attempts (10:12 to about 11:50).
+A1's final steps and sign-off on F4 have not been run.

@@ -25,7 +25,7 @@ R3s                sign-off (6)         +27.3       0           +1.6         0  
 R3s2               sign-off (8)         +27.3       0           +5.2         0         0      n/r
 full_pass3         sign-off (7)         +27.3       0           see (7)      0         0      10,431.2 (std cells)
 F3b                sign-off (9)         +27.2       0           +1.7         0         0      10,437.7 (std cells)
-F4                 sign-off (10)        +45.0       0           +3.8         0         1      10,586.4 (std cells)
+F4                 sign-off (10)        +45.0       0           +3.8         0         0      10,586.4 (std cells)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -53,8 +53,9 @@ check. (10) F3b's placement with core_clk's tree raised
 with the rule check of 2e1ce2e on routing and DRC, one M2 corner spacing
 that both find (DRC column); at 25f9ff3 on routing (three M3 corner
 spacings, which its DRC deck did not find) and record; sign-off's slack.
-At 514fa1f sign-off's routing and DRC groups pass (run alone); the whole
-sign-off of that database has not been run.
+At 514fa1f, with the lane tables as case statements (5289164),
+``SIGNOFF PASS vc1_vlc: 28 passed`` (``signoff_f4.txt``); DRC column
+sign-off's.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),

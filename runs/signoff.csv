@@ -1,18 +1,18 @@
 name,figure,value
 vc1_vlc,bench_mb_cycles,197
-vc1_vlc,cell_area_um2,10437.7
+vc1_vlc,cell_area_um2,10586.4
 vc1_vlc,core_area_um2,26379.5
 vc1_vlc,die_area_um2,27810.2
 vc1_vlc,excepted_endpoints,180
 vc1_vlc,exceptions,11
-vc1_vlc,hold_slack_ns,0.001657
+vc1_vlc,hold_slack_ns,0.003776
 vc1_vlc,max_delays_ns,0.888889
 vc1_vlc,period_ns,0.888889
-vc1_vlc,power_mw,74.2505
-vc1_vlc,setup_slack_ns,0.02718
+vc1_vlc,power_mw,74.964
+vc1_vlc,setup_slack_ns,0.045045
 vc1_vlc,synth_cells,66270
 vc1_vlc,timed_endpoints,78366
-vc1_vlc,wire_length_um,481959
+vc1_vlc,wire_length_um,502641
 vc1_vlc_a1,bench_mb_cycles,196
 vc1_vlc_a1,cell_area_um2,10437.7
 vc1_vlc_a1,core_area_um2,26379.5

@@ -10,19 +10,21 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: A0 signed off; A1 not signed off.** Sign-off gave `SIGNOFF PASS
-vc1_vlc: 29 passed` on the third full pass's build taken on from the
-post-route stage (run F3b, `runs/full_pass3b.rst`, commit 2720cb0;
-`runs/signoff.csv` is that run's record). That build is one clean
-checkout, but it was made by several invocations of make, not by one
-`make signoff`, and the project's own clock check fails on review case S3
-(core_clk's port registers at 299.7 to 332.8 ps, outside 335 to 350 ps),
-so `make signoff` ends with an error even where sign-off passes. Revision
-A1 on that A0 ends `SIGNOFF OPEN vc1_vlc_a1 (not signed off): 29 passed;
-open: frozen` (run with `--record` at commit ee3d236,
-`runs/signoff_f3b_a1.txt`): routing, DRC, lvs, timing, equivalence, bench
-and mutants pass, and its frozen group stays open under a `tool:` row,
-with the project's GDS XOR below V1 passing in its place. Release 1.0 is
+**Status: A0 signed off; A1 not signed off.** Run F4 (review case S3's
+raised core_clk tree, `CORE_CLOCK_RAISE=1`, now the default) gave `SIGNOFF
+PASS vc1_vlc: 28 passed` with every own check passing, the project's clock
+check included (core_clk's port registers 339.6 to 347.8 ps at SS,
+`runs/full_pass4.rst`, `runs/signoff_f4.txt`; `runs/signoff.csv` holds its
+A0 figures). Its layout was synthesized from the RTL before the lane
+tables became case statements (5289164) and proves equal to the new RTL;
+it was built by several make runs, not by one `make signoff`, and a clean
+checkout now builds a new netlist that has been placed but not routed.
+Line and branch coverage fell to 91.7% and 90.2% with the tables as case
+statements (limit 90%). Revision A1 was signed off only on run F3b's A0
+(`SIGNOFF OPEN vc1_vlc_a1: 29 passed; open: frozen`, a `tool:` row, with
+the project's GDS XOR below V1 passing in its place,
+`runs/signoff_f3b_a1.txt`); on F4 its routing ran (after a spare with no
+pad place was passed over) but its sign-off was not run. Release 1.0 is
 therefore not signed off (see *Open items*).
 
 ## RTL freeze
@@ -36,7 +38,7 @@ failing test.
 
 One change since: the four lane table modules (`rtl/vlc_lane_*_rom.v`) are
 written by `scripts/gen_lane_roms.py` as case statements instead of a
-constant vector indexed by `17 * address` (commit after 514fa1f, recorded
+constant vector indexed by `17 * address` (commit 5289164, recorded
 in `runs/full_pass4.rst`, "Sign-off's RTL comparison and the lane
 tables"). The tables and the function are unchanged: each new module was
 proved equal to the old one by SAT, and the final netlist of run F4 proves
@@ -64,7 +66,7 @@ IR drop, for the same reason.
 | starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
-| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | fab_clk met: 337.2 to 346.9 ps; core_clk not met: 299.7 to 332.8 ps, held within sign-off's port skew limit of the core_clk mean (42.5 of 44.4 ps; review case S3 open); with `CORE_CLOCK_RAISE=1`, 339.6 to 347.8 ps (fab_clk 336.6 to 348.6 ps); that build failed sign-off's routing and DRC on one M2 corner spacing at 2e1ce2e, and passes both groups at 514fa1f, whose whole sign-off is still to be run | `full_pass3b` (F3b, 2720cb0); `full_pass4` (F4, 2e1ce2e, 514fa1f) |
+| port register clock arrival | just under 350 ps at SS (335 to 350 ps) | met with `CORE_CLOCK_RAISE=1` (the default): core_clk 339.6 to 347.8 ps, fab_clk 336.6 to 348.6 ps at SS, no sink over 348.6 ps; sign-off's core_clk port skew 33.3 of 44.4 ps; F3b's tree (`CORE_CLOCK_RAISE=0`) gave core_clk 299.7 to 332.8 ps | `full_pass4` (F4, 514fa1f, RTL 5289164) |
 | static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% (estimate, SRAMs at their typical view) | `full_pass3b` (F3b, 2720cb0) |
 | spare cells | 2 to 3% of cell area, 20 um reach | 38 groups, 2.32% of the final cell area, 19.8 um worst | `full_pass3b` (F3b, 2720cb0) |
 | line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass3b` (F3b, 2720cb0, sign-off coverage) |
