@@ -16,9 +16,11 @@ FLOW_THREADS ?= 8
 # take 14 of its 15 cores (at 8 the router's first two passes took 105 min,
 # run R3 in the routing record).
 FLOW_ROUTE_THREADS ?= 14
-# The rule check after the post-route stage: 8 threads keep a strip of
-# check_drc near 6 GB
-FLOW_CHECK_THREADS ?= 8
+# The rule check after the post-route stage runs alone on the machine
+# (A1's synthesis, beside A0's flow, ends within minutes of its start): a
+# strip of check_drc took 5.8 GB at 8 threads, and the stage took 42 min at
+# 8 on run F4, so it takes 14 threads as the router does.
+FLOW_CHECK_THREADS ?= 14
 
 # The platform's DONT_USE_CELLS is replaced whole, so it is repeated here.
 # DFFHQx4 has no scan twin: with it barred, flops map to DFFHQN.
@@ -292,12 +294,15 @@ flow-scan:
 	$(FLOW_PROJECT)/scripts/scan_shift.sh
 
 # Clean checkout to GDS, then sign-off and the project's own checks, for A0
-# and then for revision A1 on A0's final database. A1's synthesis runs
-# beside A0's flow. The two sign-offs run one after the other: each needs
-# about 40 GB at its peak (its own process 17 to 18 GB and its comparison
-# with the RTL, Yosys, 19 to 22 GB, in the third full pass), and side by
-# side the kernel killed both. SIGNOFF_FLAGS takes --record or --release,
-# for both.
+# and for revision A1 on A0's final database. A1's synthesis runs beside
+# A0's flow. Once A0's final database is written, A0's sign-off (with the
+# own checks) runs in the background while A1's changes and routing, and
+# then A1's sign-off, run in front: A1's routing (4 threads, about 14 GB)
+# beside A0's sign-off peaked at 26.9 GB in all on run F4, and with the lane
+# tables as case statements each sign-off's comparison with the RTL reads
+# the design in under 2 GB. Each revision's output is in its own log under
+# build/signoff, and the verdict lines of both are printed at the end.
+# SIGNOFF_FLAGS takes --record or --release, for both.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # RELEASE=1: sign-off with its release bars (an open item fails) for both
@@ -314,10 +319,18 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory a1-synth >$(SIGNOFF_LOGS)/a1_synth.log 2>&1 & a1_synth=$$!; \
-	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory flow-final || status=1; \
 	wait $$a1_synth || { status=1; echo "signoff: A1's synthesis failed, see $(SIGNOFF_LOGS)/a1_synth.log"; }; \
-	$(MAKE) --no-print-directory signoff-a1 || status=1; \
-	$(if $(filter 1,$(RELEASE)),$(MAKE) --no-print-directory views || status=1;) \
+	if [ $$status -ne 0 ]; then echo "signoff: A0's flow or A1's synthesis failed, no sign-off run"; exit 1; fi; \
+	$(MAKE) --no-print-directory signoff-a0 >$(SIGNOFF_LOGS)/signoff_a0.log 2>&1 & a0=$$!; \
+	$(MAKE) --no-print-directory signoff-a1 >$(SIGNOFF_LOGS)/signoff_a1.log 2>&1 || status=1; \
+	wait $$a0 || status=1; \
+	for rev in a0 a1; do \
+	    echo "signoff: $$rev, see $(SIGNOFF_LOGS)/signoff_$$rev.log"; \
+	    grep -E '^SIGNOFF |check_clocks: (PASSED|FAILED)|SCAN (PASS|FAIL)|XCHECK (PASS|FAIL)|check_floorplan|^signoff: |gds_xor|spare_map' \
+	        $(SIGNOFF_LOGS)/signoff_$$rev.log; \
+	done; \
+	$(if $(filter 1,$(RELEASE)),[ $$status -ne 0 ] || $(MAKE) --no-print-directory views || status=1;) \
 	exit $$status
 
 # A0: the own checks are clock insertion and port skew, scan shift, the
