@@ -301,10 +301,16 @@ namespace eval vc1_clock {
     # shortfall to the middle of the window; in later rounds the cell
     # nearest a group's registers is swapped for the one whose step moves the
     # group's mean nearest the middle. A group short by less than the
-    # smallest step that still lands it under high gets none.
+    # smallest step that still lands it under high gets none. A cell goes
+    # back to none of the cells it has had: on the netlist of 5289164 one
+    # group went back and forth between two cells from round 4 to round 11.
+    # When the rounds run out, the last changes are legalized and the
+    # parasitics estimated again, for the repair that follows (that run's
+    # repair stopped with EST-0104 after a last swap left unlegalized).
     proc balance_ports_fine {names low high} {
         variable fine_steps
         variable fine_groups
+        set had [dict create]
         set mid [expr {($low + $high) / 2.0}]
         set smallest [tcl::mathfunc::min {*}[dict values $fine_steps]]
         set largest [tcl::mathfunc::max {*}[dict values $fine_steps]]
@@ -342,8 +348,12 @@ namespace eval vc1_clock {
                 set cell [[$inst getMaster] getName]
                 if {![dict exists $fine_steps $cell]} continue
                 set next [nearest_cell [expr {[dict get $fine_steps $cell] - $dev}]]
-                if {$next ne $cell} {
+                if {![dict exists $had $buffer]} {
+                    dict set had $buffer [list $cell]
+                }
+                if {$next ne $cell && $next ni [dict get $had $buffer]} {
                     replace_cell [get_cells $buffer] [lindex [get_lib_cells */$next] 0]
+                    dict lappend had $buffer $next
                     incr swapped
                 }
             }
@@ -401,6 +411,9 @@ namespace eval vc1_clock {
                 return
             }
         }
+        detailed_placement
+        estimate_parasitics -placement
+        puts "clock_balance: fine rounds ran out, last changes legalized"
     }
 
     # After the last repair: each fine cell's group moved toward the middle
