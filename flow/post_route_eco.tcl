@@ -368,6 +368,23 @@ if {[info exists ::env(CORE_CLOCK_RAISE)] && $::env(CORE_CLOCK_RAISE)} {
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         return [expr {1000.0 * $outside + abs($mean - $aim)}]
     }
+    # the cell of trim_cells for buffer that leaves pins nearest the window,
+    # then nearest the aim; current stays unless another is better by 0.1
+    proc eco_best_cell {buffer current pins cells low high aim} {
+        set best $current
+        set best_score [eco_window_score [eco_arrivals $pins] $low $high $aim]
+        foreach cell $cells {
+            replace_cell $buffer $cell
+            set score [eco_window_score [eco_arrivals $pins] $low $high $aim]
+            if {$score < $best_score - 0.1} {
+                set best $cell
+                set best_score $score
+            }
+        }
+        replace_cell $buffer $best
+        return $best
+    }
+    set chain_trimmed 0
     foreach inst [$block getInsts] {
         if {![string match port_fine_* [$inst getName]]} continue
         set pins {}
@@ -386,18 +403,39 @@ if {[info exists ::env(CORE_CLOCK_RAISE)] && $::env(CORE_CLOCK_RAISE)} {
         set buffer [get_cells [$inst getName]]
         set first [[$inst getMaster] getName]
         set before [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-        set best $first
-        set best_score [eco_window_score $arrivals $port_low $port_high $port_aim]
-        foreach cell $trim_cells {
-            replace_cell $buffer $cell
-            set score [eco_window_score [eco_arrivals $pins] $port_low $port_high $port_aim]
-            if {$score < $best_score - 0.1} {
-                set best $cell
-                set best_score $score
-            }
-        }
-        replace_cell $buffer $best
+        set best [eco_best_cell $buffer $first $pins $trim_cells $port_low $port_high $port_aim]
         set arrivals [eco_arrivals $pins]
+        # A group still outside the window with its last cell at its best:
+        # the cells before it in its chain (port_fine_* cells driving the
+        # last one's input) are swapped the same way, one at a time from the
+        # registers up, each followed by the last cell again. On the netlist
+        # of 5289164 (run F5) 30 of the 39 groups had chains of two cells,
+        # 28 of the last cells were already the fastest choice, BUFx2 SL,
+        # and the groups' means lay 22 ps apart at the tree stage's estimate.
+        set link $inst
+        while {[tcl::mathfunc::min {*}$arrivals] < $port_low || [tcl::mathfunc::max {*}$arrivals] > $port_high} {
+            set previous ""
+            foreach iterm [$link getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set source [vc1_clock::driver [$iterm getNet]]
+                if {$source ne "NULL" && [string match port_fine_* [[$source getInst] getName]]} {
+                    set previous [$source getInst]
+                }
+            }
+            if {$previous eq ""} break
+            set previous_first [[$previous getMaster] getName]
+            set previous_best [eco_best_cell [get_cells [$previous getName]] $previous_first $pins $trim_cells \
+                $port_low $port_high $port_aim]
+            set best [eco_best_cell $buffer $best $pins $trim_cells $port_low $port_high $port_aim]
+            set arrivals [eco_arrivals $pins]
+            puts [format "post_route_eco: %s ahead of %s, %s to %s, its registers now %.1f to %.1f ps" \
+                [$previous getName] [$inst getName] $previous_first $previous_best \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+            if {$previous_best ne $previous_first} {
+                incr chain_trimmed
+            }
+            set link $previous
+        }
         puts [format "post_route_eco: %s %s to %s ahead of %d registers, %.1f to %.1f ps, now %.1f to %.1f ps" \
             [$inst getName] $first $best [llength $pins] {*}$before \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
@@ -405,7 +443,7 @@ if {[info exists ::env(CORE_CLOCK_RAISE)] && $::env(CORE_CLOCK_RAISE)} {
             incr port_trimmed
         }
     }
-    puts "post_route_eco: $port_trimmed tree-stage port delay cells swapped"
+    puts "post_route_eco: $port_trimmed tree-stage port delay cells swapped, and $chain_trimmed before them in their chains"
 }
 
 for {set round 0} {$round < 4} {incr round} {
