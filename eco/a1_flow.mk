@@ -48,8 +48,9 @@ a1-eco: $(A1_RESULTS)/6_final.gds
 # that had no way out of its own across a held neighbour's VIA12; such a
 # pad now keeps A0's escape (eco/a1_route.tcl).
 A1_ROUTE_END_ITERATION ?= 10
-# A spare with a pin that has no place for a new VIA12 clear of other nets
-# is avoided, and the changes are made again with the next spare (at most
+# A spare with a pin that has no place for a new VIA12 clear of other nets,
+# or with a pad that a keep-out from the rule check would cover, is
+# avoided, and the changes are made again with the next spare (at most
 # A1_AVOID_MAX spares in all)
 A1_AVOID = $(A1_RESULTS)/6_0_avoided.txt
 A1_AVOID_MAX = 8

@@ -156,6 +156,7 @@ global_route -start_incremental
 
 set start_connections [a1_connections]
 set touched {}
+set used_spares {}
 set record [open $::env(RESULTS_DIR)/eco_spares.csv w]
 puts $record "change,instance,master"
 foreach script $::env(A1_ECO_SCRIPTS) {
@@ -176,6 +177,7 @@ foreach script $::env(A1_ECO_SCRIPTS) {
         set inst [file dirname $pin]
         if {[string match spare_group* $inst] && $inst ni $used} {
             lappend used $inst
+            lappend used_spares $inst
             puts $record "$change,$inst,[[[$block findInst $inst] getMaster] getName]"
         }
     }
@@ -808,6 +810,13 @@ if {[llength $unguided]} {
 # layer's wire width, and A1's nets keep clear of the held neighbour there.
 # A keep-out that would cover part of a pad on its layer, or lie on M3 or
 # V2 over an M2 pad, is left out, since each pad must stay reachable.
+# When that pad is a pin of a spare that the changes use (an unused
+# spare's inputs stay on their tie net, which is routed again with its
+# pads at A0's VIA12), the spare goes on the avoid list and
+# make runs the attempt again with the next spare (eco/a1_flow.mk): on run
+# F4's A0 the router left an M2 short between the pads of
+# spare_group24_ao22_0/A2 and /B1, whose keep-out was left out beside the
+# pads in the two attempts after it, so that it went to sign-off.
 set keepouts {}
 if {[info exists ::env(A1_KEEPOUTS)] && [file exists $::env(A1_KEEPOUTS)]} {
     set unit [$block getDbUnitsPerMicron]
@@ -815,11 +824,13 @@ if {[info exists ::env(A1_KEEPOUTS)] && [file exists $::env(A1_KEEPOUTS)]} {
     foreach pad $pads {
         foreach bpin [[lindex $pad 0] getBPins] {
             foreach box [$bpin getBoxes] {
-                lappend pad_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend pad_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [lindex $pad 1]]
             }
         }
     }
     set left_out 0
+    set spares_beside {}
     set stream [open $::env(A1_KEEPOUTS)]
     while {[gets $stream line] >= 0} {
         if {[string trim $line] eq ""} continue
@@ -837,10 +848,14 @@ if {[info exists ::env(A1_KEEPOUTS)] && [file exists $::env(A1_KEEPOUTS)]} {
         lassign $box bx0 by0 bx1 by1
         set touches 0
         foreach shape $pad_shapes {
-            lassign $shape pad_layer px0 py0 px1 py1
+            lassign $shape pad_layer px0 py0 px1 py1 pad_pin
             if {$pad_layer ne $layer && !($pad_layer eq "M2" && $layer in {V2 M3})} continue
             if {$px0 < $bx1 && $px1 > $bx0 && $py0 < $by1 && $py1 > $by0} {
                 set touches 1
+                set pad_inst [file dirname $pad_pin]
+                if {$pad_inst in $used_spares && $pad_inst ni $spares_beside} {
+                    lappend spares_beside $pad_inst
+                }
             }
         }
         if {$touches} {
@@ -852,6 +867,12 @@ if {[info exists ::env(A1_KEEPOUTS)] && [file exists $::env(A1_KEEPOUTS)]} {
     }
     close $stream
     puts "a1: [llength $keepouts] keep-outs from the rule check, $left_out left out beside a pad"
+    if {[llength $spares_beside] && [info exists ::env(A1_AVOID)]} {
+        set stream [open $::env(A1_AVOID) a]
+        puts $stream [join $spares_beside \n]
+        close $stream
+        error "a1: a keep-out from the rule check lies beside the pads of [join $spares_beside {, }]; avoided from now on"
+    }
 }
 
 # A held net that DRT-1231 makes the router release is routed without pads,

@@ -20,7 +20,8 @@ tables became case statements (5289164) and proves equal to the new RTL;
 it was built by several make runs, not by one `make signoff`, and a clean
 checkout now builds a new netlist that has been placed but not routed.
 Line and branch coverage fell to 91.7% and 90.2% with the tables as case
-statements (limit 90%). Revision A1 was signed off only on run F3b's A0
+statements (limit 90%): 383 of the 422 items not reached are the code
+table's unused addresses (`runs/full_pass4.rst`). Revision A1 was signed off only on run F3b's A0
 (`SIGNOFF OPEN vc1_vlc_a1: 29 passed; open: frozen`, a `tool:` row, with
 the project's GDS XOR below V1 passing in its place,
 `runs/signoff_f3b_a1.txt`); on F4 its routing ran (after a spare with no
