@@ -410,8 +410,12 @@ if {[info exists ::env(CORE_CLOCK_RAISE)] && $::env(CORE_CLOCK_RAISE)} {
         # last one's input) are swapped the same way, one at a time from the
         # registers up, each followed by the last cell again. On the netlist
         # of 5289164 (run F5) 30 of the 39 groups had chains of two cells,
-        # 28 of the last cells were already the fastest choice, BUFx2 SL,
-        # and the groups' means lay 22 ps apart at the tree stage's estimate.
+        # 28 of the last cells were BUFx2 SL, the smallest step of the tree
+        # stage's table, and the groups' means lay 22 ps apart at the tree
+        # stage's estimate. On F5's extracted wires the last cell's swap
+        # alone brought every group into the window (larger buffers are
+        # faster there), so this walk has acted only in a trial on run F4
+        # with the window narrowed to 340 to 341 ps.
         set link $inst
         while {[tcl::mathfunc::min {*}$arrivals] < $port_low || [tcl::mathfunc::max {*}$arrivals] > $port_high} {
             set previous ""
