@@ -90,7 +90,7 @@ On the extracted wires before any change::
    post_route_eco: before hold WNS 3.30 ps at fast, 0 endpoints under 0 (u_bitplane/g_ram[6].u_ram/u_ram/addr_in[6])
    post_route_eco: core_clk port registers into the window: sink mean 308.6 ps at SS, port skew reach 353.0 ps
 
-17 of the 39 port delay cells were swapped (15 of them from BUFx2 SL to
+17 of the 39 port delay cells were swapped (16 of them from BUFx2 SL to
 BUFx3 to BUFx10 of SL or L), taking their groups from 346.4 to 355.4 ps
 to 342.2 to 347.9 ps, and one from 334.9 to 342.7 ps; no group needed
 the walk up its chain (``17 tree-stage port delay cells swapped, and 0

@@ -24,9 +24,14 @@ statements (limit 90%): 383 of the 422 items not reached are the code
 table's unused addresses (`runs/full_pass4.rst`). Revision A1 was signed off only on run F3b's A0
 (`SIGNOFF OPEN vc1_vlc_a1: 29 passed; open: frozen`, a `tool:` row, with
 the project's GDS XOR below V1 passing in its place,
-`runs/signoff_f3b_a1.txt`); on F4 its routing ran (after a spare with no
-pad place was passed over) but its sign-off was not run. Release 1.0 is
-therefore not signed off (see *Open items*).
+`runs/signoff_f3b_a1.txt`). On F4's A0 its sign-off failed (`SIGNOFF
+FAIL vc1_vlc_a1: 26 passed; failed: routing, lvs, record`) on an M2 short
+that the router left between two pads of one spare gate; with the spare
+now passed over in that case the short is gone, and two spots beside pads
+of A0 cells are still left after the third attempt (`runs/full_pass4.rst`,
+`runs/signoff_f4_a1.txt`). A clean checkout's build of the current
+netlist (run F5, `runs/full_pass5.rst`) has been routed and has not been
+signed off. Release 1.0 is therefore not signed off (see *Open items*).
 
 ## RTL freeze
 
@@ -176,23 +181,18 @@ sign-off.
   TT and FF (core_clk's port registers 339.6 to 347.8 ps, fab_clk's 336.6
   to 348.6 ps, no sink over 348.6 ps at SS), and every sign-off group but
   two passed (core_clk's port skew 33.3 of 44.4 ps; setup +45.0 ps, hold
-  +3.8 ps). Its verdict was `SIGNOFF FAIL vc1_vlc (not signed off): 26
-  passed; failed: routing, drc`, both on one M2 corner spacing at
-  (131.64, 98.49) um between `u_look_here/_025_`'s via and `_145_`, a
-  spot that the rule check found only in its last round. (At 25f9ff3 the
-  same build failed routing on three M3 corner spacings, and record
-  against F3b's figures.) With the rule check of 514fa1f (0 markers after
-  four rounds) sign-off's routing and DRC groups pass on F4's final
-  database (`--only routing,drc`); its whole sign-off has not been run
-  yet. So the default (`CORE_CLOCK_RAISE=0`) still builds F3b's tree.
-  `scripts/check_clocks.tcl` fails on F3b's tree, so `make signoff` exits
-  with an error even where sign-off passes. The integration notes state what it
-  costs at the quantizer interface.
-- No single `make signoff` has run from a clean checkout to both verdicts:
-  run F3b's A0 was made by several invocations on one clean checkout
-  (`runs/full_pass3b.rst`), and its sign-off, run alone, passed. Run side
-  by side with anything heavy, a sign-off run was killed for memory twice
-  (it peaks near 40 GB with its comparison with the RTL).
+  +3.8 ps). After two failed sign-offs of that layout (one M2 corner
+  spacing, then the RTL comparison's memory) it was signed off with the
+  rule check of 514fa1f and the lane tables as case statements
+  (`SIGNOFF PASS vc1_vlc: 28 passed`), and `CORE_CLOCK_RAISE=1` is now the
+  default.
+- No single `make signoff` has run from a clean checkout to both verdicts.
+  Run F5 (`runs/full_pass5.rst`) is the clean checkout's build of the
+  current netlist: its first start stopped in the tree stage (fixed in
+  8800508), and the second start ran from the tree stage through routing
+  (2 h at 14 threads) into the post-route stage; its rule check, final
+  steps and both sign-offs have not run yet. Run F4's A0 and F3b's A0 were
+  each made by several make runs.
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   18 of 18 runs pass, the twelve of A1's sign-off bench, where pairs of
   A0 runs are joined so that every A0 run is among them, and the six
