@@ -40,6 +40,14 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' \
     $(if $(FLOW_RTL),RTL_FILES='$(FLOW_RTL)')
 
+# CORE_CLOCK_RAISE's default is set in flow/config.mk, which only the flow's
+# own make reads; the flavour step below reads it here, so the default is
+# taken from that file (a value on the command line or in the environment
+# still wins). Run F5 was built without this line: its flavour step saw no
+# value and copied the database unchanged, and core_clk's latest port
+# register stayed at 353.0 ps at SS.
+CORE_CLOCK_RAISE ?= $(shell sed -n 's/^export CORE_CLOCK_RAISE ?= *//p' $(FLOW_PROJECT)/flow/config.mk)
+
 # die and core from the synthesized area, for every stage from the floorplan on
 FLOW_WITH_SIZE = set -a && . $(FLOW_SIZE) && set +a &&
 
