@@ -1,5 +1,5 @@
 Run F5: make signoff from a clean checkout, lane tables as case statements
-=========================================================================
+==========================================================================
 
 Run F5 is the first build of the netlist that the lane tables as case
 statements (5289164) give, and the first ``make signoff`` from a clean
@@ -21,18 +21,23 @@ Stage times
 From the flow's step logs (``scripts/stage_times.py``), first start for
 synthesis to placement, second start from the tree stage:
 
-==============================  ==========  =======  ==========  ==========================================
-Step                            Commit      Threads  Wall time   Result
-==============================  ==========  =======  ==========  ==========================================
-synthesis                       c5425a8     8        3 min 2 s
-floorplan                       c5425a8     8        1 min 31 s
-placement                       c5425a8     8        12 min 34 s
-tree stage, first start         c5425a8     8        17 min 6 s  stopped: EST-0104 in the repair, below
-tree stage (4_1_cts)            8800508     8        20 min 39 s below
-test mode hold (4_2)            8800508     8        about 4 min capture 99 hold buffers, shift none
-global route (5_1_grt)          8800508     8        5 min 29 s  no overflow; setup +0.7 ps SS, hold +10.0 ps FF
-detailed route (5_2_route)      8800508     14       see below
-==============================  ==========  =======  ==========  ==========================================
+============================  =======  =======  ============  ===============================================
+Step                          Commit   Threads  Wall time     Result
+============================  =======  =======  ============  ===============================================
+synthesis                     c5425a8  8        3 min 2 s
+floorplan                     c5425a8  8        1 min 31 s
+placement                     c5425a8  8        12 min 34 s
+tree stage, first start       c5425a8  8        17 min 6 s    stopped: EST-0104 in the repair, below
+tree stage (4_1_cts)          8800508  8        20 min 39 s   below
+test mode hold (4_2)          8800508  8        about 4 min   capture 99 hold buffers, shift none
+global route (5_1_grt)        8800508  8        5 min 29 s    no overflow; setup +0.7 ps SS, hold +10.0 ps FF
+detailed route (5_2_route)    8800508  14       1 h 59 min    23,394 to 0 in seven passes, 28.5 GB
+post-route stage (5_4_eco)    8323121  14       about 36 min  below
+rule check (5_5_route_check)  8323121  14       about 43 min  24, 4, 4, 2 and 0 markers, below
+flavour step (5_6_vt_trim)    8323121  -        none          skipped by a make error, below
+final steps (6_1, 6_report)   8323121  8        about 8 min   6_final.odb, GDS
+sign-off and own checks       8323121  4        stopped       core_clk port register over 350 ps
+============================  =======  =======  ============  ===============================================
 
 The tree stage
 --------------
@@ -96,3 +101,66 @@ to 342.2 to 347.9 ps, and one from 334.9 to 342.7 ps; no group needed
 the walk up its chain (``17 tree-stage port delay cells swapped, and 0
 before them in their chains``). fab_clk's port registers under 335 ps
 got 7 delay cells, as on F4.
+
+Hold repair and the test modes: one routed round, no endpoint under 1 ps
+at FF in any mode. After the stage::
+
+   post_route_eco: after core_clk port registers 274, mean 344.5 ps, 336.4 to 353.1 ps at SS
+   post_route_eco: after fab_clk port registers 83, mean 344.3 ps, 338.6 to 348.9 ps at SS
+   post_route_eco: after setup WNS 16.76 ps at slow, 0 endpoints under 0 (u_scan/search_mask[40]$_DFFE_PP_/D)
+   post_route_eco: after hold WNS 6.77 ps at fast, 0 endpoints under 0 (u_bitplane/u_count/g_plane[2].u_plane/u_rows/stages[112][4]$_DFF_P_/SI)
+
+``u_input/u_skid/spare_data[77]`` is a port register in no group of a
+port delay cell, at 355.4 ps before the stage and 353.1 ps after it; the
+flavour step after the rule check is the one meant for such a register.
+Setup slack is +16.8 ps against F4's +45.0 ps at this point.
+
+The rule check after it
+-----------------------
+
+At 14 threads (F4: 8): 24, 4, 4, 2 and 0 markers on the routed nets in
+five rounds, about 43 minutes (F4: 23, 7, 3, 3 and 0 in 42 minutes).
+
+The flavour step, skipped
+-------------------------
+
+``make flow-vt`` copied the rule check's database unchanged, with no
+log: ``CORE_CLOCK_RAISE``'s default of 1 is set in ``flow/config.mk``,
+which only the flow's own make reads, and the flavour step reads the
+variable in ``flow/flow.mk``, where it was empty. Run F4 had it on the
+command line, so the default's change to 1 (8436c8d) was never tried
+without it. The final steps then wrote ``6_final.odb`` and the GDS, and
+``make signoff`` went on to the two sign-offs. The project's clock check
+beside A0's sign-off read::
+
+   check_clocks: SS core_clk insertion 289.4 to 353.0 ps over 12405 sinks (latest u_input/u_skid/spare_data\[77\]$_DFF_P_)
+   check_clocks: SS core_clk ports 336.4 to 353.0 ps (earliest u_input/u_skid/out_valid$_SDFFE_PP0P_, latest u_input/u_skid/spare_data\[77\]$_DFF_P_)
+   check_clocks: SS fab_clk ports 338.6 to 348.8 ps (earliest u_output/f_tvalid$_SDFFE_PP0P_, latest u_output/f_tdata\[49\]$_DFFE_PP_)
+
+core_clk's latest sink is over the 350 ps limit, so that check would
+fail. The run was stopped there (sign-off, the own checks and A1's
+changes were running; none had finished). Fix (939361a): ``flow/flow.mk``
+takes the default from ``flow/config.mk``, and a value on the command line
+or in the environment still wins (shown with a test makefile: 1 with
+none, 0 with either).
+
+``make flow-final`` at 939361a was then started on the same build. It
+began with the post-route stage again, since a comment in
+``flow/post_route_eco.tcl`` had changed (6888fb3) and the stage reruns
+on its inputs' content, and it was stopped there at the session's end;
+that removed the stage's earlier result. The post-route stage, the rule
+check, the flavour step, the final steps and both sign-offs are still to
+run from the routed database (``5_3_fillcell.odb``) of this build.
+
+What this shows and what it does not
+------------------------------------
+
+- A clean checkout builds the lane-table netlist through placement, the
+  tree, global and detailed routing, the post-route stage and the rule
+  check without a hand step, once the tree stage's fix is in.
+- It is not one ``make signoff``: three starts, three commits of the flow
+  scripts, and the flavour step and both sign-offs not yet run.
+- Stage times measured here, from synthesis through the rule check: about
+  4 h 6 min with the first start's placement; the sum with the final
+  steps, sign-off and A1 is still over six hours (``signoff/pending``,
+  ``run_time``).

@@ -26,6 +26,7 @@ R3s2               sign-off (8)         +27.3       0           +5.2         0  
 full_pass3         sign-off (7)         +27.3       0           see (7)      0         0      10,431.2 (std cells)
 F3b                sign-off (9)         +27.2       0           +1.7         0         0      10,437.7 (std cells)
 F4                 sign-off (10)        +45.0       0           +3.8         0         0      10,586.4 (std cells)
+F5                 rule check (11)      +16.8       0           +6.8         0         0      n/r
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -56,6 +57,12 @@ spacings, which its DRC deck did not find) and record; sign-off's slack.
 At 514fa1f, with the lane tables as case statements (5289164),
 ``SIGNOFF PASS vc1_vlc: 28 passed`` (``signoff_f4.txt``); DRC column
 sign-off's.
+(11) A clean checkout with the lane tables as case statements
+(``full_pass5.rst``), from synthesis through the post-route stage's rule
+check; slack from the post-route stage on extracted wires (setup at SS,
+hold at FF), overflow the global route's, DRC the rule check's last
+round on the routed nets. Its flavour step was skipped and it was not
+signed off.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),

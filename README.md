@@ -190,9 +190,11 @@ sign-off.
   Run F5 (`runs/full_pass5.rst`) is the clean checkout's build of the
   current netlist: its first start stopped in the tree stage (fixed in
   8800508), and the second start ran from the tree stage through routing
-  (2 h at 14 threads) into the post-route stage; its rule check, final
-  steps and both sign-offs have not run yet. Run F4's A0 and F3b's A0 were
-  each made by several make runs.
+  (2 h at 14 threads), the post-route stage and the rule check (0 markers);
+  its flavour step was skipped by a make error (core_clk's latest port
+  register 353.0 ps at SS, fixed in 939361a), and it was stopped before
+  either sign-off finished. Run F4's A0 and F3b's A0 were each made by
+  several make runs.
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   18 of 18 runs pass, the twelve of A1's sign-off bench, where pairs of
   A0 runs are joined so that every A0 run is among them, and the six
