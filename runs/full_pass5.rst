@@ -152,6 +152,20 @@ that removed the stage's earlier result. The post-route stage, the rule
 check, the flavour step, the final steps and both sign-offs are still to
 run from the routed database (``5_3_fillcell.odb``) of this build.
 
+The flavour step at 939361a was then run alone on a copy of F5's rule
+check database (``flow/vt_trim.tcl`` through the flow's ``run`` target,
+8 threads, its own work folder, about 7 minutes)::
+
+   vt_trim: before, 13 port registers outside 335.0 to 349.5 ps by 23.5 ps in all, latest sink 353.0 ps at SS
+   vt_trim: round 0, tree_delay_clk_1_477770 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, 9 port registers outside by 9.9 ps in all, latest sink 350.8 ps
+   vt_trim: round 1, port_fine_0_28_011720 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, 0 port registers outside by 0.0 ps in all, latest sink 349.4 ps
+   vt_trim: after, 2 swaps, 0 port registers outside 335.0 to 349.5 ps, latest sink 349.4 ps at SS
+   vt_trim: after setup WNS 16.76 ps at slow (u_scan/search_mask[40]$_DFFE_PP_/D)
+   vt_trim: after hold WNS 6.77 ps at fast (u_packer/u_fifo/tag_entries[99].entry[4]$_DFF_P_/SI)
+
+That database was not taken further (no final steps, no clock check or
+sign-off on it); the step's own figures are all that it gives.
+
 What this shows and what it does not
 ------------------------------------
 
