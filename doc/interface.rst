@@ -62,7 +62,8 @@ Kind    Name         Packet
 5       PICTURE_END  one beat: the picture's last macroblock has been sent
 ======  ===========  ===================================================
 
-Kinds 6 to 15 are reserved. A beat of a reserved kind is taken and dropped.
+Kinds 6 to 15 are reserved. A beat of a reserved kind is taken and dropped
+wherever it comes, also inside a packet.
 
 A picture is sent as, in order:
 
@@ -105,7 +106,8 @@ HEADER beat
 =========  =========  =============================================================
 Bits       Field      Meaning
 =========  =========  =============================================================
-63:0       bits       codeword, right-aligned: bit ``length - 1`` is sent first
+63:0       bits       codeword, right-aligned: bit ``length - 1`` is sent first,
+                      and bits above ``length - 1`` are ignored
 70:64      length     0 to 64; larger values are taken as 64
 127:71     reserved   ignored
 =========  =========  =============================================================
@@ -116,7 +118,8 @@ PLANE_MARK beat
 Bits 1:0 give a plane number ``p``. The code of plane ``p`` is sent at this place of
 the header stream if ``plane_enable[p]`` is set, and nothing is sent otherwise. A
 plane that is enabled but has no mark is coded and reported in the status word,
-and its code is not sent. A plane marked twice is sent twice.
+and its code is not sent. A plane marked twice is sent twice. Bits 127:2 are
+ignored.
 
 MB beat
 ~~~~~~~
@@ -125,7 +128,7 @@ MB beat
 Bits       Field        Meaning
 =========  ===========  ==============================================================
 63:0       bits         macroblock header codeword, right-aligned as in HEADER
-70:64      length       0 to 64
+70:64      length       0 to 64; larger values are taken as 64
 71         intra        the macroblock is intra (ignored in I and BI pictures, where every
                         macroblock is intra)
 83:72      ttype        transform type of block ``b`` at bits ``73+2b:72+2b``:
@@ -379,7 +382,8 @@ Status word
 Bits       Field            Meaning
 =========  ===============  ===================================================
 27:0       data_bits        bits in the picture's data segment
-43:28      header_bits      bits in the picture's header segment
+43:28      header_bits      bits in the picture's header segment, modulo
+                            65,536
 55:44      plane_mode       chosen mode of plane ``p`` at bits ``46+3p:44+3p``, 0 if
                             the plane is not enabled
 59:56      raw_shorter      bit ``p`` set when raw mode would have been shorter for
@@ -409,7 +413,8 @@ The block codes two coefficients per cycle (``LANES`` = 2). A macroblock with al
 most 224 core_clk cycles for it when the output keeps up. This is the figure
 ``mb_cycles``. It is measured at the input port over a run of such macroblocks
 that continues beyond the measurement: the core_clk cycles from the taking of
-the MB beat of macroblock ``k`` to that of macroblock ``k + n``, divided by ``n``.
+the MB beat of macroblock ``k`` to that of macroblock ``k + n``, divided by n,
+over n of at least 24 consecutive such macroblocks of one picture.
 
 The output keeps up within two rates. While the FIFO memory is empty, words go
 straight to the fabric clock at up to 64 bits per fab_clk cycle, about 45.5 bits
@@ -427,8 +432,8 @@ rate whenever the fabric keeps up. The coder also pauses briefly while three
 words wait for the memory port. For the bench this means: after an
 ``f_tready`` gap that has filled the memory, with the fabric then taking every
 word, 24 worst-case macroblocks of at most 18.7 bits a coefficient take at most
-208 cycles each on average, counted from the end of the gap. This holds for
-both revisions.
+208 cycles each on average, counted from the end of the gap to the taking of
+the 24th MB beat after it. This holds for both revisions.
 
 Requests that meet
 ------------------
@@ -452,7 +457,9 @@ Resets
 
 Each reset input passes through a two-flop synchronizer in its own domain, so the
 block reacts to both edges on a clock edge, two to three cycles of that domain's
-clock later. Both clocks must run while either reset is asserted. Each reset must
+clock later. Both clocks must run while either reset is asserted. Either clock
+may run slower than rated, at any ratio to the other, and may stop, high or low,
+while neither reset is asserted. Each reset must
 stay low for at least 8 fab_clk cycles (10 ns); at power-up both must be asserted
 together. In test modes the synchronizers are bypassed and the reset ports act
 directly.
@@ -462,11 +469,14 @@ core_rst_n alone
 
 ``q_tready`` falls on the core_clk edge where the synchronized reset asserts, so no
 beat is taken from then on, and it rises on the first edge after the reset ends
-in which the input unit can take a CONFIG beat. Every picture in the core domain is
+in which the input unit can take a CONFIG beat, within 4 core_clk cycles of
+core_rst_n rising. Every picture in the core domain is
 lost: its banks, header buffer, flags, plane codes, partial codes and the FIFO
 memory. Picture tags restart at 0. The crossing buffer into fab_clk is emptied
-through a handshake with the fab side: words already passed to the fab side's
-output register are delivered, words still in the crossing buffer are dropped. A
+through a handshake with the fab side. The fab side takes words into its output
+register until it sees the reset, within 4 core_clk and 3 fab_clk cycles of
+core_rst_n falling. Those words are delivered, and words still in the crossing
+buffer are dropped. A
 word presented on ``f_`` is held until the fabric takes it. The segment that was
 being sent therefore ends without ``f_tlast``, and the fabric must discard it. The
 first picture after the reset starts a new header and data segment.
@@ -476,9 +486,11 @@ fab_rst_n alone
 
 ``f_tvalid`` falls on the fab_clk edge where the synchronized reset asserts, and
 the word that was presented and up to 8 words in the crossing buffer are lost.
-The core side sees the crossing buffer as full until both sides have finished
-the reset handshake, so the FIFO memory keeps every later word, the coder stalls
-if it fills, and nothing else is lost. After the reset ``f_tvalid`` rises with the
+Words written into the crossing buffer until the core side sees the reset,
+within 4 fab_clk and 3 core_clk cycles of fab_rst_n falling, count among those
+8. From then on the core side sees the crossing buffer as full until both sides
+have finished the reset handshake, so the FIFO memory keeps every later word,
+the coder stalls if it fills, and nothing else is lost. After the reset ``f_tvalid`` rises with the
 next word from the FIFO memory, within the segment that was being sent.
 
 Both resets

@@ -229,10 +229,16 @@ the clock nets routed on M4 and above. Before the tree is built:
 After the tree, each SRAM clock pin gets a BUFx12 of its own beside the pin,
 fed from the net two levels above the nearest leaf: the pin's 25 fF loads no
 flop leaf, and the SRAM is clocked with the flops around it or a little
-earlier, which its 50 ps input hold needs. The port registers of both
-interfaces are then delayed to 332 to 348 ps, since the quantizer and the
-fabric are built for that insertion delay with no skew allowance, and the rest
-of fab_clk is delayed to within 30 ps of them. core_clk is not padded.
+earlier, which its 50 ps input hold needs. The quantizer and the fabric are
+built for a 350 ps insertion delay with no skew allowance, so the port
+registers of both interfaces are placed in a window of 335 to 350 ps at SS.
+For core_clk the tree stage first raises the early sinks with delay cells
+sized by their loads, because sign-off's port skew limit counts from the mean
+of all sinks and would otherwise hold the port registers near that mean. The
+post-route stage then delays or swaps the cells ahead of the port registers
+of both clocks on extracted wires, and the rest of fab_clk is delayed to
+within 30 ps of them. In run F4 the port registers lie at 339.6 to 347.8 ps
+(core_clk) and 336.6 to 348.6 ps (fab_clk) at SS.
 ``scripts/check_clocks.tcl`` measures both trees at every corner on the final
 database.
 
@@ -275,8 +281,12 @@ room (memory and write queue)          136          136
 A0 needs the write queue's 8 entries on top of the memory, while A1 fits in the
 128 words of the memory alone with 7 to spare. The A1 bench checks the limit at
 the ports (run ``a1_stall``): with one data word a macroblock and ``f_tready``
-held low, the input takes 115 macroblocks before ``q_tready`` stays low, and
-the same case takes 123 with A0's limit.
+held low, the input takes 117 complete MB packets before ``q_tready`` stays
+low, and the MB beat of one more, and the same case takes 125 with A0's limit.
+Each count is the limit (104 or 112 words in use) plus 9 words in the crossing
+buffer and the fab side's output register, 1 full word that the merge holds
+until a later bit shows whether it is the last, 1 macroblock in the scan unit
+and 2 in the coefficient banks.
 
 The stall also rises while three words wait in the write queue, and the queue
 gives up a word every cycle while two or more wait, so it never holds more than

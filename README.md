@@ -156,36 +156,16 @@ sign-off.
   keep-outs with the narrowest net alone (2e1ce2e) left one that sign-off's
   routing and DRC groups fail, and the present rule (514fa1f) went 23, 7,
   3, 3 and 0 in 42 minutes (see below).
-- Review case S3 is open for core_clk: its port registers sit at 299.7 to
-  332.8 ps at SS, and sign-off's port skew limit (5% of the period from
-  the mean of all sinks) keeps them there unless the core_clk tree is
-  rebuilt with its mean at 291 ps or more and no sink over 350 ps.
-  A study at the tree stage on F3b's placement (`runs/s3_core_tree.rst`,
-  not routed) raised core_clk's early sinks with delay cells sized by
-  their loads: the estimated mean rose by 15.4 and 23.7 ps (floors of
-  308 and 318 ps) with the latest sink up by at most 2.8 ps, for about
-  1,100 more hold buffers. Delay cells chosen by their measured step
-  (16 to 33 ps; none is smaller) brought core_clk's port registers within
-  12 ps at the point of balance, but the tree stage's later repair and
-  legalization widened them to 24 ps; balanced after the repair with
-  each round legalized, 210 of the 274 ended in the range that lands in
-  the 15 ps window by F3b's shift to extracted wires, 60 up to 5 ps over
-  it and 4 about 10 ps under.
-  That plan is in the flow behind `CORE_CLOCK_RAISE=1` (`flow/config.mk`;
-  design review row T3), with the post-route stage swapping those delay
-  cells on extracted wires and a last step after the rule check
-  (`make flow-vt`, `flow/vt_trim.tcl`) swapping threshold flavours only.
-  Run F4 (`runs/full_pass4.rst`, commits 0945a02 to 2e1ce2e) built it
-  from F3b's placement to GDS and sign-off. With the rule check of
-  2e1ce2e, on its final database `scripts/check_clocks.tcl` passed at SS,
-  TT and FF (core_clk's port registers 339.6 to 347.8 ps, fab_clk's 336.6
-  to 348.6 ps, no sink over 348.6 ps at SS), and every sign-off group but
-  two passed (core_clk's port skew 33.3 of 44.4 ps; setup +45.0 ps, hold
-  +3.8 ps). After two failed sign-offs of that layout (one M2 corner
-  spacing, then the RTL comparison's memory) it was signed off with the
-  rule check of 514fa1f and the lane tables as case statements
-  (`SIGNOFF PASS vc1_vlc: 28 passed`), and `CORE_CLOCK_RAISE=1` is now the
-  default.
+- Review case S3 is met for core_clk by the default tree
+  (`CORE_CLOCK_RAISE=1`, `flow/config.mk`; design review row T3): the tree
+  stage raises core_clk's early sinks with delay cells sized by their loads,
+  the post-route stage swaps the cells ahead of the port registers on
+  extracted wires, and a last step after the rule check (`make flow-vt`,
+  `flow/vt_trim.tcl`) swaps threshold flavours only. On run F4
+  (`runs/full_pass4.rst`) `scripts/check_clocks.tcl` passed at SS, TT and
+  FF with core_clk's port registers at 339.6 to 347.8 ps and fab_clk's at
+  336.6 to 348.6 ps at SS, and sign-off read core_clk's port skew as 33.3 of
+  44.4 ps. The study that led to it is `runs/s3_core_tree.rst`.
 - No single `make signoff` has run from a clean checkout to both verdicts.
   Run F5 (`runs/full_pass5.rst`) is the clean checkout's build of the
   current netlist: its first start stopped in the tree stage (fixed in
