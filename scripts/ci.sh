@@ -35,12 +35,12 @@ placed=build/orfs/results/asap7/vc1_vlc/base/3_place.odb
 rm -f "$results"/*.rc
 
 # The simulation group and the placement run share nothing, so they run
-# side by side: 7 jobs for the bench and mutants, 8 threads for placement
+# side by side: 7 jobs for the bench, coverage and mutants, 8 threads for placement
 # (whose global placement used about 2.3 cores on average in a clean
 # checkout's run). At 6 jobs the mutants took 1,695 s and the placement path
 # 1,795 s, with its three mode checks one after another.
 (
-    run bench signoff run signoff/vc1_vlc.toml --only lock,design,bench,mutants,faults -j 7 --out build/signoff/ci_bench
+    run bench signoff run signoff/vc1_vlc.toml --only lock,design,bench,coverage,mutants,faults -j 7 --out build/signoff/ci_bench
 ) &
 bench_job=$!
 (

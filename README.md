@@ -96,7 +96,7 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, lock, four-state run, bench, mutants and faults through sign-off beside the flow to placement, then the early sign-off run |
+| `make ci` | model tests, lock, four-state run, bench, coverage, mutants and faults through sign-off beside the flow to placement, then the early sign-off run |
 | `make sim` | the bench runs in Verilator, outside sign-off |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
