@@ -275,6 +275,8 @@ class Run:
         self.reserved_chance = 0.0
         self.inner_reserved_chance = 0.0
         self.unchecked = set()
+        self.tail = False
+        self.tail_beats = 0
 
     @property
     def phase(self):
@@ -286,7 +288,11 @@ class Run:
     def record(self, kind, last, data, gap=0, zeros=0, zero_last=0, start=0):
         word = data | kind << 128 | last << 132 | zero_last << 133 | gap << 136 | zeros << 144
         word |= self.phase << 152 | start << 156 | (1 if self.phase in self.unchecked else 0) << 157
+        word |= (1 if self.tail else 0) << 158
         self.records.append(word)
+        if self.tail:
+            self.tail_beats += 1 + zeros
+            return
         self.phases[-1].append((kind, last, data))
         for _ in range(zeros):
             self.phases[-1].append((model.COEF, 0, 0))
@@ -348,6 +354,7 @@ class Run:
 
     def new_phase(self):
         self.phases.append([])
+        self.tail = False
         return self.here()
 
     def event(self, kind, record=0, a=0, b=0):
@@ -958,7 +965,7 @@ def phase_pictures(run, phase, count, styles, ptype0=None):
 def reset_run(name, seed, kind):
     notes = {
         CORE_RESET: "core resets in mid-traffic, in a q_ handshake, on a stalled f_ word, "
-                    "with a CONFIG held back and after an out-of-order stream",
+                    "with a CONFIG held back and after streams out of order",
         FAB_RESET: "fab resets in mid-traffic, on a stalled f_ word and behind a full FIFO",
         BOTH_RESET: "both resets in mid-traffic, in a q_ handshake, on a stalled f_ word and "
                     "with a CONFIG held back",
@@ -1024,6 +1031,18 @@ def reset_run(name, seed, kind):
         run.event(kind, run.here() - 1, AFTER_TAKEN, 300)
         run.new_phase()
         phase_pictures(run, 6, 2, styles)
+        # Each stream out of order follows clean pictures in their phase, as an unchecked
+        # tail whose beats must all be taken; the core reset after it starts the next phase
+        # with a clean picture.
+        for number, broken in enumerate(BROKEN_STREAMS):
+            run.tail = True
+            # reserved beats after long idle gaps let the clean pictures finish first
+            for _ in range(4):
+                run.record(15, 1, rng.getrandbits(128), 255)
+            broken(run, model.make_config(ptype=1, width=2, height=1, plane_enable=15))
+            run.event(kind, run.here() - 1, AFTER_TAKEN, 300)
+            run.new_phase()
+            phase_pictures(run, 7 + number, 1, ["sparse"])
     return run
 
 
@@ -1061,6 +1080,70 @@ def broken_pictures(run):
     # COEF beats with no MB beat
     for n in range(20):
         run.beat(model.COEF, 0, rng.getrandbits(128))
+
+
+# streams out of order whose beats the input must still take
+
+def broken_mb(run):
+    rng = run.rng
+    run.beat(model.MB, 0, model.make_mb(rng.getrandbits(64), 9, flags=rng.randint(0, 15)))
+    for n in range(48):
+        run.beat(model.COEF, 1 if n == 47 else 0, rng.getrandbits(128))
+
+
+def broken_header(run, beats, marks):
+    rng = run.rng
+    for n in range(beats):
+        if marks:
+            kind, data = mark(n % 4)
+        else:
+            kind, data = codeword(rng.getrandbits(64), 11)
+        run.beat(kind, 1 if n == beats - 1 else 0, data)
+
+
+def no_body(run, cfg):
+    # pictures with no macroblock and no PICTURE_END
+    for _ in range(4):
+        run.beat(model.CONFIG, 1, cfg)
+        broken_header(run, 1, False)
+
+
+def no_end(run, cfg):
+    for _ in range(4):
+        run.beat(model.CONFIG, 1, cfg)
+        broken_header(run, 1, False)
+        broken_mb(run)
+
+
+def no_header(run, cfg):
+    for _ in range(4):
+        run.beat(model.CONFIG, 1, cfg)
+        broken_mb(run)
+        run.beat(model.PICTURE_END, 1, 0)
+
+
+def header_outside(run, cfg):
+    # header packets with plane marks before any CONFIG, then a whole picture
+    for _ in range(4):
+        broken_header(run, 5, True)
+    run.beat(model.CONFIG, 1, cfg)
+    broken_header(run, 2, True)
+    broken_mb(run)
+    broken_mb(run)
+    run.beat(model.PICTURE_END, 1, 0)
+
+
+def many_marks(run, cfg):
+    # 18 plane marks in packets of 8, 8 and 2
+    run.beat(model.CONFIG, 1, cfg)
+    for beats in (8, 8, 2):
+        broken_header(run, beats, True)
+    broken_mb(run)
+    broken_mb(run)
+    run.beat(model.PICTURE_END, 1, 0)
+
+
+BROKEN_STREAMS = [no_body, no_end, no_header, header_outside, many_marks]
 
 
 def run_tiny():
@@ -1245,7 +1328,8 @@ def main():
               "NAME_in.hex   input records: 127:0 q_tdata, 131:128 q_tuser, 132 q_tlast,",
               "              133 q_tlast on the last zero beat, 143:136 idle cycles before,",
               "              151:144 zero COEF beats after, 155:152 phase, 156 phase start,",
-              "              157 phase not checked, 159 end of list",
+              "              157 phase not checked, 158 phase tail not checked,",
+              "              159 end of list",
               "NAME_exp.hex  expected f_ words: 63:0 f_tdata, 71:64 f_tkeep, 72 f_tlast,",
               "              74:73 f_tdest, 79:76 phase (15 ends the list)",
               "NAME_pic.hex  per picture: 19:0 picture, 39:20 data words and 59:40 header",
@@ -1269,7 +1353,7 @@ def main():
                 print(model.describe(pictures))
             continue
         seen = coverage(results)
-        beats = sum(len(p) for p in run.phases)
+        beats = sum(len(p) for p in run.phases) + run.tail_beats
         words = sum(len(s[t]) for s, _ in results for t in range(3))
         pictures = sum(len(p) for _, p in results)
         line = "%-11s %3d pictures %7d beats %6d records %6d words: %s" % (

@@ -7,11 +7,13 @@ module vc1_vlc_tb;
   localparam int PIC_MAX = 1024;
   localparam int CTL_MAX = 64;
   localparam int RX_MAX = 65536;
-  localparam int PHASES = 8;
+  localparam int PHASES = 16;
   localparam int FAB_EVENTS = 8;
   localparam int GAPS = 32;
   localparam int ERRORS_SHOWN = 12;
   localparam int PROGRESS_CYCLES = 150000;
+  // longest wait of a presented beat out of order
+  localparam int BROKEN_WAIT_CYCLES = 5000;
   localparam real RESET_NS = 10.0;
   localparam real FAB_PERIOD_NS = 1.25;
   localparam real FAB_OFFSET_NS = 0.3;
@@ -87,6 +89,7 @@ module vc1_vlc_tb;
   int    n_phases;
   int    phase_start [PHASES];
   bit    phase_free [PHASES];
+  bit    phase_tail [PHASES];
   int    phase_begin [PHASES];
   int    exp_base [PHASES][3];
   int    exp_len [PHASES][3];
@@ -168,6 +171,7 @@ module vc1_vlc_tb;
   int    phase;
   int    sub;
   int    gap_left;
+  int    held_cycles;
 
   task automatic fail(input string message);
     if (n_err == 0)
@@ -212,6 +216,7 @@ module vc1_vlc_tb;
     for (p = 0; p < PHASES; p++) begin
       phase_start[p] = -1;
       phase_free[p] = 1'b0;
+      phase_tail[p] = 1'b0;
       phase_begin[p] = 0;
       pic_base[p] = 0;
       pic_count[p] = 0;
@@ -231,6 +236,8 @@ module vc1_vlc_tb;
       end
       if (in_mem[n_in][157])
         phase_free[p] = 1'b1;
+      if (in_mem[n_in][158])
+        phase_tail[p] = 1'b1;
       n_in++;
     end
     k = 0;
@@ -526,6 +533,7 @@ module vc1_vlc_tb;
     sub = 0;
     phase = 0;
     gap_left = 0;
+    held_cycles = 0;
     core_cycle = 0;
     q_taken = 0;
     mb_taken = 0;
@@ -586,7 +594,16 @@ module vc1_vlc_tb;
       if (core_handshake) begin
         q_taken++;
         last_progress = core_cycle;
+        held_cycles = 0;
         advance();
+      end else if (q_tvalid === 1'b1 && !core_in_reset) begin
+        held_cycles++;
+      end
+      // a beat out of order is taken within a bounded time, never held for good
+      if (held_cycles > BROKEN_WAIT_CYCLES && (in_mem[rec][157] || in_mem[rec][158])) begin
+        fail($sformatf("q_tready low for %0d cycles on record %0d of a stream out of order",
+                       held_cycles, rec));
+        finish_run();
       end
       if (!phase_switched && core_since_assert >= 4) begin
         phase_switched = 1'b1;
@@ -595,6 +612,7 @@ module vc1_vlc_tb;
           rec = phase_start[phase];
           sub = 0;
           gap_left = 0;
+          held_cycles = 0;
           $display("INFO %0.1f ns: phase %0d starts at record %0d", $realtime, phase, rec);
         end else begin
           fail("a core reset after the last phase");
@@ -867,12 +885,16 @@ module vc1_vlc_tb;
       if (q == n_phases && p + 1 < n_phases && phase_free[p + 1] &&
           rx_time[g] >= phase_begin[p + 1])
         q = p + 1;
-      if (phase_free[p] && q == n_phases) begin
+      if ((phase_free[p] || (phase_tail[p] && x == exp_len[p][t])) && q == n_phases) begin
         y++;
         continue;
       end
       if (q < n_phases) begin
-        if (x < exp_len[p][t])
+        // the checked part of a phase with a tail is received whole
+        if (phase_tail[p] && x < exp_len[p][t])
+          fail($sformatf("TDEST %0d phase %0d: %0d of %0d words before the tail's reset", t, p,
+                         x, exp_len[p][t]));
+        else if (x < exp_len[p][t])
           $display("INFO TDEST %0d phase %0d: %0d of %0d words before the reset", t, p, x,
                    exp_len[p][t]);
         p = q;
