@@ -3,7 +3,9 @@
 // beats go to the header buffer, and each macroblock fills one of the two
 // coefficient banks (descriptor in word 24, then 24 words of levels) that the
 // scan unit reads in turn. A CONFIG beat waits while its tag is still busy, so a
-// third picture is held at the port until the oldest one is done.
+// third picture is held at the port until the oldest one is done. Beats that
+// break the picture order are taken and dropped, and a header packet cut short
+// gets an empty last entry, so that every picture passed on can finish.
 module vlc_input (
     input  wire         clk,
     input  wire         rst,
@@ -86,6 +88,8 @@ module vlc_input (
     reg        next_tag;
     reg  [1:0] tag_busy;
     reg        fill_bank;
+    reg        in_header;
+    reg        in_body;
     wire       hb_full;
 
     wire current_tag = ~next_tag;
@@ -93,17 +97,53 @@ module vlc_input (
     wire bank_free = ~(fill_bank ? bank_ready[1] : bank_ready[0]);
     wire is_reserved = ~(is_config | is_header | is_mark | is_mb | is_coef | is_end);
 
-    wire accept = (is_config & tag_free)
-                | ((is_header | is_mark) & ~hb_full)
-                | ((is_mb | is_end) & bank_free & flag_ready)
-                | is_coef
-                | is_reserved;
+    // picture order: CONFIG, one header packet, then macroblocks up to PICTURE_END
+    wire header_kind = is_header | is_mark;
+    wire body_kind = is_mb | is_end;
+    wire between = ~in_header & ~in_body;
+    wire new_picture = is_config & between;
+    wire body_mb = is_mb & in_body;
+    wire body_end = is_end & in_body;
+    wire dropped = (is_config & in_body)
+                 | (header_kind & ~in_header)
+                 | (body_kind & between)
+                 | is_coef
+                 | is_reserved;
+
+    wire accept = (new_picture & tag_free)
+                | (header_kind & in_header & ~hb_full)
+                | ((body_mb | body_end) & bank_free & flag_ready)
+                | dropped;
 
     assign take = beat_valid & accept;
 
+    // A CONFIG, MB or PICTURE_END beat in the header closes it with an empty last
+    // entry and waits a cycle, so that the picture's header segment always ends.
+    wire header_push = beat_valid & in_header & ~is_coef & ~is_reserved & ~hb_full;
+    wire entry_last = last | ~header_kind;
+    wire header_end = header_push & entry_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_header <= 1'b0;
+            in_body <= 1'b0;
+        end else begin
+            if (take & new_picture) begin
+                in_header <= 1'b1;
+            end else if (header_end) begin
+                in_header <= 1'b0;
+            end
+            if (header_end) begin
+                in_body <= 1'b1;
+            end else if (take & body_end) begin
+                in_body <= 1'b0;
+            end
+        end
+    end
+
     // tags and configuration sets
     reg  all_intra;
-    wire load_config = take & is_config;
+    wire load_config = take & new_picture;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -163,7 +203,7 @@ module vlc_input (
 
     // header buffer
     wire [6:0]  length_clamped = {data[70], data[69:64] & {6{~data[70]}}};
-    wire [6:0]  header_length = length_clamped & {7{~is_mark}};
+    wire [6:0]  header_length = length_clamped & {7{is_header}};
     wire [73:0] head;
 
     vlc_input_header_buffer #(
@@ -172,8 +212,8 @@ module vlc_input (
         .clk       (clk),
         .rst       (rst),
         .scan_en   (scan_en),
-        .push      (take & (is_header | is_mark)),
-        .push_entry({current_tag, last, is_mark, header_length, data[63:0]}),
+        .push      (header_push),
+        .push_entry({current_tag, entry_last, is_mark, header_length, data[63:0]}),
         .full      (hb_full),
         .head_valid(hb_valid),
         .head      (head),
@@ -188,8 +228,8 @@ module vlc_input (
     assign hb_plane = head[1:0];
 
     // flags to the bitplane unit
-    assign flag_valid = take & is_mb;
-    assign flag_end = take & is_end;
+    assign flag_valid = take & body_mb;
+    assign flag_end = take & body_end;
     assign flag_bits = data[99:96];
     assign flag_tag = current_tag;
 
@@ -212,8 +252,8 @@ module vlc_input (
     reg  [5:0] coef_count;
 
     wire take_coef = take & is_coef & in_mb;
-    wire write_now = (take & (is_mb | is_end)) | (take_coef & coef_count[0]);
-    wire bank_done = (take & is_end) | (take_coef & (coef_count == 6'd47));
+    wire write_now = (take & (body_mb | body_end)) | (take_coef & coef_count[0]);
+    wire bank_done = (take & body_end) | (take_coef & (coef_count == 6'd47));
 
     reg  [1:0] write_enable;
     reg        write_done;
@@ -227,7 +267,7 @@ module vlc_input (
             write_enable <= 2'b00;
             write_done <= 1'b0;
         end else begin
-            if (take & is_mb) begin
+            if (take & body_mb) begin
                 in_mb <= 1'b1;
                 coef_count <= 6'd0;
             end else if (take_coef) begin
@@ -271,8 +311,8 @@ module vlc_input (
     wire [95:0]  mb_fields = {data[95:72], data[71] | all_intra, length_clamped, data[63:0]} & {96{is_mb}};
     wire [127:0] low_next = is_coef ? level_saturated : {30'd0, is_end, current_tag, mb_fields};
     wire [127:0] high_next = level_saturated & {128{is_coef}};
-    wire         load_low = take & (is_mb | is_end | (is_coef & ~coef_count[0]));
-    wire         load_high = take & (is_mb | is_end | (is_coef & coef_count[0]));
+    wire         load_low = take & (body_mb | body_end | (is_coef & ~coef_count[0]));
+    wire         load_high = take & (body_mb | body_end | (is_coef & coef_count[0]));
 
     reg  [127:0] write_low;
     reg  [127:0] write_high;
