@@ -1143,7 +1143,22 @@ def many_marks(run, cfg):
     run.beat(model.PICTURE_END, 1, 0)
 
 
-BROKEN_STREAMS = [no_body, no_end, no_header, header_outside, many_marks]
+def no_last(run, cfg):
+    # header packets without their last beat, cut by an MB, a CONFIG or a PICTURE_END
+    rng = run.rng
+    for cut in (model.MB, model.MB, model.CONFIG, model.PICTURE_END):
+        run.beat(model.CONFIG, 1, cfg)
+        run.beat(model.PLANE_MARK, 0, model.make_mark(1))
+        for _ in range(2):
+            run.beat(model.HEADER, 0, model.make_header(rng.getrandbits(64), 11))
+        if cut == model.CONFIG:
+            run.beat(model.CONFIG, 1, cfg)
+        if cut != model.PICTURE_END:
+            broken_mb(run)
+        run.beat(model.PICTURE_END, 1, 0)
+
+
+BROKEN_STREAMS = [no_body, no_end, no_header, header_outside, many_marks, no_last]
 
 
 def run_tiny():
