@@ -74,8 +74,8 @@ A picture is sent as, in order:
 4. one PICTURE_END packet.
 
 Pictures follow each other with no gap required. A stream that breaks this order
-gives an undefined bitstream until the next core reset, but the block never hangs
-on it unless a header packet has more than 8 beats.
+gives an undefined bitstream until the next core reset, but the block takes every
+beat of it and never hangs on it unless a header packet has more than 8 beats.
 
 CONFIG beat
 ~~~~~~~~~~~
