@@ -1031,9 +1031,9 @@ def reset_run(name, seed, kind):
         run.event(kind, run.here() - 1, AFTER_TAKEN, 300)
         run.new_phase()
         phase_pictures(run, 6, 2, styles)
-        # Each stream out of order follows clean pictures in their phase, as an unchecked
-        # tail whose beats must all be taken; the core reset after it starts the next phase
-        # with a clean picture.
+        # Each stream out of order follows clean pictures as the unchecked tail of their
+        # phase, and every beat of it must be taken. The core reset after it starts the
+        # next phase with a clean picture.
         for number, broken in enumerate(BROKEN_STREAMS):
             run.tail = True
             # reserved beats after long idle gaps let the clean pictures finish first
