@@ -85,8 +85,9 @@ Bits       Field            Meaning
 =========  ===============  ==========================================================
 1:0        ptype            0 I, 1 P, 2 B, 3 BI. I and BI code every macroblock as intra
 6:2        pqindex          picture quantizer index, 1 to 31
-8:7        transacfrm       inter coding set selector, 0 to 2
-10:9       transacfrm2      intra coding set selector, 0 to 2
+8:7        transacfrm       coding set selector (TRANSACFRM), 0 to 2
+10:9       transacfrm2      intra luma coding set selector of I and BI pictures
+                            (TRANSACFRM2), 0 to 2
 11         transdctab       DC table pair: 0 low motion, 1 high motion
 18:12      width_mb         picture width in macroblocks, 1 to 128 (0 means 128)
 25:19      height_mb        picture height in macroblocks, 1 to 128 (0 means 128)
@@ -167,38 +168,42 @@ Coding
 Coding sets and tables
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Blocks of intra macroblocks use an intra coding set and blocks of inter
-macroblocks an inter one. The set number is chosen per picture:
+The luma blocks (0 to 3) of an intra macroblock use an intra coding set. Its
+chroma blocks (4 and 5) and every block of an inter macroblock use an inter
+set. The set numbers are chosen per picture:
 
 ====================================  ===========  ===========
 Selector value                        intra set    inter set
 ====================================  ===========  ===========
-0, pqindex 8 or less                  3            7
-0, pqindex 9 or more                  1            5
-1                                     0            4
-2                                     2            6
+0, pqindex 8 or less                  6            7
+0, pqindex 9 or more                  2            3
+1                                     0            1
+2                                     4            5
 ====================================  ===========  ===========
 
-The intra set uses ``transacfrm2`` as the selector and the inter set uses
-``transacfrm``. Intra DC levels use DC table ``2 * transdctab + chroma``, where
-chroma is 1 for blocks 4 and 5.
+The inter set uses ``transacfrm`` as the selector. The intra set uses
+``transacfrm2`` in I and BI pictures and ``transacfrm`` in P and B pictures.
+For example, an intra macroblock of a P picture with ``transacfrm`` 1 codes
+its luma blocks with set 0 and its chroma blocks with set 1. Intra DC levels
+use DC table ``2 * transdctab + chroma``, where chroma is 1 for blocks 4 and 5.
 
 The table structure follows SMPTE 421M, clause 11 (tables of AC coding sets and
-DC differentials). AC set ``k`` has the entry count and first last-coefficient
-index of this table, and its last entry is the escape code:
+DC differentials). AC set ``k`` is the standard's table of this list, with its
+entry count and first last-coefficient index, and its last entry is the escape
+code:
 
-=====  =======  =============
-Set    Entries  First "last"
-=====  =======  =============
-0      186      119
-1      169      99
-2      133      85
-3      149      81
-4      103      67
-5      103      58
-6      163      126
-7      175      109
-=====  =======  =============
+=====  ==================  =======  =============
+Set    Table               Entries  First "last"
+=====  ==================  =======  =============
+0      high motion intra   186      119
+1      high motion inter   169      99
+2      low motion intra    133      85
+3      low motion inter    149      81
+4      mid rate intra      103      67
+5      mid rate inter      103      58
+6      high rate intra     163      126
+7      high rate inter     175      109
+=====  ==================  =======  =============
 
 Entries below the first "last" index code ``last = 0``, the others up to the
 escape entry ``last = 1``. Within each group the entries run through run 0

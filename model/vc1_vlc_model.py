@@ -94,17 +94,22 @@ class Config:
         self.esc_level_bits = min(max(level_bits, 1), 11)
         self.esc_run_code = field(data, 35, 34)
         self.esc_run_bits = self.esc_run_code + 3
-        self.intra_set = self._set(self.transacfrm2, intra=True)
+        intra_selector = self.transacfrm2 if self.all_intra else self.transacfrm
+        self.intra_set = self._set(intra_selector, intra=True)
         self.inter_set = self._set(self.transacfrm, intra=False)
 
     def _set(self, selector, intra):
         if selector == 0:
-            number = 3 if self.pqindex <= 8 else 1
+            pair = 3 if self.pqindex <= 8 else 1
         elif selector == 1:
-            number = 0
+            pair = 0
         else:
-            number = 2
-        return number if intra else number + 4
+            pair = 2
+        return 2 * pair if intra else 2 * pair + 1
+
+    def block_set(self, intra, block):
+        # chroma blocks of intra macroblocks take the inter-class set
+        return self.intra_set if intra and block < 4 else self.inter_set
 
     @property
     def all_intra(self):
@@ -273,10 +278,9 @@ def code_macroblock(mb, cfg, escape):
             codes.append(Code("dc", code_dc(table, levels[0]), block=block, level=levels[0]))
             scan = mb.scan_class[block]
             order = 0 if scan == 3 else scan
-            ac = AC_SETS[cfg.intra_set]
         else:
             order = 3 + mb.ttype[block]
-            ac = AC_SETS[cfg.inter_set]
+        ac = AC_SETS[cfg.block_set(intra, block)]
         for positions in sub_blocks(order):
             for run, level, last in run_level_items(levels, positions):
                 code, mode = code_run_level(ac, run, level, last, cfg, escape)

@@ -473,15 +473,22 @@ module vlc_scan #(
 
     assign sub_mask = (step_order == 3'd6) ? 6'b110000 : (((step_order == 3'd4) | (step_order == 3'd5)) ? 6'b100000 : 6'b000000);
 
-    // coding set and escape sizes of the block's picture
+    // coding set and escape sizes of the block's picture. Set 2k + 1 is the
+    // inter-class partner of intra set 2k. Chroma blocks of intra macroblocks
+    // take the inter-class set, and only I and BI pictures select the intra
+    // luma set by transacfrm2.
     wire [35:0] config_word;
+    wire        all_intra;
+    wire        inter_class;
     wire [1:0]  set_select;
     reg  [1:0]  set_base;
     wire [3:0]  level_bits;
     wire [3:0]  esc_level;
 
     assign config_word = step_tag ? cfg1 : cfg0;
-    assign set_select = step_intra ? config_word[10:9] : config_word[8:7];
+    assign all_intra = ~(config_word[1] ^ config_word[0]);
+    assign inter_class = ~step_intra | step_chroma;
+    assign set_select = (all_intra & ~step_chroma) ? config_word[10:9] : config_word[8:7];
 
     always @(*) begin
         case (set_select)
@@ -559,7 +566,7 @@ module vlc_scan #(
 
     always @(posedge clk) begin
         if (run) begin
-            select_set <= {~step_intra, set_base};
+            select_set <= {set_base, inter_class};
             select_dctab <= {config_word[11], step_chroma};
             select_esc_level <= esc_level;
             select_esc_run <= config_word[35:34];

@@ -125,13 +125,11 @@ def pick_dc(rng):
     return -value if rng.random() < 0.5 else value
 
 
-def make_block(rng, cfg, intra, order, style):
+def make_block(rng, cfg, intra, order, style, block=0):
     levels = [0] * 64
+    ac = model.AC_SETS[cfg.block_set(intra, block)]
     if intra:
-        ac = model.AC_SETS[cfg.intra_set]
         levels[0] = pick_dc(rng)
-    else:
-        ac = model.AC_SETS[cfg.inter_set]
     if style == "empty":
         return levels
     (low, high), weights = STYLES[style]
@@ -151,7 +149,7 @@ def random_mb(rng, cfg, flags, styles, intra_share=0.3, header_length=None):
     blocks = []
     for b in range(6):
         order = (scan_class[b] % 3 if scan_class[b] != 3 else 0) if intra else 3 + ttype[b]
-        blocks.append(make_block(rng, cfg, intra, order, rng.choice(styles)))
+        blocks.append(make_block(rng, cfg, intra, order, rng.choice(styles), b))
     if header_length is None:
         header_length = rng.choice([0, 1, 2, 3, 5, 8, 13, 21, 64, rng.randint(0, 64)])
     intra_bit = 1 if intra else 0
@@ -472,13 +470,40 @@ SIZES = [(1, 1), (2, 1), (1, 2), (2, 2), (3, 2), (2, 3), (4, 3), (3, 3), (5, 2),
          (3, 1), (6, 3), (5, 4)]
 
 
-def run_codes(name, seed, pictures, ready):
+def set_pictures(run):
+    """1x1 pictures whose blocks 0 and 4 show the coding set in use.
+
+    Intra macroblocks of I pictures at every selector pair and both pqindex ranges,
+    and intra and inter macroblocks of P pictures at every transacfrm. Each is sent
+    with one level (run 0, level 1, last), and again with levels 5 and 1, which the
+    eight generated sets code differently.
+    """
+    for levels in ([1], [5, 1]):
+        for pqindex in (5, 20):
+            pictures = [(0, 1, transacfrm, transacfrm2)
+                        for transacfrm in range(3) for transacfrm2 in range(3)]
+            pictures += [(1, intra, transacfrm, 0) for transacfrm in range(3) for intra in (0, 1)]
+            for ptype, intra, transacfrm, transacfrm2 in pictures:
+                order = model.SCAN_ORDERS[0][1:] if intra else model.SCAN_ORDERS[3]
+                blocks = [[0] * 64 for _ in range(6)]
+                for block in (0, 4):
+                    for index, level in enumerate(levels):
+                        blocks[block][order[index]] = level
+                cfg = model.make_config(ptype=ptype, pqindex=pqindex, transacfrm=transacfrm,
+                                        transacfrm2=transacfrm2)
+                beat = model.make_mb(0x2D, 6, intra)
+                run.picture(cfg, [codeword(0x5E7, 11)], [(beat, blocks)])
+
+
+def run_codes(name, seed, pictures, ready, opening=None):
     run = Run(name, seed, "every coding set, DC table, scan order, escape mode and block shape")
     rng = run.rng
     run.gap_chance = 0.05
     run.reserved_chance = 0.05
     run.event(READY_RANDOM, 0, ready, 6)
     run.event(WATCHDOG, 0, 400)
+    if opening:
+        opening(run)
     styles_all = ["empty", "sparse", "medium", "boundary", "dense", "escape", "full"]
     # every selector, both pqindex ranges and every picture type in turn
     for n in range(pictures):
@@ -1142,12 +1167,14 @@ def coverage(results):
             for mb in picture.mbs:
                 intra = mb.intra
                 for b in range(6):
-                    if intra:
+                    if intra and b < 4:
                         add("intra set %d" % cfg.intra_set)
+                    else:
+                        add("inter set %d" % cfg.inter_set)
+                    if intra:
                         add("dc table %d" % (2 * cfg.transdctab + (1 if b >= 4 else 0)))
                         add("scan order %d" % (mb.scan_class[b] if mb.scan_class[b] != 3 else 0))
                     else:
-                        add("inter set %d" % cfg.inter_set)
                         add("scan order %d" % (3 + mb.ttype[b]))
                     levels = mb.blocks[b]
                     nonzero = sum(1 for level in levels if level)
@@ -1229,7 +1256,7 @@ def main():
     runs = [
         run_workload,
         lambda: run_codes("codes_a", 1, 40, 70),
-        lambda: run_codes("codes_b", 2, 40, 90),
+        lambda: run_codes("codes_b", 2, 40, 90, set_pictures),
         run_escape,
         run_bitplane,
         lambda: run_bigplane(width, height),

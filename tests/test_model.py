@@ -127,12 +127,20 @@ def test_coding_set_selection():
     def sets(**kw):
         cfg = model.Config(model.make_config(**kw))
         return cfg.intra_set, cfg.inter_set
-    assert sets(pqindex=8) == (3, 7)
-    assert sets(pqindex=9) == (1, 5)
-    assert sets(pqindex=31, transacfrm=1, transacfrm2=1) == (0, 4)
-    assert sets(transacfrm=2, transacfrm2=2) == (2, 6)
-    assert sets(transacfrm=3, transacfrm2=3) == (2, 6)
-    assert sets(pqindex=4, transacfrm=1, transacfrm2=0) == (3, 4)
+    assert sets(pqindex=8) == (6, 7)
+    assert sets(pqindex=9) == (2, 3)
+    assert sets(pqindex=31, transacfrm=1, transacfrm2=1) == (0, 1)
+    assert sets(transacfrm=2, transacfrm2=2) == (4, 5)
+    assert sets(transacfrm=3, transacfrm2=3) == (4, 5)
+    assert sets(pqindex=4, transacfrm=1, transacfrm2=0) == (6, 1)
+    # P and B pictures select the intra set by transacfrm as well
+    assert sets(ptype=1, pqindex=4, transacfrm=1, transacfrm2=0) == (0, 1)
+    assert sets(ptype=2, transacfrm=2, transacfrm2=1) == (4, 5)
+    assert sets(ptype=3, transacfrm=2, transacfrm2=1) == (0, 5)
+    # chroma blocks of intra macroblocks take the inter set
+    cfg = model.Config(model.make_config(transacfrm=2, transacfrm2=1))
+    assert [cfg.block_set(True, b) for b in range(6)] == [0, 0, 0, 0, 5, 5]
+    assert [cfg.block_set(False, b) for b in range(6)] == [5] * 6
 
 
 def test_segment_words_byte_order():
@@ -166,7 +174,7 @@ def test_intra_macroblock_bits():
                         transdctab=1, pqindex=20)
     streams, pictures = model.expected_streams(beats)
     picture = pictures[0]
-    ac = model.AC_SETS[1]
+    ac = model.AC_SETS[2]
     luma = model.DC_TABLES[2]
     chroma = model.DC_TABLES[3]
     # scan entry 1 of order 0 is position 1 or 8; position 1 is row 0 column 1
