@@ -94,11 +94,13 @@ Bits       Field            Meaning
 29:26      plane_enable     flag planes 0 to 3 that are coded for this picture
 33:30      esc_level_bits   escape mode 3 level field size, 1 to 11
 35:34      esc_run_code     escape mode 3 run field size is esc_run_code + 3 bits
-127:36     reserved         ignored
+40:36      pquant           picture quantizer (PQUANT), 1 to 31
+127:41     reserved         ignored
 =========  ===============  ==========================================================
 
 ``width_mb * height_mb`` must not exceed 8,192. A selector value of 3 is taken as 2.
-An ``esc_level_bits`` of 0 is taken as 1, and values 12 to 15 as 11.
+An ``esc_level_bits`` of 0 is taken as 1, and values 12 to 15 as 11. A ``pquant``
+of 0 is taken as 1.
 
 HEADER beat
 ~~~~~~~~~~~
@@ -259,9 +261,28 @@ nonzero level).
 DC code
 ~~~~~~~
 
-With ``d`` the DC level and ``m = |d|``: if ``m`` is 118 or less, the DC table's
-entry ``m``; otherwise the escape entry followed by ``m`` in 11 bits. A sign bit
-(1 for negative) follows when ``d`` is not zero.
+With ``d`` the DC level and ``m = |d|``, the DC code carries ``n`` low bits of
+the magnitude beside its table entry, where ``n`` depends on ``pquant``:
+
+=======  ======  ==================  ============
+pquant   ``n``   Entry ``i`` codes   Escape field
+=======  ======  ==================  ============
+1        2       ``m`` up to 472     10 bits
+2        1       ``m`` up to 236     9 bits
+3 to 31  0       ``m`` up to 118     8 bits
+=======  ======  ==================  ============
+
+The entry index is ``i = (m + 2^n - 1) >> n``. If ``i`` is 118 or less, the code
+is the DC table's entry ``i``, then, when ``m`` is not zero, the low ``n`` bits of
+``m + 2^n - 1``. Otherwise it is the escape entry followed by ``m`` in the
+escape field, and a magnitude that does not fit the field is sent as the
+field's largest value (255, 511 or 1023). A sign bit (1 for negative) follows
+when ``d`` is not zero. A decoder thus reads ``m = 2^n i + low - (2^n - 1)``.
+
+For example, at ``pquant`` 1 a DC level of -6 gives ``i = 2`` and low bits
+``01``, so it is sent as entry 2, ``01``, ``1``. At ``pquant`` 12 a DC level
+of 200 is sent as the escape entry, ``11001000``, ``0``, and one of 300 as the
+escape entry, ``11111111``, ``0``.
 
 Run-level code
 ~~~~~~~~~~~~~~

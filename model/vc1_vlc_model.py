@@ -94,6 +94,8 @@ class Config:
         self.esc_level_bits = min(max(level_bits, 1), 11)
         self.esc_run_code = field(data, 35, 34)
         self.esc_run_bits = self.esc_run_code + 3
+        self.pquant = max(field(data, 40, 36), 1)
+        self.dc_low = {1: 2, 2: 1}.get(self.pquant, 0)
         intra_selector = self.transacfrm2 if self.all_intra else self.transacfrm
         self.intra_set = self._set(intra_selector, intra=True)
         self.inter_set = self._set(self.transacfrm, intra=False)
@@ -116,18 +118,19 @@ class Config:
         return self.ptype in (0, 3)
 
     def describe(self):
-        return ("ptype %d pqindex %d sets %d/%d dctab %d size %dx%d planes %x esc %d/%d"
-                % (self.ptype, self.pqindex, self.intra_set, self.inter_set, self.transdctab,
-                   self.width, self.height, self.plane_enable, self.esc_level_bits,
-                   self.esc_run_code))
+        return ("ptype %d pqindex %d pquant %d sets %d/%d dctab %d size %dx%d planes %x esc %d/%d"
+                % (self.ptype, self.pqindex, self.pquant, self.intra_set, self.inter_set,
+                   self.transdctab, self.width, self.height, self.plane_enable,
+                   self.esc_level_bits, self.esc_run_code))
 
 
 def make_config(ptype=0, pqindex=5, transacfrm=0, transacfrm2=0, transdctab=0, width=1,
-                height=1, plane_enable=0, esc_level_bits=11, esc_run_code=3, reserved=0):
+                height=1, plane_enable=0, esc_level_bits=11, esc_run_code=3, pquant=5,
+                reserved=0):
     data = (ptype & 3) | (pqindex & 31) << 2 | (transacfrm & 3) << 7
     data |= (transacfrm2 & 3) << 9 | (transdctab & 1) << 11 | (width & 127) << 12
     data |= (height & 127) << 19 | (plane_enable & 15) << 26 | (esc_level_bits & 15) << 30
-    data |= (esc_run_code & 3) << 34 | (reserved & ((1 << 92) - 1)) << 36
+    data |= (esc_run_code & 3) << 34 | (pquant & 31) << 36 | (reserved & ((1 << 87) - 1)) << 41
     return data
 
 
@@ -191,12 +194,18 @@ def code_run_level(ac, run, level, last, cfg, escape):
     return code, 3
 
 
-def code_dc(table, level):
+def code_dc(table, level, low=0):
+    """DC code with `low` low bits: 2 at PQUANT 1, 1 at PQUANT 2, else 0."""
     m = abs(level)
-    if m <= 118:
-        code = DC_TABLES[table][m]
+    biased = m + (1 << low) - 1
+    index = biased >> low
+    if index < vlc_tables.DC_ESCAPE:
+        code = DC_TABLES[table][index]
+        if m:
+            code += bits(biased, low)
     else:
-        code = DC_TABLES[table][vlc_tables.DC_ESCAPE] + bits(m, 11)
+        size = 8 + low
+        code = DC_TABLES[table][vlc_tables.DC_ESCAPE] + bits(min(m, (1 << size) - 1), size)
     if level != 0:
         code += "1" if level < 0 else "0"
     return code
@@ -275,7 +284,8 @@ def code_macroblock(mb, cfg, escape):
     for block, levels in enumerate(mb.blocks):
         if intra:
             table = 2 * cfg.transdctab + (1 if block >= 4 else 0)
-            codes.append(Code("dc", code_dc(table, levels[0]), block=block, level=levels[0]))
+            codes.append(Code("dc", code_dc(table, levels[0], cfg.dc_low), block=block,
+                              level=levels[0]))
             scan = mb.scan_class[block]
             order = 0 if scan == 3 else scan
         else:

@@ -65,8 +65,8 @@ module vc1_vlc #(
     assign scan_out = 8'b0;
 
     // configuration and picture bookkeeping
-    wire [35:0] cfg0;
-    wire [35:0] cfg1;
+    wire [40:0] cfg0;
+    wire [40:0] cfg1;
     wire        pic_done;
     wire        pic_done_tag;
 
@@ -121,6 +121,7 @@ module vc1_vlc #(
     wire [2*LANES-1:0]  item_dctab;
     wire [4*LANES-1:0]  item_esc_level;
     wire [2*LANES-1:0]  item_esc_run;
+    wire [2*LANES-1:0]  item_dc_low;
     wire [64*LANES-1:0] item_bits;
     wire [7*LANES-1:0]  item_len;
     wire [LANES-1:0]    item_tag;
@@ -208,6 +209,7 @@ module vc1_vlc #(
         .item_dctab     (item_dctab),
         .item_esc_level (item_esc_level),
         .item_esc_run   (item_esc_run),
+        .item_dc_low    (item_dc_low),
         .item_bits      (item_bits),
         .item_len       (item_len),
         .item_tag       (item_tag)
@@ -229,6 +231,7 @@ module vc1_vlc #(
                 .item_dctab    (item_dctab[2*lane +: 2]),
                 .item_esc_level(item_esc_level[4*lane +: 4]),
                 .item_esc_run  (item_esc_run[2*lane +: 2]),
+                .item_dc_low   (item_dc_low[2*lane +: 2]),
                 .item_bits     (item_bits[64*lane +: 64]),
                 .item_len      (item_len[7*lane +: 7]),
                 .item_tag      (item_tag[lane]),
@@ -261,8 +264,8 @@ module vc1_vlc #(
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
-        .cfg0        (cfg0),
-        .cfg1        (cfg1),
+        .cfg0        (cfg0[35:0]),
+        .cfg1        (cfg1[35:0]),
         .code_valid  (code_valid),
         .code_bits   (code_bits),
         .code_len    (code_len),
@@ -328,8 +331,8 @@ module vc1_vlc #(
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
-        .cfg0        (cfg0),
-        .cfg1        (cfg1),
+        .cfg0        (cfg0[35:0]),
+        .cfg1        (cfg1[35:0]),
         .flag_valid  (flag_valid),
         .flag_bits   (flag_bits),
         .flag_tag    (flag_tag),

@@ -3,7 +3,8 @@
 // table address: maximum level and run lookups, then the hit and escape mode 1
 // address with the lookup at the escape mode 2 run, then the mode decision.
 // Stage 4 reads the code ROMs and builds escape mode 3 codes whole, and stage 5
-// puts the table code behind its escape prefix into the output register.
+// puts the table code behind its escape prefix, or before the DC's low bits and
+// sign, into the output register.
 module vlc_lane (
     input  wire        clk,
     input  wire        rst,
@@ -16,6 +17,7 @@ module vlc_lane (
     input  wire [1:0]  item_dctab,
     input  wire [3:0]  item_esc_level,
     input  wire [1:0]  item_esc_run,
+    input  wire [1:0]  item_dc_low,
     input  wire [63:0] item_bits,
     input  wire [6:0]  item_len,
     input  wire        item_tag,
@@ -46,6 +48,7 @@ module vlc_lane (
     reg  [1:0]  s1_dctab;
     reg  [3:0]  s1_esc_level;
     reg  [1:0]  s1_esc_run;
+    reg  [1:0]  s1_dc_low;
     reg  [63:0] s1_bits;
     reg  [6:0]  s1_len;
     reg         s1_tag;
@@ -71,6 +74,8 @@ module vlc_lane (
     reg         s2_mode1;
     reg  [10:0] s2_address;
     reg         s2_dc_escape;
+    reg  [1:0]  s2_dc_low;
+    reg  [1:0]  s2_dc_bits;
     reg         s2_short_found;
     reg  [4:0]  s2_short_max_level;
     reg  [10:0] s2_short_base;
@@ -94,6 +99,8 @@ module vlc_lane (
     reg         s3_end;
     reg  [10:0] s3_address;
     reg         s3_dc_escape;
+    reg  [1:0]  s3_dc_low;
+    reg  [1:0]  s3_dc_bits;
 
     // stage 4 registers
     reg         s4_valid;
@@ -102,8 +109,7 @@ module vlc_lane (
     reg  [6:0]  s4_len;
     reg         s4_tag;
     reg         s4_mode3;
-    reg         s4_dc_escape;
-    reg         s4_signed;
+    reg         s4_dc;
     reg         s4_sign;
     reg  [12:0] s4_code;
     reg  [3:0]  s4_length;
@@ -150,6 +156,7 @@ module vlc_lane (
         s1_dctab <= item_dctab;
         s1_esc_level <= item_esc_level;
         s1_esc_run <= item_esc_run;
+        s1_dc_low <= item_dc_low;
         s1_bits <= item_bits;
         s1_len <= item_len;
         s1_tag <= item_tag;
@@ -175,9 +182,18 @@ module vlc_lane (
     assign table_level = hit ? s1_magnitude[4:0] : mode1_level;
     assign ac_address = s1_base + {6'd0, table_level};
 
-    // DC table t sits at 1536 + 128 t in the code ROM, escape at entry 119
-    assign dc_escape = s1_magnitude > 11'd118;
-    assign dc_index = dc_escape ? 7'd119 : s1_magnitude[6:0];
+    // DC table t sits at 1536 + 128 t in the code ROM, escape at entry 119.
+    // With n low bits (2 at PQUANT 1, 1 at PQUANT 2) the index is
+    // (m + 2^n - 1) >> n and the low bits are those of m + 2^n - 1.
+    wire [6:0]  dc_scaled;
+    wire        dc_round;
+    wire [1:0]  dc_bits;
+
+    assign dc_scaled = s1_dc_low[1] ? s1_magnitude[8:2] : (s1_dc_low[0] ? s1_magnitude[7:1] : s1_magnitude[6:0]);
+    assign dc_round = s1_dc_low[1] ? (s1_magnitude[1:0] != 2'd0) : (s1_dc_low[0] & s1_magnitude[0]);
+    assign dc_escape = s1_dc_low[1] ? (s1_magnitude > 11'd472) : (s1_dc_low[0] ? (s1_magnitude > 11'd236) : (s1_magnitude > 11'd118));
+    assign dc_index = dc_escape ? 7'd119 : (dc_scaled + {6'd0, dc_round});
+    assign dc_bits = s1_dc_low[1] ? (s1_magnitude[1:0] - 2'd1) : {1'b0, ~s1_magnitude[0]};
     assign first_address = (s1_kind == KIND_DC) ? {2'b11, s1_dctab, dc_index} : ac_address;
 
     // escape mode 2 run and its lookup
@@ -219,6 +235,8 @@ module vlc_lane (
         s2_mode1 <= mode1 & ~hit;
         s2_address <= first_address;
         s2_dc_escape <= dc_escape;
+        s2_dc_low <= s1_dc_low;
+        s2_dc_bits <= dc_bits;
         s2_short_found <= short_found;
         s2_short_max_level <= short_max_level;
         s2_short_base <= short_base;
@@ -265,6 +283,8 @@ module vlc_lane (
         s3_mode2 <= ac & ~s2_hit & ~s2_mode1 & mode2;
         s3_address <= keep_address ? s2_address : mode2_address;
         s3_dc_escape <= s2_dc_escape;
+        s3_dc_low <= s2_dc_low;
+        s3_dc_bits <= s2_dc_bits;
     end
 
     assign esc3_need = s3_mode3;
@@ -315,27 +335,47 @@ module vlc_lane (
     assign mode3_word = esc3_first ? ({mode3_head[33:0], 6'd0} | mode3_sizes | {21'd0, mode3_tail}) : (mode3_head | {21'd0, mode3_tail});
     assign mode3_length = {2'd0, escape_length} + 6'd2 + {1'b0, mode3_tail_length} + (esc3_first ? 6'd6 : 6'd0);
 
-    // prefix and length beside the table code for the other cases. The escape
-    // prefix is kept one bit up, so stage 5 shifts it by the code length alone.
+    // DC bits behind the table code: the low bits and the sign, or after the
+    // escape entry the magnitude in 8 + n bits and the sign. A magnitude that
+    // does not fit sends the field's largest value.
     wire        dc;
     wire        dc_signed;
-    wire [39:0] word;
-    wire [5:0]  extra;
+    wire        dc_over;
+    wire [9:0]  dc_field;
+    wire [10:0] dc_suffix;
+    wire [3:0]  dc_suffix_length;
 
     assign dc = s3_kind == KIND_DC;
     assign dc_signed = s3_magnitude != 11'd0;
+    assign dc_over = s3_dc_low[1] ? s3_magnitude[10] : (s3_dc_low[0] ? (s3_magnitude[10:9] != 2'd0) : (s3_magnitude[10:8] != 3'd0));
+    assign dc_field = dc_over ? {s3_dc_low[1], |s3_dc_low, 8'hff} : s3_magnitude[9:0];
+
+    assign dc_suffix = s3_dc_escape ? {dc_field, s3_sign}
+                     : ~dc_signed ? 11'd0
+                     : s3_dc_low[1] ? {8'd0, s3_dc_bits, s3_sign}
+                     : s3_dc_low[0] ? {9'd0, s3_dc_bits[0], s3_sign}
+                     : {10'd0, s3_sign};
+
+    assign dc_suffix_length = s3_dc_escape ? (4'd9 + {2'd0, s3_dc_low})
+                            : dc_signed ? (4'd1 + {2'd0, s3_dc_low})
+                            : 4'd0;
+
+    // prefix or suffix and length beside the table code. The escape prefix
+    // is kept one bit up, so stage 5 shifts it by the code length alone.
+    wire [39:0] word;
+    wire [5:0]  extra;
 
     assign word = s3_mode3 ? mode3_word
-                : (dc & s3_dc_escape) ? {28'd0, s3_magnitude, s3_sign}
+                : dc ? {29'd0, dc_suffix}
                 : s3_mode1 ? {25'd0, escape, 2'b10}
                 : s3_mode2 ? {24'd0, escape, 3'b010}
                 : 40'd0;
 
     assign extra = s3_mode3 ? mode3_length
-                 : (dc & s3_dc_escape) ? 6'd12
+                 : dc ? {2'd0, dc_suffix_length}
                  : s3_mode1 ? {2'd0, escape_length} + 6'd2
                  : s3_mode2 ? {2'd0, escape_length} + 6'd3
-                 : {5'd0, ~dc | dc_signed};
+                 : 6'd1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -352,8 +392,7 @@ module vlc_lane (
         s4_bits <= s3_bits;
         s4_len <= s3_len;
         s4_tag <= s3_tag;
-        s4_dc_escape <= dc & s3_dc_escape;
-        s4_signed <= ~dc | dc_signed;
+        s4_dc <= dc;
         s4_sign <= s3_sign;
         s4_code <= code;
         s4_length <= length;
@@ -361,19 +400,19 @@ module vlc_lane (
         s4_extra <= extra;
     end
 
-    // stage 5: table code behind its prefix
-    wire [13:0] tail;
+    // stage 5: table code behind its prefix, or DC code before its suffix
     wire [39:0] table_word;
+    wire [39:0] dc_word;
     wire [39:0] code_word;
     wire [6:0]  code_length;
     wire        header;
     wire        coded;
 
-    assign tail = s4_signed ? {s4_code, s4_sign} : {1'b0, s4_code};
-    assign table_word = ({24'd0, s4_word[15:0]} << s4_length) | {26'd0, tail};
+    assign table_word = ({24'd0, s4_word[15:0]} << s4_length) | {26'd0, s4_code, s4_sign};
+    assign dc_word = ({27'd0, s4_code} << s4_extra[3:0]) | {29'd0, s4_word[10:0]};
 
     assign code_word = s4_mode3 ? s4_word
-                     : s4_dc_escape ? {15'd0, s4_code, s4_word[11:0]}
+                     : s4_dc ? dc_word
                      : table_word;
     assign code_length = s4_mode3 ? {1'b0, s4_extra} : {3'd0, s4_length} + {1'b0, s4_extra};
 

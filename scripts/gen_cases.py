@@ -434,12 +434,17 @@ def random_header(rng, plane_enable, beats=None, marks=True):
     return header
 
 
+def upper_fields(word):
+    # CONFIG bits 36 and up from one random word: pquant, then the reserved bits
+    return dict(pquant=word & 31, reserved=word >> 5)
+
+
 def random_config(rng, width, height, **fixed):
     values = dict(
         ptype=rng.randint(0, 3), pqindex=rng.randint(1, 31), transacfrm=rng.randint(0, 3),
         transacfrm2=rng.randint(0, 3), transdctab=rng.randint(0, 1), width=width, height=height,
         plane_enable=rng.randint(0, 15), esc_level_bits=rng.randint(0, 15),
-        esc_run_code=rng.randint(0, 3), reserved=rng.getrandbits(92))
+        esc_run_code=rng.randint(0, 3), **upper_fields(rng.getrandbits(92)))
     values.update(fixed)
     return model.make_config(**values)
 
@@ -493,6 +498,42 @@ def set_pictures(run):
                                         transacfrm2=transacfrm2)
                 beat = model.make_mb(0x2D, 6, intra)
                 run.picture(cfg, [codeword(0x5E7, 11)], [(beat, blocks)])
+
+
+def dc_pictures(run):
+    """Pictures of DC levels about each pquant's limits of the table and the escape.
+
+    First an I picture at pqindex 12 with DC 200 in block 0, which takes the
+    escape and its 8-bit field. Then two macroblocks at each pquant: 0 (taken as
+    1), 1 and 2, which add low bits, and 3 and 31. The last picture is a P picture
+    with an intra macroblock at pquant 1.
+    """
+    blocks = [[0] * 64 for _ in range(6)]
+    blocks[0][0] = 200
+    cfg = model.make_config(ptype=0, pqindex=12, pquant=12)
+    run.picture(cfg, [codeword(0xDC, 8)], [(model.make_mb(0x5, 3), blocks)])
+    levels = {
+        0: [1, 2, 3, -4, 5, 472, -473, 0, 8, 9, 1023, 1024],
+        1: [1, -2, 3, 4, -5, 6, 7, 8, 471, 472, 473, -474, 1023, -1024, 2047, 0, 100, -101],
+        2: [1, -2, 3, 4, 235, 236, -237, 238, 511, -512, 2047, 0],
+        3: [118, -119, 255, -256, 2047, 1, 0, 2, 117, 120, -600, 3],
+        31: [118, 119, 200, -255, 256, -1000, 1, -1, 0, 54, 2046, 7],
+    }
+    for number, (pquant, values) in enumerate(sorted(levels.items())):
+        mbs = []
+        for start in range(0, len(values), 6):
+            blocks = [[0] * 64 for _ in range(6)]
+            for block, value in enumerate(values[start:start + 6]):
+                blocks[block][0] = value
+            mbs.append((model.make_mb(0x3 + start, 4), blocks))
+        cfg = model.make_config(ptype=3 * (number % 2), pqindex=1 + 7 * number, pquant=pquant,
+                                transdctab=number % 2, width=len(mbs))
+        run.picture(cfg, [codeword(0xDC0 + pquant, 12)], mbs)
+    blocks = [[0] * 64 for _ in range(6)]
+    for block, value in enumerate([5, -6, 7, 8, 473, -3]):
+        blocks[block][0] = value
+    cfg = model.make_config(ptype=1, pqindex=1, pquant=1, transdctab=1)
+    run.picture(cfg, [codeword(0xDC1, 12)], [(model.make_mb(0x7, 3, 1), blocks)])
 
 
 def run_codes(name, seed, pictures, ready, opening=None):
@@ -563,7 +604,7 @@ def run_escape():
                                  transdctab=n % 2, width=1, height=1, plane_enable=0,
                                  esc_level_bits=[11, 11, 0, 5, 12, 15, 1, 8][n % 8],
                                  esc_run_code=[3, 3, 0, 1, 2, 3][n % 6],
-                                 reserved=rng.getrandbits(92))
+                                 **upper_fields(rng.getrandbits(92)))
         cfg = model.Config(cfg_word)
         beat, blocks = escape_start_mb(rng, cfg, header_length, 2 + n % 2, intra)
         header = [codeword(rng.getrandbits(64), rng.randint(0, 64))]
@@ -1190,8 +1231,13 @@ def coverage(results):
                         if code.mode == 3 and first_escape:
                             add("escape mode 3 first use")
                             first_escape = False
-                    if code.kind == "dc" and abs(code.level) > 118:
-                        add("dc escape")
+                    if code.kind == "dc" and code.level:
+                        low = cfg.dc_low
+                        index = (abs(code.level) + (1 << low) - 1) >> low
+                        if index >= 119:
+                            add("dc escape, %d low bits" % low)
+                        elif low:
+                            add("dc with %d low bits" % low)
             for first, second in zip(picture.mbs[0].codes[1:], picture.mbs[0].codes[2:]):
                 if first.kind == "coef" and second.kind == "coef":
                     if first.mode == 3 and second.mode == 3:
@@ -1255,7 +1301,7 @@ def main():
     SEED_OFFSET[0] = 1000 * args.seed
     runs = [
         run_workload,
-        lambda: run_codes("codes_a", 1, 40, 70),
+        lambda: run_codes("codes_a", 1, 40, 70, dc_pictures),
         lambda: run_codes("codes_b", 2, 40, 90, set_pictures),
         run_escape,
         run_bitplane,

@@ -81,8 +81,35 @@ def test_dc_codes():
     assert model.code_dc(0, 0) == table[0]
     assert model.code_dc(0, -5) == table[5] + "1"
     assert model.code_dc(0, 118) == table[118] + "0"
-    assert model.code_dc(0, 119) == table[119] + "00001110111" + "0"
-    assert model.code_dc(1, -2047) == model.DC_TABLES[1][119] + "1" * 11 + "1"
+    assert model.code_dc(0, 119) == table[119] + "01110111" + "0"
+    assert model.code_dc(0, 200) == table[119] + "11001000" + "0"
+    # magnitudes beyond the escape field send its largest value
+    assert model.code_dc(0, 256) == table[119] + "1" * 8 + "0"
+    assert model.code_dc(1, -2047) == model.DC_TABLES[1][119] + "1" * 8 + "1"
+
+
+def test_dc_codes_with_low_bits():
+    table = model.DC_TABLES[0]
+    # PQUANT 1: index (m + 3) >> 2, two low bits of m + 3
+    assert model.code_dc(0, 0, 2) == table[0]
+    assert [model.code_dc(0, m, 2) for m in (1, 2, 3, 4)] == [
+        table[1] + low + "0" for low in ("00", "01", "10", "11")]
+    assert model.code_dc(0, -5, 2) == table[2] + "00" + "1"
+    assert model.code_dc(0, 472, 2) == table[118] + "11" + "0"
+    assert model.code_dc(0, 473, 2) == table[119] + "0111011001" + "0"
+    assert model.code_dc(0, -2047, 2) == table[119] + "1" * 10 + "1"
+    # PQUANT 2: index (m + 1) >> 1, one low bit of m + 1
+    assert model.code_dc(0, 1, 1) == table[1] + "0" + "0"
+    assert model.code_dc(0, -2, 1) == table[1] + "1" + "1"
+    assert model.code_dc(0, 236, 1) == table[118] + "1" + "0"
+    assert model.code_dc(0, 237, 1) == table[119] + "011101101" + "0"
+    assert model.code_dc(0, 512, 1) == table[119] + "1" * 9 + "0"
+
+
+def test_dc_low_bits_by_pquant():
+    def low(pquant):
+        return model.Config(model.make_config(pquant=pquant)).dc_low
+    assert [low(q) for q in (0, 1, 2, 3, 31)] == [2, 2, 1, 0, 0]
 
 
 def test_run_level_modes():
@@ -183,7 +210,7 @@ def test_intra_macroblock_bits():
     expected = "101"
     expected += luma[3] + "0" + ac.codes[(1, run, 1)] + "1"
     expected += luma[0] * 3
-    expected += chroma[119] + format(200, "011b") + "1"
+    expected += chroma[119] + format(200, "08b") + "1"
     expected += chroma[0]
     assert picture.data_bits == expected
     assert picture.header_bits == "11"
