@@ -28,6 +28,7 @@
     "rtl/vlc_lane_escape_rom.v",
     "rtl/vlc_lane_level_rom.v",
     "rtl/vlc_lane_run_rom.v",
+    "rtl/vlc_lane_size_rom.v",
     "rtl/vlc_output.v",
     "rtl/vlc_packer.v",
     "rtl/vlc_packer_fifo.v",

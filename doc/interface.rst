@@ -92,15 +92,18 @@ Bits       Field            Meaning
 18:12      width_mb         picture width in macroblocks, 1 to 128 (0 means 128)
 25:19      height_mb        picture height in macroblocks, 1 to 128 (0 means 128)
 29:26      plane_enable     flag planes 0 to 3 that are coded for this picture
-33:30      esc_level_bits   escape mode 3 level field size, 1 to 11
+33:30      esc_level_bits   escape mode 3 level field size, 1 to 11 (2 to 8 where
+                            level size table 1 is used)
 35:34      esc_run_code     escape mode 3 run field size is esc_run_code + 3 bits
 40:36      pquant           picture quantizer (PQUANT), 1 to 31
-127:41     reserved         ignored
+41         dquant           1 when DQUANT is in use in the picture (macroblocks
+                            may have their own quantizer)
+127:42     reserved         ignored
 =========  ===============  ==========================================================
 
 ``width_mb * height_mb`` must not exceed 8,192. A selector value of 3 is taken as 2.
-An ``esc_level_bits`` of 0 is taken as 1, and values 12 to 15 as 11. A ``pquant``
-of 0 is taken as 1.
+A ``pquant`` of 0 is taken as 1. How ``esc_level_bits`` is taken depends on
+``pquant`` and ``dquant`` (see *Run-level code*).
 
 HEADER beat
 ~~~~~~~~~~~
@@ -297,17 +300,49 @@ largest run that has level ``m`` in that group (-1 if none).
    code, ``1``, the code of ``(run, m - maxlevel(last, run), last)``, then ``s``.
 3. Escape mode 2, ``run - maxrun(last, m) - 1`` is 0 or more and a table hit with
    ``m``: the escape code, ``01``, the code of that shorter run with ``m``, then ``s``.
-4. Escape mode 3: the escape code, ``00``; on the first escape mode 3 code of the
-   picture only, ``esc_level_bits`` (as taken, 1 to 11) in 4 bits and
-   ``esc_run_code`` in 2 bits; then
-   ``last`` (1 bit), ``run`` in ``esc_run_code + 3`` bits, ``s``, and ``m`` in
-   ``esc_level_bits`` bits. Fields are cut to their low bits.
+4. Escape mode 3: the escape code, ``00`` and ``last`` (1 bit); on the first
+   escape mode 3 code of the picture only, the level size code of
+   ``esc_level_bits`` (as taken) and ``esc_run_code`` in 2 bits; then ``run`` in
+   ``esc_run_code + 3`` bits, ``s``, and ``m`` in ``esc_level_bits`` bits. Fields
+   are cut to their low bits.
 
 "First of the picture" is in bitstream order, also when the two lanes code two
 escape mode 3 codes in one cycle.
 
-No code is longer than 13 + 2 + 6 + 1 + 6 + 1 + 11 = 40 bits. With the present
-tables the escape codes are 6 or 7 bits long, so the longest code is 34 bits.
+The level size code comes from table 0 when ``pquant`` (as taken) is below 8 or
+``dquant`` is 1, and from table 1 otherwise. Each table takes ``esc_level_bits``
+into its own range of sizes, 1 to 11 for table 0 (0 is taken as 1, 12 to 15 as
+11) and 2 to 8 for table 1 (0 and 1 are taken as 2, 9 to 15 as 8). Table 0 is a
+3-bit code with one value followed by 2 more bits, and table 1 is a unary code.
+Their structure follows SMPTE 421M's escape mode 3 level size codes, and their
+values are produced by ``scripts/vlc_tables.py``:
+
+====  =======  =======
+Size  Table 0  Table 1
+====  =======  =======
+1     000
+2     001      0
+3     010      10
+4     011      110
+5     100      1110
+6     101      11110
+7     110      111110
+8     11100    111111
+9     11101
+10    11110
+11    11111
+====  =======  =======
+
+For example, in a P picture with ``pquant`` 5, ``esc_level_bits`` 5 and
+``esc_run_code`` 1, a first escape mode 3 code of level 1,500 at run 0 with
+``last`` 1 is the escape code, ``00``, ``1``, ``100``, ``01``, ``0000``, ``0`` and
+``11100`` (1,500 cut to 5 bits).
+
+No code is longer than 40 bits. The longest is a first escape mode 3 code of
+table 0 with 11-bit levels, 12 + 2 + 1 + 5 + 2 + 6 + 1 + 11 = 40 bits with an
+escape code of 12 bits, the longest that ``scripts/gen_lane_roms.py`` accepts. With the
+present tables the escape codes are 6 or 7 bits long, so the longest code is
+35 bits.
 
 Bitplane coding
 ~~~~~~~~~~~~~~~

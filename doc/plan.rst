@@ -49,7 +49,7 @@ Configuration sets
 ~~~~~~~~~~~~~~~~~~
 
 The input unit assigns each picture a tag, 0 and 1 in turn from reset, and keeps
-the CONFIG beat's bits 40:0 for each tag in ``cfg0`` and ``cfg1``. Every unit
+the CONFIG beat's bits 41:0 for each tag in ``cfg0`` and ``cfg1``. Every unit
 decodes from these what it needs, selecting by the tag carried with its data. A
 tag is busy from its CONFIG beat until the packer pulses ``pic_done`` for it.
 
@@ -97,8 +97,10 @@ item_level          12     COEF and DC: signed level, saturated to +-2047
 item_last           1      COEF: last
 item_set            3      COEF: AC coding set
 item_dctab          2      DC: DC table
-item_esc_level      4      COEF: esc_level_bits of the picture (1 to 11)
+item_esc_level      4      COEF: esc_level_bits field of the picture (0 to 15)
 item_esc_run        2      COEF: esc_run_code of the picture
+item_esc_table      1      COEF: escape mode 3 level size table, 1 at PQUANT 8 and up
+                           without DQUANT
 item_dc_low         2      DC: low bits beside the DC entry, 2 at PQUANT 1, 1 at PQUANT 2
 item_bits           64     HDR: codeword, right-aligned
 item_len            7      HDR: length, 0 to 64

@@ -74,6 +74,8 @@ class AcSet:
 
 AC_SETS = [AcSet(table) for table in vlc_tables.ac_sets()]
 DC_TABLES = [[bits(code, length) for code, length in table] for table in vlc_tables.dc_tables()]
+ESCAPE_SIZE_CODES = [{size: bits(code, length) for size, (code, length) in table.items()}
+                     for table in vlc_tables.escape_size_tables()]
 SCAN_ORDERS = vlc_tables.scan_orders()
 
 
@@ -90,12 +92,15 @@ class Config:
         self.width = field(data, 18, 12)
         self.height = field(data, 25, 19)
         self.plane_enable = field(data, 29, 26)
-        level_bits = field(data, 33, 30)
-        self.esc_level_bits = min(max(level_bits, 1), 11)
         self.esc_run_code = field(data, 35, 34)
         self.esc_run_bits = self.esc_run_code + 3
         self.pquant = max(field(data, 40, 36), 1)
+        self.dquant = field(data, 41, 41)
         self.dc_low = {1: 2, 2: 1}.get(self.pquant, 0)
+        self.esc_size_table = 0 if self.pquant < 8 or self.dquant else 1
+        self.esc_level_bits = vlc_tables.escape_level_size(self.esc_size_table,
+                                                           field(data, 33, 30))
+        self.esc_size_code = ESCAPE_SIZE_CODES[self.esc_size_table][self.esc_level_bits]
         intra_selector = self.transacfrm2 if self.all_intra else self.transacfrm
         self.intra_set = self._set(intra_selector, intra=True)
         self.inter_set = self._set(self.transacfrm, intra=False)
@@ -126,11 +131,12 @@ class Config:
 
 def make_config(ptype=0, pqindex=5, transacfrm=0, transacfrm2=0, transdctab=0, width=1,
                 height=1, plane_enable=0, esc_level_bits=11, esc_run_code=3, pquant=5,
-                reserved=0):
+                dquant=0, reserved=0):
     data = (ptype & 3) | (pqindex & 31) << 2 | (transacfrm & 3) << 7
     data |= (transacfrm2 & 3) << 9 | (transdctab & 1) << 11 | (width & 127) << 12
     data |= (height & 127) << 19 | (plane_enable & 15) << 26 | (esc_level_bits & 15) << 30
-    data |= (esc_run_code & 3) << 34 | (pquant & 31) << 36 | (reserved & ((1 << 87) - 1)) << 41
+    data |= (esc_run_code & 3) << 34 | (pquant & 31) << 36 | (dquant & 1) << 41
+    data |= (reserved & ((1 << 86) - 1)) << 42
     return data
 
 
@@ -186,11 +192,11 @@ def code_run_level(ac, run, level, last, cfg, escape):
     shorter = run - ac.max_run(last, m) - 1
     if shorter >= 0 and ac.hit(last, shorter, m):
         return ac.escape + "01" + ac.codes[(last, shorter, m)] + s, 2
-    code = ac.escape + "00"
+    code = ac.escape + "00" + str(last)
     if not escape.used:
-        code += bits(cfg.esc_level_bits, 4) + bits(cfg.esc_run_code, 2)
+        code += cfg.esc_size_code + bits(cfg.esc_run_code, 2)
         escape.used = True
-    code += str(last) + bits(run, cfg.esc_run_bits) + s + bits(m, cfg.esc_level_bits)
+    code += bits(run, cfg.esc_run_bits) + s + bits(m, cfg.esc_level_bits)
     return code, 3
 
 

@@ -65,8 +65,8 @@ module vc1_vlc #(
     assign scan_out = 8'b0;
 
     // configuration and picture bookkeeping
-    wire [40:0] cfg0;
-    wire [40:0] cfg1;
+    wire [41:0] cfg0;
+    wire [41:0] cfg1;
     wire        pic_done;
     wire        pic_done_tag;
 
@@ -121,6 +121,7 @@ module vc1_vlc #(
     wire [2*LANES-1:0]  item_dctab;
     wire [4*LANES-1:0]  item_esc_level;
     wire [2*LANES-1:0]  item_esc_run;
+    wire [LANES-1:0]    item_esc_table;
     wire [2*LANES-1:0]  item_dc_low;
     wire [64*LANES-1:0] item_bits;
     wire [7*LANES-1:0]  item_len;
@@ -209,6 +210,7 @@ module vc1_vlc #(
         .item_dctab     (item_dctab),
         .item_esc_level (item_esc_level),
         .item_esc_run   (item_esc_run),
+        .item_esc_table (item_esc_table),
         .item_dc_low    (item_dc_low),
         .item_bits      (item_bits),
         .item_len       (item_len),
@@ -231,6 +233,7 @@ module vc1_vlc #(
                 .item_dctab    (item_dctab[2*lane +: 2]),
                 .item_esc_level(item_esc_level[4*lane +: 4]),
                 .item_esc_run  (item_esc_run[2*lane +: 2]),
+                .item_esc_table(item_esc_table[lane]),
                 .item_dc_low   (item_dc_low[2*lane +: 2]),
                 .item_bits     (item_bits[64*lane +: 64]),
                 .item_len      (item_len[7*lane +: 7]),

@@ -15,8 +15,8 @@ module vlc_input (
     input  wire         q_tvalid,
     output wire         q_tready,
 
-    output reg  [40:0]  cfg0,
-    output reg  [40:0]  cfg1,
+    output reg  [41:0]  cfg0,
+    output reg  [41:0]  cfg1,
     input  wire         pic_done,
     input  wire         pic_done_tag,
 
@@ -147,17 +147,17 @@ module vlc_input (
 
     always @(posedge cfg0_clk) begin
         if (rst) begin
-            cfg0 <= 41'd0;
+            cfg0 <= 42'd0;
         end else begin
-            cfg0 <= data[40:0];
+            cfg0 <= data[41:0];
         end
     end
 
     always @(posedge cfg1_clk) begin
         if (rst) begin
-            cfg1 <= 41'd0;
+            cfg1 <= 42'd0;
         end else begin
-            cfg1 <= data[40:0];
+            cfg1 <= data[41:0];
         end
     end
 

@@ -17,6 +17,7 @@ module vlc_lane (
     input  wire [1:0]  item_dctab,
     input  wire [3:0]  item_esc_level,
     input  wire [1:0]  item_esc_run,
+    input  wire        item_esc_table,
     input  wire [1:0]  item_dc_low,
     input  wire [63:0] item_bits,
     input  wire [6:0]  item_len,
@@ -48,6 +49,8 @@ module vlc_lane (
     reg  [1:0]  s1_dctab;
     reg  [3:0]  s1_esc_level;
     reg  [1:0]  s1_esc_run;
+    reg  [5:0]  s1_size_code;
+    reg  [2:0]  s1_size_length;
     reg  [1:0]  s1_dc_low;
     reg  [63:0] s1_bits;
     reg  [6:0]  s1_len;
@@ -67,6 +70,8 @@ module vlc_lane (
     reg  [2:0]  s2_set;
     reg  [3:0]  s2_esc_level;
     reg  [1:0]  s2_esc_run;
+    reg  [5:0]  s2_size_code;
+    reg  [2:0]  s2_size_length;
     reg  [63:0] s2_bits;
     reg  [6:0]  s2_len;
     reg         s2_tag;
@@ -90,6 +95,9 @@ module vlc_lane (
     reg  [2:0]  s3_set;
     reg  [3:0]  s3_esc_level;
     reg  [1:0]  s3_esc_run;
+    reg  [5:0]  s3_size_code;
+    reg  [4:0]  s3_tail_length;
+    reg  [4:0]  s3_first_length;
     reg  [63:0] s3_bits;
     reg  [6:0]  s3_len;
     reg         s3_tag;
@@ -116,12 +124,16 @@ module vlc_lane (
     reg  [39:0] s4_word;
     reg  [5:0]  s4_extra;
 
-    // stage 1: magnitude, lookups at the run and at the level
+    // stage 1: magnitude, lookups at the run and at the level, escape mode 3
+    // level size and its code
     wire [10:0] magnitude;
     wire [4:0]  max_level;
     wire [10:0] base;
     wire        level_found;
     wire [5:0]  max_run;
+    wire [3:0]  level_size;
+    wire [2:0]  size_length;
+    wire [5:0]  size_code;
 
     // levels arrive saturated to +-2047, so 11 bits hold the magnitude
     assign magnitude = item_level[11] ? (~item_level[10:0] + 11'd1) : item_level[10:0];
@@ -136,6 +148,13 @@ module vlc_lane (
         .address({item_set, item_last, magnitude[4:0]}),
         .found  (level_found),
         .max_run(max_run)
+    );
+
+    vlc_lane_size_rom u_size_rom (
+        .address({item_esc_table, item_esc_level}),
+        .size   (level_size),
+        .length (size_length),
+        .code   (size_code)
     );
 
     always @(posedge clk) begin
@@ -154,8 +173,10 @@ module vlc_lane (
         s1_last <= item_last;
         s1_set <= item_set;
         s1_dctab <= item_dctab;
-        s1_esc_level <= item_esc_level;
+        s1_esc_level <= level_size;
         s1_esc_run <= item_esc_run;
+        s1_size_code <= size_code;
+        s1_size_length <= size_length;
         s1_dc_low <= item_dc_low;
         s1_bits <= item_bits;
         s1_len <= item_len;
@@ -228,6 +249,8 @@ module vlc_lane (
         s2_set <= s1_set;
         s2_esc_level <= s1_esc_level;
         s2_esc_run <= s1_esc_run;
+        s2_size_code <= s1_size_code;
+        s2_size_length <= s1_size_length;
         s2_bits <= s1_bits;
         s2_len <= s1_len;
         s2_tag <= s1_tag;
@@ -242,18 +265,20 @@ module vlc_lane (
         s2_short_base <= short_base;
     end
 
-    // stage 3: escape mode 2 test and mode decision
+    // stage 3: escape mode 2 test and mode decision, escape mode 3 lengths
     wire        mode2;
     wire [10:0] mode2_address;
     wire        keep_address;
     wire        ac;
     wire        coef;
+    wire [4:0]  tail_length;
 
     assign ac = s2_kind == KIND_COEF;
     assign coef = s2_valid & ac;
     assign mode2 = s2_short_found & (s2_magnitude[10:5] == 6'd0) & (s2_magnitude[4:0] <= s2_short_max_level);
     assign mode2_address = s2_short_base + {6'd0, s2_magnitude[4:0]};
     assign keep_address = ~ac | s2_hit | s2_mode1;
+    assign tail_length = {3'd0, s2_esc_run} + 5'd4 + {1'b0, s2_esc_level};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -276,6 +301,9 @@ module vlc_lane (
         s3_set <= s2_set;
         s3_esc_level <= s2_esc_level;
         s3_esc_run <= s2_esc_run;
+        s3_size_code <= s2_size_code;
+        s3_tail_length <= tail_length;
+        s3_first_length <= tail_length + {2'd0, s2_size_length} + 5'd2;
         s3_bits <= s2_bits;
         s3_len <= s2_len;
         s3_tag <= s2_tag;
@@ -308,32 +336,38 @@ module vlc_lane (
         .length (escape_length)
     );
 
-    // escape mode 3 tail: last, run, sign, level, each cut to its size
+    // escape mode 3 tail: run, sign, level, each cut to its size
     wire [2:0]  run_size;
     wire [5:0]  run_cut;
     wire [10:0] level_cut;
-    wire [6:0]  last_run;
-    wire [18:0] mode3_tail;
-    wire [4:0]  mode3_tail_length;
+    wire [17:0] mode3_tail;
 
     assign run_size = {1'b0, s3_esc_run} + 3'd3;
     assign run_cut = s3_run & ~(6'h3f << run_size);
     assign level_cut = s3_magnitude & ~(11'h7ff << s3_esc_level);
-    assign last_run = ({6'd0, s3_last} << run_size) | {1'b0, run_cut};
-    assign mode3_tail = ({11'd0, last_run, s3_sign} << s3_esc_level) | {8'd0, level_cut};
-    assign mode3_tail_length = {3'd0, s3_esc_run} + 5'd5 + {1'b0, s3_esc_level};
+    assign mode3_tail = ({11'd0, run_cut, s3_sign} << s3_esc_level) | {7'd0, level_cut};
 
-    // escape mode 3 head: escape code, 00, and the field sizes on first use.
-    // esc3_first comes late from the other lanes, so it selects last.
+    // escape mode 3 head: escape code, 00 and last, then on first use the
+    // level size code and the run size code. esc3_first comes late from the
+    // other lanes, so it selects last, between words and lengths made for both.
+    wire [15:0] mode3_prefix;
     wire [39:0] mode3_head;
+    wire [39:0] mode3_first_head;
     wire [39:0] mode3_sizes;
+    wire [5:0]  mode3_head_length;
+    wire [5:0]  mode3_first_length;
     wire [39:0] mode3_word;
     wire [5:0]  mode3_length;
 
-    assign mode3_head = {25'd0, escape, 2'b00} << mode3_tail_length;
-    assign mode3_sizes = {34'd0, s3_esc_level, s3_esc_run} << mode3_tail_length;
-    assign mode3_word = esc3_first ? ({mode3_head[33:0], 6'd0} | mode3_sizes | {21'd0, mode3_tail}) : (mode3_head | {21'd0, mode3_tail});
-    assign mode3_length = {2'd0, escape_length} + 6'd2 + {1'b0, mode3_tail_length} + (esc3_first ? 6'd6 : 6'd0);
+    assign mode3_prefix = {escape, 2'b00, s3_last};
+    assign mode3_head = {24'd0, mode3_prefix} << s3_tail_length;
+    assign mode3_first_head = {24'd0, mode3_prefix} << s3_first_length;
+    assign mode3_sizes = {32'd0, s3_size_code, s3_esc_run} << s3_tail_length;
+    assign mode3_head_length = {2'd0, escape_length} + 6'd3 + {1'b0, s3_tail_length};
+    assign mode3_first_length = {2'd0, escape_length} + 6'd3 + {1'b0, s3_first_length};
+
+    assign mode3_word = esc3_first ? (mode3_first_head | mode3_sizes | {22'd0, mode3_tail}) : (mode3_head | {22'd0, mode3_tail});
+    assign mode3_length = esc3_first ? mode3_first_length : mode3_head_length;
 
     // DC bits behind the table code: the low bits and the sign, or after the
     // escape entry the magnitude in 8 + n bits and the sign. A magnitude that

@@ -9,8 +9,8 @@ module vlc_scan #(
     input  wire                clk,
     input  wire                rst,
     input  wire                scan_en,
-    input  wire [40:0]         cfg0,
-    input  wire [40:0]         cfg1,
+    input  wire [41:0]         cfg0,
+    input  wire [41:0]         cfg1,
     input  wire [1:0]          bank_ready,
     output reg                 bank_release,
     output reg                 bank_release_id,
@@ -28,6 +28,7 @@ module vlc_scan #(
     output wire [2*LANES-1:0]  item_dctab,
     output wire [4*LANES-1:0]  item_esc_level,
     output wire [2*LANES-1:0]  item_esc_run,
+    output wire [LANES-1:0]    item_esc_table,
     output wire [2*LANES-1:0]  item_dc_low,
     output wire [64*LANES-1:0] item_bits,
     output wire [7*LANES-1:0]  item_len,
@@ -478,14 +479,13 @@ module vlc_scan #(
     // inter-class partner of intra set 2k. Chroma blocks of intra macroblocks
     // take the inter-class set, and only I and BI pictures select the intra
     // luma set by transacfrm2.
-    wire [40:0] config_word;
+    wire [41:0] config_word;
     wire        all_intra;
     wire        inter_class;
     wire [1:0]  set_select;
     reg  [1:0]  set_base;
-    wire [3:0]  level_bits;
-    wire [3:0]  esc_level;
     wire [4:0]  pquant;
+    wire        esc_table;
     wire [1:0]  dc_low;
 
     assign config_word = step_tag ? cfg1 : cfg0;
@@ -501,11 +501,10 @@ module vlc_scan #(
         endcase
     end
 
-    assign level_bits = config_word[33:30];
-    assign esc_level = (level_bits == 4'd0) ? 4'd1 : ((level_bits >= 4'd12) ? 4'd11 : level_bits);
-
-    // DC low bits: two at PQUANT 1 (0 is taken as 1), one at PQUANT 2
+    // level size table 1 of escape mode 3 serves PQUANT 8 and up without
+    // DQUANT. DC low bits: two at PQUANT 1 (0 is taken as 1), one at PQUANT 2.
     assign pquant = config_word[40:36];
+    assign esc_table = (pquant[4:3] != 2'd0) & ~config_word[41];
     assign dc_low = {pquant[4:1] == 4'd0, pquant == 5'd2};
 
     // step to select registers
@@ -518,6 +517,7 @@ module vlc_scan #(
     reg [1:0]         select_dctab;
     reg [3:0]         select_esc_level;
     reg [1:0]         select_esc_run;
+    reg               select_esc_table;
     reg [1:0]         select_dc_low;
     reg               select_tag;
 
@@ -576,8 +576,9 @@ module vlc_scan #(
         if (run) begin
             select_set <= {set_base, inter_class};
             select_dctab <= {config_word[11], step_chroma};
-            select_esc_level <= esc_level;
+            select_esc_level <= config_word[33:30];
             select_esc_run <= config_word[35:34];
+            select_esc_table <= esc_table;
             select_dc_low <= dc_low;
             select_tag <= step_tag;
         end
@@ -588,6 +589,7 @@ module vlc_scan #(
     reg [1:0] out_dctab;
     reg [3:0] out_esc_level;
     reg [1:0] out_esc_run;
+    reg       out_esc_table;
     reg [1:0] out_dc_low;
     reg       out_tag;
 
@@ -631,6 +633,7 @@ module vlc_scan #(
             out_dctab <= select_dctab;
             out_esc_level <= select_esc_level;
             out_esc_run <= select_esc_run;
+            out_esc_table <= select_esc_table;
             out_dc_low <= select_dc_low;
             out_tag <= select_tag;
         end
@@ -640,6 +643,7 @@ module vlc_scan #(
     assign item_dctab = {LANES{out_dctab}};
     assign item_esc_level = {LANES{out_esc_level}};
     assign item_esc_run = {LANES{out_esc_run}};
+    assign item_esc_table = {LANES{out_esc_table}};
     assign item_dc_low = {LANES{out_dc_low}};
     assign item_tag = {LANES{out_tag}};
 

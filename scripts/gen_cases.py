@@ -435,8 +435,8 @@ def random_header(rng, plane_enable, beats=None, marks=True):
 
 
 def upper_fields(word):
-    # CONFIG bits 36 and up from one random word: pquant, then the reserved bits
-    return dict(pquant=word & 31, reserved=word >> 5)
+    # CONFIG bits 36 and up from one random word: pquant, dquant, the reserved bits
+    return dict(pquant=word & 31, dquant=(word >> 5) & 1, reserved=word >> 6)
 
 
 def random_config(rng, width, height, **fixed):
@@ -588,11 +588,39 @@ def escape_start_mb(rng, cfg, header_length, count, intra):
     return beat, blocks
 
 
+def size_pictures(run):
+    """1x1 P pictures whose first two codes are escape mode 3.
+
+    First one inter 8x8 block with level 1,500 at scan entry 0, esc_level_bits 5
+    and esc_run_code 1. Then every esc_level_bits value under both level size
+    tables: table 0 at pquant 3 and at pquant 20 with dquant, table 1 at pquant 8
+    and 31 without.
+    """
+    order = model.SCAN_ORDERS[3]
+    blocks = [[0] * 64 for _ in range(6)]
+    blocks[0][order[0]] = 1500
+    cfg = model.make_config(ptype=1, esc_level_bits=5, esc_run_code=1)
+    run.picture(cfg, [codeword(0xE3, 8)], [(model.make_mb(0x1, 2), blocks)])
+    for table, quantizers in ((0, [(3, 0), (20, 1)]), (1, [(8, 0), (31, 0)])):
+        for value in range(16):
+            pquant, dquant = quantizers[value % 2]
+            blocks = [[0] * 64 for _ in range(6)]
+            blocks[0][order[value % 4]] = -1500 + 37 * value
+            blocks[0][order[10 + value]] = 700 + value
+            cfg = model.make_config(ptype=1 + value % 2, pqindex=1 + value, pquant=pquant,
+                                    dquant=dquant, transacfrm=value % 3,
+                                    esc_level_bits=value, esc_run_code=value % 4)
+            run.picture(cfg, [codeword(0xE30 + 16 * table + value, 13)],
+                        [(model.make_mb(value, 5), blocks)])
+
+
 def run_escape():
-    run = Run("escape", 11, "escape mode 3 first use at every word offset, bursts, saturation")
+    run = Run("escape", 11, "escape mode 3 first use at every word offset and level size, "
+                            "bursts, saturation")
     rng = run.rng
     run.event(READY_RANDOM, 0, 85, 4)
     run.event(WATCHDOG, 0, 300)
+    size_pictures(run)
     # one-macroblock pictures whose first codes are two or three escape mode 3 codes, at
     # every offset within the first word
     for n in range(64):
@@ -1194,7 +1222,7 @@ def coverage(results):
         for picture in pictures:
             cfg = picture.cfg
             add("ptype %d" % cfg.ptype)
-            add("esc_level_bits field %d" % ((cfg.raw >> 30) & 15))
+            add("esc_level_bits field %d table %d" % ((cfg.raw >> 30) & 15, cfg.esc_size_table))
             add("esc_run_code %d" % cfg.esc_run_code)
             if not picture.header_bits:
                 add("empty header segment")

@@ -15,6 +15,12 @@ RUN_BITS = 6
 ADDRESS_BITS = 11
 LENGTH_BITS = 4
 CODE_BITS = 13
+SIZE_FIELD_BITS = 4
+SIZE_CODE_BITS = 6
+SIZE_LENGTH_BITS = 3
+
+# the lanes and the packer take codes of at most 40 bits
+LANE_CODE_BITS = 40
 
 # the DC tables sit in the top quarter of the code ROM, 128 entries each
 DC_START = 1536
@@ -100,6 +106,27 @@ def escape_rom(layout):
     return [pack(*item["table"]["escape"]) for item in layout]
 
 
+def size_rom(layout):
+    # {size, length, code} of the level size code at {table, esc_level_bits field}
+    tables = vlc_tables.escape_size_tables()
+    entries = []
+    for number, table in enumerate(tables):
+        for value in range(2 ** SIZE_FIELD_BITS):
+            size = vlc_tables.escape_level_size(number, value)
+            code, length = table[size]
+            assert size < 2 ** SIZE_FIELD_BITS and 0 < length < 2 ** SIZE_LENGTH_BITS
+            assert length <= SIZE_CODE_BITS
+            entries.append((size << (SIZE_LENGTH_BITS + SIZE_CODE_BITS)) | (length << SIZE_CODE_BITS) | code)
+    # the longest code: a first escape mode 3 code with escape, 00, last, the
+    # level size code, the run size, a 6-bit run, the sign and the level
+    for item in layout:
+        escape_length = item["table"]["escape"][1]
+        for table in tables:
+            for size, (_, length) in table.items():
+                assert escape_length + 3 + length + 2 + RUN_BITS + 1 + size <= LANE_CODE_BITS
+    return entries
+
+
 def module(name, ports, table_label, entries, width, address_bits, outputs):
     # A case statement, one arm per address, rather than a constant vector
     # indexed by width * address: read as written, without synthesis (as
@@ -162,6 +189,15 @@ def main():
             "{length, code} of the AC escape entry at set",
             escape_rom(layout), LENGTH_BITS + CODE_BITS, 3,
             ["assign code = entry[12:0];", "assign length = entry[16:13];"],
+        ),
+        "vlc_lane_size_rom": module(
+            "vlc_lane_size_rom",
+            ["input  wire [4:0] address", "output wire [3:0] size",
+             "output wire [2:0] length", "output wire [5:0] code"],
+            "{size, length, code} of the escape mode 3 level size at {table, field}",
+            size_rom(layout), SIZE_FIELD_BITS + SIZE_LENGTH_BITS + SIZE_CODE_BITS, 5,
+            ["assign size = entry[12:9];", "assign length = entry[8:6];",
+             "assign code = entry[5:0];"],
         ),
     }
     for name, text in files.items():

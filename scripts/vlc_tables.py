@@ -1,10 +1,11 @@
 """Code tables and scan orders of the VC-1 entropy encoder.
 
-The structure (entry counts, the first last-coefficient index, DC table size)
-follows SMPTE 421M. The code values, the split of each group into runs and
-levels, and the scan orders are our own, built here deterministically, because
-the standard's values are not on hand. The RTL ROM generators and the reference
-model both import this module, so the two always agree.
+The structure (entry counts, the first last-coefficient index, DC table size,
+the code lengths of the escape mode 3 level size codes) follows SMPTE 421M. The
+code values, the split of each group into runs and levels, and the scan orders
+are our own, built here deterministically, because the standard's values are
+not on hand. The RTL ROM generators and the reference model both import this
+module, so the two always agree.
 """
 
 import math
@@ -15,6 +16,10 @@ DC_ENTRIES = 120
 DC_ESCAPE = 119
 MAX_CODE_LENGTH = 13
 ESCAPE_WEIGHT = 0.015
+
+# escape mode 3 level sizes of each level size table, and their code lengths
+ESCAPE_LEVEL_SIZES = [(1, 11), (2, 8)]
+ESCAPE_SIZE_LENGTHS = [[3] * 7 + [5] * 4, [1, 2, 3, 4, 5, 6, 6]]
 
 
 def _split_runs(count, first_share, ratio):
@@ -148,6 +153,30 @@ def dc_tables():
     return tables
 
 
+def escape_size_tables():
+    """Two escape mode 3 level size codes, each a dict {size: (code, length)}.
+
+    Table 0 serves pictures with PQUANT below 8 or DQUANT in use. It codes sizes
+    1 to 7 in 3 bits and 8 to 11 in 5, as a 3-bit code of which one value is
+    followed by 2 more bits. Table 1 serves the other pictures and codes sizes
+    2 to 8 as a unary code: size s in s - 1 bits, and size 8 in 6 bits like 7.
+    """
+    tables = []
+    for (low, high), lengths in zip(ESCAPE_LEVEL_SIZES, ESCAPE_SIZE_LENGTHS):
+        sizes = range(low, high + 1)
+        assert len(sizes) == len(lengths)
+        codes = _canonical(lengths)
+        _check_prefix_free(codes, lengths)
+        tables.append({size: (code, length) for size, code, length in zip(sizes, codes, lengths)})
+    return tables
+
+
+def escape_level_size(table, field):
+    """The level size that the esc_level_bits field gives under a size table."""
+    low, high = ESCAPE_LEVEL_SIZES[table]
+    return min(max(field, low), high)
+
+
 def _zigzag(rows, columns, row0=0, column0=0, alternate=True, bias=(1, 1)):
     cells = []
     for r in range(rows):
@@ -198,6 +227,12 @@ def summary():
         lines.append(
             "DC table %d: longest code %d, escape %d bits"
             % (number, max(length for _, length in table), table[DC_ESCAPE][1])
+        )
+    for number, table in enumerate(escape_size_tables()):
+        lines.append(
+            "level size table %d: sizes %d to %d, codes %s"
+            % (number, min(table), max(table),
+               " ".join(format(code, "0%db" % length) for code, length in table.values()))
         )
     return "\n".join(lines)
 

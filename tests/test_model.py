@@ -126,11 +126,12 @@ def test_run_level_modes():
     assert ac.max_level(0, 12) == 1 and ac.max_run(0, 3) == 7
     code, mode = model.code_run_level(ac, 12, 3, 0, cfg, escape)
     assert (code, mode) == (ac.escape + "01" + ac.codes[(0, 4, 3)] + "0", 2)
-    # level 60 at run 0: mode 3, first of the picture carries 1011 and 11
+    # level 60 at run 5: mode 3, last first, then on the picture's first use
+    # the level size code of 11 (table 0 at pquant 5) and the run size code 11
     code, mode = model.code_run_level(ac, 5, -60, 1, cfg, escape)
     assert mode == 3
-    assert code == ac.escape + "00" + "1011" + "11" + "1" + "000101" + "1" + "00000111100"
-    assert len(code) == 6 + 2 + 6 + 1 + 6 + 1 + 11
+    assert code == ac.escape + "00" + "1" + "11111" + "11" + "000101" + "1" + "00000111100"
+    assert len(code) == 6 + 2 + 1 + 5 + 2 + 6 + 1 + 11
     code, mode = model.code_run_level(ac, 5, -60, 1, cfg, escape)
     assert code == ac.escape + "00" + "1" + "000101" + "1" + "00000111100"
 
@@ -140,6 +141,15 @@ def test_escape_fields_cut_and_sizes_clamped():
     assert cfg.esc_level_bits == 1 and cfg.esc_run_bits == 3
     cfg = model.Config(model.make_config(esc_level_bits=14, esc_run_code=1))
     assert cfg.esc_level_bits == 11
+    # table 1 (pquant 8 and up without dquant) takes sizes 2 to 8
+    cfg = model.Config(model.make_config(esc_level_bits=1, pquant=8))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (1, 2)
+    cfg = model.Config(model.make_config(esc_level_bits=11, pquant=31))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (1, 8)
+    cfg = model.Config(model.make_config(esc_level_bits=11, pquant=31, dquant=1))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (0, 11)
+    cfg = model.Config(model.make_config(esc_level_bits=1, pquant=0))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (0, 1)
     cfg = model.Config(model.make_config(esc_level_bits=3, esc_run_code=0))
     ac = model.AC_SETS[0]
     escape = model.EscapeState()
@@ -148,6 +158,29 @@ def test_escape_fields_cut_and_sizes_clamped():
     code, mode = model.code_run_level(ac, 45, 100, 0, cfg, escape)
     assert mode == 3
     assert code == ac.escape + "00" + "0" + "101" + "0" + "100"
+
+
+def test_escape_size_codes():
+    # table 0: 3 bits for sizes 1 to 7, one 3-bit value and 2 more bits for 8 to 11
+    table = model.ESCAPE_SIZE_CODES[0]
+    assert sorted(table) == list(range(1, 12))
+    assert [len(table[size]) for size in range(1, 12)] == [3] * 7 + [5] * 4
+    assert len({table[size][:3] for size in range(8, 12)}) == 1
+    assert table[8][:3] not in [table[size] for size in range(1, 8)]
+    # table 1: a unary code of sizes 2 to 8
+    table = model.ESCAPE_SIZE_CODES[1]
+    assert [table[size] for size in range(2, 9)] == [
+        "0", "10", "110", "1110", "11110", "111110", "111111"]
+
+
+def test_first_escape_mode3_with_table_1():
+    cfg = model.Config(model.make_config(esc_level_bits=5, esc_run_code=1, pquant=12))
+    ac = model.AC_SETS[3]
+    escape = model.EscapeState()
+    code, mode = model.code_run_level(ac, 0, 1500, 1, cfg, escape)
+    assert mode == 3
+    # 1500 cut to 5 bits is 11100
+    assert code == ac.escape + "00" + "1" + "1110" + "01" + "0000" + "0" + "11100"
 
 
 def test_coding_set_selection():
