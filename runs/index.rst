@@ -67,6 +67,8 @@ signed off.
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
+``repair_lane_syntax.rst`` (escape mode 3, the DC escape and the coding set
+select brought to the standard's syntax),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
 route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on
 the CI placement: cells, gate copies, SRAM clock pins), ``full_pass.rst``
