@@ -86,19 +86,25 @@ Bits       Field            Meaning
 =========  ===============  ==========================================================
 1:0        ptype            0 I, 1 P, 2 B, 3 BI. I and BI code every macroblock as intra
 6:2        pqindex          picture quantizer index, 1 to 31
-8:7        transacfrm       inter coding set selector, 0 to 2
-10:9       transacfrm2      intra coding set selector, 0 to 2
+8:7        transacfrm       coding set selector (TRANSACFRM), 0 to 2
+10:9       transacfrm2      intra luma coding set selector of I and BI pictures
+                            (TRANSACFRM2), 0 to 2
 11         transdctab       DC table pair: 0 low motion, 1 high motion
 18:12      width_mb         picture width in macroblocks, 1 to 128 (0 means 128)
 25:19      height_mb        picture height in macroblocks, 1 to 128 (0 means 128)
 29:26      plane_enable     flag planes 0 to 3 that are coded for this picture
-33:30      esc_level_bits   escape mode 3 level field size, 1 to 11
+33:30      esc_level_bits   escape mode 3 level field size, 1 to 11 (2 to 8 where
+                            level size table 1 is used)
 35:34      esc_run_code     escape mode 3 run field size is esc_run_code + 3 bits
-127:36     reserved         ignored
+40:36      pquant           picture quantizer (PQUANT), 1 to 31
+41         dquant           1 when DQUANT is in use in the picture (macroblocks
+                            may have their own quantizer)
+127:42     reserved         ignored
 =========  ===============  ==========================================================
 
 ``width_mb * height_mb`` must not exceed 8,192. A selector value of 3 is taken as 2.
-An ``esc_level_bits`` of 0 is taken as 1, and values 12 to 15 as 11.
+A ``pquant`` of 0 is taken as 1. How ``esc_level_bits`` is taken depends on
+``pquant`` and ``dquant`` (see *Run-level code*).
 
 HEADER beat
 ~~~~~~~~~~~
@@ -170,38 +176,42 @@ Coding
 Coding sets and tables
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Blocks of intra macroblocks use an intra coding set and blocks of inter
-macroblocks an inter one. The set number is chosen per picture:
+The luma blocks (0 to 3) of an intra macroblock use an intra coding set. Its
+chroma blocks (4 and 5) and every block of an inter macroblock use an inter
+set. The set numbers are chosen per picture:
 
 ====================================  ===========  ===========
 Selector value                        intra set    inter set
 ====================================  ===========  ===========
-0, pqindex 8 or less                  3            7
-0, pqindex 9 or more                  1            5
-1                                     0            4
-2                                     2            6
+0, pqindex 8 or less                  6            7
+0, pqindex 9 or more                  2            3
+1                                     0            1
+2                                     4            5
 ====================================  ===========  ===========
 
-The intra set uses ``transacfrm2`` as the selector and the inter set uses
-``transacfrm``. Intra DC levels use DC table ``2 * transdctab + chroma``, where
-chroma is 1 for blocks 4 and 5.
+The inter set uses ``transacfrm`` as the selector. The intra set uses
+``transacfrm2`` in I and BI pictures and ``transacfrm`` in P and B pictures.
+For example, an intra macroblock of a P picture with ``transacfrm`` 1 codes
+its luma blocks with set 0 and its chroma blocks with set 1. Intra DC levels
+use DC table ``2 * transdctab + chroma``, where chroma is 1 for blocks 4 and 5.
 
 The table structure follows SMPTE 421M, clause 11 (tables of AC coding sets and
-DC differentials). AC set ``k`` has the entry count and first last-coefficient
-index of this table, and its last entry is the escape code:
+DC differentials). AC set ``k`` is the standard's table of this list, with its
+entry count and first last-coefficient index, and its last entry is the escape
+code:
 
-=====  =======  =============
-Set    Entries  First "last"
-=====  =======  =============
-0      186      119
-1      169      99
-2      133      85
-3      149      81
-4      103      67
-5      103      58
-6      163      126
-7      175      109
-=====  =======  =============
+=====  ==================  =======  =============
+Set    Table               Entries  First "last"
+=====  ==================  =======  =============
+0      high motion intra   186      119
+1      high motion inter   169      99
+2      low motion intra    133      85
+3      low motion inter    149      81
+4      mid rate intra      103      67
+5      mid rate inter      103      58
+6      high rate intra     163      126
+7      high rate inter     175      109
+=====  ==================  =======  =============
 
 Entries below the first "last" index code ``last = 0``, the others up to the
 escape entry ``last = 1``. Within each group the entries run through run 0
@@ -257,9 +267,28 @@ nonzero level).
 DC code
 ~~~~~~~
 
-With ``d`` the DC level and ``m = |d|``: if ``m`` is 118 or less, the DC table's
-entry ``m``; otherwise the escape entry followed by ``m`` in 11 bits. A sign bit
-(1 for negative) follows when ``d`` is not zero.
+With ``d`` the DC level and ``m = |d|``, the DC code carries ``n`` low bits of
+the magnitude beside its table entry, where ``n`` depends on ``pquant``:
+
+=======  ======  ==================  ============
+pquant   ``n``   Entry ``i`` codes   Escape field
+=======  ======  ==================  ============
+1        2       ``m`` up to 472     10 bits
+2        1       ``m`` up to 236     9 bits
+3 to 31  0       ``m`` up to 118     8 bits
+=======  ======  ==================  ============
+
+The entry index is ``i = (m + 2^n - 1) >> n``. If ``i`` is 118 or less, the code
+is the DC table's entry ``i``, then, when ``m`` is not zero, the low ``n`` bits of
+``m + 2^n - 1``. Otherwise it is the escape entry followed by ``m`` in the
+escape field, and a magnitude that does not fit the field is sent as the
+field's largest value (255, 511 or 1023). A sign bit (1 for negative) follows
+when ``d`` is not zero. A decoder thus reads ``m = 2^n i + low - (2^n - 1)``.
+
+For example, at ``pquant`` 1 a DC level of -6 gives ``i = 2`` and low bits
+``01``, so it is sent as entry 2, ``01``, ``1``. At ``pquant`` 12 a DC level
+of 200 is sent as the escape entry, ``11001000``, ``0``, and one of 300 as the
+escape entry, ``11111111``, ``0``.
 
 Run-level code
 ~~~~~~~~~~~~~~
@@ -274,17 +303,49 @@ largest run that has level ``m`` in that group (-1 if none).
    code, ``1``, the code of ``(run, m - maxlevel(last, run), last)``, then ``s``.
 3. Escape mode 2, ``run - maxrun(last, m) - 1`` is 0 or more and a table hit with
    ``m``: the escape code, ``01``, the code of that shorter run with ``m``, then ``s``.
-4. Escape mode 3: the escape code, ``00``; on the first escape mode 3 code of the
-   picture only, ``esc_level_bits`` (as taken, 1 to 11) in 4 bits and
-   ``esc_run_code`` in 2 bits; then
-   ``last`` (1 bit), ``run`` in ``esc_run_code + 3`` bits, ``s``, and ``m`` in
-   ``esc_level_bits`` bits. Fields are cut to their low bits.
+4. Escape mode 3: the escape code, ``00`` and ``last`` (1 bit); on the first
+   escape mode 3 code of the picture only, the level size code of
+   ``esc_level_bits`` (as taken) and ``esc_run_code`` in 2 bits; then ``run`` in
+   ``esc_run_code + 3`` bits, ``s``, and ``m`` in ``esc_level_bits`` bits. Fields
+   are cut to their low bits.
 
 "First of the picture" is in bitstream order, also when the two lanes code two
 escape mode 3 codes in one cycle.
 
-No code is longer than 13 + 2 + 6 + 1 + 6 + 1 + 11 = 40 bits. With the present
-tables the escape codes are 6 or 7 bits long, so the longest code is 34 bits.
+The level size code comes from table 0 when ``pquant`` (as taken) is below 8 or
+``dquant`` is 1, and from table 1 otherwise. Each table takes ``esc_level_bits``
+into its own range of sizes, 1 to 11 for table 0 (0 is taken as 1, 12 to 15 as
+11) and 2 to 8 for table 1 (0 and 1 are taken as 2, 9 to 15 as 8). Table 0 is a
+3-bit code with one value followed by 2 more bits, and table 1 is a unary code.
+Their structure follows SMPTE 421M's escape mode 3 level size codes, and their
+values are produced by ``scripts/vlc_tables.py``:
+
+====  =======  =======
+Size  Table 0  Table 1
+====  =======  =======
+1     000
+2     001      0
+3     010      10
+4     011      110
+5     100      1110
+6     101      11110
+7     110      111110
+8     11100    111111
+9     11101
+10    11110
+11    11111
+====  =======  =======
+
+For example, in a P picture with ``pquant`` 5, ``esc_level_bits`` 5 and
+``esc_run_code`` 1, a first escape mode 3 code of level 1,500 at run 0 with
+``last`` 1 is the escape code, ``00``, ``1``, ``100``, ``01``, ``0000``, ``0`` and
+``11100`` (1,500 cut to 5 bits).
+
+No code is longer than 40 bits. The longest is a first escape mode 3 code of
+table 0 with 11-bit levels, 12 + 2 + 1 + 5 + 2 + 6 + 1 + 11 = 40 bits with an
+escape code of 12 bits, the longest that ``scripts/gen_lane_roms.py`` accepts. With the
+present tables the escape codes are 6 or 7 bits long, so the longest code is
+35 bits.
 
 Bitplane coding
 ~~~~~~~~~~~~~~~

@@ -74,6 +74,8 @@ class AcSet:
 
 AC_SETS = [AcSet(table) for table in vlc_tables.ac_sets()]
 DC_TABLES = [[bits(code, length) for code, length in table] for table in vlc_tables.dc_tables()]
+ESCAPE_SIZE_CODES = [{size: bits(code, length) for size, (code, length) in table.items()}
+                     for table in vlc_tables.escape_size_tables()]
 SCAN_ORDERS = vlc_tables.scan_orders()
 
 
@@ -90,39 +92,51 @@ class Config:
         self.width = field(data, 18, 12)
         self.height = field(data, 25, 19)
         self.plane_enable = field(data, 29, 26)
-        level_bits = field(data, 33, 30)
-        self.esc_level_bits = min(max(level_bits, 1), 11)
         self.esc_run_code = field(data, 35, 34)
         self.esc_run_bits = self.esc_run_code + 3
-        self.intra_set = self._set(self.transacfrm2, intra=True)
+        self.pquant = max(field(data, 40, 36), 1)
+        self.dquant = field(data, 41, 41)
+        self.dc_low = {1: 2, 2: 1}.get(self.pquant, 0)
+        self.esc_size_table = 0 if self.pquant < 8 or self.dquant else 1
+        self.esc_level_bits = vlc_tables.escape_level_size(self.esc_size_table,
+                                                           field(data, 33, 30))
+        self.esc_size_code = ESCAPE_SIZE_CODES[self.esc_size_table][self.esc_level_bits]
+        intra_selector = self.transacfrm2 if self.all_intra else self.transacfrm
+        self.intra_set = self._set(intra_selector, intra=True)
         self.inter_set = self._set(self.transacfrm, intra=False)
 
     def _set(self, selector, intra):
         if selector == 0:
-            number = 3 if self.pqindex <= 8 else 1
+            pair = 3 if self.pqindex <= 8 else 1
         elif selector == 1:
-            number = 0
+            pair = 0
         else:
-            number = 2
-        return number if intra else number + 4
+            pair = 2
+        return 2 * pair if intra else 2 * pair + 1
+
+    def block_set(self, intra, block):
+        # chroma blocks of intra macroblocks take the inter-class set
+        return self.intra_set if intra and block < 4 else self.inter_set
 
     @property
     def all_intra(self):
         return self.ptype in (0, 3)
 
     def describe(self):
-        return ("ptype %d pqindex %d sets %d/%d dctab %d size %dx%d planes %x esc %d/%d"
-                % (self.ptype, self.pqindex, self.intra_set, self.inter_set, self.transdctab,
-                   self.width, self.height, self.plane_enable, self.esc_level_bits,
-                   self.esc_run_code))
+        return ("ptype %d pqindex %d pquant %d sets %d/%d dctab %d size %dx%d planes %x esc %d/%d"
+                % (self.ptype, self.pqindex, self.pquant, self.intra_set, self.inter_set,
+                   self.transdctab, self.width, self.height, self.plane_enable,
+                   self.esc_level_bits, self.esc_run_code))
 
 
 def make_config(ptype=0, pqindex=5, transacfrm=0, transacfrm2=0, transdctab=0, width=1,
-                height=1, plane_enable=0, esc_level_bits=11, esc_run_code=3, reserved=0):
+                height=1, plane_enable=0, esc_level_bits=11, esc_run_code=3, pquant=5,
+                dquant=0, reserved=0):
     data = (ptype & 3) | (pqindex & 31) << 2 | (transacfrm & 3) << 7
     data |= (transacfrm2 & 3) << 9 | (transdctab & 1) << 11 | (width & 127) << 12
     data |= (height & 127) << 19 | (plane_enable & 15) << 26 | (esc_level_bits & 15) << 30
-    data |= (esc_run_code & 3) << 34 | (reserved & ((1 << 92) - 1)) << 36
+    data |= (esc_run_code & 3) << 34 | (pquant & 31) << 36 | (dquant & 1) << 41
+    data |= (reserved & ((1 << 86) - 1)) << 42
     return data
 
 
@@ -178,20 +192,26 @@ def code_run_level(ac, run, level, last, cfg, escape):
     shorter = run - ac.max_run(last, m) - 1
     if shorter >= 0 and ac.hit(last, shorter, m):
         return ac.escape + "01" + ac.codes[(last, shorter, m)] + s, 2
-    code = ac.escape + "00"
+    code = ac.escape + "00" + str(last)
     if not escape.used:
-        code += bits(cfg.esc_level_bits, 4) + bits(cfg.esc_run_code, 2)
+        code += cfg.esc_size_code + bits(cfg.esc_run_code, 2)
         escape.used = True
-    code += str(last) + bits(run, cfg.esc_run_bits) + s + bits(m, cfg.esc_level_bits)
+    code += bits(run, cfg.esc_run_bits) + s + bits(m, cfg.esc_level_bits)
     return code, 3
 
 
-def code_dc(table, level):
+def code_dc(table, level, low=0):
+    """DC code with `low` low bits: 2 at PQUANT 1, 1 at PQUANT 2, else 0."""
     m = abs(level)
-    if m <= 118:
-        code = DC_TABLES[table][m]
+    biased = m + (1 << low) - 1
+    index = biased >> low
+    if index < vlc_tables.DC_ESCAPE:
+        code = DC_TABLES[table][index]
+        if m:
+            code += bits(biased, low)
     else:
-        code = DC_TABLES[table][vlc_tables.DC_ESCAPE] + bits(m, 11)
+        size = 8 + low
+        code = DC_TABLES[table][vlc_tables.DC_ESCAPE] + bits(min(m, (1 << size) - 1), size)
     if level != 0:
         code += "1" if level < 0 else "0"
     return code
@@ -270,13 +290,13 @@ def code_macroblock(mb, cfg, escape):
     for block, levels in enumerate(mb.blocks):
         if intra:
             table = 2 * cfg.transdctab + (1 if block >= 4 else 0)
-            codes.append(Code("dc", code_dc(table, levels[0]), block=block, level=levels[0]))
+            codes.append(Code("dc", code_dc(table, levels[0], cfg.dc_low), block=block,
+                              level=levels[0]))
             scan = mb.scan_class[block]
             order = 0 if scan == 3 else scan
-            ac = AC_SETS[cfg.intra_set]
         else:
             order = 3 + mb.ttype[block]
-            ac = AC_SETS[cfg.inter_set]
+        ac = AC_SETS[cfg.block_set(intra, block)]
         for positions in sub_blocks(order):
             for run, level, last in run_level_items(levels, positions):
                 code, mode = code_run_level(ac, run, level, last, cfg, escape)

@@ -3,7 +3,8 @@
 // table address: maximum level and run lookups, then the hit and escape mode 1
 // address with the lookup at the escape mode 2 run, then the mode decision.
 // Stage 4 reads the code ROMs and builds escape mode 3 codes whole, and stage 5
-// puts the table code behind its escape prefix into the output register.
+// puts the table code behind its escape prefix, or before the DC's low bits and
+// sign, into the output register.
 module vlc_lane (
     input  wire        clk,
     input  wire        rst,
@@ -16,6 +17,8 @@ module vlc_lane (
     input  wire [1:0]  item_dctab,
     input  wire [3:0]  item_esc_level,
     input  wire [1:0]  item_esc_run,
+    input  wire        item_esc_table,
+    input  wire [1:0]  item_dc_low,
     input  wire [63:0] item_bits,
     input  wire [6:0]  item_len,
     input  wire        item_tag,
@@ -46,6 +49,9 @@ module vlc_lane (
     reg  [1:0]  s1_dctab;
     reg  [3:0]  s1_esc_level;
     reg  [1:0]  s1_esc_run;
+    reg  [5:0]  s1_size_code;
+    reg  [2:0]  s1_size_length;
+    reg  [1:0]  s1_dc_low;
     reg  [63:0] s1_bits;
     reg  [6:0]  s1_len;
     reg         s1_tag;
@@ -64,6 +70,8 @@ module vlc_lane (
     reg  [2:0]  s2_set;
     reg  [3:0]  s2_esc_level;
     reg  [1:0]  s2_esc_run;
+    reg  [5:0]  s2_size_code;
+    reg  [2:0]  s2_size_length;
     reg  [63:0] s2_bits;
     reg  [6:0]  s2_len;
     reg         s2_tag;
@@ -71,6 +79,8 @@ module vlc_lane (
     reg         s2_mode1;
     reg  [10:0] s2_address;
     reg         s2_dc_escape;
+    reg  [1:0]  s2_dc_low;
+    reg  [1:0]  s2_dc_bits;
     reg         s2_short_found;
     reg  [4:0]  s2_short_max_level;
     reg  [10:0] s2_short_base;
@@ -85,6 +95,9 @@ module vlc_lane (
     reg  [2:0]  s3_set;
     reg  [3:0]  s3_esc_level;
     reg  [1:0]  s3_esc_run;
+    reg  [5:0]  s3_size_code;
+    reg  [4:0]  s3_tail_length;
+    reg  [4:0]  s3_first_length;
     reg  [63:0] s3_bits;
     reg  [6:0]  s3_len;
     reg         s3_tag;
@@ -94,6 +107,8 @@ module vlc_lane (
     reg         s3_end;
     reg  [10:0] s3_address;
     reg         s3_dc_escape;
+    reg  [1:0]  s3_dc_low;
+    reg  [1:0]  s3_dc_bits;
 
     // stage 4 registers
     reg         s4_valid;
@@ -102,20 +117,23 @@ module vlc_lane (
     reg  [6:0]  s4_len;
     reg         s4_tag;
     reg         s4_mode3;
-    reg         s4_dc_escape;
-    reg         s4_signed;
+    reg         s4_dc;
     reg         s4_sign;
     reg  [12:0] s4_code;
     reg  [3:0]  s4_length;
     reg  [39:0] s4_word;
     reg  [5:0]  s4_extra;
 
-    // stage 1: magnitude, lookups at the run and at the level
+    // stage 1: magnitude, lookups at the run and at the level, escape mode 3
+    // level size and its code
     wire [10:0] magnitude;
     wire [4:0]  max_level;
     wire [10:0] base;
     wire        level_found;
     wire [5:0]  max_run;
+    wire [3:0]  level_size;
+    wire [2:0]  size_length;
+    wire [5:0]  size_code;
 
     // levels arrive saturated to +-2047, so 11 bits hold the magnitude
     assign magnitude = item_level[11] ? (~item_level[10:0] + 11'd1) : item_level[10:0];
@@ -130,6 +148,13 @@ module vlc_lane (
         .address({item_set, item_last, magnitude[4:0]}),
         .found  (level_found),
         .max_run(max_run)
+    );
+
+    vlc_lane_size_rom u_size_rom (
+        .address({item_esc_table, item_esc_level}),
+        .size   (level_size),
+        .length (size_length),
+        .code   (size_code)
     );
 
     always @(posedge clk) begin
@@ -148,8 +173,11 @@ module vlc_lane (
         s1_last <= item_last;
         s1_set <= item_set;
         s1_dctab <= item_dctab;
-        s1_esc_level <= item_esc_level;
+        s1_esc_level <= level_size;
         s1_esc_run <= item_esc_run;
+        s1_size_code <= size_code;
+        s1_size_length <= size_length;
+        s1_dc_low <= item_dc_low;
         s1_bits <= item_bits;
         s1_len <= item_len;
         s1_tag <= item_tag;
@@ -175,9 +203,18 @@ module vlc_lane (
     assign table_level = hit ? s1_magnitude[4:0] : mode1_level;
     assign ac_address = s1_base + {6'd0, table_level};
 
-    // DC table t sits at 1536 + 128 t in the code ROM, escape at entry 119
-    assign dc_escape = s1_magnitude > 11'd118;
-    assign dc_index = dc_escape ? 7'd119 : s1_magnitude[6:0];
+    // DC table t sits at 1536 + 128 t in the code ROM, escape at entry 119.
+    // With n low bits (2 at PQUANT 1, 1 at PQUANT 2) the index is
+    // (m + 2^n - 1) >> n and the low bits are those of m + 2^n - 1.
+    wire [6:0]  dc_scaled;
+    wire        dc_round;
+    wire [1:0]  dc_bits;
+
+    assign dc_scaled = s1_dc_low[1] ? s1_magnitude[8:2] : (s1_dc_low[0] ? s1_magnitude[7:1] : s1_magnitude[6:0]);
+    assign dc_round = s1_dc_low[1] ? (s1_magnitude[1:0] != 2'd0) : (s1_dc_low[0] & s1_magnitude[0]);
+    assign dc_escape = s1_dc_low[1] ? (s1_magnitude > 11'd472) : (s1_dc_low[0] ? (s1_magnitude > 11'd236) : (s1_magnitude > 11'd118));
+    assign dc_index = dc_escape ? 7'd119 : (dc_scaled + {6'd0, dc_round});
+    assign dc_bits = s1_dc_low[1] ? (s1_magnitude[1:0] - 2'd1) : {1'b0, ~s1_magnitude[0]};
     assign first_address = (s1_kind == KIND_DC) ? {2'b11, s1_dctab, dc_index} : ac_address;
 
     // escape mode 2 run and its lookup
@@ -212,6 +249,8 @@ module vlc_lane (
         s2_set <= s1_set;
         s2_esc_level <= s1_esc_level;
         s2_esc_run <= s1_esc_run;
+        s2_size_code <= s1_size_code;
+        s2_size_length <= s1_size_length;
         s2_bits <= s1_bits;
         s2_len <= s1_len;
         s2_tag <= s1_tag;
@@ -219,23 +258,27 @@ module vlc_lane (
         s2_mode1 <= mode1 & ~hit;
         s2_address <= first_address;
         s2_dc_escape <= dc_escape;
+        s2_dc_low <= s1_dc_low;
+        s2_dc_bits <= dc_bits;
         s2_short_found <= short_found;
         s2_short_max_level <= short_max_level;
         s2_short_base <= short_base;
     end
 
-    // stage 3: escape mode 2 test and mode decision
+    // stage 3: escape mode 2 test and mode decision, escape mode 3 lengths
     wire        mode2;
     wire [10:0] mode2_address;
     wire        keep_address;
     wire        ac;
     wire        coef;
+    wire [4:0]  tail_length;
 
     assign ac = s2_kind == KIND_COEF;
     assign coef = s2_valid & ac;
     assign mode2 = s2_short_found & (s2_magnitude[10:5] == 6'd0) & (s2_magnitude[4:0] <= s2_short_max_level);
     assign mode2_address = s2_short_base + {6'd0, s2_magnitude[4:0]};
     assign keep_address = ~ac | s2_hit | s2_mode1;
+    assign tail_length = {3'd0, s2_esc_run} + 5'd4 + {1'b0, s2_esc_level};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -258,6 +301,9 @@ module vlc_lane (
         s3_set <= s2_set;
         s3_esc_level <= s2_esc_level;
         s3_esc_run <= s2_esc_run;
+        s3_size_code <= s2_size_code;
+        s3_tail_length <= tail_length;
+        s3_first_length <= tail_length + {2'd0, s2_size_length} + 5'd2;
         s3_bits <= s2_bits;
         s3_len <= s2_len;
         s3_tag <= s2_tag;
@@ -265,6 +311,8 @@ module vlc_lane (
         s3_mode2 <= ac & ~s2_hit & ~s2_mode1 & mode2;
         s3_address <= keep_address ? s2_address : mode2_address;
         s3_dc_escape <= s2_dc_escape;
+        s3_dc_low <= s2_dc_low;
+        s3_dc_bits <= s2_dc_bits;
     end
 
     assign esc3_need = s3_mode3;
@@ -288,54 +336,80 @@ module vlc_lane (
         .length (escape_length)
     );
 
-    // escape mode 3 tail: last, run, sign, level, each cut to its size
+    // escape mode 3 tail: run, sign, level, each cut to its size
     wire [2:0]  run_size;
     wire [5:0]  run_cut;
     wire [10:0] level_cut;
-    wire [6:0]  last_run;
-    wire [18:0] mode3_tail;
-    wire [4:0]  mode3_tail_length;
+    wire [17:0] mode3_tail;
 
     assign run_size = {1'b0, s3_esc_run} + 3'd3;
     assign run_cut = s3_run & ~(6'h3f << run_size);
     assign level_cut = s3_magnitude & ~(11'h7ff << s3_esc_level);
-    assign last_run = ({6'd0, s3_last} << run_size) | {1'b0, run_cut};
-    assign mode3_tail = ({11'd0, last_run, s3_sign} << s3_esc_level) | {8'd0, level_cut};
-    assign mode3_tail_length = {3'd0, s3_esc_run} + 5'd5 + {1'b0, s3_esc_level};
+    assign mode3_tail = ({11'd0, run_cut, s3_sign} << s3_esc_level) | {7'd0, level_cut};
 
-    // escape mode 3 head: escape code, 00, and the field sizes on first use.
-    // esc3_first comes late from the other lanes, so it selects last.
+    // escape mode 3 head: escape code, 00 and last, then on first use the
+    // level size code and the run size code. esc3_first comes late from the
+    // other lanes, so it selects last, between words and lengths made for both.
+    wire [15:0] mode3_prefix;
     wire [39:0] mode3_head;
+    wire [39:0] mode3_first_head;
     wire [39:0] mode3_sizes;
+    wire [5:0]  mode3_head_length;
+    wire [5:0]  mode3_first_length;
     wire [39:0] mode3_word;
     wire [5:0]  mode3_length;
 
-    assign mode3_head = {25'd0, escape, 2'b00} << mode3_tail_length;
-    assign mode3_sizes = {34'd0, s3_esc_level, s3_esc_run} << mode3_tail_length;
-    assign mode3_word = esc3_first ? ({mode3_head[33:0], 6'd0} | mode3_sizes | {21'd0, mode3_tail}) : (mode3_head | {21'd0, mode3_tail});
-    assign mode3_length = {2'd0, escape_length} + 6'd2 + {1'b0, mode3_tail_length} + (esc3_first ? 6'd6 : 6'd0);
+    assign mode3_prefix = {escape, 2'b00, s3_last};
+    assign mode3_head = {24'd0, mode3_prefix} << s3_tail_length;
+    assign mode3_first_head = {24'd0, mode3_prefix} << s3_first_length;
+    assign mode3_sizes = {32'd0, s3_size_code, s3_esc_run} << s3_tail_length;
+    assign mode3_head_length = {2'd0, escape_length} + 6'd3 + {1'b0, s3_tail_length};
+    assign mode3_first_length = {2'd0, escape_length} + 6'd3 + {1'b0, s3_first_length};
 
-    // prefix and length beside the table code for the other cases. The escape
-    // prefix is kept one bit up, so stage 5 shifts it by the code length alone.
+    assign mode3_word = esc3_first ? (mode3_first_head | mode3_sizes | {22'd0, mode3_tail}) : (mode3_head | {22'd0, mode3_tail});
+    assign mode3_length = esc3_first ? mode3_first_length : mode3_head_length;
+
+    // DC bits behind the table code: the low bits and the sign, or after the
+    // escape entry the magnitude in 8 + n bits and the sign. A magnitude that
+    // does not fit sends the field's largest value.
     wire        dc;
     wire        dc_signed;
-    wire [39:0] word;
-    wire [5:0]  extra;
+    wire        dc_over;
+    wire [9:0]  dc_field;
+    wire [10:0] dc_suffix;
+    wire [3:0]  dc_suffix_length;
 
     assign dc = s3_kind == KIND_DC;
     assign dc_signed = s3_magnitude != 11'd0;
+    assign dc_over = s3_dc_low[1] ? s3_magnitude[10] : (s3_dc_low[0] ? (s3_magnitude[10:9] != 2'd0) : (s3_magnitude[10:8] != 3'd0));
+    assign dc_field = dc_over ? {s3_dc_low[1], |s3_dc_low, 8'hff} : s3_magnitude[9:0];
+
+    assign dc_suffix = s3_dc_escape ? {dc_field, s3_sign}
+                     : ~dc_signed ? 11'd0
+                     : s3_dc_low[1] ? {8'd0, s3_dc_bits, s3_sign}
+                     : s3_dc_low[0] ? {9'd0, s3_dc_bits[0], s3_sign}
+                     : {10'd0, s3_sign};
+
+    assign dc_suffix_length = s3_dc_escape ? (4'd9 + {2'd0, s3_dc_low})
+                            : dc_signed ? (4'd1 + {2'd0, s3_dc_low})
+                            : 4'd0;
+
+    // prefix or suffix and length beside the table code. The escape prefix
+    // is kept one bit up, so stage 5 shifts it by the code length alone.
+    wire [39:0] word;
+    wire [5:0]  extra;
 
     assign word = s3_mode3 ? mode3_word
-                : (dc & s3_dc_escape) ? {28'd0, s3_magnitude, s3_sign}
+                : dc ? {29'd0, dc_suffix}
                 : s3_mode1 ? {25'd0, escape, 2'b10}
                 : s3_mode2 ? {24'd0, escape, 3'b010}
                 : 40'd0;
 
     assign extra = s3_mode3 ? mode3_length
-                 : (dc & s3_dc_escape) ? 6'd12
+                 : dc ? {2'd0, dc_suffix_length}
                  : s3_mode1 ? {2'd0, escape_length} + 6'd2
                  : s3_mode2 ? {2'd0, escape_length} + 6'd3
-                 : {5'd0, ~dc | dc_signed};
+                 : 6'd1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -352,8 +426,7 @@ module vlc_lane (
         s4_bits <= s3_bits;
         s4_len <= s3_len;
         s4_tag <= s3_tag;
-        s4_dc_escape <= dc & s3_dc_escape;
-        s4_signed <= ~dc | dc_signed;
+        s4_dc <= dc;
         s4_sign <= s3_sign;
         s4_code <= code;
         s4_length <= length;
@@ -361,19 +434,19 @@ module vlc_lane (
         s4_extra <= extra;
     end
 
-    // stage 5: table code behind its prefix
-    wire [13:0] tail;
+    // stage 5: table code behind its prefix, or DC code before its suffix
     wire [39:0] table_word;
+    wire [39:0] dc_word;
     wire [39:0] code_word;
     wire [6:0]  code_length;
     wire        header;
     wire        coded;
 
-    assign tail = s4_signed ? {s4_code, s4_sign} : {1'b0, s4_code};
-    assign table_word = ({24'd0, s4_word[15:0]} << s4_length) | {26'd0, tail};
+    assign table_word = ({24'd0, s4_word[15:0]} << s4_length) | {26'd0, s4_code, s4_sign};
+    assign dc_word = ({27'd0, s4_code} << s4_extra[3:0]) | {29'd0, s4_word[10:0]};
 
     assign code_word = s4_mode3 ? s4_word
-                     : s4_dc_escape ? {15'd0, s4_code, s4_word[11:0]}
+                     : s4_dc ? dc_word
                      : table_word;
     assign code_length = s4_mode3 ? {1'b0, s4_extra} : {3'd0, s4_length} + {1'b0, s4_extra};
 

@@ -125,13 +125,11 @@ def pick_dc(rng):
     return -value if rng.random() < 0.5 else value
 
 
-def make_block(rng, cfg, intra, order, style):
+def make_block(rng, cfg, intra, order, style, block=0):
     levels = [0] * 64
+    ac = model.AC_SETS[cfg.block_set(intra, block)]
     if intra:
-        ac = model.AC_SETS[cfg.intra_set]
         levels[0] = pick_dc(rng)
-    else:
-        ac = model.AC_SETS[cfg.inter_set]
     if style == "empty":
         return levels
     (low, high), weights = STYLES[style]
@@ -151,7 +149,7 @@ def random_mb(rng, cfg, flags, styles, intra_share=0.3, header_length=None):
     blocks = []
     for b in range(6):
         order = (scan_class[b] % 3 if scan_class[b] != 3 else 0) if intra else 3 + ttype[b]
-        blocks.append(make_block(rng, cfg, intra, order, rng.choice(styles)))
+        blocks.append(make_block(rng, cfg, intra, order, rng.choice(styles), b))
     if header_length is None:
         header_length = rng.choice([0, 1, 2, 3, 5, 8, 13, 21, 64, rng.randint(0, 64)])
     intra_bit = 1 if intra else 0
@@ -443,12 +441,17 @@ def random_header(rng, plane_enable, beats=None, marks=True):
     return header
 
 
+def upper_fields(word):
+    # CONFIG bits 36 and up from one random word: pquant, dquant, the reserved bits
+    return dict(pquant=word & 31, dquant=(word >> 5) & 1, reserved=word >> 6)
+
+
 def random_config(rng, width, height, **fixed):
     values = dict(
         ptype=rng.randint(0, 3), pqindex=rng.randint(1, 31), transacfrm=rng.randint(0, 3),
         transacfrm2=rng.randint(0, 3), transdctab=rng.randint(0, 1), width=width, height=height,
         plane_enable=rng.randint(0, 15), esc_level_bits=rng.randint(0, 15),
-        esc_run_code=rng.randint(0, 3), reserved=rng.getrandbits(92))
+        esc_run_code=rng.randint(0, 3), **upper_fields(rng.getrandbits(92)))
     values.update(fixed)
     return model.make_config(**values)
 
@@ -479,13 +482,76 @@ SIZES = [(1, 1), (2, 1), (1, 2), (2, 2), (3, 2), (2, 3), (4, 3), (3, 3), (5, 2),
          (3, 1), (6, 3), (5, 4)]
 
 
-def run_codes(name, seed, pictures, ready):
+def set_pictures(run):
+    """1x1 pictures whose blocks 0 and 4 show the coding set in use.
+
+    Intra macroblocks of I pictures at every selector pair and both pqindex ranges,
+    and intra and inter macroblocks of P pictures at every transacfrm. Each is sent
+    with one level (run 0, level 1, last), and again with levels 5 and 1, which the
+    eight generated sets code differently.
+    """
+    for levels in ([1], [5, 1]):
+        for pqindex in (5, 20):
+            pictures = [(0, 1, transacfrm, transacfrm2)
+                        for transacfrm in range(3) for transacfrm2 in range(3)]
+            pictures += [(1, intra, transacfrm, 0) for transacfrm in range(3) for intra in (0, 1)]
+            for ptype, intra, transacfrm, transacfrm2 in pictures:
+                order = model.SCAN_ORDERS[0][1:] if intra else model.SCAN_ORDERS[3]
+                blocks = [[0] * 64 for _ in range(6)]
+                for block in (0, 4):
+                    for index, level in enumerate(levels):
+                        blocks[block][order[index]] = level
+                cfg = model.make_config(ptype=ptype, pqindex=pqindex, transacfrm=transacfrm,
+                                        transacfrm2=transacfrm2)
+                beat = model.make_mb(0x2D, 6, intra)
+                run.picture(cfg, [codeword(0x5E7, 11)], [(beat, blocks)])
+
+
+def dc_pictures(run):
+    """Pictures of DC levels about each pquant's limits of the table and the escape.
+
+    First an I picture at pqindex 12 with DC 200 in block 0, which takes the
+    escape and its 8-bit field. Then two macroblocks at each pquant: 0 (taken as
+    1), 1 and 2, which add low bits, and 3 and 31. The last picture is a P picture
+    with an intra macroblock at pquant 1.
+    """
+    blocks = [[0] * 64 for _ in range(6)]
+    blocks[0][0] = 200
+    cfg = model.make_config(ptype=0, pqindex=12, pquant=12)
+    run.picture(cfg, [codeword(0xDC, 8)], [(model.make_mb(0x5, 3), blocks)])
+    levels = {
+        0: [1, 2, 3, -4, 5, 472, -473, 0, 8, 9, 1023, 1024],
+        1: [1, -2, 3, 4, -5, 6, 7, 8, 471, 472, 473, -474, 1023, -1024, 2047, 0, 100, -101],
+        2: [1, -2, 3, 4, 235, 236, -237, 238, 511, -512, 2047, 0],
+        3: [118, -119, 255, -256, 2047, 1, 0, 2, 117, 120, -600, 3],
+        31: [118, 119, 200, -255, 256, -1000, 1, -1, 0, 54, 2046, 7],
+    }
+    for number, (pquant, values) in enumerate(sorted(levels.items())):
+        mbs = []
+        for start in range(0, len(values), 6):
+            blocks = [[0] * 64 for _ in range(6)]
+            for block, value in enumerate(values[start:start + 6]):
+                blocks[block][0] = value
+            mbs.append((model.make_mb(0x3 + start, 4), blocks))
+        cfg = model.make_config(ptype=3 * (number % 2), pqindex=1 + 7 * number, pquant=pquant,
+                                transdctab=number % 2, width=len(mbs))
+        run.picture(cfg, [codeword(0xDC0 + pquant, 12)], mbs)
+    blocks = [[0] * 64 for _ in range(6)]
+    for block, value in enumerate([5, -6, 7, 8, 473, -3]):
+        blocks[block][0] = value
+    cfg = model.make_config(ptype=1, pqindex=1, pquant=1, transdctab=1)
+    run.picture(cfg, [codeword(0xDC1, 12)], [(model.make_mb(0x7, 3, 1), blocks)])
+
+
+def run_codes(name, seed, pictures, ready, opening=None):
     run = Run(name, seed, "every coding set, DC table, scan order, escape mode and block shape")
     rng = run.rng
     run.gap_chance = 0.05
     run.reserved_chance = 0.05
     run.event(READY_RANDOM, 0, ready, 6)
     run.event(WATCHDOG, 0, 400)
+    if opening:
+        opening(run)
     styles_all = ["empty", "sparse", "medium", "boundary", "dense", "escape", "full"]
     # every selector, both pqindex ranges and every picture type in turn
     for n in range(pictures):
@@ -529,11 +595,39 @@ def escape_start_mb(rng, cfg, header_length, count, intra):
     return beat, blocks
 
 
+def size_pictures(run):
+    """1x1 P pictures whose first two codes are escape mode 3.
+
+    First one inter 8x8 block with level 1,500 at scan entry 0, esc_level_bits 5
+    and esc_run_code 1. Then every esc_level_bits value under both level size
+    tables: table 0 at pquant 3 and at pquant 20 with dquant, table 1 at pquant 8
+    and 31 without.
+    """
+    order = model.SCAN_ORDERS[3]
+    blocks = [[0] * 64 for _ in range(6)]
+    blocks[0][order[0]] = 1500
+    cfg = model.make_config(ptype=1, esc_level_bits=5, esc_run_code=1)
+    run.picture(cfg, [codeword(0xE3, 8)], [(model.make_mb(0x1, 2), blocks)])
+    for table, quantizers in ((0, [(3, 0), (20, 1)]), (1, [(8, 0), (31, 0)])):
+        for value in range(16):
+            pquant, dquant = quantizers[value % 2]
+            blocks = [[0] * 64 for _ in range(6)]
+            blocks[0][order[value % 4]] = -1500 + 37 * value
+            blocks[0][order[10 + value]] = 700 + value
+            cfg = model.make_config(ptype=1 + value % 2, pqindex=1 + value, pquant=pquant,
+                                    dquant=dquant, transacfrm=value % 3,
+                                    esc_level_bits=value, esc_run_code=value % 4)
+            run.picture(cfg, [codeword(0xE30 + 16 * table + value, 13)],
+                        [(model.make_mb(value, 5), blocks)])
+
+
 def run_escape():
-    run = Run("escape", 11, "escape mode 3 first use at every word offset, bursts, saturation")
+    run = Run("escape", 11, "escape mode 3 first use at every word offset and level size, "
+                            "bursts, saturation")
     rng = run.rng
     run.event(READY_RANDOM, 0, 85, 4)
     run.event(WATCHDOG, 0, 300)
+    size_pictures(run)
     # one-macroblock pictures whose first codes are two or three escape mode 3 codes, at
     # every offset within the first word
     for n in range(64):
@@ -545,7 +639,7 @@ def run_escape():
                                  transdctab=n % 2, width=1, height=1, plane_enable=0,
                                  esc_level_bits=[11, 11, 0, 5, 12, 15, 1, 8][n % 8],
                                  esc_run_code=[3, 3, 0, 1, 2, 3][n % 6],
-                                 reserved=rng.getrandbits(92))
+                                 **upper_fields(rng.getrandbits(92)))
         cfg = model.Config(cfg_word)
         beat, blocks = escape_start_mb(rng, cfg, header_length, 2 + n % 2, intra)
         header = [codeword(rng.getrandbits(64), rng.randint(0, 64))]
@@ -1226,7 +1320,7 @@ def coverage(results):
         for picture in pictures:
             cfg = picture.cfg
             add("ptype %d" % cfg.ptype)
-            add("esc_level_bits field %d" % ((cfg.raw >> 30) & 15))
+            add("esc_level_bits field %d table %d" % ((cfg.raw >> 30) & 15, cfg.esc_size_table))
             add("esc_run_code %d" % cfg.esc_run_code)
             if not picture.header_bits:
                 add("empty header segment")
@@ -1240,12 +1334,14 @@ def coverage(results):
             for mb in picture.mbs:
                 intra = mb.intra
                 for b in range(6):
-                    if intra:
+                    if intra and b < 4:
                         add("intra set %d" % cfg.intra_set)
+                    else:
+                        add("inter set %d" % cfg.inter_set)
+                    if intra:
                         add("dc table %d" % (2 * cfg.transdctab + (1 if b >= 4 else 0)))
                         add("scan order %d" % (mb.scan_class[b] if mb.scan_class[b] != 3 else 0))
                     else:
-                        add("inter set %d" % cfg.inter_set)
                         add("scan order %d" % (3 + mb.ttype[b]))
                     levels = mb.blocks[b]
                     nonzero = sum(1 for level in levels if level)
@@ -1261,8 +1357,13 @@ def coverage(results):
                         if code.mode == 3 and first_escape:
                             add("escape mode 3 first use")
                             first_escape = False
-                    if code.kind == "dc" and abs(code.level) > 118:
-                        add("dc escape")
+                    if code.kind == "dc" and code.level:
+                        low = cfg.dc_low
+                        index = (abs(code.level) + (1 << low) - 1) >> low
+                        if index >= 119:
+                            add("dc escape, %d low bits" % low)
+                        elif low:
+                            add("dc with %d low bits" % low)
             for first, second in zip(picture.mbs[0].codes[1:], picture.mbs[0].codes[2:]):
                 if first.kind == "coef" and second.kind == "coef":
                     if first.mode == 3 and second.mode == 3:
@@ -1326,8 +1427,8 @@ def main():
     SEED_OFFSET[0] = 1000 * args.seed
     runs = [
         run_workload,
-        lambda: run_codes("codes_a", 1, 40, 70),
-        lambda: run_codes("codes_b", 2, 40, 90),
+        lambda: run_codes("codes_a", 1, 40, 70, dc_pictures),
+        lambda: run_codes("codes_b", 2, 40, 90, set_pictures),
         run_escape,
         run_bitplane,
         lambda: run_bigplane(width, height),

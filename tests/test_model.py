@@ -81,8 +81,35 @@ def test_dc_codes():
     assert model.code_dc(0, 0) == table[0]
     assert model.code_dc(0, -5) == table[5] + "1"
     assert model.code_dc(0, 118) == table[118] + "0"
-    assert model.code_dc(0, 119) == table[119] + "00001110111" + "0"
-    assert model.code_dc(1, -2047) == model.DC_TABLES[1][119] + "1" * 11 + "1"
+    assert model.code_dc(0, 119) == table[119] + "01110111" + "0"
+    assert model.code_dc(0, 200) == table[119] + "11001000" + "0"
+    # magnitudes beyond the escape field send its largest value
+    assert model.code_dc(0, 256) == table[119] + "1" * 8 + "0"
+    assert model.code_dc(1, -2047) == model.DC_TABLES[1][119] + "1" * 8 + "1"
+
+
+def test_dc_codes_with_low_bits():
+    table = model.DC_TABLES[0]
+    # PQUANT 1: index (m + 3) >> 2, two low bits of m + 3
+    assert model.code_dc(0, 0, 2) == table[0]
+    assert [model.code_dc(0, m, 2) for m in (1, 2, 3, 4)] == [
+        table[1] + low + "0" for low in ("00", "01", "10", "11")]
+    assert model.code_dc(0, -5, 2) == table[2] + "00" + "1"
+    assert model.code_dc(0, 472, 2) == table[118] + "11" + "0"
+    assert model.code_dc(0, 473, 2) == table[119] + "0111011001" + "0"
+    assert model.code_dc(0, -2047, 2) == table[119] + "1" * 10 + "1"
+    # PQUANT 2: index (m + 1) >> 1, one low bit of m + 1
+    assert model.code_dc(0, 1, 1) == table[1] + "0" + "0"
+    assert model.code_dc(0, -2, 1) == table[1] + "1" + "1"
+    assert model.code_dc(0, 236, 1) == table[118] + "1" + "0"
+    assert model.code_dc(0, 237, 1) == table[119] + "011101101" + "0"
+    assert model.code_dc(0, 512, 1) == table[119] + "1" * 9 + "0"
+
+
+def test_dc_low_bits_by_pquant():
+    def low(pquant):
+        return model.Config(model.make_config(pquant=pquant)).dc_low
+    assert [low(q) for q in (0, 1, 2, 3, 31)] == [2, 2, 1, 0, 0]
 
 
 def test_run_level_modes():
@@ -99,11 +126,12 @@ def test_run_level_modes():
     assert ac.max_level(0, 12) == 1 and ac.max_run(0, 3) == 7
     code, mode = model.code_run_level(ac, 12, 3, 0, cfg, escape)
     assert (code, mode) == (ac.escape + "01" + ac.codes[(0, 4, 3)] + "0", 2)
-    # level 60 at run 0: mode 3, first of the picture carries 1011 and 11
+    # level 60 at run 5: mode 3, last first, then on the picture's first use
+    # the level size code of 11 (table 0 at pquant 5) and the run size code 11
     code, mode = model.code_run_level(ac, 5, -60, 1, cfg, escape)
     assert mode == 3
-    assert code == ac.escape + "00" + "1011" + "11" + "1" + "000101" + "1" + "00000111100"
-    assert len(code) == 6 + 2 + 6 + 1 + 6 + 1 + 11
+    assert code == ac.escape + "00" + "1" + "11111" + "11" + "000101" + "1" + "00000111100"
+    assert len(code) == 6 + 2 + 1 + 5 + 2 + 6 + 1 + 11
     code, mode = model.code_run_level(ac, 5, -60, 1, cfg, escape)
     assert code == ac.escape + "00" + "1" + "000101" + "1" + "00000111100"
 
@@ -113,6 +141,15 @@ def test_escape_fields_cut_and_sizes_clamped():
     assert cfg.esc_level_bits == 1 and cfg.esc_run_bits == 3
     cfg = model.Config(model.make_config(esc_level_bits=14, esc_run_code=1))
     assert cfg.esc_level_bits == 11
+    # table 1 (pquant 8 and up without dquant) takes sizes 2 to 8
+    cfg = model.Config(model.make_config(esc_level_bits=1, pquant=8))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (1, 2)
+    cfg = model.Config(model.make_config(esc_level_bits=11, pquant=31))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (1, 8)
+    cfg = model.Config(model.make_config(esc_level_bits=11, pquant=31, dquant=1))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (0, 11)
+    cfg = model.Config(model.make_config(esc_level_bits=1, pquant=0))
+    assert (cfg.esc_size_table, cfg.esc_level_bits) == (0, 1)
     cfg = model.Config(model.make_config(esc_level_bits=3, esc_run_code=0))
     ac = model.AC_SETS[0]
     escape = model.EscapeState()
@@ -123,16 +160,47 @@ def test_escape_fields_cut_and_sizes_clamped():
     assert code == ac.escape + "00" + "0" + "101" + "0" + "100"
 
 
+def test_escape_size_codes():
+    # table 0: 3 bits for sizes 1 to 7, one 3-bit value and 2 more bits for 8 to 11
+    table = model.ESCAPE_SIZE_CODES[0]
+    assert sorted(table) == list(range(1, 12))
+    assert [len(table[size]) for size in range(1, 12)] == [3] * 7 + [5] * 4
+    assert len({table[size][:3] for size in range(8, 12)}) == 1
+    assert table[8][:3] not in [table[size] for size in range(1, 8)]
+    # table 1: a unary code of sizes 2 to 8
+    table = model.ESCAPE_SIZE_CODES[1]
+    assert [table[size] for size in range(2, 9)] == [
+        "0", "10", "110", "1110", "11110", "111110", "111111"]
+
+
+def test_first_escape_mode3_with_table_1():
+    cfg = model.Config(model.make_config(esc_level_bits=5, esc_run_code=1, pquant=12))
+    ac = model.AC_SETS[3]
+    escape = model.EscapeState()
+    code, mode = model.code_run_level(ac, 0, 1500, 1, cfg, escape)
+    assert mode == 3
+    # 1500 cut to 5 bits is 11100
+    assert code == ac.escape + "00" + "1" + "1110" + "01" + "0000" + "0" + "11100"
+
+
 def test_coding_set_selection():
     def sets(**kw):
         cfg = model.Config(model.make_config(**kw))
         return cfg.intra_set, cfg.inter_set
-    assert sets(pqindex=8) == (3, 7)
-    assert sets(pqindex=9) == (1, 5)
-    assert sets(pqindex=31, transacfrm=1, transacfrm2=1) == (0, 4)
-    assert sets(transacfrm=2, transacfrm2=2) == (2, 6)
-    assert sets(transacfrm=3, transacfrm2=3) == (2, 6)
-    assert sets(pqindex=4, transacfrm=1, transacfrm2=0) == (3, 4)
+    assert sets(pqindex=8) == (6, 7)
+    assert sets(pqindex=9) == (2, 3)
+    assert sets(pqindex=31, transacfrm=1, transacfrm2=1) == (0, 1)
+    assert sets(transacfrm=2, transacfrm2=2) == (4, 5)
+    assert sets(transacfrm=3, transacfrm2=3) == (4, 5)
+    assert sets(pqindex=4, transacfrm=1, transacfrm2=0) == (6, 1)
+    # P and B pictures select the intra set by transacfrm as well
+    assert sets(ptype=1, pqindex=4, transacfrm=1, transacfrm2=0) == (0, 1)
+    assert sets(ptype=2, transacfrm=2, transacfrm2=1) == (4, 5)
+    assert sets(ptype=3, transacfrm=2, transacfrm2=1) == (0, 5)
+    # chroma blocks of intra macroblocks take the inter set
+    cfg = model.Config(model.make_config(transacfrm=2, transacfrm2=1))
+    assert [cfg.block_set(True, b) for b in range(6)] == [0, 0, 0, 0, 5, 5]
+    assert [cfg.block_set(False, b) for b in range(6)] == [5] * 6
 
 
 def test_segment_words_byte_order():
@@ -166,7 +234,7 @@ def test_intra_macroblock_bits():
                         transdctab=1, pqindex=20)
     streams, pictures = model.expected_streams(beats)
     picture = pictures[0]
-    ac = model.AC_SETS[1]
+    ac = model.AC_SETS[2]
     luma = model.DC_TABLES[2]
     chroma = model.DC_TABLES[3]
     # scan entry 1 of order 0 is position 1 or 8; position 1 is row 0 column 1
@@ -175,7 +243,7 @@ def test_intra_macroblock_bits():
     expected = "101"
     expected += luma[3] + "0" + ac.codes[(1, run, 1)] + "1"
     expected += luma[0] * 3
-    expected += chroma[119] + format(200, "011b") + "1"
+    expected += chroma[119] + format(200, "08b") + "1"
     expected += chroma[0]
     assert picture.data_bits == expected
     assert picture.header_bits == "11"
