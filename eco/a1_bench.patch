@@ -1,6 +1,6 @@
 --- a/tb/vc1_vlc_tb.sv
 +++ b/tb/vc1_vlc_tb.sv
-@@ -24,6 +24,7 @@
+@@ -25,6 +25,7 @@
    localparam int BOTH_RESET = 5;
    localparam int MEASURE = 6;
    localparam int WATCHDOG = 7;
@@ -8,7 +8,7 @@
    localparam int AFTER_TAKEN = 0;
    localparam int IN_HANDSHAKE = 1;
    localparam int WHEN_STALLED = 2;
-@@ -83,6 +84,7 @@
+@@ -84,6 +85,7 @@
    logic [63:0]  ctl_mem [CTL_MAX];
  
    string test_name;
@@ -16,7 +16,7 @@
    int    n_in;
    int    n_phases;
    int    phase_start [PHASES];
-@@ -162,6 +164,14 @@
+@@ -167,6 +169,14 @@
    int    n_measure;
    bit    mb_trace;
  
@@ -31,7 +31,7 @@
    // core-side presentation
    int    rec;
    bit    core_running;
-@@ -200,13 +210,13 @@
+@@ -205,13 +215,13 @@
        pic_mem[k] = '0;
      for (k = 0; k < CTL_MAX; k++)
        ctl_mem[k] = '0;
@@ -49,7 +49,7 @@
      $readmemh(path, ctl_mem);
  
      for (p = 0; p < PHASES; p++) begin
-@@ -432,6 +442,16 @@
+@@ -446,6 +456,16 @@
              measure_start_cycle[j] = core_cycle;
            end
          end
@@ -66,7 +66,7 @@
          default: ;
        endcase
      end
-@@ -440,6 +460,10 @@
+@@ -454,6 +474,10 @@
    task automatic mb_beat_taken();
      int j;
      mb_taken++;
@@ -76,8 +76,8 @@
 +    end
      if (mb_trace)
        $display("INFO macroblock %0d taken in core cycle %0d", mb_taken, core_cycle);
-     for (j = 0; j < 2; j++) begin
-@@ -541,6 +565,12 @@
+     for (j = 0; j < n_measure; j++) begin
+@@ -556,6 +580,12 @@
      core_handshake = 1'b0;
      core_running = 1'b0;
      n_measure = 0;
@@ -87,10 +87,10 @@
 +    stall_count = 0;
 +    stall_last_cycle = 0;
 +    stall_gap_seen = 1'b0;
-     for (int j = 0; j < 2; j++) begin
+     q_low_cycles = 0;
+     for (int j = 0; j < MEASURES; j++) begin
        measure_state[j] = 0;
-       measure_n[j] = 1;
-@@ -651,6 +681,19 @@
+@@ -673,6 +703,19 @@
      end
    endtask
  
@@ -110,24 +110,25 @@
    task automatic next_ready();
      if (fab_forced_high > 0) begin
        fab_forced_high--;
-@@ -663,10 +706,15 @@
-       low_active = 1'b1;
-       low_seen = 1'b1;
+@@ -686,6 +729,8 @@
      end
+     if (low_left > 1 && low_until > 0 && q_low_cycles >= low_until)
+       low_left = 1;
 +    if (stall_state == 1 && low_active)
 +      stall_gap_seen = 1'b1;
      if (low_left > 0) begin
        low_left--;
--      if (low_left == 0)
-+      if (low_left == 0) begin
-         low_active = 1'b0;
+       if (low_left == 0) begin
+@@ -694,6 +739,8 @@
+         if (low_until > 0 && q_low_cycles < low_until)
+           fail($sformatf("f_tready gap ended before q_tready was low %0d cycles", low_until));
+         low_until = 0;
 +        if (stall_state == 1 && stall_gap_seen)
 +          stall_check_end();
-+      end
+       end
        f_tready = 1'b0;
        return;
-     end
-@@ -983,6 +1031,8 @@
+@@ -1012,6 +1059,8 @@
          fail($sformatf("fab reset %0d lost %0d words", e, fab_event_words[e]));
      end
      check_status_order();
@@ -136,7 +137,7 @@
      $display("INFO received %0d header, %0d data, %0d status words; %0d beats taken",
               n_by_dest[0], n_by_dest[1], n_by_dest[2], q_taken);
      if (n_measure > 0) begin
-@@ -1020,6 +1070,8 @@
+@@ -1049,6 +1098,8 @@
      started = 1'b0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";

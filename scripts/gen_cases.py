@@ -201,6 +201,31 @@ def worst_mb(rng, cfg, flags, target_bits):
     return beat, blocks
 
 
+def long_code_mb(rng, cfg, places, budget=7168):
+    """An intra macroblock of scan class 0 with every level nonzero (DC 1 to 3, AC +-1)
+    and as many AC levels of +-2047, coded in escape mode 3, as fit in budget bits, at
+    the first of places."""
+    beat = model.make_mb(rng.getrandbits(64), rng.randint(8, 24), 1, [0] * 6, [0] * 6, 0)
+    blocks = [[rng.choice([1, -1]) for _ in range(64)] for _ in range(6)]
+    for levels in blocks:
+        levels[0] = rng.randint(1, 3)
+
+    def raised(count):
+        result = [list(levels) for levels in blocks]
+        for b, p in places[:count]:
+            result[b][p] *= 2047
+        return result
+
+    low, high = 0, len(places)
+    while low < high:
+        middle = (low + high + 1) // 2
+        if mb_bits(cfg, beat, raised(middle)) <= budget:
+            low = middle
+        else:
+            high = middle - 1
+    return beat, raised(low)
+
+
 def mb_bits(cfg, beat, blocks):
     mb = model.Macroblock(beat, model.coef_beats(blocks))
     escape = model.EscapeState()
@@ -840,11 +865,14 @@ def run_bigplane(width, height):
     return run
 
 
+LONG_CODE_PICTURES = 6
+
+
 def run_workload():
     run = Run("workload", 41, "worst-case macroblocks for mb_cycles, then an f_tready gap")
     rng = run.rng
     run.event(READY_RANDOM, 0, 100, 1)
-    run.event(WATCHDOG, 0, 100)
+    run.event(WATCHDOG, 0, 300)
     width, height = 6, 7
     cfg_word = model.make_config(ptype=1, pqindex=12, transacfrm=1, transacfrm2=2, transdctab=1,
                              width=width, height=height, plane_enable=15, esc_level_bits=11,
@@ -875,6 +903,36 @@ def run_workload():
     run.picture(cfg_word, [mark(1),
                            codeword(rng.getrandbits(64), 40),
                            mark(0)], mbs)
+
+    # Macroblocks of at most 7,168 bits (18.7 bits a coefficient) whose escape mode 3
+    # codes come in one run from block 0's first AC entry, then in one run from a
+    # random entry, then at random places. These windows check the bounds that the
+    # memory path's 32 bits a cycle gives, with the fabric keeping up and after a gap
+    # that has filled the memory. They stay out of the figure.
+    cfg_word = model.make_config(ptype=0, pqindex=12, width=8, height=6, esc_level_bits=11,
+                                 esc_run_code=3)
+    cfg = model.Config(cfg_word)
+    entries = [(b, p) for b in range(6) for p in model.SCAN_ORDERS[0][1:]]
+    for picture in range(LONG_CODE_PICTURES):
+        mbs = []
+        for _ in range(48):
+            places = list(entries)
+            if picture >= 4:
+                rng.shuffle(places)
+            elif picture >= 2:
+                first = rng.randrange(len(places))
+                places = places[first:] + places[:first]
+            mbs.append(long_code_mb(rng, cfg, places))
+        start = run.here()
+        run.picture(cfg_word, [codeword(rng.getrandbits(64), 32)], mbs)
+        mb_records = [k for k in range(start, run.here())
+                      if (run.records[k] >> 128) & 15 == model.MB]
+        # macroblocks 8 to 40 with the fabric keeping up, then the gap at 42, with the
+        # window after it reaching into the next picture
+        if picture % 2 == 0:
+            run.event(MEASURE, mb_records[8], 32, 2)
+            run.event(READY_LOW, mb_records[42], 20000, 1500)
+            run.event(MEASURE, mb_records[42], 24, 3 | 208 << 8)
     return run
 
 

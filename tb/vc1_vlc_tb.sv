@@ -9,6 +9,7 @@ module vc1_vlc_tb;
   localparam int RX_MAX = 65536;
   localparam int PHASES = 8;
   localparam int FAB_EVENTS = 8;
+  localparam int MEASURES = 8;
   localparam int GAPS = 32;
   localparam int ERRORS_SHOWN = 12;
   localparam int PROGRESS_CYCLES = 150000;
@@ -150,15 +151,19 @@ module vc1_vlc_tb;
   int    low_request;
   int    low_left;
   bit    low_active;
-  bit    low_seen;
+  int    low_until;
+  int    gaps_ended;
+  int    q_low_cycles;
   logic [31:0] lfsr;
 
-  int    measure_state [2];
-  int    measure_n [2];
-  int    measure_start_mb [2];
-  int    measure_start_cycle [2];
-  int    measure_cycles [2];
-  int    measure_limit [2];
+  int    measure_state [MEASURES];
+  int    measure_n [MEASURES];
+  int    measure_start_mb [MEASURES];
+  int    measure_start_cycle [MEASURES];
+  int    measure_cycles [MEASURES];
+  int    measure_limit [MEASURES];
+  int    measure_gap [MEASURES];
+  bit    measure_figure [MEASURES];
   int    n_measure;
   bit    mb_trace;
 
@@ -411,8 +416,11 @@ module vc1_vlc_tb;
           ready_pct = ev_a[e];
           ready_burst = ev_b[e] < 1 ? 1 : ev_b[e];
         end
-        READY_LOW:
+        // argument b: the gap also ends once q_tready has been low for b core cycles
+        READY_LOW: begin
           low_request = ev_a[e];
+          low_until = ev_b[e];
+        end
         CORE_RESET, FAB_RESET, BOTH_RESET: begin
           if (ev_a[e] == AFTER_TAKEN)
             delayed_reset(ev_kind[e], ev_b[e]);
@@ -420,13 +428,19 @@ module vc1_vlc_tb;
             stall_armed = ev_kind[e];
         end
         MEASURE: begin
-          j = n_measure < 2 ? n_measure : 1;
+          if (n_measure == MEASURES) begin
+            fail($sformatf("more than %0d mb_cycles measurements", MEASURES));
+            continue;
+          end
+          j = n_measure;
           n_measure = j + 1;
-          // argument b: bit 0 starts the window after the f_tready gap, bits 19:8 give a
-          // tighter limit than the worst-case bound
+          // argument b: bit 0 starts the window after the next f_tready gap, bit 1 leaves
+          // it out of the figure, bits 19:8 give a tighter limit than the worst-case bound
           measure_n[j] = ev_a[e];
           measure_limit[j] = (ev_b[e] >> 8) == 0 ? MB_CYCLES_LIMIT : ev_b[e] >> 8;
           measure_state[j] = ev_b[e][0] == 1'b0 ? 1 : 3;
+          measure_gap[j] = gaps_ended + 1;
+          measure_figure[j] = ev_b[e][1] == 1'b0;
           if (ev_b[e][0] == 1'b0) begin
             measure_start_mb[j] = mb_taken;
             measure_start_cycle[j] = core_cycle;
@@ -442,8 +456,9 @@ module vc1_vlc_tb;
     mb_taken++;
     if (mb_trace)
       $display("INFO macroblock %0d taken in core cycle %0d", mb_taken, core_cycle);
-    for (j = 0; j < 2; j++) begin
-      if (measure_state[j] == 3 && low_seen && !low_active && low_request == 0) begin
+    for (j = 0; j < n_measure; j++) begin
+      if (measure_state[j] == 3 && gaps_ended >= measure_gap[j] && !low_active &&
+          low_request == 0) begin
         measure_state[j] = 1;
         measure_start_mb[j] = mb_taken;
         measure_start_cycle[j] = core_cycle;
@@ -541,13 +556,16 @@ module vc1_vlc_tb;
     core_handshake = 1'b0;
     core_running = 1'b0;
     n_measure = 0;
-    for (int j = 0; j < 2; j++) begin
+    q_low_cycles = 0;
+    for (int j = 0; j < MEASURES; j++) begin
       measure_state[j] = 0;
       measure_n[j] = 1;
       measure_start_mb[j] = 0;
       measure_start_cycle[j] = 0;
       measure_cycles[j] = 0;
       measure_limit[j] = MB_CYCLES_LIMIT;
+      measure_gap[j] = 0;
+      measure_figure[j] = 1'b1;
     end
   end
 
@@ -583,6 +601,10 @@ module vc1_vlc_tb;
         fail("q_tready did not rise within 100 cycles after a core reset");
         expect_rise = 1'b0;
       end
+      if (q_tready === 1'b0)
+        q_low_cycles++;
+      else
+        q_low_cycles = 0;
       if (core_handshake) begin
         q_taken++;
         last_progress = core_cycle;
@@ -661,12 +683,18 @@ module vc1_vlc_tb;
       low_left = low_request;
       low_request = 0;
       low_active = 1'b1;
-      low_seen = 1'b1;
     end
+    if (low_left > 1 && low_until > 0 && q_low_cycles >= low_until)
+      low_left = 1;
     if (low_left > 0) begin
       low_left--;
-      if (low_left == 0)
+      if (low_left == 0) begin
         low_active = 1'b0;
+        gaps_ended++;
+        if (low_until > 0 && q_low_cycles < low_until)
+          fail($sformatf("f_tready gap ended before q_tready was low %0d cycles", low_until));
+        low_until = 0;
+      end
       f_tready = 1'b0;
       return;
     end
@@ -702,7 +730,8 @@ module vc1_vlc_tb;
     low_request = 0;
     low_left = 0;
     low_active = 1'b0;
-    low_seen = 1'b0;
+    low_until = 0;
+    gaps_ended = 0;
     lfsr = 32'h1234_5678;
     fab_held = 1'b0;
     fab_held_word = '0;
@@ -996,7 +1025,7 @@ module vc1_vlc_tb;
         if (average > measure_limit[e])
           fail($sformatf("mb_cycles measurement %0d: %0d cycles a macroblock, limit %0d", e,
                          average, measure_limit[e]));
-        if (average > worst)
+        if (measure_figure[e] && average > worst)
           worst = average;
       end
       $display("FIGURE mb_cycles %0d", worst);
