@@ -109,8 +109,11 @@ window 1 as well).
 Not run
 -------
 
-No RTL change was made, so sign-off's bench and coverage groups and
-``make lint`` were not run again. ``make model-test`` (23 passed) and
+Sign-off's bench check (``signoff run signoff/vc1_vlc.toml --only
+lock,design,bench -j 3``) gives ``FAIL bench 16 of 17 items passed``, the
+workload run failing as above, and ``SIGNOFF FAIL``. No RTL change was made,
+so sign-off's coverage group and ``make lint`` were not run. ``make
+model-test`` (23 passed) and
 ``make xcheck`` (XCHECK PASS) pass. The check that ends a gap early was seen
 to fail on a case with a 100-cycle gap ("f_tready gap ended before q_tready
 was low 1500 cycles"). The limit of eight windows was not exercised.
