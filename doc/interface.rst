@@ -413,16 +413,17 @@ the MB beat of macroblock ``k`` to that of macroblock ``k + n``, divided by ``n`
 
 The output keeps up within two rates. While the FIFO memory is empty, words go
 straight to the fabric clock at up to 64 bits per fab_clk cycle, about 45.5 bits
-per core_clk cycle. Once the memory holds a word, each word costs a write and a
+per core_clk cycle, and the 16-word crossing buffer takes up a run of longer
+codes for a while. Once the memory holds a word, each word costs a write and a
 read of its single port, so the sustained rate is 32 bits per core_clk cycle.
 The 224-cycle bound therefore holds for macroblocks of at most
 224 x 32 / 384 = 18.7 bits per coefficient. Longer codes are slowed by the FIFO
 and no word is ever lost.
 
 The FIFO holds 128 words. The coder stops taking coefficients when 16 or fewer
-entries are free (24 or fewer in revision A1). Once the memory has reached that
-limit, reads go first until it is empty again, and the coder may then also
-pause while more entries are free, so the block returns to the faster bypass
+entries are free (24 or fewer in revision A1). Once the memory comes within 16
+words of that limit, reads go first until it is empty again, and the coder may
+also pause while more entries are free, so the block returns to the faster bypass
 rate whenever the fabric keeps up. The coder also pauses briefly while three
 words wait for the memory port. For the bench this means: after an
 ``f_tready`` gap that has filled the memory, with the fabric then taking every
@@ -475,7 +476,7 @@ fab_rst_n alone
 ~~~~~~~~~~~~~~~
 
 ``f_tvalid`` falls on the fab_clk edge where the synchronized reset asserts, and
-the word that was presented and up to 8 words in the crossing buffer are lost.
+the word that was presented and up to 16 words in the crossing buffer are lost.
 The core side sees the crossing buffer as full until both sides have finished
 the reset handshake, so the FIFO memory keeps every later word, the coder stalls
 if it fills, and nothing else is lost. After the reset ``f_tvalid`` rises with the

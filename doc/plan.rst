@@ -198,7 +198,7 @@ every register, since the scan flops have none, and is ORed into every clock
 gate's enable. ``q_tready`` and ``f_tvalid`` are flops cleared by it, so both
 fall on a clock edge and no beat is taken while a domain is in reset.
 
-The crossing buffer is 8 words of flip-flops with Gray pointers through
+The crossing buffer is 16 words of flip-flops with 5-bit Gray pointers through
 ``sync_cell``. Each domain's reset reaches the other domain only through a
 synchronizer. A side in reset freezes its pointer and raises a request, and the
 other side stops using the pointers and acknowledges before either pointer is
@@ -255,7 +255,7 @@ unit's last stage, the lane pipeline and the merge, about 8 cycles at up to
 on the same condition.
 
 Revision A1 raises the threshold to 24 free entries, so the stall rises at 104
-words in use, and drain mode starts at the same count. The count is a register
+words in use, and drain mode starts at 88. The count is a register
 that moves by up to two words a cycle, so it is at most one word over the limit
 when the stall rises. Behind that are the items of 11 scan cycles (the
 packer's and the scan unit's stall registers, one more issue, five lane stages
@@ -275,14 +275,15 @@ room (memory and write queue)          136          136
 A0 needs the write queue's 8 entries on top of the memory, while A1 fits in the
 128 words of the memory alone with 7 to spare. The A1 bench checks the limit at
 the ports (run ``a1_stall``): with one data word a macroblock and ``f_tready``
-held low, the input takes 115 macroblocks before ``q_tready`` stays low, and
-the same case takes 123 with A0's limit.
+held low, the input takes 123 macroblocks before ``q_tready`` stays low, and
+the same case takes 131 with A0's limit.
 
 The stall also rises while three words wait in the write queue, and the queue
 gives up a word every cycle while two or more wait, so it never holds more than
-seven of its eight. Once the count reaches the limit the packer enters drain
-mode: memory reads go first whenever the crossing buffer has room, and the
-stall also rises while two words wait, until the memory is empty. Without it
+seven of its eight. Once the count comes within 16 words of the limit the
+packer enters drain mode: memory reads go first whenever the crossing buffer
+has room, and the stall also rises while two words wait, until the memory is
+empty. Without it
 the memory never empties after an ``f_tready`` gap, because the lanes bring
 0.58 words a cycle against the port's 0.5, and the block stays at the slower
 rate. With it the workload returns to 193 cycles a macroblock after the gap.

@@ -3,19 +3,21 @@
 // stops using the pointers, clears its own and raises acknowledge. A pointer jumps
 // to zero only while the other side ignores the pointers, and a side uses them again
 // only after both read zero and all four handshake flags are low.
-module vlc_crossing_side (
-    input  wire       clk,
-    input  wire       rst,
-    input  wire       step,
-    input  wire       other_request,
-    input  wire       other_acknowledge,
-    input  wire [3:0] other_pointer,
-    output reg        request,
-    output reg        acknowledge,
-    output reg  [3:0] pointer,
-    output reg  [3:0] pointer_binary,
-    output wire [3:0] other_pointer_synced,
-    output wire       quiet
+module vlc_crossing_side #(
+    parameter POINTER_BITS = 5
+) (
+    input  wire                    clk,
+    input  wire                    rst,
+    input  wire                    step,
+    input  wire                    other_request,
+    input  wire                    other_acknowledge,
+    input  wire [POINTER_BITS-1:0] other_pointer,
+    output reg                     request,
+    output reg                     acknowledge,
+    output reg  [POINTER_BITS-1:0] pointer,
+    output reg  [POINTER_BITS-1:0] pointer_binary,
+    output wire [POINTER_BITS-1:0] other_pointer_synced,
+    output wire                    quiet
 );
 
     wire other_request_synced;
@@ -35,7 +37,7 @@ module vlc_crossing_side (
 
     genvar position;
     generate
-        for (position = 0; position < 4; position = position + 1) begin : pointer_sync
+        for (position = 0; position < POINTER_BITS; position = position + 1) begin : pointer_sync
             sync_cell u_sync_pointer (
                 .clk(clk),
                 .d  (other_pointer[position]),
@@ -46,12 +48,12 @@ module vlc_crossing_side (
 
     wire both_zero;
     wire clear;
-    wire [3:0] binary_next;
+    wire [POINTER_BITS-1:0] binary_next;
 
-    assign both_zero = (pointer == 4'd0) & (other_pointer_synced == 4'd0);
+    assign both_zero = (pointer == {POINTER_BITS{1'b0}}) & (other_pointer_synced == {POINTER_BITS{1'b0}});
     assign clear = (request & other_acknowledge_synced) | other_request_synced;
     assign quiet = rst | request | acknowledge | other_request_synced | other_acknowledge_synced;
-    assign binary_next = pointer_binary + 4'd1;
+    assign binary_next = pointer_binary + {{(POINTER_BITS-1){1'b0}}, 1'b1};
 
     // handshake flags
     always @(posedge clk) begin
@@ -70,10 +72,10 @@ module vlc_crossing_side (
 
     always @(posedge clk) begin
         if (clear) begin
-            pointer <= 4'd0;
-            pointer_binary <= 4'd0;
+            pointer <= {POINTER_BITS{1'b0}};
+            pointer_binary <= {POINTER_BITS{1'b0}};
         end else if (step & ~quiet) begin
-            pointer <= binary_next ^ {1'b0, binary_next[3:1]};
+            pointer <= binary_next ^ (binary_next >> 1);
             pointer_binary <= binary_next;
         end
     end

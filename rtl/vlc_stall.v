@@ -34,19 +34,26 @@ module vlc_stall #(
     // count and 10 beyond the queue limit, so the packer gives them a limit of 5
     // in 16.
 
+    // Drain mode starts 16 words below the stall limit. Of the starts tried on runs
+    // of escape mode 3 codes, alone and spanning two macroblocks, this one gave the
+    // lowest worst-case cycles a macroblock.
+    localparam DRAIN_START = ENTRIES - FREE_LIMIT - 16;
+
     // words in use
     reg  [7:0] used;
     wire       at_limit;
+    wire       drain_start;
     wire       queue_full;
     wire       queue_high;
 
     assign at_limit = (used >= ENTRIES - FREE_LIMIT);
+    assign drain_start = (used >= DRAIN_START);
     assign queue_full = (queue_count >= QUEUE_LIMIT);
     assign queue_high = (queue_count >= QUEUE_LIMIT - 1);
 
     // While the memory holds words, every word costs a write and a read, so a port
     // that writes first settles at half a word a cycle and the memory never
-    // empties, although the fabric takes 0.71. Once the memory reaches the stall
+    // empties, although the fabric takes 0.71. Once the memory nears the stall
     // limit we therefore drain it: reads go first, and the scan unit also stops
     // while QUEUE_LIMIT - 1 words wait and the crossing buffer has room, until the
     // memory is empty and words take the bypass again.
@@ -58,7 +65,7 @@ module vlc_stall #(
         end else begin
             used <= used + {6'd0, push_count} - {7'd0, leave};
             stall <= at_limit | queue_full | (draining & room & queue_high);
-            draining <= holding & (draining | at_limit);
+            draining <= holding & (draining | drain_start);
         end
     end
 

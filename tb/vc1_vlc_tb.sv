@@ -9,8 +9,10 @@ module vc1_vlc_tb;
   localparam int RX_MAX = 65536;
   localparam int PHASES = 8;
   localparam int FAB_EVENTS = 8;
-  localparam int MEASURES = 8;
+  localparam int MEASURES = 10;
   localparam int GAPS = 32;
+  // words a fab reset can lose: the crossing buffer's 16 and the f_ register
+  localparam int FAB_RESET_WORDS = 17;
   localparam int ERRORS_SHOWN = 12;
   localparam int PROGRESS_CYCLES = 150000;
   localparam real RESET_NS = 10.0;
@@ -912,7 +914,7 @@ module vc1_vlc_tb;
       // that the next three words confirm as well
       gap = 0;
       first_fit = 0;
-      for (int d = 1; d <= 9 && gap == 0; d++) begin
+      for (int d = 1; d <= FAB_RESET_WORDS && gap == 0; d++) begin
         if (x + d >= exp_len[p][t] || w != expected_word(p, t, x + d))
           continue;
         if (first_fit == 0)
@@ -948,7 +950,7 @@ module vc1_vlc_tb;
     if (p < last_phase)
       fail($sformatf("TDEST %0d: no word of phase %0d received", t, last_phase));
     else if (x < exp_len[p][t]) begin
-      if (exp_len[p][t] - x <= 9 && n_fab_events > 0)
+      if (exp_len[p][t] - x <= FAB_RESET_WORDS && n_fab_events > 0)
         note_gap(t, p, x, exp_len[p][t] - x,
                  n_by_dest[t] > 0 ? rx_time[by_dest[t][n_by_dest[t] - 1]] : 0, fab_cycle);
       else
@@ -1008,7 +1010,7 @@ module vc1_vlc_tb;
       match_dest(t);
     assign_gaps();
     for (e = 0; e < n_fab_events; e++) begin
-      if (fab_event_words[e] > 9)
+      if (fab_event_words[e] > FAB_RESET_WORDS)
         fail($sformatf("fab reset %0d lost %0d words", e, fab_event_words[e]));
     end
     check_status_order();
