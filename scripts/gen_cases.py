@@ -865,7 +865,7 @@ def run_bigplane(width, height):
     return run
 
 
-LONG_CODE_PICTURES = 6
+LONG_CODE_PICTURES = 8
 
 
 def run_workload():
@@ -906,7 +906,8 @@ def run_workload():
 
     # Macroblocks of at most 7,168 bits (18.7 bits a coefficient) whose escape mode 3
     # codes come in one run from block 0's first AC entry, then in one run from a
-    # random entry, then at random places. These windows check the bounds that the
+    # random entry, then at random places, then at the end of even and the start of
+    # odd macroblocks, so that two runs merge. These windows check the bounds that the
     # memory path's 32 bits a cycle gives, with the fabric keeping up and after a gap
     # that has filled the memory. They stay out of the figure.
     cfg_word = model.make_config(ptype=0, pqindex=12, width=8, height=6, esc_level_bits=11,
@@ -917,7 +918,10 @@ def run_workload():
         mbs = []
         for _ in range(48):
             places = list(entries)
-            if picture >= 4:
+            if picture >= 6:
+                if len(mbs) % 2 == 0:
+                    places.reverse()
+            elif picture >= 4:
                 rng.shuffle(places)
             elif picture >= 2:
                 first = rng.randrange(len(places))
