@@ -413,8 +413,8 @@ the MB beat of macroblock ``k`` to that of macroblock ``k + n``, divided by ``n`
 
 The output keeps up within two rates. While the FIFO memory is empty, words go
 straight to the fabric clock at up to 64 bits per fab_clk cycle, about 45.5 bits
-per core_clk cycle, and the 16-word crossing buffer takes up a run of longer
-codes for a while. Once the memory holds a word, each word costs a write and a
+per core_clk cycle, and the 16-word crossing buffer takes up the excess of a
+short run of longer codes. Once the memory holds a word, each word costs a write and a
 read of its single port, so the sustained rate is 32 bits per core_clk cycle.
 The 224-cycle bound therefore holds for macroblocks of at most
 224 x 32 / 384 = 18.7 bits per coefficient. Longer codes are slowed by the FIFO
