@@ -1,6 +1,6 @@
 --- a/tb/vc1_vlc_tb.sv
 +++ b/tb/vc1_vlc_tb.sv
-@@ -25,6 +25,7 @@
+@@ -27,6 +27,7 @@
    localparam int BOTH_RESET = 5;
    localparam int MEASURE = 6;
    localparam int WATCHDOG = 7;
@@ -8,7 +8,7 @@
    localparam int AFTER_TAKEN = 0;
    localparam int IN_HANDSHAKE = 1;
    localparam int WHEN_STALLED = 2;
-@@ -84,6 +85,7 @@
+@@ -86,6 +87,7 @@
    logic [63:0]  ctl_mem [CTL_MAX];
  
    string test_name;
@@ -16,7 +16,7 @@
    int    n_in;
    int    n_phases;
    int    phase_start [PHASES];
-@@ -167,6 +169,14 @@
+@@ -169,6 +171,14 @@
    int    n_measure;
    bit    mb_trace;
  
@@ -31,7 +31,7 @@
    // core-side presentation
    int    rec;
    bit    core_running;
-@@ -205,13 +215,13 @@
+@@ -207,13 +217,13 @@
        pic_mem[k] = '0;
      for (k = 0; k < CTL_MAX; k++)
        ctl_mem[k] = '0;
@@ -49,7 +49,7 @@
      $readmemh(path, ctl_mem);
  
      for (p = 0; p < PHASES; p++) begin
-@@ -446,6 +456,16 @@
+@@ -448,6 +458,16 @@
              measure_start_cycle[j] = core_cycle;
            end
          end
@@ -66,7 +66,7 @@
          default: ;
        endcase
      end
-@@ -454,6 +474,10 @@
+@@ -456,6 +476,10 @@
    task automatic mb_beat_taken();
      int j;
      mb_taken++;
@@ -77,7 +77,7 @@
      if (mb_trace)
        $display("INFO macroblock %0d taken in core cycle %0d", mb_taken, core_cycle);
      for (j = 0; j < n_measure; j++) begin
-@@ -556,6 +580,12 @@
+@@ -558,6 +582,12 @@
      core_handshake = 1'b0;
      core_running = 1'b0;
      n_measure = 0;
@@ -90,7 +90,7 @@
      q_low_cycles = 0;
      for (int j = 0; j < MEASURES; j++) begin
        measure_state[j] = 0;
-@@ -673,6 +703,19 @@
+@@ -675,6 +705,19 @@
      end
    endtask
  
@@ -110,7 +110,7 @@
    task automatic next_ready();
      if (fab_forced_high > 0) begin
        fab_forced_high--;
-@@ -686,6 +729,8 @@
+@@ -688,6 +731,8 @@
      end
      if (low_left > 1 && low_until > 0 && q_low_cycles >= low_until)
        low_left = 1;
@@ -119,7 +119,7 @@
      if (low_left > 0) begin
        low_left--;
        if (low_left == 0) begin
-@@ -694,6 +739,8 @@
+@@ -696,6 +741,8 @@
          if (low_until > 0 && q_low_cycles < low_until)
            fail($sformatf("f_tready gap ended before q_tready was low %0d cycles", low_until));
          low_until = 0;
@@ -128,7 +128,7 @@
        end
        f_tready = 1'b0;
        return;
-@@ -1012,6 +1059,8 @@
+@@ -1014,6 +1061,8 @@
          fail($sformatf("fab reset %0d lost %0d words", e, fab_event_words[e]));
      end
      check_status_order();
@@ -137,7 +137,7 @@
      $display("INFO received %0d header, %0d data, %0d status words; %0d beats taken",
               n_by_dest[0], n_by_dest[1], n_by_dest[2], q_taken);
      if (n_measure > 0) begin
-@@ -1049,6 +1098,8 @@
+@@ -1051,6 +1100,8 @@
      started = 1'b0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
