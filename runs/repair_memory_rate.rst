@@ -165,7 +165,9 @@ or no margin with 16 entries under any schedule of this port. With 32
 entries the excess of a merged run fits in the crossing buffer, and every
 window meets its bound with the present schedule (last row of the table
 above). That costs 16 more entries of 69 bits (1,104 flops) and a 32-way
-read mux.
+read mux. On that debug copy, with a testbench that lets a fab reset lose 33
+words, all twelve A0 runs pass (``FIGURE mb_cycles 198``, against 197 with 16
+entries), and one fab reset of reset_fab loses 33 words.
 
 Checks
 ------
