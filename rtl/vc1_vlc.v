@@ -138,13 +138,13 @@ module vc1_vlc #(
     wire [LANES-1:0]    end_item;
 
     // crossing buffer between packer and output stage
-    wire [4:0]  cross_write_pointer;
+    wire [5:0]  cross_write_pointer;
     wire        cross_core_request;
     wire        cross_core_acknowledge;
     wire [63:0] cross_read_data;
     wire [4:0]  cross_read_tag;
-    wire [4:0]  cross_read_pointer;
-    wire [3:0]  cross_read_index;
+    wire [5:0]  cross_read_pointer;
+    wire [4:0]  cross_read_index;
     wire        cross_fab_request;
     wire        cross_fab_acknowledge;
 

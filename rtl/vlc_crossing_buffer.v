@@ -1,10 +1,12 @@
 // Crossing buffer words: written on core_clk, read through the fab side's index.
-// The entries have no clock gate, because a core reset would clock every entry
-// while the fab side may still be loading one.
+// Each entry's clock gate is enabled by its write select alone and has no reset
+// term, because a core reset that clocked every entry could change the word the
+// fab side is loading.
 module vlc_crossing_buffer #(
-    parameter INDEX_BITS = 4
+    parameter INDEX_BITS = 5
 ) (
     input  wire                  clk,
+    input  wire                  scan_en,
     input  wire                  write,
     input  wire [INDEX_BITS-1:0] write_index,
     input  wire [68:0]           write_word,
@@ -25,12 +27,18 @@ module vlc_crossing_buffer #(
         for (position = 0; position < DEPTH; position = position + 1) begin : entries
             localparam [INDEX_BITS-1:0] INDEX = position;
 
-            reg [68:0] entry;
+            wire        entry_clk;
+            reg  [68:0] entry;
 
-            always @(posedge clk) begin
-                if (write & (write_index == INDEX)) begin
-                    entry <= write_word;
-                end
+            clock_gate u_gate (
+                .clk        (clk),
+                .enable     (write & (write_index == INDEX)),
+                .test_enable(scan_en),
+                .gated_clk  (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= write_word;
             end
 
             assign pick[position + 1] = pick[position] | (entry & {69{read_index == INDEX}});

@@ -4,7 +4,7 @@
 // to zero only while the other side ignores the pointers, and a side uses them again
 // only after both read zero and all four handshake flags are low.
 module vlc_crossing_side #(
-    parameter POINTER_BITS = 5
+    parameter POINTER_BITS = 6
 ) (
     input  wire                    clk,
     input  wire                    rst,

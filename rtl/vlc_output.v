@@ -2,13 +2,13 @@
 module vlc_output (
     input  wire        fab_clk,
     input  wire        fab_rst,
-    input  wire [4:0]  cross_write_pointer,
+    input  wire [5:0]  cross_write_pointer,
     input  wire        cross_core_request,
     input  wire        cross_core_acknowledge,
     input  wire [63:0] cross_read_data,
     input  wire [4:0]  cross_read_tag,
-    output wire [4:0]  cross_read_pointer,
-    output wire [3:0]  cross_read_index,
+    output wire [5:0]  cross_read_pointer,
+    output wire [4:0]  cross_read_index,
     output wire        cross_fab_request,
     output wire        cross_fab_acknowledge,
     output reg  [63:0] f_tdata,
@@ -19,13 +19,13 @@ module vlc_output (
     input  wire        f_tready
 );
 
-    wire [4:0] read_binary;
-    wire [4:0] write_synced;
+    wire [5:0] read_binary;
+    wire [5:0] write_synced;
     wire       quiet;
     wire       load;
 
     vlc_crossing_side #(
-        .POINTER_BITS(5)
+        .POINTER_BITS(6)
     ) u_side (
         .clk                 (fab_clk),
         .rst                 (fab_rst),
@@ -41,7 +41,7 @@ module vlc_output (
         .quiet               (quiet)
     );
 
-    assign cross_read_index = read_binary[3:0];
+    assign cross_read_index = read_binary[4:0];
 
     // A word on f_ stays until it is taken, also while the handshake runs.
     assign load = ~quiet & (write_synced != cross_read_pointer) & (~f_tvalid | f_tready);

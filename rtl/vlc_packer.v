@@ -41,13 +41,13 @@ module vlc_packer #(
     output wire                pic_done,
     output wire                pic_done_tag,
     output wire                stall,
-    output wire [4:0]          cross_write_pointer,
+    output wire [5:0]          cross_write_pointer,
     output wire                cross_core_request,
     output wire                cross_core_acknowledge,
     output wire [63:0]         cross_read_data,
     output wire [4:0]          cross_read_tag,
-    input  wire [4:0]          cross_read_pointer,
-    input  wire [3:0]          cross_read_index,
+    input  wire [5:0]          cross_read_pointer,
+    input  wire [4:0]          cross_read_index,
     input  wire                cross_fab_request,
     input  wire                cross_fab_acknowledge
 );
@@ -252,11 +252,11 @@ module vlc_packer #(
     );
 
     // crossing buffer, core side
-    wire [4:0]  write_binary;
-    wire [4:0]  read_synced;
-    wire [4:0]  read_binary;
+    wire [5:0]  write_binary;
+    wire [5:0]  read_synced;
+    wire [5:0]  read_binary;
     wire        cross_quiet;
-    wire [4:0]  buffer_used;
+    wire [5:0]  buffer_used;
     wire        buffer_room;
     wire        buffer_write;
     wire [68:0] buffer_word;
@@ -265,7 +265,7 @@ module vlc_packer #(
     wire        draining;
 
     vlc_crossing_side #(
-        .POINTER_BITS(5)
+        .POINTER_BITS(6)
     ) u_side (
         .clk                 (clk),
         .rst                 (rst),
@@ -281,7 +281,8 @@ module vlc_packer #(
         .quiet               (cross_quiet)
     );
 
-    assign read_binary[4] = read_synced[4];
+    assign read_binary[5] = read_synced[5];
+    assign read_binary[4] = read_binary[5] ^ read_synced[4];
     assign read_binary[3] = read_binary[4] ^ read_synced[3];
     assign read_binary[2] = read_binary[3] ^ read_synced[2];
     assign read_binary[1] = read_binary[2] ^ read_synced[1];
@@ -293,14 +294,14 @@ module vlc_packer #(
     wire        buffer_claim;
     reg         buffer_free;
 
-    assign buffer_used = write_binary - read_binary + {4'd0, read_pending} + {4'd0, buffer_claim};
+    assign buffer_used = write_binary - read_binary + {5'd0, read_pending} + {5'd0, buffer_claim};
     assign buffer_room = ~cross_quiet & buffer_free;
 
     always @(posedge clk) begin
         if (rst) begin
             buffer_free <= 1'b0;
         end else begin
-            buffer_free <= ~buffer_used[4];
+            buffer_free <= ~buffer_used[5];
         end
     end
 
@@ -323,11 +324,12 @@ module vlc_packer #(
     );
 
     vlc_crossing_buffer #(
-        .INDEX_BITS(4)
+        .INDEX_BITS(5)
     ) u_buffer (
         .clk        (clk),
+        .scan_en    (scan_en),
         .write      (buffer_write),
-        .write_index(write_binary[3:0]),
+        .write_index(write_binary[4:0]),
         .write_word (buffer_word),
         .read_index (cross_read_index),
         .read_word  ({cross_read_tag, cross_read_data})

@@ -82,7 +82,7 @@ reason = "scan flops are swapped in after floorplan and chains are stitched afte
 # partner and the registers they feed unpaired; those rest on the random
 # runs.
 [[retimed]]
-registers = ["u_output.read_binary[3]", "u_packer.u_side.pointer_binary[3]",
+registers = ["u_output.read_binary[5]", "u_packer.u_side.pointer_binary[5]",
              "u_bitplane.u_count.g_plane[*].u_plane.prev_flag",
              "u_bitplane.u_count.g_plane[0].u_plane.height_plus1[0]",
              "u_packer.u_data.s1_keep[*]", "u_packer.u_data.s2_keep[*]"]

@@ -11,8 +11,8 @@ module vc1_vlc_tb;
   localparam int FAB_EVENTS = 8;
   localparam int MEASURES = 10;
   localparam int GAPS = 32;
-  // words a fab reset can lose: the crossing buffer's 16 and the f_ register
-  localparam int FAB_RESET_WORDS = 17;
+  // words a fab reset can lose: the crossing buffer's 32 and the f_ register
+  localparam int FAB_RESET_WORDS = 33;
   localparam int ERRORS_SHOWN = 12;
   localparam int PROGRESS_CYCLES = 150000;
   localparam real RESET_NS = 10.0;
