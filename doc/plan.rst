@@ -194,12 +194,15 @@ the flow repairs hold on them in that mode.
 
 Each reset port goes through ``reset_sync``: two flops in its own domain for
 both edges, bypassed in test modes. The synchronized reset is synchronous to
-every register, since the scan flops have none, and is ORed into every clock
-gate's enable. ``q_tready`` and ``f_tvalid`` are flops cleared by it, so both
-fall on a clock edge and no beat is taken while a domain is in reset.
+every register, since the scan flops have none, and is ORed into the enable
+of every clock gate except the crossing buffer's. ``q_tready`` and ``f_tvalid``
+are flops cleared by it, so both fall on a clock edge and no beat is taken
+while a domain is in reset.
 
-The crossing buffer is 16 words of flip-flops with 5-bit Gray pointers through
-``sync_cell``. Each domain's reset reaches the other domain only through a
+The crossing buffer is 32 words of flip-flops with 6-bit Gray pointers through
+``sync_cell``. Each entry's clock gate is enabled by its write select alone,
+because a core reset that clocked every entry could change the word the fab
+side is loading. Each domain's reset reaches the other domain only through a
 synchronizer. A side in reset freezes its pointer and raises a request, and the
 other side stops using the pointers and acknowledges before either pointer is
 cleared. A pointer therefore never jumps by more than one Gray step while the
@@ -275,8 +278,11 @@ room (memory and write queue)          136          136
 A0 needs the write queue's 8 entries on top of the memory, while A1 fits in the
 128 words of the memory alone with 7 to spare. The A1 bench checks the limit at
 the ports (run ``a1_stall``): with one data word a macroblock and ``f_tready``
-held low, the input takes 123 macroblocks before ``q_tready`` stays low, and
-the same case takes 131 with A0's limit.
+held low, the input takes 139 macroblocks in the gap before ``q_tready`` stays
+low. That is 104 words in use, 32 in the crossing buffer, 1 in the ``f_``
+register, 1 held in the merge and 4 more taken before the input stops, less the
+3 macroblocks taken before the gap. With A0's limit the same case on a picture
+of 160 macroblocks takes 147.
 
 The stall also rises while three words wait in the write queue, and the queue
 gives up a word every cycle while two or more wait, so it never holds more than
@@ -286,7 +292,8 @@ has room, and the stall also rises while two words wait, until the memory is
 empty. Without it
 the memory never empties after an ``f_tready`` gap, because the lanes bring
 0.58 words a cycle against the port's 0.5, and the block stays at the slower
-rate. With it the workload returns to 193 cycles a macroblock after the gap.
+rate. With it the workload run takes 193.8 to 198.1 cycles a macroblock over
+the 24 after a gap.
 
 Floorplan
 ---------

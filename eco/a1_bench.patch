@@ -347,13 +347,13 @@
 +    return start, [k for k in range(start, run.here()) if (run.records[k] >> 128) & 15 == model.MB]
 +
 +
-+# Words past the memory with f_tready low: 16 in the crossing buffer and one in
++# Words past the memory with f_tready low: 32 in the crossing buffer and one in
 +# the f_ register.
-+PAST_MEMORY = 17
++PAST_MEMORY = 33
 +
 +# Macroblocks taken in the gap of the stall check, counted from 0. The words of
-+# macroblocks 1 to 121 fill the crossing buffer, the f_ register and the 104 words
-+# in use, the word of macroblock 122 is held in the merge, and four more are taken
++# macroblocks 1 to 137 fill the crossing buffer, the f_ register and the 104 words
++# in use, the word of macroblock 138 is held in the merge, and four more are taken
 +# before q_tready stays low. Macroblocks 1 to 3 came before the gap.
 +STALL_MACROBLOCKS = 104 + PAST_MEMORY + 1 + 4 - 3
 +
