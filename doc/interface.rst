@@ -413,8 +413,8 @@ the MB beat of macroblock ``k`` to that of macroblock ``k + n``, divided by ``n`
 
 The output keeps up within two rates. While the FIFO memory is empty, words go
 straight to the fabric clock at up to 64 bits per fab_clk cycle, about 45.5 bits
-per core_clk cycle, and the 16-word crossing buffer takes up the excess of a
-short run of longer codes. Once the memory holds a word, each word costs a write and a
+per core_clk cycle, and the 32-word crossing buffer takes up the excess of a
+run of longer codes. Once the memory holds a word, each word costs a write and a
 read of its single port, so the sustained rate is 32 bits per core_clk cycle.
 The 224-cycle bound therefore holds for macroblocks of at most
 224 x 32 / 384 = 18.7 bits per coefficient. Longer codes are slowed by the FIFO
@@ -429,7 +429,10 @@ words wait for the memory port. For the bench this means: after an
 ``f_tready`` gap that has filled the memory, with the fabric then taking every
 word, 24 worst-case macroblocks of at most 18.7 bits a coefficient take at most
 208 cycles each on average, counted from the end of the gap. This holds for
-both revisions.
+both revisions. In the bench's workload run, with macroblocks of 18.6 to 18.7
+bits a coefficient whose 28-bit escape mode 3 codes come in one run, at random
+places or in runs spanning two macroblocks, the block takes 193.0 cycles a
+macroblock with the fabric keeping up and 193.8 to 198.1 after the gap.
 
 Requests that meet
 ------------------
@@ -476,7 +479,7 @@ fab_rst_n alone
 ~~~~~~~~~~~~~~~
 
 ``f_tvalid`` falls on the fab_clk edge where the synchronized reset asserts, and
-the word that was presented and up to 16 words in the crossing buffer are lost.
+the word that was presented and up to 32 words in the crossing buffer are lost.
 The core side sees the crossing buffer as full until both sides have finished
 the reset handshake, so the FIFO memory keeps every later word, the coder stalls
 if it fills, and nothing else is lost. After the reset ``f_tvalid`` rises with the
