@@ -68,7 +68,7 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
 ``repair_memory_rate.rst`` (the memory path's rate with long escape mode 3
-runs, the 16-entry crossing buffer, the bench windows that check it, and the
+runs, the 32-entry crossing buffer, the bench windows that check it, and the
 port schedules tried),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
 route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on

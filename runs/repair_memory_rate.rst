@@ -31,16 +31,47 @@ flight over its pointer round trip. The rest went through the memory, which
 then did not empty in the short codes that follow, so the block stayed at
 half a word a cycle.
 
-The crossing buffer now has 16 entries with 5-bit Gray pointers, and drain
+The crossing buffer has 32 entries with 6-bit Gray pointers, and drain
 mode starts 16 words below the stall limit (96 words in use in A0, 88 in
 A1). The stall limits, the headroom argument and the reset handshake are
-unchanged. The 8 added entries of 69 bits are 552 flops, and the wider
-pointers add a Gray bit, a binary count bit and a two-flop synchronizer on
-each side, 8 flops in all.
+unchanged. Each entry has its own clock gate (``clock_gate``, test enable
+on ``scan_en``) enabled by its write select alone, so the entry flops need
+no hold mux. The other gated arrays OR the core reset into their enables,
+and here that would clock every entry while the fab side may be loading
+one, so this enable has no reset term. The read mux is still an AND-OR.
 
-With 16 entries a single run of long codes in a macroblock no longer goes
-through the memory for long. Runs that span two macroblocks still do, and
-for these the 208-cycle bound after a gap is not met (see below).
+A first step to 16 entries let a single run of long codes in a macroblock
+bypass the memory for most of its length, but runs that span two
+macroblocks still went through it, and the 208-cycle bound after a gap was
+missed by 6 to 9 cycles (see below). With 32 entries every window meets
+its bound with at least 9.9 cycles to spare, so the drain start was not
+swept again.
+
+Cost
+----
+
+Flop counts from the RTL, not from a netlist.
+
+===============================  =========  =========  =========
+Item                             8 entries  16         32
+===============================  =========  =========  =========
+entries (69 bits each)           552        1,104      2,208
+Gray and binary pointer flops    16         20         24
+pointer synchronizer flops       16         20         24
+entry clock gates                0          0          32
+===============================  =========  =========  =========
+
+Against the 16-entry RTL the 32-entry buffer adds 1,104 entry flops and 8
+pointer and synchronizer flops (a Gray bit, a binary count bit and a
+two-flop synchronizer on each side). Against the 8-entry RTL it adds 1,656
+and 16. The clock gates take the hold mux off the entry flops. The kit's
+flops have no enable, so the 8- and 16-entry buffers need a two-input mux
+on each entry flop (552 and 1,104), and the 32-entry buffer would need
+2,208 without its 32 gates (each an ICG and a buffer). These mux counts
+follow from the RTL, since synthesis was not run. The message
+of d2684cc gives the 16-entry pointer cost as 4 sync_cells. It is one
+sync_cell on each side, 2 in all (4 flops), plus a Gray and a binary bit
+on each side (4 flops).
 
 Port counts
 -----------
@@ -68,9 +99,8 @@ Cycles a macroblock
 ``build/sim/Vvc1_vlc_tb +test=workload +period_ns=0.888889`` and the same run
 of ``make a1-bench``. Windows with even numbers have the fabric keeping up
 (limit 224), and those with odd numbers follow the gap (limit 208). The
-32-entry row is a debug copy with 6-bit pointers and drain mode from 96
-words (drain mode at the stall limit gives the same figures), and it was not
-run through the rest of the bench.
+"debug copy" row is the 32-entry buffer without clock gates, run before the
+committed RTL.
 
 ========================================  =====  =====  =====  =====  =====  =====  =====  =====
 RTL                                       2      3      4      5      6      7      8      9
@@ -81,7 +111,18 @@ A0, 16 entries, drain at the stall limit  193.0  198.0  213.5  217.8  193.0  197
 A0, 16 entries, drain from 96             193.0  198.0  213.7  214.2  193.0  197.3  214.4  214.0
 A1, 16 entries, drain from 88             193.0  198.0  212.2  216.9  193.0  196.4  213.2  213.9
 A0, 32 entries (debug copy)               193.0  198.1  193.0  197.4  193.0  197.8  193.0  193.8
+A0, 32 entries, drain from 96             193.0  198.1  193.0  197.4  193.0  197.8  193.0  193.8
+A1, 32 entries, drain from 88             193.0  198.1  193.0  197.3  193.0  197.3  193.0  193.8
 ========================================  =====  =====  =====  =====  =====  =====  =====  =====
+
+Windows 0 and 1 (the first worst-case macroblocks, and 24 after a gap) give
+193.0 and 197.4 on A0 and 193.0 and 196.7 on A1 with 32 entries. The
+32-entry A0 run ends::
+
+   INFO mb_cycles measurement 5: 4737 cycles over 24 macroblocks
+   INFO mb_cycles measurement 9: 4651 cycles over 24 macroblocks
+   FIGURE mb_cycles 198
+   BENCH PASS
 
 On A0 with 16 entries the bench ends::
 
@@ -163,7 +204,7 @@ memory also have to drain at 0.711 a cycle with the input stopped, which
 adds about 7.5 cycles a macroblock over 24. So 208 after the gap has little
 or no margin with 16 entries under any schedule of this port. With 32
 entries the excess of a merged run fits in the crossing buffer, and every
-window meets its bound with the present schedule (last row of the table
+window meets its bound with the present schedule (32-entry rows of the table
 above). That costs 16 more entries of 69 bits (1,104 flops) and a 32-way
 read mux. On that debug copy, with a testbench that lets a fab reset lose 33
 words, all twelve A0 runs pass (``FIGURE mb_cycles 198``, against 197 with 16
@@ -172,29 +213,49 @@ entries), and one fab reset of reset_fab loses 33 words.
 Checks
 ------
 
-- All twelve A0 runs, one after another: 32.4 s. Eleven pass and the
-  workload run fails as above. reset_fab passes with two fab resets that
-  lose 17 words each (the crossing buffer's 16 and the ``f_`` register).
+With the 32-entry RTL:
+
+- ``make sim THREADS=3``: all twelve A0 runs pass, 37.0 s together run one
+  after another (38.0 s for the make target). reset_fab passes with fab
+  resets that lose 4, 5, 16 and 33 words (the crossing buffer's 32 and the
+  ``f_`` register).
 - Sign-off's bench check (``signoff run signoff/vc1_vlc.toml --only
-  lock,design,bench -j 3``): ``FAIL bench 16 of 17 items passed``, the
-  workload run failing at 215 against 208, ``SIGNOFF FAIL``.
-- Sign-off's coverage group stops at the failing workload run
-  (``ERROR coverage 1 of 2 items passed``), so line and branch coverage
-  were not measured.
-- ``make a1-bench A1_BENCH_THREADS=3``: 17 of 18 pass. The stall check
-  gives ``123 macroblocks taken in the f_tready gap (expected 123)``, and the
-  same case with A0's stall limit on a debug copy takes 131.
-- ``make model-test`` (23 passed), ``make xcheck`` (XCHECK PASS) and ``make
-  lint`` (no warning from the RTL beyond the missing timescale that every
-  file has) pass.
+  lock,design,bench -j 3 --out build/signoff/bench``): ``PASS bench 17 of
+  17 items passed, 42 s``, ``figures: bench_mb_cycles=198``, ``SIGNOFF
+  PARTIAL``.
+- Sign-off's coverage group (``--only coverage -j 3 --out
+  build/signoff/cov``): ``PASS coverage 3 of 3 items passed``, lines 91.71%
+  (4,612 of 5,029), branches 90.31% (3,907 of 4,326). No line or branch of
+  the crossing buffer, the crossing sides, the output stage or the stall
+  logic is in the uncovered list.
+- ``make a1-bench A1_BENCH_THREADS=3``: 18 of 18 pass. The stall check gives
+  ``139 macroblocks taken in the f_tready gap (expected 139)``, which is 104
+  words in use, 33 past the memory, 1 held in the merge and 4 more taken,
+  less the 3 macroblocks before the gap. On a debug copy with A0's stall
+  limit the same case takes 146 because its picture of 144 macroblocks runs
+  out, and with 160 macroblocks it takes 147. The A1 case has 2 macroblocks
+  to spare.
+- ``make model-test`` (23 passed) and ``make xcheck`` (XCHECK PASS) pass.
+  ``make lint`` gives the same 155 warnings as the 16-entry RTL (the kit's
+  specify blocks and the missing timescale of every file).
+
+With the 16-entry RTL the workload run failed as above, sign-off's bench
+check gave ``FAIL bench 16 of 17 items passed``, its coverage group stopped
+at the failing run, and ``make a1-bench`` passed 17 of 18 (stall check 123,
+131 with A0's limit).
 
 Not run
 -------
 
-Synthesis, timing and layout were not run. The sign-off file lists the
-binary counts' top bits ``u_output.read_binary[3]`` and
-``u_packer.u_side.pointer_binary[3]`` as merged registers, and with 5-bit
-pointers these bits are ``[4]``. The crossing entries name
+Synthesis, timing and layout were not run, so the flop, gate and mux
+counts above come from the RTL, and the 32 gates' enables (a 5-bit compare
+with the write strobe) are not timed. The scan chain lengths in the integration guide (run
+``full_pass2``) and the cell area that sizes the core in the plan (run 3)
+do not include the added flops, about 1,100 against the 16-entry RTL and
+1,670 against the laid-out 8-entry A0. The sign-off files list the binary counts' top
+bits ``u_output.read_binary[5]`` and ``u_packer.u_side.pointer_binary[5]``
+as merged registers. The crossing entries name
 ``u_packer.u_buffer.entries[*].entry`` and the ``u_side`` pointers and flags
 without bit ranges, so they still match. The constraints bound the
-crossings by clock and name no cell. Mutants were not run.
+crossings by clock and name no cell. The port counts were not taken again
+with 32 entries. Mutants were not run.
