@@ -197,12 +197,15 @@ the flow repairs hold on them in that mode.
 
 Each reset port goes through ``reset_sync``: two flops in its own domain for
 both edges, bypassed in test modes. The synchronized reset is synchronous to
-every register, since the scan flops have none, and is ORed into every clock
-gate's enable. ``q_tready`` and ``f_tvalid`` are flops cleared by it, so both
-fall on a clock edge and no beat is taken while a domain is in reset.
+every register, since the scan flops have none, and is ORed into the enable
+of every clock gate except the crossing buffer's. ``q_tready`` and ``f_tvalid``
+are flops cleared by it, so both fall on a clock edge and no beat is taken
+while a domain is in reset.
 
-The crossing buffer is 8 words of flip-flops with Gray pointers through
-``sync_cell``. Each domain's reset reaches the other domain only through a
+The crossing buffer is 32 words of flip-flops with 6-bit Gray pointers through
+``sync_cell``. Each entry's clock gate is enabled by its write select alone,
+because a core reset that clocked every entry could change the word the fab
+side is loading. Each domain's reset reaches the other domain only through a
 synchronizer. A side in reset freezes its pointer and raises a request, and the
 other side stops using the pointers and acknowledges before either pointer is
 cleared. A pointer therefore never jumps by more than one Gray step while the
@@ -264,7 +267,7 @@ unit's last stage, the lane pipeline and the merge, about 8 cycles at up to
 on the same condition.
 
 Revision A1 raises the threshold to 24 free entries, so the stall rises at 104
-words in use, and drain mode starts at the same count. The count is a register
+words in use, and drain mode starts at 88. The count is a register
 that moves by up to two words a cycle, so it is at most one word over the limit
 when the stall rises. Behind that are the items of 11 scan cycles (the
 packer's and the scan unit's stall registers, one more issue, five lane stages
@@ -284,21 +287,25 @@ room (memory and write queue)          136          136
 A0 needs the write queue's 8 entries on top of the memory, while A1 fits in the
 128 words of the memory alone with 7 to spare. The A1 bench checks the limit at
 the ports (run ``a1_stall``): with one data word a macroblock and ``f_tready``
-held low, the input takes 117 complete MB packets before ``q_tready`` stays
-low, and the MB beat of one more, and the same case takes 125 with A0's limit.
-Each count is the limit (104 or 112 words in use) plus 9 words in the crossing
+held low, the input takes 141 complete MB packets before ``q_tready`` stays
+low, and the MB beat of one more, and the same case takes 149 with A0's limit.
+Each count is the limit (104 or 112 words in use) plus 33 words in the crossing
 buffer and the fab side's output register, 1 full word that the merge holds
 until a later bit shows whether it is the last, 1 macroblock in the scan unit
-and 2 in the coefficient banks.
+and 2 in the coefficient banks. The bench counts the MB beats taken from the
+start of the gap, which begins after the third macroblock: 139 in A1 and, on a
+picture of 160 macroblocks, 147 with A0's limit.
 
 The stall also rises while three words wait in the write queue, and the queue
 gives up a word every cycle while two or more wait, so it never holds more than
-seven of its eight. Once the count reaches the limit the packer enters drain
-mode: memory reads go first whenever the crossing buffer has room, and the
-stall also rises while two words wait, until the memory is empty. Without it
+seven of its eight. Once the count comes within 16 words of the limit the
+packer enters drain mode: memory reads go first whenever the crossing buffer
+has room, and the stall also rises while two words wait, until the memory is
+empty. Without it
 the memory never empties after an ``f_tready`` gap, because the lanes bring
 0.58 words a cycle against the port's 0.5, and the block stays at the slower
-rate. With it the workload returns to 193 cycles a macroblock after the gap.
+rate. With it the workload run takes 193.8 to 198.1 cycles a macroblock over
+the 24 after a gap.
 
 Floorplan
 ---------

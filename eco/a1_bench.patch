@@ -1,6 +1,6 @@
 --- a/tb/vc1_vlc_tb.sv
 +++ b/tb/vc1_vlc_tb.sv
-@@ -24,6 +24,7 @@
+@@ -27,6 +27,7 @@
    localparam int BOTH_RESET = 5;
    localparam int MEASURE = 6;
    localparam int WATCHDOG = 7;
@@ -8,7 +8,7 @@
    localparam int AFTER_TAKEN = 0;
    localparam int IN_HANDSHAKE = 1;
    localparam int WHEN_STALLED = 2;
-@@ -83,6 +84,7 @@
+@@ -86,6 +87,7 @@
    logic [63:0]  ctl_mem [CTL_MAX];
  
    string test_name;
@@ -16,7 +16,7 @@
    int    n_in;
    int    n_phases;
    int    phase_start [PHASES];
-@@ -162,6 +164,14 @@
+@@ -169,6 +171,14 @@
    int    n_measure;
    bit    mb_trace;
  
@@ -31,7 +31,7 @@
    // core-side presentation
    int    rec;
    bit    core_running;
-@@ -200,13 +210,13 @@
+@@ -207,13 +217,13 @@
        pic_mem[k] = '0;
      for (k = 0; k < CTL_MAX; k++)
        ctl_mem[k] = '0;
@@ -49,7 +49,7 @@
      $readmemh(path, ctl_mem);
  
      for (p = 0; p < PHASES; p++) begin
-@@ -432,6 +442,16 @@
+@@ -448,6 +458,16 @@
              measure_start_cycle[j] = core_cycle;
            end
          end
@@ -66,7 +66,7 @@
          default: ;
        endcase
      end
-@@ -440,6 +460,10 @@
+@@ -456,6 +476,10 @@
    task automatic mb_beat_taken();
      int j;
      mb_taken++;
@@ -76,8 +76,8 @@
 +    end
      if (mb_trace)
        $display("INFO macroblock %0d taken in core cycle %0d", mb_taken, core_cycle);
-     for (j = 0; j < 2; j++) begin
-@@ -541,6 +565,12 @@
+     for (j = 0; j < n_measure; j++) begin
+@@ -558,6 +582,12 @@
      core_handshake = 1'b0;
      core_running = 1'b0;
      n_measure = 0;
@@ -87,10 +87,10 @@
 +    stall_count = 0;
 +    stall_last_cycle = 0;
 +    stall_gap_seen = 1'b0;
-     for (int j = 0; j < 2; j++) begin
+     q_low_cycles = 0;
+     for (int j = 0; j < MEASURES; j++) begin
        measure_state[j] = 0;
-       measure_n[j] = 1;
-@@ -651,6 +681,19 @@
+@@ -675,6 +705,19 @@
      end
    endtask
  
@@ -110,24 +110,25 @@
    task automatic next_ready();
      if (fab_forced_high > 0) begin
        fab_forced_high--;
-@@ -663,10 +706,15 @@
-       low_active = 1'b1;
-       low_seen = 1'b1;
+@@ -688,6 +731,8 @@
      end
+     if (low_left > 1 && low_until > 0 && q_low_cycles >= low_until)
+       low_left = 1;
 +    if (stall_state == 1 && low_active)
 +      stall_gap_seen = 1'b1;
      if (low_left > 0) begin
        low_left--;
--      if (low_left == 0)
-+      if (low_left == 0) begin
-         low_active = 1'b0;
+       if (low_left == 0) begin
+@@ -696,6 +741,8 @@
+         if (low_until > 0 && q_low_cycles < low_until)
+           fail($sformatf("f_tready gap ended before q_tready was low %0d cycles", low_until));
+         low_until = 0;
 +        if (stall_state == 1 && stall_gap_seen)
 +          stall_check_end();
-+      end
+       end
        f_tready = 1'b0;
        return;
-     end
-@@ -983,6 +1031,8 @@
+@@ -1014,6 +1061,8 @@
          fail($sformatf("fab reset %0d lost %0d words", e, fab_event_words[e]));
      end
      check_status_order();
@@ -136,7 +137,7 @@
      $display("INFO received %0d header, %0d data, %0d status words; %0d beats taken",
               n_by_dest[0], n_by_dest[1], n_by_dest[2], q_taken);
      if (n_measure > 0) begin
-@@ -1020,6 +1070,8 @@
+@@ -1051,6 +1100,8 @@
      started = 1'b0;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -346,13 +347,13 @@
 +    return start, [k for k in range(start, run.here()) if (run.records[k] >> 128) & 15 == model.MB]
 +
 +
-+# Words past the memory with f_tready low: eight in the crossing buffer and one in
++# Words past the memory with f_tready low: 32 in the crossing buffer and one in
 +# the f_ register.
-+PAST_MEMORY = 9
++PAST_MEMORY = 33
 +
 +# Macroblocks taken in the gap of the stall check, counted from 0. The words of
-+# macroblocks 1 to 113 fill the crossing buffer, the f_ register and the 104 words
-+# in use, the word of macroblock 114 is held in the merge, and four more are taken
++# macroblocks 1 to 137 fill the crossing buffer, the f_ register and the 104 words
++# in use, the word of macroblock 138 is held in the merge, and four more are taken
 +# before q_tready stays low. Macroblocks 1 to 3 came before the gap.
 +STALL_MACROBLOCKS = 104 + PAST_MEMORY + 1 + 4 - 3
 +

@@ -69,6 +69,9 @@ Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``bench_rate.rst`` (the worst-case macroblock rate after an ``f_tready`` gap),
 ``repair_lane_syntax.rst`` (escape mode 3, the DC escape and the coding set
 select brought to the standard's syntax),
+``repair_memory_rate.rst`` (the memory path's rate with long escape mode 3
+runs, the 32-entry crossing buffer, the bench windows that check it, and the
+port schedules tried),
 ``mutants.rst`` (the mutant runs), ``cts_run3.rst`` (clock tree and global
 route on a copy of placement run 2), ``cts_trees.rst`` (clock tree studies on
 the CI placement: cells, gate copies, SRAM clock pins), ``full_pass.rst``
