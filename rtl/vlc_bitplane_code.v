@@ -740,8 +740,11 @@ module vlc_bitplane_code (
                 end
             end
 
+            // Leave with the flush itself, not on out_free alone: a last code
+            // still in the code register first spills the buffer as a chunk
+            // that is not the last.
             ST_FLUSH: begin
-                if (out_free) begin
+                if (flush_now) begin
                     state <= ST_WAIT;
                 end
             end

@@ -20,6 +20,7 @@ FAB_RESET = 4
 BOTH_RESET = 5
 MEASURE = 6
 WATCHDOG = 7
+READY_SLOW = 9
 
 # reset trigger modes
 AFTER_TAKEN = 0
@@ -929,11 +930,40 @@ def run_fifo():
         header = [codeword(rng.getrandbits(64), rng.choice(odd_lengths))]
         beat = model.make_mb(rng.getrandbits(64), rng.choice(odd_lengths), 0)
         run.picture(cfg, header, [(beat, [[0] * 64 for _ in range(6)])])
+    slow_plane_codes(run)
     run.event(READY_RANDOM, run.here(), 70, 3)
     cfg, header, mbs = random_picture(run, 2, 2, ["medium"], ptype=3,
                                       header=[codeword(0x999, 12)])
     run.picture(cfg, header, mbs)
     return run
+
+
+def slow_plane_codes(run):
+    # Plane codes of 65 bits, whose last step lands just past a 32-bit chunk, seven
+    # times in each header while the FIFO sits at its limit. The data fills the FIFO
+    # while f_tready is low, and the fabric then takes one word in 200 fab cycles, so
+    # the header writer meets the stall at every chunk.
+    rng = run.rng
+    run.event(READY_RANDOM, run.here(), 100, 1)
+    gap_chance = run.gap_chance
+    run.gap_chance = 0.0
+    start = run.here()
+    for width, height in ((11, 6), (9, 7), (13, 5), (8, 8)):
+        for _ in range(20000):
+            plane = plane_pattern(rng, width, height, rng.choice(["random", "sparse", "smooth"]))
+            if len(model.plane_code(plane).bits) == 65:
+                break
+        else:
+            raise ValueError("no 65-bit plane code at %dx%d" % (width, height))
+        cfg = model.make_config(ptype=1, pqindex=rng.randint(1, 31), width=width, height=height,
+                                plane_enable=1)
+        header = [codeword(rng.getrandbits(20), 20)] + [mark(0) for _ in range(7)]
+        empty = [[0] * 64 for _ in range(6)]
+        mbs = [(model.make_mb(rng.getrandbits(64), 64, 0, flags=plane[i][j]), empty)
+               for i in range(height) for j in range(width)]
+        run.picture(cfg, header, mbs)
+    run.gap_chance = gap_chance
+    run.event(READY_SLOW, start, 1000, 200 | 24 << 8)
 
 
 def phase_pictures(run, phase, count, styles, ptype0=None):

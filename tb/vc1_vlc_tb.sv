@@ -19,6 +19,7 @@ module vc1_vlc_tb;
   // control event kinds and reset trigger modes
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_SLOW = 9;
   localparam int CORE_RESET = 3;
   localparam int FAB_RESET = 4;
   localparam int BOTH_RESET = 5;
@@ -152,6 +153,15 @@ module vc1_vlc_tb;
   bit    low_active;
   bit    low_seen;
   logic [31:0] lfsr;
+
+  // slow fabric: f_tready low until q_tready has been low slow_hold core cycles, then
+  // high one fab cycle in slow_period until slow_words words are taken
+  int    slow_state;
+  int    slow_hold;
+  int    slow_period;
+  int    slow_words;
+  int    slow_phase;
+  int    q_low_run;
 
   int    measure_state [2];
   int    measure_n [2];
@@ -413,6 +423,15 @@ module vc1_vlc_tb;
         end
         READY_LOW:
           low_request = ev_a[e];
+        // argument a: core cycles of q_tready low that end the hold; b: bits 7:0 the
+        // period in fab cycles, bits 19:8 the words taken at that rate
+        READY_SLOW: begin
+          slow_state = 1;
+          slow_hold = ev_a[e];
+          slow_period = ev_b[e] & 8'hFF;
+          slow_words = ev_b[e] >> 8;
+          slow_phase = 0;
+        end
         CORE_RESET, FAB_RESET, BOTH_RESET: begin
           if (ev_a[e] == AFTER_TAKEN)
             delayed_reset(ev_kind[e], ev_b[e]);
@@ -529,6 +548,7 @@ module vc1_vlc_tb;
     core_cycle = 0;
     q_taken = 0;
     mb_taken = 0;
+    q_low_run = 0;
     in_done = 1'b0;
     core_resets = 0;
     core_since_assert = 0;
@@ -553,6 +573,7 @@ module vc1_vlc_tb;
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    q_low_run <= q_tready === 1'b0 ? q_low_run + 1 : 0;
     core_handshake <= q_tvalid === 1'b1 && q_tready === 1'b1;
     if ($realtime > core_assert_time)
       core_since_assert = core_since_assert + 1;
@@ -635,6 +656,13 @@ module vc1_vlc_tb;
     rx_dest[n_rx] = dest;
     rx_time[n_rx] = fab_cycle;
     n_rx++;
+    if (slow_state == 2) begin
+      slow_words--;
+      if (slow_words <= 0) begin
+        slow_state = 0;
+        $display("INFO %0.1f ns: slow fabric ends", $realtime);
+      end
+    end
     last_progress = core_cycle;
     if (dest == 2'd3)
       fail($sformatf("word %0d on TDEST 3", n_rx - 1));
@@ -670,6 +698,17 @@ module vc1_vlc_tb;
       f_tready = 1'b0;
       return;
     end
+    if (slow_state == 1 && q_low_run >= slow_hold) begin
+      slow_state = 2;
+      $display("INFO %0.1f ns: slow fabric starts, q_tready low %0d core cycles", $realtime,
+               q_low_run);
+    end
+    if (slow_state != 0) begin
+      f_tready = slow_state == 2 && slow_phase == 0;
+      if (slow_state == 2)
+        slow_phase = (slow_phase + 1) % slow_period;
+      return;
+    end
     if (ready_left == 0) begin
       ready_state = (next_random() % 100) < ready_pct;
       ready_left = 1 + int'(next_random() % (2 * ready_burst));
@@ -703,6 +742,11 @@ module vc1_vlc_tb;
     low_left = 0;
     low_active = 1'b0;
     low_seen = 1'b0;
+    slow_state = 0;
+    slow_hold = 0;
+    slow_period = 1;
+    slow_words = 0;
+    slow_phase = 0;
     lfsr = 32'h1234_5678;
     fab_held = 1'b0;
     fab_held_word = '0;
