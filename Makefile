@@ -19,6 +19,7 @@ all: sim
 # generated tables and test cases (committed; these targets rebuild them)
 tables:
 	$(PYTHON) scripts/gen_lane_roms.py
+	$(PYTHON) scripts/gen_tile_rom.py
 	$(PYTHON) scripts/gen_scan_rom.py
 
 cases:

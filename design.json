@@ -17,6 +17,7 @@
     "rtl/vlc_bitplane_mod3.v",
     "rtl/vlc_bitplane_plane.v",
     "rtl/vlc_bitplane_rowbuf.v",
+    "rtl/vlc_bitplane_tile_rom.v",
     "rtl/vlc_crossing_buffer.v",
     "rtl/vlc_crossing_side.v",
     "rtl/vlc_escape_first.v",

@@ -327,10 +327,11 @@ is not, tiles are 2 columns by 3 rows and cover columns ``width_mb mod 2`` to th
 right edge, all rows. Otherwise they are 3 columns by 2 rows and cover columns
 ``width_mb mod 3`` to the right edge and rows ``height_mb mod 2`` to the bottom. A
 tile's value ``v`` has the tile's bits in raster order within the tile, the first
-as bit 5. Tiles are sent in raster order of tiles, each coded as ``1`` when ``v`` is
-0, ``01`` and the 3-bit index (0 to 5, counted from bit 5) of its single set bit
-when ``v`` has one set bit, and ``00`` and ``v`` in 6 bits otherwise. Then the
-columns left of the tiles are sent column-skip over all rows, and last the rows
+as bit 0. Tiles are sent in raster order of tiles, each as the entry ``v`` of the
+Norm-6 tile code, a prefix-free table of 64 entries: ``v = 0`` is ``1``, the six
+values with one set bit take 4 bits and the other 57 values 6 to 13 bits. Its
+code values come from ``scripts/vlc_tables.py`` like those of the other tables.
+Then the columns left of the tiles are sent column-skip over all rows, and last the rows
 above the tiles row-skip over the tiled columns. A plane narrower than one
 tile has no tiled columns, so each row above the tiles is sent as a single ``0``.
 
@@ -340,10 +341,10 @@ from left to right. Col-skip sends each column as ``0`` if all its bits are 0, e
 
 Example: a 3 by 2 plane (``width_mb`` 3, ``height_mb`` 2) with rows ``100`` and
 ``000``. Norm-2 with INVERT 0 sends pairs ``10 00 00``, that is ``100 0 0``, 5 bits,
-and 1 + 2 + 5 = 8 in total. Norm-6 with INVERT 0 sends one tile ``v = 100000``
-as ``01 000``, 5 bits, and 1 + 2 + 5 = 8 in total. Row-skip sends ``1 100 0``,
-1 + 3 + 5 = 9. The tie between Norm-2 and Norm-6 goes to Norm-2. Raw would take
-5 + 6 = 11 bits.
+and 1 + 2 + 5 = 8 in total. Norm-6 with INVERT 0 sends one tile ``v = 000001``
+as its 4-bit code (``0111`` with the present table), and 1 + 2 + 4 = 7 in total.
+Row-skip sends ``1 100 0``, 1 + 3 + 5 = 9. Norm-6 with INVERT 0 is chosen. Raw
+would take 5 + 6 = 11 bits.
 
 Output stream
 -------------

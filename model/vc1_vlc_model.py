@@ -74,6 +74,7 @@ class AcSet:
 
 AC_SETS = [AcSet(table) for table in vlc_tables.ac_sets()]
 DC_TABLES = [[bits(code, length) for code, length in table] for table in vlc_tables.dc_tables()]
+NORM6_CODES = [bits(code, length) for code, length in vlc_tables.norm6_table()]
 SCAN_ORDERS = vlc_tables.scan_orders()
 
 
@@ -330,24 +331,25 @@ def norm6_layout(width, height):
     return 3, 2, width % 3, height % 2
 
 
-def norm6(plane, width, height):
+def norm6_values(plane, width, height):
+    """Tile values in sending order, the tile's bits in raster order from bit 0."""
     tile_width, tile_height, column0, row0 = norm6_layout(width, height)
-    out = []
+    values = []
     for tile_row in range(row0, height, tile_height):
         for tile_column in range(column0, width, tile_width):
-            tile = []
+            value = 0
+            position = 0
             for i in range(tile_row, tile_row + tile_height):
                 for j in range(tile_column, tile_column + tile_width):
-                    tile.append(plane[i][j])
-            value = 0
-            for bit in tile:
-                value = value << 1 | bit
-            if value == 0:
-                out.append("1")
-            elif sum(tile) == 1:
-                out.append("01" + bits(tile.index(1), 3))
-            else:
-                out.append("00" + bits(value, 6))
+                    value |= plane[i][j] << position
+                    position += 1
+            values.append(value)
+    return values
+
+
+def norm6(plane, width, height):
+    _, _, column0, row0 = norm6_layout(width, height)
+    out = [NORM6_CODES[value] for value in norm6_values(plane, width, height)]
     out.append(col_skip(plane, range(height), range(column0)))
     # a row above the tiles sends its 0 even when no column is tiled
     out.append(row_skip(plane, range(row0), range(column0, width)))

@@ -222,48 +222,42 @@ module vlc_bitplane_code (
     wire coded_now = diff ? (flag_here ^ pred) : (flag_here ^ invert);
     reg  coded;
 
-    // Norm-6 tile code
-    wire [5:0] tile_value = {tile_bits, coded};
-    wire       tile_zero = (tile_value == 6'd0);
-    wire       tile_single = (tile_value & (tile_value - 6'd1)) == 6'd0;
-    reg  [2:0] tile_index;
+    // Norm-6 tile code: the walk shifts each bit in from the top, so the
+    // tile's first bit ends in bit 0. Both ROM inputs are registers.
+    wire [5:0]  tile_value = {coded, tile_bits};
+    wire [12:0] tile_code;
+    wire [3:0]  tile_length;
 
-    always @(*) begin
-        case (tile_value)
-            6'b100000: tile_index = 3'd0;
-            6'b010000: tile_index = 3'd1;
-            6'b001000: tile_index = 3'd2;
-            6'b000100: tile_index = 3'd3;
-            6'b000010: tile_index = 3'd4;
-            default: tile_index = 3'd5;
-        endcase
-    end
-
+    vlc_bitplane_tile_rom u_tile_rom (
+        .value (tile_value),
+        .code  (tile_code),
+        .length(tile_length)
+    );
 
     // code of this step
-    reg       emit;
-    reg [7:0] emit_bits;
-    reg [3:0] emit_len;
+    reg        emit;
+    reg [12:0] emit_bits;
+    reg [3:0]  emit_len;
 
     always @(*) begin
         emit = 1'b0;
-        emit_bits = 8'd0;
+        emit_bits = 13'd0;
         emit_len = 4'd1;
         case (segment)
             SEG_PAIRS: begin
                 if (first_bit & odd_count) begin
                     emit = 1'b1;
-                    emit_bits = {7'd0, coded};
+                    emit_bits = {12'd0, coded};
                 end else if (pair_second) begin
                     emit = 1'b1;
                     if (~pair_first & ~coded) begin
-                        emit_bits = 8'b0;
+                        emit_bits = 13'b0;
                         emit_len = 4'd1;
                     end else if (pair_first & coded) begin
-                        emit_bits = 8'b11;
+                        emit_bits = 13'b11;
                         emit_len = 4'd2;
                     end else begin
-                        emit_bits = {5'd0, 1'b1, 1'b0, coded};
+                        emit_bits = {10'd0, 1'b1, 1'b0, coded};
                         emit_len = 4'd3;
                     end
                 end
@@ -271,16 +265,8 @@ module vlc_bitplane_code (
             SEG_TILES: begin
                 if (tile_last_col & tile_last_row) begin
                     emit = 1'b1;
-                    if (tile_zero) begin
-                        emit_bits = 8'd1;
-                        emit_len = 4'd1;
-                    end else if (tile_single) begin
-                        emit_bits = {3'd0, 2'b01, tile_index};
-                        emit_len = 4'd5;
-                    end else begin
-                        emit_bits = {2'b00, tile_value};
-                        emit_len = 4'd8;
-                    end
+                    emit_bits = tile_code;
+                    emit_len = tile_length;
                 end
             end
             default: begin
@@ -288,10 +274,10 @@ module vlc_bitplane_code (
                 // scan sends the line as 0
                 if (probe) begin
                     emit = coded | (segment == SEG_ROWS ? col_is_last : row_is_last);
-                    emit_bits = {7'd0, coded};
+                    emit_bits = {12'd0, coded};
                 end else begin
                     emit = 1'b1;
-                    emit_bits = {7'd0, coded};
+                    emit_bits = {12'd0, coded};
                 end
             end
         endcase
@@ -342,9 +328,9 @@ module vlc_bitplane_code (
 
     // code register, loaded only when empty so the walker never waits on
     // the pack compare
-    reg       code_valid;
-    reg [7:0] code_bits;
-    reg [3:0] code_len;
+    reg        code_valid;
+    reg [12:0] code_bits;
+    reg [3:0]  code_len;
 
     wire code_free = ~code_valid;
 
@@ -385,10 +371,10 @@ module vlc_bitplane_code (
 
     always @(posedge clk) begin
         if (header_load) begin
-            code_bits <= header_bits;
+            code_bits <= {5'd0, header_bits};
             code_len <= header_len;
         end else if (empty_load) begin
-            code_bits <= 8'd0;
+            code_bits <= 13'd0;
             code_len <= 4'd1;
         end else if (emit_load) begin
             code_bits <= emit_bits;
@@ -414,11 +400,11 @@ module vlc_bitplane_code (
             bp_bits <= pack_bits;
             bp_len <= pack_fill;
             bp_done <= 1'b0;
-            pack_bits <= {24'd0, code_bits};
+            pack_bits <= {19'd0, code_bits};
             pack_fill <= {2'd0, code_len};
             pack_space <= 6'd32 - {2'd0, code_len};
         end else if (pack_push) begin
-            pack_bits <= (pack_bits << code_len) | {24'd0, code_bits};
+            pack_bits <= (pack_bits << code_len) | {19'd0, code_bits};
             pack_fill <= pack_fill + {2'd0, code_len};
             pack_space <= pack_space - {2'd0, code_len};
         end
@@ -670,7 +656,7 @@ module vlc_bitplane_code (
                         end
 
                         SEG_TILES: begin
-                            tile_bits <= tile_value[4:0];
+                            tile_bits <= tile_value[5:1];
                             tile_start <= tile_last_col & tile_last_row;
                             tile_row_start <= tile_last_col & tile_last_row & col_is_last;
                             if (~tile_last_col) begin

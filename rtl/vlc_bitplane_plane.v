@@ -130,20 +130,55 @@ module vlc_bitplane_plane (
     wire [1:0] pair_d0 = (prev_d0 ^ d0_r0) ? 2'd3 : (d0_r0 ? 2'd2 : 2'd1);
     wire [1:0] pair_d1 = (prev_d1 ^ d1_r0) ? 2'd3 : (d1_r0 ? 2'd2 : 2'd1);
 
-    // Norm-6 tiles
-    reg [2:0] tile_flag;
-    reg [2:0] tile_d0;
-    reg [2:0] tile_d1;
+    // Norm-6 tiles. A tile's value holds its bits in raster order from bit 0,
+    // one field per tile row (three of 2 bits in a tall tile, two of 3 bits in
+    // a wide one), and each column of the tile shifts into the top bit of
+    // every field. At most one tile ends per flag, and its four lengths come
+    // from the tile table.
+    reg [5:0] tile_flag;
+    reg [5:0] tile_d0;
+    reg [5:0] tile_d1;
 
     wire       tile_on = tile_row & tiles_col;
-    wire [2:0] sum_flag = tile_flag + {2'd0, flag} + {2'd0, up1} + {2'd0, tall_tiles & up2};
-    wire [2:0] sum_d0 = tile_d0 + {2'd0, d0_r0} + {2'd0, d0_r1} + {2'd0, tall_tiles & d0_r2};
-    wire [2:0] sum_d1 = tile_d1 + {2'd0, d1_r0} + {2'd0, d1_r1} + {2'd0, tall_tiles & d1_r2};
+    wire [5:0] value_flag = tall_tiles ? {flag, tile_flag[5], up1, tile_flag[3], up2, tile_flag[1]}
+                                       : {flag, tile_flag[5:4], up1, tile_flag[2:1]};
+    wire [5:0] value_d0 = tall_tiles ? {d0_r0, tile_d0[5], d0_r1, tile_d0[3], d0_r2, tile_d0[1]}
+                                     : {d0_r0, tile_d0[5:4], d0_r1, tile_d0[2:1]};
+    wire [5:0] value_d1 = tall_tiles ? {d1_r0, tile_d1[5], d1_r1, tile_d1[3], d1_r2, tile_d1[1]}
+                                     : {d1_r0, tile_d1[5:4], d1_r1, tile_d1[2:1]};
 
-    wire [3:0] tile_n0 = (sum_flag == 3'd0) ? 4'd1 : ((sum_flag == 3'd1) ? 4'd5 : 4'd8);
-    wire [3:0] tile_n1 = (sum_flag == 3'd6) ? 4'd1 : ((sum_flag == 3'd5) ? 4'd5 : 4'd8);
-    wire [3:0] tile_d0_cost = (sum_d0 == 3'd0) ? 4'd1 : ((sum_d0 == 3'd1) ? 4'd5 : 4'd8);
-    wire [3:0] tile_d1_cost = (sum_d1 == 3'd0) ? 4'd1 : ((sum_d1 == 3'd1) ? 4'd5 : 4'd8);
+    wire [3:0] tile_n0;
+    wire [3:0] tile_n1;
+    wire [3:0] tile_d0_cost;
+    wire [3:0] tile_d1_cost;
+    wire [12:0] unused_n0;
+    wire [12:0] unused_n1;
+    wire [12:0] unused_d0;
+    wire [12:0] unused_d1;
+
+    vlc_bitplane_tile_rom u_tile_n0 (
+        .value (value_flag),
+        .code  (unused_n0),
+        .length(tile_n0)
+    );
+
+    vlc_bitplane_tile_rom u_tile_n1 (
+        .value (~value_flag),
+        .code  (unused_n1),
+        .length(tile_n1)
+    );
+
+    vlc_bitplane_tile_rom u_tile_d0 (
+        .value (value_d0),
+        .code  (unused_d0),
+        .length(tile_d0_cost)
+    );
+
+    vlc_bitplane_tile_rom u_tile_d1 (
+        .value (value_d1),
+        .code  (unused_d1),
+        .length(tile_d1_cost)
+    );
 
     // differential column any bits of the two columns left of the tiles
     reg [1:0] left_any_d0;
@@ -211,9 +246,9 @@ module vlc_bitplane_plane (
             prev_flag <= 1'b0;
             prev_d0 <= 1'b0;
             prev_d1 <= 1'b0;
-            tile_flag <= 3'd0;
-            tile_d0 <= 3'd0;
-            tile_d1 <= 3'd0;
+            tile_flag <= 6'd0;
+            tile_d0 <= 6'd0;
+            tile_d1 <= 6'd0;
             left_any_d0 <= 2'd0;
             left_any_d1 <= 2'd0;
             row_any1 <= 1'b0;
@@ -230,14 +265,11 @@ module vlc_bitplane_plane (
             prev_d0 <= d0_r0;
             prev_d1 <= d1_r0;
 
-            if (tile_on & ~tile_end) begin
-                tile_flag <= sum_flag;
-                tile_d0 <= sum_d0;
-                tile_d1 <= sum_d1;
-            end else begin
-                tile_flag <= 3'd0;
-                tile_d0 <= 3'd0;
-                tile_d1 <= 3'd0;
+            // every bit of a tile is shifted in before its value is used
+            if (tile_on) begin
+                tile_flag <= value_flag;
+                tile_d0 <= value_d0;
+                tile_d1 <= value_d1;
             end
 
             if (col0) begin

@@ -624,15 +624,16 @@ def variant_lengths(plane, width, height, layout=None, restart=None, above=None)
         for tile_row in range(row0, height - tile_height + 1, tile_height):
             for tile_column in range(column0, width, tile_width):
                 end = (tile_row + tile_height - 1) * width
-                value = []
+                value = 0
+                position = 0
                 for r in range(tile_height - 1, -1, -1):
                     for c in range(tile_width):
                         k = end + tile_column + c
                         for _ in range(r):
                             k = above(k)
-                        value.append(source[k])
-                ones = sum(value)
-                total += 1 if ones == 0 else (5 if ones == 1 else 8)
+                        value |= source[k] << position
+                        position += 1
+                total += len(model.NORM6_CODES[value])
         for j in range(column0):
             total += height + 1 if column_any(source, j) else 1
         for i in range(row0):
@@ -790,12 +791,63 @@ def run_bitplane():
         header = [mark(p) for p in range(4)]
         cfg, header, mbs = cheap_picture(run, width, height, planes, header, plane_enable=15)
         run.picture(cfg, header, mbs)
+    # the Norm-6 tile code: a 6 by 2 plane of one empty tile and one with its first
+    # bit set, then planes whose Norm-6 and Diff-6 tiles send every tile value
+    empty = [[0] * 6 for _ in range(2)]
+    planes = [[[0, 0, 0, 1, 0, 0], [0] * 6], empty, empty, empty]
+    cfg, header, mbs = cheap_picture(run, 6, 2, planes, [mark(0)], plane_enable=1)
+    run.picture(cfg, header, mbs)
+    tile_values(run)
     cfg, header, mbs = random_picture(run, 4, 4, ["sparse"], plane_enable=15,
                                       header=[mark(p) for p in range(4)]
                                       + [codeword(0x2AB, 11)])
     run.picture(cfg, header, mbs)
     run.coverage_planes = found
     return run
+
+
+def sent_tiles(plane, width, height):
+    """The tile values that the chosen code sends, none unless Norm-6 or Diff-6."""
+    code = model.plane_code(plane)
+    if code.mode == 3:
+        source = [[bit ^ code.invert for bit in row] for row in plane]
+    elif code.mode == 4:
+        source = model.diff_plane(plane, width, height, code.invert)
+    else:
+        return []
+    return model.norm6_values(source, width, height)
+
+
+def tile_values(run, width=9, height=4):
+    # 9 by 4 planes of six 3x2 tiles, a few of them holding values not sent yet
+    # and the others empty, or full and inverted, until all 64 values are sent;
+    # each plane is the best of 20 tries
+    rng = run.rng
+    sent = set()
+    while len(sent) < 64:
+        planes = []
+        for _ in range(4):
+            best = None
+            for _ in range(20):
+                missing = sorted(set(range(64)) - sent)
+                invert = rng.random() < 0.3
+                tiles = [0] * 6
+                for k in rng.sample(range(6), rng.randint(1, 3)):
+                    tiles[k] = rng.choice(missing)
+                plane = [[0] * width for _ in range(height)]
+                for k, value in enumerate(tiles):
+                    for position in range(6):
+                        i = 2 * (k // 3) + position // 3
+                        j = 3 * (k % 3) + position % 3
+                        plane[i][j] = ((value >> position) & 1) ^ invert
+                values = set(sent_tiles(plane, width, height))
+                if best is None or len(values - sent) > len(best[1] - sent):
+                    best = (plane, values)
+            sent |= best[1]
+            planes.append(best[0])
+        header = [mark(p) for p in range(4)]
+        cfg, header, mbs = cheap_picture(run, width, height, planes, header, plane_enable=15)
+        run.picture(cfg, header, mbs)
 
 
 def cheap_picture(run, width, height, planes, header, ptype=1, **fixed):

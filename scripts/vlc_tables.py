@@ -1,9 +1,9 @@
 """Code tables and scan orders of the VC-1 entropy encoder.
 
-The structure (entry counts, the first last-coefficient index, DC table size)
-follows SMPTE 421M. The code values, the split of each group into runs and
-levels, and the scan orders are our own, built here deterministically, because
-the standard's values are not on hand. The RTL ROM generators and the reference
+The structure (entry counts, the first last-coefficient index, DC table size,
+the Norm-6 tile code's short codes) follows SMPTE 421M. The code values, the
+split of each group into runs and levels, and the scan orders are our own, built
+here deterministically, because the standard's values are not on hand. The RTL ROM generators and the reference
 model both import this module, so the two always agree.
 """
 
@@ -15,6 +15,7 @@ DC_ENTRIES = 120
 DC_ESCAPE = 119
 MAX_CODE_LENGTH = 13
 ESCAPE_WEIGHT = 0.015
+NORM6_SET_CHANCE = 0.2
 
 
 def _split_runs(count, first_share, ratio):
@@ -40,13 +41,13 @@ def _split_once(count, first_share, ratio):
     return levels
 
 
-def _limited_lengths(weights, max_length):
+def _limited_lengths(weights, max_length, min_length=2):
     # Shannon lengths, then lengthen the rarest codes until Kraft's sum fits
     total = sum(weights)
     lengths = []
     for weight in weights:
         length = int(math.ceil(-math.log2(weight / total)))
-        lengths.append(min(max(length, 2), max_length))
+        lengths.append(min(max(length, min_length), max_length))
     order = sorted(range(len(weights)), key=lambda i: (weights[i], -i))
     while sum(2.0 ** -length for length in lengths) > 1.0:
         for i in order:
@@ -57,7 +58,7 @@ def _limited_lengths(weights, max_length):
             raise ValueError("no prefix-free code fits the maximum length")
     # shorten where Kraft's sum leaves room, most frequent first
     for i in reversed(order):
-        while lengths[i] > 1:
+        while lengths[i] > min_length:
             trial = sum(2.0 ** -length for length in lengths) + 2.0 ** -lengths[i]
             if trial <= 1.0:
                 lengths[i] -= 1
@@ -148,6 +149,29 @@ def dc_tables():
     return tables
 
 
+def norm6_table():
+    """The Norm-6 tile code: 64 (code, length) pairs indexed by the tile value.
+
+    As in SMPTE 421M, value 0 is the 1-bit code 1 and the six values with one set
+    bit take 4 bits. The other 57 values share the last eighth of the code space,
+    6 to 13 bits long by their weights when each bit is set at NORM6_SET_CHANCE.
+    """
+    ones = [bin(value).count("1") for value in range(64)]
+    others = [value for value in range(64) if ones[value] > 1]
+    weights = [NORM6_SET_CHANCE ** ones[value] * (1 - NORM6_SET_CHANCE) ** (6 - ones[value])
+               for value in others]
+    lengths = [1 if ones[value] == 0 else 4 for value in range(64)]
+    # the others as a code of 3 to 10 bits behind a 3-bit prefix
+    for value, length in zip(others, _limited_lengths(weights, MAX_CODE_LENGTH - 3, 3)):
+        lengths[value] = length + 3
+    # the canonical code gives value 0 the code 0; its complement gives it 1
+    codes = [code ^ ((1 << length) - 1) for code, length in zip(_canonical(lengths), lengths)]
+    _check_prefix_free(codes, lengths)
+    assert codes[0] == 1 and lengths[0] == 1
+    assert min(lengths[value] for value in others) >= 6
+    return list(zip(codes, lengths))
+
+
 def _zigzag(rows, columns, row0=0, column0=0, alternate=True, bias=(1, 1)):
     cells = []
     for r in range(rows):
@@ -199,6 +223,8 @@ def summary():
             "DC table %d: longest code %d, escape %d bits"
             % (number, max(length for _, length in table), table[DC_ESCAPE][1])
         )
+    lengths = [length for _, length in norm6_table()]
+    lines.append("Norm-6 tile code: %d to %d bits" % (min(lengths), max(lengths)))
     return "\n".join(lines)
 
 

@@ -10,12 +10,37 @@ import vc1_vlc_model as model  # noqa: E402
 def test_bitplane_example_3x2():
     code = model.plane_code([[1, 0, 0], [0, 0, 0]])
     assert code.lengths[(1, 0)] == 8
-    assert code.lengths[(3, 0)] == 8
+    assert code.lengths[(3, 0)] == 7
     assert code.lengths[(5, 0)] == 9
-    assert (code.mode, code.invert) == (1, 0)
-    assert code.bits == "0" + "10" + "100" + "0" + "0"
+    assert (code.mode, code.invert) == (3, 0)
+    assert code.bits == "0" + "11" + model.NORM6_CODES[1]
     assert code.raw_length == 11
     assert not code.raw_shorter
+
+
+def test_bitplane_example_6x2():
+    # one empty tile and one with its first bit set
+    code = model.plane_code([[0, 0, 0, 1, 0, 0], [0, 0, 0, 0, 0, 0]])
+    assert code.lengths[(1, 0)] == 1 + 2 + 8
+    assert code.lengths[(3, 0)] == 1 + 2 + 1 + 4
+    assert (code.mode, code.invert) == (3, 0)
+    assert code.bits == "0" + "11" + "1" + model.NORM6_CODES[1]
+
+
+def test_norm6_tile_code_structure():
+    codes = model.NORM6_CODES
+    assert len(codes) == 64
+    assert codes[0] == "1"
+    for value in range(1, 64):
+        ones = bin(value).count("1")
+        if ones == 1:
+            assert len(codes[value]) == 4
+        else:
+            assert 6 <= len(codes[value]) <= 13
+    for a in codes:
+        for b in codes:
+            assert a == b or not b.startswith(a)
+    assert sum(2.0 ** -len(code) for code in codes) <= 1.0
 
 
 def test_norm2_odd_count_sends_first_bit_alone():
@@ -36,13 +61,13 @@ def test_norm6_tiles_and_leftovers():
         [0, 0, 1, 1],
         [1, 0, 0, 0],
     ]
-    assert model.norm6(plane, 4, 3) == "00" + "100010" + "00" + "011100"
+    assert model.norm6(plane, 4, 3) == model.NORM6_CODES[0b010001] + model.NORM6_CODES[0b001110]
     # 5 by 2: two columns left of one 3x2 tile, then no rows above
     plane = [
         [1, 0, 0, 0, 1],
         [0, 0, 0, 0, 0],
     ]
-    assert model.norm6(plane, 5, 2) == "01" + "010" + "110" + "0"
+    assert model.norm6(plane, 5, 2) == model.NORM6_CODES[0b000100] + "110" + "0"
 
 
 def test_norm6_rows_above_tiles():
@@ -248,7 +273,8 @@ def test_norm6_two_by_three_tiles_with_left_column():
         [1, 1, 0, 0, 1],
     ]
     # 2x3 tiles over columns 1 to 4, then column 0 column-skipped
-    assert model.norm6(plane, 5, 3) == "00" + "010010" + "01" + "101" + "1101"
+    assert model.norm6(plane, 5, 3) == (model.NORM6_CODES[0b010010] + model.NORM6_CODES[0b100000]
+                                        + "1101")
 
 
 def test_norm6_row_above_with_no_tiled_column():
