@@ -87,8 +87,9 @@ A1 on it), ``views_f3b.rst`` (the hand-off views of both revisions of run
 F3b, read back), ``s3_core_tree.rst`` (core_clk's tree raised at the tree
 stage on F3b's placement, for review case S3, with the experiment's change
 in ``s3_core_tree.patch``), ``full_pass4.rst`` (that tree in the flow,
-routed from F3b's placement, run F4) and ``signoff.csv`` (the recorded figures of
-A0 and A1, written by sign-off).
+routed from F3b's placement, run F4), ``repair_bitplane.rst`` (the bitplane
+coder's flush exit and the Norm-6 tile table, with their bench tests) and
+``signoff.csv`` (the recorded figures of A0 and A1, written by sign-off).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 
