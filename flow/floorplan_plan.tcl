@@ -3,6 +3,10 @@
 namespace eval vc1_plan {
     variable aspect 1.25
     variable target_utilization 0.47
+    # The core set at RTL freeze (8,857 um2 of cells at 47%). The die that it
+    # gives is a locked limit, so later RTL changes raise the utilization
+    # instead of the core.
+    variable frozen_core {181.602 145.260}
     variable halo 2.0
     # The core is whole rows and sites. SRAMs sit on multiples of the M4
     # pitch, so their pins (M4, left edge) land on tracks, and the core's
@@ -154,13 +158,24 @@ namespace eval vc1_plan {
 
     # Core and die for a standard-cell area: the core is 1.25 wide to 1
     # tall, and the cells take the target share of the core left after the
-    # SRAMs and their halos. Returns {die core utilization blocked}.
+    # SRAMs and their halos. With frozen_core set, that core is kept and
+    # only the share is computed. Returns {die core utilization blocked}.
     proc size_core {cell_area sizes} {
         variable aspect
         variable target_utilization
         variable grid_x
         variable grid_y
         variable die_margin
+        variable frozen_core
+        if {[llength $frozen_core]} {
+            lassign $frozen_core width height
+            set core [list $die_margin $die_margin [expr {$die_margin + $width}] [expr {$die_margin + $height}]]
+            set sites [macro_sites $core $sizes]
+            set blocked [union_area [keepout_rects [site_outlines $sites]] $core]
+            set utilization [expr {$cell_area / ($width * $height - $blocked)}]
+            set die [list 0 0 [expr {$width + 2 * $die_margin}] [expr {$height + 2 * $die_margin}]]
+            return [list $die $core $utilization $blocked]
+        }
         set blocked 0.0
         set best {}
         for {set pass 0} {$pass < 4} {incr pass} {
