@@ -310,11 +310,16 @@ the 24 after a gap.
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area so that cells fill 47% of the
-core left to them, which is the core less the SRAMs and their 2 um halos, each
-clipped at the core edge. With the run 3 netlist (8,857 um2 of cells) and
-7,568 um2 blocked by SRAMs and halos, this gives a core of 181.6 x 145.26 um
-(1.25 : 1) and 47.08%.
+The core was sized at RTL freeze from the synthesized cell area so that cells
+fill 47% of the core left to them, which is the core less the SRAMs and their
+2 um halos, each clipped at the core edge. With the run 3 netlist (8,857 um2 of
+cells) and 7,568 um2 blocked by SRAMs and halos, this gave a core of 181.602 x
+145.260 um (1.25 : 1) and 47.08%, and a die of 185.922 x 149.580 um
+(27,810.2 um2). That outline is kept (``frozen_core`` in
+``flow/floorplan_plan.tcl``), since the die area is a locked limit. The RTL
+repairs after the freeze, chiefly the 32-entry crossing buffer, bring the
+cells to 9,772.1 um2 and the starting utilization to 51.95%, over the 47%
+target, which stays listed as a miss.
 
 ===========================  =====================  ==============================================
 Block                        Size (um)              Place

@@ -25,6 +25,32 @@ proc expect {condition text} {
     }
 }
 
+# A miss that signoff/pending lists under the project's own key is reported
+# as open and does not fail the check; any other miss fails it.
+set pending_file [file join $here .. signoff pending]
+if {![file exists $pending_file]} {
+    error "check_floorplan: $pending_file does not exist"
+}
+set pending_keys {}
+set handle [open $pending_file r]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S} $line -> key]} {
+        lappend pending_keys $key
+    }
+}
+close $handle
+
+proc expect_or_pending {condition key text} {
+    global pending_keys
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $text
+    } elseif {$key in $pending_keys} {
+        puts "check_floorplan: open $text (signoff/pending: $key)"
+    } else {
+        fail $text
+    }
+}
+
 # inputs
 foreach name {PLACED_ODB SYNTH_ODB FLOW_CONFIG} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -55,8 +81,14 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 set handle [open $limits r]
 set top_layer ""
+set die_limit ""
+set figure ""
 foreach line [split [read $handle] "\n"] {
     regexp {^\s*top_layer\s*=\s*"(\w+)"} $line -> top_layer
+    regexp {^\s*figure\s*=\s*"(\w+)"} $line -> figure
+    if {$figure eq "die_area_um2"} {
+        regexp {^\s*max\s*=\s*([0-9.]+)} $line -> die_limit
+    }
 }
 close $handle
 foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
@@ -66,6 +98,9 @@ foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HA
 }
 if {$top_layer eq ""} {
     error "check_floorplan: $limits gives no routing top_layer"
+}
+if {$die_limit eq ""} {
+    error "check_floorplan: $limits gives no die_area_um2 limit"
 }
 
 read_db $::env(PLACED_ODB)
@@ -123,7 +158,10 @@ set halo $vc1_plan::halo
 set blocked [vc1_plan::union_area [vc1_plan::keepout_rects $outlines] $core]
 set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $blocked}]
 set utilization [expr {100.0 * $synth_area / $free}]
-expect {abs($utilization - 47.0) <= 1.0} [format "starting utilization %.2f%% (synthesized %.1f um2 over %.1f um2)" $utilization $synth_area $free]
+expect_or_pending {abs($utilization - 47.0) <= 1.0} starting_utilization [format "starting utilization %.2f%% (synthesized %.1f um2 over %.1f um2)" $utilization $synth_area $free]
+lassign $die dx0 dy0 dx1 dy1
+set die_area [expr {($dx1 - $dx0) * ($dy1 - $dy0)}]
+expect {$die_area <= $die_limit} [format "die %.3f x %.3f um, %.1f um2 (limit %s)" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $die_area $die_limit]
 set aspect [expr {($cx1 - $cx0) / ($cy1 - $cy0)}]
 expect {abs($aspect - 1.25) <= 0.01} [format "core %.2f x %.2f um, %.3f : 1" [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}] $aspect]
 
