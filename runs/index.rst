@@ -27,6 +27,8 @@ full_pass3         sign-off (7)         +27.3       0           see (7)      0  
 F3b                sign-off (9)         +27.2       0           +1.7         0         0      10,437.7 (std cells)
 F4                 sign-off (10)        +45.0       0           +3.8         0         0      10,586.4 (std cells)
 F5                 rule check (11)      +16.8       0           +6.8         0         0      n/r
+T1                 global route (12)    -1.3        -7.5        +9.4         0         -      8,933.9 (synthesized)
+T2                 tree stage (12)      n/r         n/r         n/r          -         -      9,772.1 (synthesized)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -63,6 +65,11 @@ check; slack from the post-route stage on extracted wires (setup at SS,
 hold at FF), overflow the global route's, DRC the rule check's last
 round on the routed nets. Its flavour step was skipped and it was not
 signed off.
+(12) Trials of the repaired RTL (``repair_layout_trial.rst``): T1 with the
+input and lane repairs on a core sized from its cells, slack at global
+route; T2 with all four repairs on the frozen outline (51.95% starting
+utilization), stopped in the tree stage by DPL-0036. Area is the
+synthesized standard-cell area.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -92,7 +99,9 @@ A1 on it), ``views_f3b.rst`` (the hand-off views of both revisions of run
 F3b, read back), ``s3_core_tree.rst`` (core_clk's tree raised at the tree
 stage on F3b's placement, for review case S3, with the experiment's change
 in ``s3_core_tree.patch``), ``full_pass4.rst`` (that tree in the flow,
-routed from F3b's placement, run F4), ``repair_broken_order.rst`` (streams out
+routed from F3b's placement, run F4), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
+route and the tree stage, stopped by DPL-0036 on the frozen outline),
+``repair_broken_order.rst`` (streams out
 of order and the input's picture order), ``repair_bitplane.rst`` (the bitplane
 coder's flush exit and the Norm-6 tile table, with their bench tests) and
 ``signoff.csv`` (the recorded figures of A0 and A1, written by sign-off).

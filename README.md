@@ -10,28 +10,19 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: A0 signed off; A1 not signed off.** Run F4 (review case S3's
-raised core_clk tree, `CORE_CLOCK_RAISE=1`, now the default) gave `SIGNOFF
-PASS vc1_vlc: 28 passed` with every own check passing, the project's clock
-check included (core_clk's port registers 339.6 to 347.8 ps at SS,
-`runs/full_pass4.rst`, `runs/signoff_f4.txt`; `runs/signoff.csv` holds its
-A0 figures). Its layout was synthesized from the RTL before the lane
-tables became case statements (5289164) and proves equal to the new RTL;
-it was built by several make runs, not by one `make signoff`, and a clean
-checkout now builds a new netlist that has been placed but not routed.
-Line and branch coverage fell to 91.7% and 90.2% with the tables as case
-statements (limit 90%): 383 of the 422 items not reached are the code
-table's unused addresses (`runs/full_pass4.rst`). Revision A1 was signed off only on run F3b's A0
-(`SIGNOFF OPEN vc1_vlc_a1: 29 passed; open: frozen`, a `tool:` row, with
-the project's GDS XOR below V1 passing in its place,
-`runs/signoff_f3b_a1.txt`). On F4's A0 its sign-off failed (`SIGNOFF
-FAIL vc1_vlc_a1: 26 passed; failed: routing, lvs, record`) on an M2 short
-that the router left between two pads of one spare gate; with the spare
-now passed over in that case the short is gone, and two spots beside pads
-of A0 cells are still left after the third attempt (`runs/full_pass4.rst`,
-`runs/signoff_f4_a1.txt`). A clean checkout's build of the current
-netlist (run F5, `runs/full_pass5.rst`) has been routed and has not been
-signed off. Release 1.0 is therefore not signed off (see *Open items*).
+**Status: not signed off for the current RTL.** The RTL was repaired
+after freeze in four places that were seen at the ports (see *RTL freeze*),
+each with a bench test that fails on the RTL before it. The bench passes its
+twelve runs, coverage and mutants pass their bars, and A1's bench passes its
+eighteen runs on the repaired RTL. The repaired RTL has not been laid out:
+a trial from a clean checkout (run T2, `runs/repair_layout_trial.rst`) was
+placed on the frozen outline at a starting utilization of 51.95% and has not
+been routed. The layout figures below are of runs F3b and F4, built from the
+RTL before the repairs, whose A0 passed sign-off (`SIGNOFF PASS vc1_vlc: 28
+passed`, run F4, `runs/full_pass4.rst`, `runs/signoff_f4.txt`) and whose A1
+did not (`runs/signoff_f4_a1.txt`). A new A0 layout, its sign-off, A1's two
+changes made again on it with A1's sign-off and XOR, and release 1.0 are
+open (see *Open items*).
 
 ## RTL freeze
 
@@ -42,22 +33,33 @@ core 181.602 x 145.260 um, which gives a starting utilization of 47.01%
 From here an RTL change needs a reason from a report, a review finding or a
 failing test.
 
-One change since: the four lane table modules (`rtl/vlc_lane_*_rom.v`) are
-written by `scripts/gen_lane_roms.py` as case statements instead of a
-constant vector indexed by `17 * address` (commit 5289164, recorded
-in `runs/full_pass4.rst`, "Sign-off's RTL comparison and the lane
-tables"). The tables and the function are unchanged: each new module was
-proved equal to the old one by SAT, and the final netlist of run F4 proves
-equal to the new RTL in sign-off's rtl group. The reason: read as written,
-without synthesis, the indexed vector is a shifter of the whole table by a
-32-bit amount, and sign-off's comparison of the netlist with the RTL then
-took about 30 GB and 30 minutes in each of its two readers, which run side
-by side; both were killed, one for memory and one at its time-out, in two
-sign-off runs of run F4.
+Two changes since, each with its reason:
+
+- The lane table modules (`rtl/vlc_lane_*_rom.v`) are written by
+  `scripts/gen_lane_roms.py` as case statements instead of a constant
+  vector indexed by `17 * address` (commit 5289164, `runs/full_pass4.rst`,
+  "Sign-off's RTL comparison and the lane tables"). The tables were proved
+  equal by SAT. Read as written, the indexed vector is a shifter of the
+  whole table, and sign-off's comparison of a netlist with the RTL took
+  about 30 GB and 30 minutes in each of its two readers.
+- Four faults seen at the ports, each with a bench test that fails on the
+  RTL before its repair (merge commits 696e433, 3c03580, 7481f8f and
+  606802b): the bitplane coder's flush exit, which repeated a plane code at
+  the FIFO limit (`runs/repair_bitplane.rst`); the syntax of escape mode 3,
+  the DC escape and the low DC bits at PQUANT 1 and 2, the coding set
+  select and the Norm-6 tile code, brought to SMPTE 421M
+  (`runs/repair_lane_syntax.rst`, `runs/repair_bitplane.rst`); streams out
+  of order, which stopped the input for good (`runs/repair_broken_order.rst`);
+  and the memory path's rate, which missed the 224 and 208-cycle bounds with
+  long escape mode 3 runs and now has a 32-entry crossing buffer
+  (`runs/repair_memory_rate.rst`). The core stays at the frozen outline, so
+  the starting utilization rises (see *Targets and results*).
 
 ## Targets and results
 
-Each figure names its record in `runs/`. Figures that pass through an SRAM are
+Each figure names its record in `runs/`. Rows that name runs F3b or F4 are of
+the RTL before the repairs; the repaired RTL has been synthesized and placed
+only (run T2). Figures that pass through an SRAM are
 estimates, since the SRAMs have a typical timing view only; so are power and
 IR drop, for the same reason.
 
@@ -66,16 +68,16 @@ IR drop, for the same reason.
 | core_clk setup at SS | 1.125 GHz (888.889 ps) | met: +27.2 ps (sign-off, extracted) | `full_pass3b` (F3b, 2720cb0) |
 | fab_clk setup at SS | 800 MHz (1250 ps) | met (sign-off's slack group, 54 of 54 items) | `full_pass3b` (F3b, 2720cb0) |
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
-| worst-case macroblock | 224 core cycles | 197 | bench `+test=workload` (`bench_rate`; sign-off's bench in `full_pass3b`) |
-| cells | about 50,000 (ceiling 100,000) | 66,270 synthesized; 70,300 core cells in the final layout (no fill or taps; `check_floorplan.tcl`'s count) | `full_pass3b` (F3b, 2720cb0) |
-| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um) | `full_pass2` |
-| starting utilization | 47% | 47.01%; 66% with the SRAMs after the tree and repair | `full_pass2` |
+| worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
+| cells | about 50,000 (ceiling 100,000) | 71,627 synthesized with the repaired RTL (T2); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `repair_layout_trial` (T2), `full_pass3b` (F3b) |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2) |
+| starting utilization | 47% | not met with the repaired RTL: 51.95% on the frozen outline (listed in `signoff/pending`); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `repair_layout_trial` (T2), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
 | port register clock arrival | just under 350 ps at SS (335 to 350 ps) | met with `CORE_CLOCK_RAISE=1` (the default): core_clk 339.6 to 347.8 ps, fab_clk 336.6 to 348.6 ps at SS, no sink over 348.6 ps; sign-off's core_clk port skew 33.3 of 44.4 ps; F3b's tree (`CORE_CLOCK_RAISE=0`) gave core_clk 299.7 to 332.8 ps | `full_pass4` (F4, 514fa1f, RTL 5289164) |
 | static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% (estimate, SRAMs at their typical view) | `full_pass3b` (F3b, 2720cb0) |
 | spare cells | 2 to 3% of cell area, 20 um reach | 38 groups, 2.32% of the final cell area, 19.8 um worst | `full_pass3b` (F3b, 2720cb0) |
-| line and branch coverage | 90% | 99.5% of lines, 98.8% of branches | `full_pass3b` (F3b, 2720cb0, sign-off coverage) |
+| line and branch coverage | 90% | 91.99% of lines, 90.65% of branches on the repaired RTL; mutants 27 of 30 and 17 of 20 | sign-off's coverage and mutants on 606802b (`mutants`) |
 | routing, DRC, LVS | clean | met: 0 rule violations, 0 shorts and 0 opens; the deck's 258 rules pass; lvs 7 of 7 (after the post-route stage's extraction in a session of its own and the rule check after the stage) | `full_pass3b` (F3b, 2720cb0), `post_route_eco` |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
@@ -123,6 +125,17 @@ sign-off.
 
 ## Open items
 
+- The repaired RTL has no layout yet. Run T2 (`runs/repair_layout_trial.rst`)
+  took it from a clean checkout through synthesis (71,627 cells) and
+  placement on the frozen outline, at a starting utilization of 51.95%
+  against the 47% target (`starting_utilization` in `signoff/pending`).
+  Its tree stage stopped in the legalization after core_clk's raise
+  (`DPL-0036` on two flops of a bitplane row buffer). A new A0 run, its
+  sign-off, and A1's two changes made again on it are open. The A1 scripts
+  `eco/a1_stall.tcl` and `eco/a1_esc3.tcl` were last run on run F4's A0
+  (commit d54e5c1). On the repaired RTL the stall change also moves the
+  drain start from 96 to 88 words (`DRAIN_START` follows the stall limit),
+  so the stall script must change that compare too.
 - The code tables, the escape mode 3 level size codes and the Norm-6 tile
   code follow the structure of SMPTE 421M, but their code values, run and
   level splits and the scan orders are generated by `scripts/vlc_tables.py`,
