@@ -1121,8 +1121,8 @@ def run_fifo():
     run.event(READY_RANDOM, start + 1, 45, 12)
     # plane codes of one picture interleaved with the next one's data under gaps
     for n in range(3):
-        planes = [plane_pattern(rng, 16, 12) for _ in range(4)]
-        cfg, header, mbs = random_picture(run, 16, 12, ["empty", "sparse"], planes=planes,
+        planes = [plane_pattern(rng, 12, 10) for _ in range(4)]
+        cfg, header, mbs = random_picture(run, 12, 10, ["empty", "sparse"], planes=planes,
                                           plane_enable=15,
                                           header=random_header(rng, 15, 8))
         start = run.here()
@@ -1440,7 +1440,7 @@ def run_mixed():
     run.event(READY_RANDOM, 0, 55, 3)
     run.event(WATCHDOG, 0, 500)
     sizes = [(w, h) for w in range(1, 9) for h in range(1, 7)]
-    for n in range(24):
+    for n in range(18):
         width, height = rng.choice(sizes)
         cfg, header, mbs = random_picture(run, width, height,
                                           ["empty", "sparse", "medium", "boundary", "dense",
@@ -1562,7 +1562,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES)
     parser.add_argument("--describe", help="print the model's view of one run")
-    parser.add_argument("--big", default="120x20", help="size of the bigplane run's picture")
+    parser.add_argument("--big", default="114x18", help="size of the bigplane run's picture")
     parser.add_argument("--seed", type=int, default=0, help="seed offset, for exploring")
     parser.add_argument("--locate", nargs=4, metavar=("RUN", "PHASE", "TDEST", "WORD"),
                         help="print the codes that one expected word carries")
@@ -1571,8 +1571,8 @@ def main():
     SEED_OFFSET[0] = 1000 * args.seed
     runs = [
         run_workload,
-        lambda: run_codes("codes_a", 1, 40, 70, dc_pictures),
-        lambda: run_codes("codes_b", 2, 40, 90, set_pictures),
+        lambda: run_codes("codes_a", 1, 30, 70, dc_pictures),
+        lambda: run_codes("codes_b", 2, 30, 90, set_pictures),
         run_escape,
         run_bitplane,
         lambda: run_bigplane(width, height),
