@@ -107,3 +107,87 @@ mutants again after the state-encoding attribute went into
 (80.0%), the same survivors as before. The coder's ``ST_ADDRESS`` pair is now
 numbered 102 and 108 (line 562, five lines lower after the attribute) instead
 of 102 and 109. No bench change was made, so these stay listed.
+
+Fifth mutant run
+----------------
+
+The bench cases were trimmed to keep the twelve runs under 40 s together.
+codes_a and codes_b code 30 random pictures after their opening pictures
+instead of 40, mixed 18 instead of 24, the fifo run's three plane pictures are
+12x10 instead of 16x12, and the bigplane picture is 114x18 instead of 120x20.
+At 2,052 flags it still reaches word 64 of a plane memory, and at 114 columns
+it still holds the plane whose choice changes if the bit above is taken 75
+places back. The opening pictures of codes_a and codes_b and their first 30
+random pictures are the same records as before. The fifo run still fails with
+the coder's ``ST_FLUSH`` exit put back to ``out_free`` (``TDEST 0 word 93``).
+
+``signoff run signoff/vc1_vlc.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the trimmed cases, same RTL as the fourth run::
+
+   PASS  bench        17 of 17 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 588 s
+   figures: bench_mb_cycles=197
+
+=================================  ===================  ===================
+Figure                             before the trim      after the trim
+=================================  ===================  ===================
+simulated time, twelve runs        535 us               481 us
+``rtl_simulation_s``               38.5 s (1)           29.1 s
+line coverage                      91.99%               91.81%
+branch coverage                    90.65%               90.44%
+mutants, all modules               27 of 30 (90%)       27 of 30 (90%)
+mutants, control                   17 of 20 (85%)       17 of 20 (85%)
+=================================  ===================  ===================
+
+(1) sign-off's bench check alone (``--only lock,design,bench -j 4``) on the
+cases before the trim. Both figures depend on the load of the shared machine.
+The runs were also timed one after another directly, 47.6 s before and 38.8 s
+after (Verilator walltime), on a busier machine.
+
+The survivors are the same. Each was tried on a hand-mutated copy of the RTL
+with the bench runs that reach its logic.
+
+=====  =========================================  ==============================================
+No.    Mutant                                     State
+=====  =========================================  ==============================================
+4      ``vlc_bitplane_code.v:495`` ``end_index``  equivalent at the ports: in Norm-6 and Diff-6
+       bit 0 inverted at segment step 0           the tile segment never reads ``end_index``,
+                                                  and steps 1 and 2 write it before the column
+                                                  and row segments compare against it. The copy
+                                                  passed bitplane, bigplane, workload, fifo,
+                                                  mixed and codes_a
+13     ``clock_gate.v:11`` test enable stuck at 0  seen only in scan shift
+14     ``vlc_stall.v:50`` ``used[3]`` inverted    logically equivalent: the drain start is 96,
+       in ``used >= DRAIN_START``                 so the compare reads only bits 7 to 5 of
+                                                  ``used``. It changes no rate, so no window of
+                                                  the workload run can catch it and none was
+                                                  tightened. With A1's drain start of 88 the
+                                                  same mutant would move the start to 80
+101    ``vlc_bitplane_code.v:548`` (control)      with the step assignments of ``ST_USE`` taking
+       ``ST_ADDRESS`` stuck at 1 for              precedence, ``addr_here`` is reloaded with
+       ``addr_here``                              ``row_base + col``, which it already holds in
+                                                  every state that reads it. That copy passed
+                                                  bitplane, bigplane, fifo and workload. The
+                                                  copy where the reload wins over ``ST_USE``
+                                                  fails bitplane (``TDEST 0 word 0``) and
+                                                  bigplane (watchdog), so the drawn mutant is
+                                                  taken to be the first form
+107    ``vlc_bitplane.v:98`` (control)            by reasoning, not run: the counter's best mode
+       ``res_valid`` inverted for ``mode_tag1``   settles at choose step 12, so the copy loads
+                                                  the final modes in the cycle before
+                                                  ``res_valid``, and nothing reads
+                                                  ``mode_tag1`` while tag 1 is not counted
+108    ``vlc_bitplane_code.v:548`` (control)      by reasoning, not run: a plane word is fetched
+       ``ST_ADDRESS`` inverted for ``done_up``    again after a miss, which changes timing but
+                                                  not the bits. A bound on the plane code time
+                                                  tight enough to see one extra fetch in 32
+                                                  flags would make the bench brittle
+=====  =========================================  ==============================================
+
+No bench check was added, since no survivor showed at the ports in these
+probes. Not run: the copies of 107 and 108, gatesim and faults after the trim.
+A debug copy of the bench showed that in the bigplane run the third
+picture's CONFIG is taken without a wait both before and after the trim, so
+the run does not hold a CONFIG behind the large picture's planes, and no
+flag of either bigplane picture misses on its left neighbour alone.
