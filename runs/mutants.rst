@@ -173,20 +173,25 @@ No.    Mutant                                     State
                                                   fails bitplane (``TDEST 0 word 0``) and
                                                   bigplane (watchdog), so the drawn mutant is
                                                   taken to be the first form
-107    ``vlc_bitplane.v:98`` (control)            by reasoning, not run: the counter's best mode
+107    ``vlc_bitplane.v:98`` (control)            the counter's best mode
        ``res_valid`` inverted for ``mode_tag1``   settles at choose step 12, so the copy loads
                                                   the final modes in the cycle before
                                                   ``res_valid``, and nothing reads
-                                                  ``mode_tag1`` while tag 1 is not counted
-108    ``vlc_bitplane_code.v:548`` (control)      by reasoning, not run: a plane word is fetched
+                                                  ``mode_tag1`` while tag 1 is not counted.
+                                                  The copy passed bitplane, bigplane, fifo and
+                                                  tiny
+108    ``vlc_bitplane_code.v:548`` (control)      a plane word is fetched
        ``ST_ADDRESS`` inverted for ``done_up``    again after a miss, which changes timing but
                                                   not the bits. A bound on the plane code time
                                                   tight enough to see one extra fetch in 32
-                                                  flags would make the bench brittle
+                                                  flags would make the bench brittle. The copy
+                                                  (``done_up`` cleared outside ``ST_ADDRESS``)
+                                                  passed bitplane, bigplane, fifo and tiny
 =====  =========================================  ==============================================
 
 No bench check was added, since no survivor showed at the ports in these
-probes. Not run: the copies of 107 and 108, gatesim and faults after the trim.
+probes. Not run: gatesim and faults after the trim, and the copies on the
+other runs.
 A debug copy of the bench showed that in the bigplane run the third
 picture's CONFIG is taken without a wait both before and after the trim, so
 the run does not hold a CONFIG behind the large picture's planes, and no
