@@ -68,8 +68,11 @@ A second start of the tree stage in the same clone, with only that
 ``detailed_placement`` given ``-max_displacement {200 40}`` (a local edit,
 not committed), stopped at the same place on the same two flops after
 21 min. So the legalizer's reach is not the cause; what holds those two
-flops (the raise's delay cells beside them, the spare groups, or the rows
-under the plane SRAMs' halos) is not yet known. That is the next step, on
-the tree stage's saved input (``4_1_cts_tree.odb``), before any full run.
+flops is not yet fully known. In T2's placement both sit at the top of the
+core (y 146.3 and 146.6 um, the core ends at 147.42 um) at x 127.1 and
+128.2 um, in the channel between the plane SRAM pairs 5 and 6 (124.4 to
+137.3 um, 126.4 to 135.3 um inside the halos), so that channel's rows are
+full once the raise's delay cells join them. That is the next step, on the
+tree stage's saved input (``4_1_cts_tree.odb``), before any full run.
 
 Not run: global route, routing and sign-off of the repaired RTL.
