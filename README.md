@@ -77,7 +77,7 @@ IR drop, for the same reason.
 | port register clock arrival | just under 350 ps at SS (335 to 350 ps) | met with `CORE_CLOCK_RAISE=1` (the default): core_clk 339.6 to 347.8 ps, fab_clk 336.6 to 348.6 ps at SS, no sink over 348.6 ps; sign-off's core_clk port skew 33.3 of 44.4 ps; F3b's tree (`CORE_CLOCK_RAISE=0`) gave core_clk 299.7 to 332.8 ps | `full_pass4` (F4, 514fa1f, RTL 5289164) |
 | static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% (estimate, SRAMs at their typical view) | `full_pass3b` (F3b, 2720cb0) |
 | spare cells | 2 to 3% of cell area, 20 um reach | 38 groups, 2.32% of the final cell area, 19.8 um worst | `full_pass3b` (F3b, 2720cb0) |
-| line and branch coverage | 90% | 91.99% of lines, 90.65% of branches on the repaired RTL; mutants 27 of 30 and 17 of 20 | sign-off's coverage and mutants on 606802b (`mutants`) |
+| line and branch coverage | 90% | 91.81% of lines, 90.44% of branches on the repaired RTL; mutants 27 of 30 and 17 of 20 | sign-off's coverage and mutants on the trimmed bench (`mutants`, fifth run) |
 | routing, DRC, LVS | clean | met: 0 rule violations, 0 shorts and 0 opens; the deck's 258 rules pass; lvs 7 of 7 (after the post-route stage's extraction in a session of its own and the rule check after the stage) | `full_pass3b` (F3b, 2720cb0), `post_route_eco` |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
@@ -211,7 +211,8 @@ sign-off.
   F3b's A0 and A1 every view was read back within tolerance
   (`runs/views_f3b.rst`); the Liberty models carry no derates, so hold into
   the neighbours is to be signed off flat (`doc/integration.rst`).
-- Mutants: sign-off catches 28 of 30 over all modules (26 needed) and 16 of
-  20 in control logic, on A0 and on A1 alike; the survivors are listed in
-  `runs/mutants.rst`, and A1's are the same six mutations
-  (`runs/full_pass3b.rst`).
+- Mutants: on the repaired RTL sign-off catches 27 of 30 over all modules
+  (26 needed) and 17 of 20 in control logic. The six survivors are listed in
+  `runs/mutants.rst` (fifth run), each shown equivalent or unreachable at
+  the ports by a hand-mutated copy or by reasoning; mutant 13 needs a scan
+  shift test on the netlist.
