@@ -23,6 +23,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source [file join [file dirname [info script]] channels.tcl]
 detailed_placement
 source [file join [file dirname [info script]] supply.tcl]
 estimate_parasitics -placement

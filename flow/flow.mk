@@ -150,7 +150,7 @@ flow-route: flow-grt
 # its result), since a fresh checkout gives every file a new date.
 .PHONY: flow-eco
 
-FLOW_ECO_INPUTS = flow/post_route_eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/supply.tcl \
+FLOW_ECO_INPUTS = flow/post_route_eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/supply.tcl flow/channels.tcl \
     flow/config.mk $(sort $(wildcard $(FLOW_PROJECT)/constraints/*.sdc))
 FLOW_ECO_SUM = $(FLOW_RESULTS)/5_4_eco.inputs
 

@@ -528,6 +528,10 @@ if {[llength $tie_masters]} {
     set_placement_padding -masters [lsort -unique $tie_masters] -left 0 -right 0
 }
 
+# no placement padding in the channels between SRAMs, as in every
+# legalization since the clock tree
+source [file join [file dirname [info script]] channels.tcl]
+
 proc eco_legalize {} {
     global block masters
     set changed {}

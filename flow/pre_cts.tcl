@@ -4,6 +4,9 @@
 # tree is routed on M5 (19 ohm/um), so the builder would overdrive it.
 set_wire_rc -clock -layer M5
 
+# no placement padding in the channels between SRAMs from here on
+source [file join [file dirname [info script]] channels.tcl]
+
 # The tree builder puts macros on a tree of their own, balanced apart from
 # the flops. We take the SRAM clock pins off before the tree is built and
 # hang them on the register tree's leaves afterwards (post_cts.tcl).

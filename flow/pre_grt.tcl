@@ -11,3 +11,7 @@
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# no placement padding in the channels between SRAMs, for the stage's
+# legalizations after its repairs
+source [file join [file dirname [info script]] channels.tcl]
