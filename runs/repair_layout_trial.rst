@@ -54,25 +54,28 @@ reported as open (``scripts/check_floorplan.tcl``)::
    check_floorplan: open starting utilization 51.95% (synthesized 9772.1 um2 over 18811.7 um2) (signoff/pending: starting_utilization)
    check_floorplan: ok   die 185.922 x 149.580 um, 27810.2 um2 (limit 27811)
 
-The tree stage stopped after 21 min 25 s, in the legalization that follows
-core_clk's raise (``balance_tree``) in ``flow/post_cts.tcl``::
+The tree stage stopped after 21 min 25 s, in the legalization after the
+stage's repair (``repair_timing_helper`` in ``flow/post_cts.tcl``, 3,161 hold
+buffers inserted), which follows core_clk's raise (``balance_tree``)::
 
+   [INFO RSZ-0032] Inserted 3161 hold buffers.
    [INFO DPL-0035]  u_bitplane/u_count/g_plane\[2\].u_plane/u_rows/stages\[23\]\[2\]$_DFF_P_
    [INFO DPL-0035]  u_bitplane/u_count/g_plane\[2\].u_plane/u_rows/stages\[23\]\[0\]$_DFF_P_
    [ERROR DPL-0036] Detailed placement failed.
 
-The raise adds delay cells in the bitplane row buffers' region, which at
-52% no longer has room for them within the legalizer's default reach.
-
-A second start of the tree stage in the same clone, with only that
-``detailed_placement`` given ``-max_displacement {200 40}`` (a local edit,
-not committed), stopped at the same place on the same two flops after
-21 min. So the legalizer's reach is not the cause; what holds those two
-flops is not yet fully known. In T2's placement both sit at the top of the
-core (y 146.3 and 146.6 um, the core ends at 147.42 um) at x 127.1 and
-128.2 um, in the channel between the plane SRAM pairs 5 and 6 (124.4 to
-137.3 um, 126.4 to 135.3 um inside the halos), so that channel's rows are
-full once the raise's delay cells join them. That is the next step, on the
-tree stage's saved input (``4_1_cts_tree.odb``), before any full run.
+A second start of the tree stage in the same clone, with the legalization
+right after the raise given ``-max_displacement {200 40}`` (a local edit,
+not committed), passed that legalization and stopped in the one after the
+repair, on the same two flops, after 17 min (the legalizer's default reach
+there, 500 sites and 100 rows, is 27 um each way). In T2's placement both
+sit at the top of the core (y 146.3 and 146.6 um, the core ends at
+147.42 um) at x 127.1 and 128.2 um, in the channel between the plane SRAM
+pairs 5 and 6 (124.4 to 137.3 um, 126.4 to 135.3 um inside the halos).
+That channel is 42 um deep and closed at the core's top edge, so from
+there the default reach finds rows in the channel and in its neighbour
+only, and both are full once the raise's delay cells, the hold buffers of
+the bitplane row buffers' shift stages and a site of padding on each side
+of every cell are in them. The remedy is in ``flow/channels.tcl``
+(``full_pass6.rst``).
 
 Not run: global route, routing and sign-off of the repaired RTL.
