@@ -29,6 +29,7 @@ F4                 sign-off (10)        +45.0       0           +3.8         0  
 F5                 rule check (11)      +16.8       0           +6.8         0         0      n/r
 T1                 global route (12)    -1.3        -7.5        +9.4         0         -      8,933.9 (synthesized)
 T2                 tree stage (12)      n/r         n/r         n/r          -         -      9,772.1 (synthesized)
+F6                 detailed route (13)  +2.9        0           +9.7         0         1      18,001 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -70,6 +71,11 @@ input and lane repairs on a core sized from its cells, slack at global
 route; T2 with all four repairs on the frozen outline (51.95% starting
 utilization), stopped in the tree stage by DPL-0036. Area is the
 synthesized standard-cell area.
+(13) The repaired RTL on T2's placement with the channel padding of
+``flow/channels.tcl`` (``full_pass6.rst``); slack, hold and overflow are the
+global route's (the flow's own figures), area the cells with the SRAMs at
+global route; DRC is the router's count
+after its eighth pass; it was stopped in its ninth.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -99,7 +105,8 @@ A1 on it), ``views_f3b.rst`` (the hand-off views of both revisions of run
 F3b, read back), ``s3_core_tree.rst`` (core_clk's tree raised at the tree
 stage on F3b's placement, for review case S3, with the experiment's change
 in ``s3_core_tree.patch``), ``full_pass4.rst`` (that tree in the flow,
-routed from F3b's placement, run F4), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
+routed from F3b's placement, run F4), ``full_pass6.rst`` (the repaired RTL
+from T2's placement with no padding in the SRAM channels, run F6), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
 route and the tree stage, stopped by DPL-0036 on the frozen outline),
 ``repair_broken_order.rst`` (streams out
 of order and the input's picture order), ``repair_bitplane.rst`` (the bitplane

@@ -14,15 +14,17 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 after freeze in four places that were seen at the ports (see *RTL freeze*),
 each with a bench test that fails on the RTL before it. The bench passes its
 twelve runs, coverage and mutants pass their bars, and A1's bench passes its
-eighteen runs on the repaired RTL. The repaired RTL has not been laid out:
-a trial from a clean checkout (run T2, `runs/repair_layout_trial.rst`) was
-placed on the frozen outline at a starting utilization of 51.95% and has not
-been routed. The layout figures below are of runs F3b and F4, built from the
-RTL before the repairs, whose A0 passed sign-off (`SIGNOFF PASS vc1_vlc: 28
-passed`, run F4, `runs/full_pass4.rst`, `runs/signoff_f4.txt`) and whose A1
-did not (`runs/signoff_f4_a1.txt`). A new A0 layout, its sign-off, A1's two
-changes made again on it with A1's sign-off and XOR, and release 1.0 are
-open (see *Open items*).
+eighteen runs on the repaired RTL. The repaired RTL has not been laid out
+to the end: its first layout, run F6 (`runs/full_pass6.rst`), was placed on
+the frozen outline at a starting utilization of 51.95%, took its clock tree
+and global route (no overflow; the flow's own figures: setup +2.9 ps at SS,
+hold +9.7 ps at FF) and was stopped in detailed routing, in the router's ninth pass with one
+violation left after its eighth (about 5 h at 14 threads). The layout figures below are of runs
+F3b and F4, built from the RTL before the repairs, whose A0 passed sign-off
+(`SIGNOFF PASS vc1_vlc: 28 passed`, run F4, `runs/full_pass4.rst`,
+`runs/signoff_f4.txt`) and whose A1 did not (`runs/signoff_f4_a1.txt`). A0's
+sign-off on the repaired RTL, A1's two changes made again on it with A1's
+sign-off and XOR, and release 1.0 are open (see *Open items*).
 
 ## RTL freeze
 
@@ -58,8 +60,8 @@ Two changes since, each with its reason:
 ## Targets and results
 
 Each figure names its record in `runs/`. Rows that name runs F3b or F4 are of
-the RTL before the repairs; the repaired RTL has been synthesized and placed
-only (run T2). Figures that pass through an SRAM are
+the RTL before the repairs; the repaired RTL has been taken to global route
+(run F6; run T2 before it). Figures that pass through an SRAM are
 estimates, since the SRAMs have a typical timing view only; so are power and
 IR drop, for the same reason.
 
@@ -69,9 +71,9 @@ IR drop, for the same reason.
 | fab_clk setup at SS | 800 MHz (1250 ps) | met (sign-off's slack group, 54 of 54 items) | `full_pass3b` (F3b, 2720cb0) |
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
 | worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
-| cells | about 50,000 (ceiling 100,000) | 71,627 synthesized with the repaired RTL (T2); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `repair_layout_trial` (T2), `full_pass3b` (F3b) |
-| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2) |
-| starting utilization | 47% | not met with the repaired RTL: 51.95% on the frozen outline (listed in `signoff/pending`); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `repair_layout_trial` (T2), `full_pass2` |
+| cells | about 50,000 (ceiling 100,000) | 71,627 synthesized with the repaired RTL (T2, F6); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `repair_layout_trial` (T2), `full_pass3b` (F3b) |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6) |
+| starting utilization | 47% | not met with the repaired RTL: 51.95% on the frozen outline (listed in `signoff/pending`), 68% with the SRAMs at global route (F6); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
 | port register clock arrival | just under 350 ps at SS (335 to 350 ps) | met with `CORE_CLOCK_RAISE=1` (the default): core_clk 339.6 to 347.8 ps, fab_clk 336.6 to 348.6 ps at SS, no sink over 348.6 ps; sign-off's core_clk port skew 33.3 of 44.4 ps; F3b's tree (`CORE_CLOCK_RAISE=0`) gave core_clk 299.7 to 332.8 ps | `full_pass4` (F4, 514fa1f, RTL 5289164) |
@@ -125,17 +127,22 @@ sign-off.
 
 ## Open items
 
-- The repaired RTL has no layout yet. Run T2 (`runs/repair_layout_trial.rst`)
-  took it from a clean checkout through synthesis (71,627 cells) and
-  placement on the frozen outline, at a starting utilization of 51.95%
-  against the 47% target (`starting_utilization` in `signoff/pending`).
-  Its tree stage stopped in the legalization after core_clk's raise
-  (`DPL-0036` on two flops of a bitplane row buffer). A new A0 run, its
-  sign-off, and A1's two changes made again on it are open. The A1 scripts
-  `eco/a1_stall.tcl` and `eco/a1_esc3.tcl` were last run on run F4's A0
-  (commit d54e5c1). On the repaired RTL the stall change also moves the
-  drain start from 96 to 88 words (`DRAIN_START` follows the stall limit),
-  so the stall script must change that compare too.
+- The repaired RTL has no finished layout. Trial T2
+  (`runs/repair_layout_trial.rst`) stopped in the tree stage's legalization
+  on two flops at the closed end of a channel between plane SRAM pairs. Since
+  8e69b68 cells in the channels between SRAMs take no placement padding in
+  every legalization from the tree stage on (`flow/channels.tcl`), and run F6
+  (`runs/full_pass6.rst`) passed the tree stage and global route with it.
+  Its router was stopped in its ninth pass with one violation left; the
+  post-route stage, the rule check, the final steps, A0's sign-off and A1
+  on it have not run. Its passes took longer than F4's (eight passes and
+  about 5 h against five and 1 h 57 min). The A1 scripts: `eco/a1_esc3.tcl` is as run on run F4's A0
+  (commit d54e5c1); `eco/a1_stall.tcl` was rewritten for the repaired RTL
+  (d32ca07), since the drain start now follows the stall limit and moves from
+  96 to 88 words with it, and finds the two compare inputs in the stall and
+  drain registers' input cones. Both scripts' searches were run on F6's
+  global-route database and found their nets and pins; neither has made its
+  changes on a routed A0 of the repaired RTL yet.
 - The code tables, the escape mode 3 level size codes and the Norm-6 tile
   code follow the structure of SMPTE 421M, but their code values, run and
   level splits and the scan orders are generated by `scripts/vlc_tables.py`,
