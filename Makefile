@@ -12,7 +12,7 @@ TESTS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1].split(
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all tables cases model-test lint sim xcheck lock bench ci picture clean
+.PHONY: all tables cases model-test lint sim sim-own xcheck lock bench ci picture clean
 
 all: sim
 
@@ -38,9 +38,26 @@ $(BUILD)/sim/Vvc1_vlc_tb: $(RTL) $(MODELS) tb/vc1_vlc_tb.sv
 	  --Mdir $(BUILD)/sim -o Vvc1_vlc_tb tb/vc1_vlc_tb.sv $(RTL) $(MODELS) $(STDCELL_MODELS) >$(BUILD)/sim/build.log
 
 sim: $(BUILD)/sim/Vvc1_vlc_tb
-	@for t in $(TESTS); do \
+	@for t in $(TESTS) $(OWN_RUNS); do \
 	  echo "== $$t"; $(BUILD)/sim/Vvc1_vlc_tb +test=$$t +period_ns=0.888889 | tail -3; \
 	done
+
+# Bench runs outside sign-off's bench, whose runs must take under 40 s
+# together: wideplane's two pictures of about 8,192 macroblocks take about
+# 800,000 cycles (47 s in Verilator). CI runs them here; each must end in
+# BENCH PASS.
+OWN_RUNS = wideplane
+
+sim-own: $(BUILD)/sim/Vvc1_vlc_tb
+	@failed=0; for t in $(OWN_RUNS); do \
+	  $(BUILD)/sim/Vvc1_vlc_tb +test=$$t +period_ns=0.888889 >$(BUILD)/sim/$$t.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BUILD)/sim/$$t.log && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$$t.log; then \
+	    echo "pass $$t"; \
+	  else \
+	    echo "FAIL $$t: $$(grep -v '^- ' $(BUILD)/sim/$$t.log | tail -1)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 lock:
 	$(SIGNOFF) lock

@@ -97,8 +97,9 @@ Bits       Field            Meaning
                             level size table 1 is used)
 35:34      esc_run_code     escape mode 3 run field size is esc_run_code + 3 bits
 40:36      pquant           picture quantizer (PQUANT), 1 to 31
-41         dquant           1 when DQUANT is in use in the picture (macroblocks
-                            may have their own quantizer)
+41         dquant           1 when DQUANT is in use in the picture: each
+                            macroblock has its own quantizer (MQUANT), which
+                            the MB beat's ``mquant`` gives
 127:42     reserved         ignored
 =========  ===============  ==========================================================
 
@@ -143,7 +144,10 @@ Bits       Field        Meaning
                         1 horizontal, 2 vertical (3 is taken as 0). Used by intra
                         macroblocks only
 99:96      flags        this macroblock's bit of flag planes 0 to 3
-127:100    reserved     ignored
+104:100    mquant       the macroblock's quantizer (MQUANT), 1 to 31 (0 is taken as
+                        1). Used for the DC code of its intra blocks when
+                        ``dquant`` is 1, ignored otherwise
+127:105    reserved     ignored
 =========  ===========  ==============================================================
 
 COEF beats
@@ -268,15 +272,18 @@ DC code
 ~~~~~~~
 
 With ``d`` the DC level and ``m = |d|``, the DC code carries ``n`` low bits of
-the magnitude beside its table entry, where ``n`` depends on ``pquant``:
+the magnitude beside its table entry, where ``n`` depends on the macroblock's
+quantizer: the MB beat's ``mquant`` when ``dquant`` is 1, else ``pquant``
+(SMPTE 421M codes the DC differential by MQUANT, which is PQUANT where DQUANT
+is not in use):
 
-=======  ======  ==================  ============
-pquant   ``n``   Entry ``i`` codes   Escape field
-=======  ======  ==================  ============
-1        2       ``m`` up to 472     10 bits
-2        1       ``m`` up to 236     9 bits
-3 to 31  0       ``m`` up to 118     8 bits
-=======  ======  ==================  ============
+=========  ======  ==================  ============
+Quantizer  ``n``   Entry ``i`` codes   Escape field
+=========  ======  ==================  ============
+1          2       ``m`` up to 472     10 bits
+2          1       ``m`` up to 236     9 bits
+3 to 31    0       ``m`` up to 118     8 bits
+=========  ======  ==================  ============
 
 The entry index is ``i = (m + 2^n - 1) >> n``. If ``i`` is 118 or less, the code
 is the DC table's entry ``i``, then, when ``m`` is not zero, the low ``n`` bits of
@@ -288,7 +295,9 @@ when ``d`` is not zero. A decoder thus reads ``m = 2^n i + low - (2^n - 1)``.
 For example, at ``pquant`` 1 a DC level of -6 gives ``i = 2`` and low bits
 ``01``, so it is sent as entry 2, ``01``, ``1``. At ``pquant`` 12 a DC level
 of 200 is sent as the escape entry, ``11001000``, ``0``, and one of 300 as the
-escape entry, ``11111111``, ``0``.
+escape entry, ``11111111``, ``0``. With ``dquant`` 1 and ``pquant`` 5, an intra
+macroblock whose ``mquant`` is 2 sends a DC level of 7 as entry 4, ``0``,
+``0``.
 
 Run-level code
 ~~~~~~~~~~~~~~

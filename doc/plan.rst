@@ -65,7 +65,9 @@ Word          Contents
 0 to 23       block ``w / 4``, rows ``2(w mod 4)`` in bits 127:0 and ``2(w mod 4) + 1``
               in bits 255:128, eight saturated 16-bit levels a row, column 0 lowest
 24            descriptor: 63:0 header bits, 70:64 length, 71 intra (already 1 in I
-              and BI pictures), 83:72 ttype, 95:84 scan_class, 96 tag, 97 picture end
+              and BI pictures), 83:72 ttype, 95:84 scan_class, 96 tag, 97 picture end,
+              99:98 DC low-bit count of the macroblock's quantizer (MQUANT with
+              DQUANT in use, else PQUANT)
 ============  ========================================================================
 
 A picture-end bank has only word 24, with bit 97 set and its tag.
@@ -101,7 +103,8 @@ item_esc_level      4      COEF: esc_level_bits field of the picture (0 to 15)
 item_esc_run        2      COEF: esc_run_code of the picture
 item_esc_table      1      COEF: escape mode 3 level size table, 1 at PQUANT 8 and up
                            without DQUANT
-item_dc_low         2      DC: low bits beside the DC entry, 2 at PQUANT 1, 1 at PQUANT 2
+item_dc_low         2      DC: low bits beside the DC entry, 2 at quantizer 1, 1 at
+                           quantizer 2 (the macroblock's, from its descriptor)
 item_bits           64     HDR: codeword, right-aligned
 item_len            7      HDR: length, 0 to 64
 item_tag            1      picture tag

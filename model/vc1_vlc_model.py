@@ -90,14 +90,14 @@ class Config:
         self.transacfrm = min(field(data, 8, 7), 2)
         self.transacfrm2 = min(field(data, 10, 9), 2)
         self.transdctab = field(data, 11, 11)
-        self.width = field(data, 18, 12)
-        self.height = field(data, 25, 19)
+        self.width = field(data, 18, 12) or 128
+        self.height = field(data, 25, 19) or 128
         self.plane_enable = field(data, 29, 26)
         self.esc_run_code = field(data, 35, 34)
         self.esc_run_bits = self.esc_run_code + 3
         self.pquant = max(field(data, 40, 36), 1)
         self.dquant = field(data, 41, 41)
-        self.dc_low = {1: 2, 2: 1}.get(self.pquant, 0)
+        self.dc_low = dc_low_bits(self.pquant)
         self.esc_size_table = 0 if self.pquant < 8 or self.dquant else 1
         self.esc_level_bits = vlc_tables.escape_level_size(self.esc_size_table,
                                                            field(data, 33, 30))
@@ -149,12 +149,13 @@ def make_mark(plane, reserved=0):
     return (plane & 3) | (reserved & ((1 << 126) - 1)) << 2
 
 
-def make_mb(codeword, length, intra=0, ttype=(0,) * 6, scan_class=(0,) * 6, flags=0, reserved=0):
+def make_mb(codeword, length, intra=0, ttype=(0,) * 6, scan_class=(0,) * 6, flags=0, mquant=0,
+            reserved=0):
     data = (codeword & ((1 << 64) - 1)) | (length & 127) << 64 | (intra & 1) << 71
     for block in range(6):
         data |= (ttype[block] & 3) << (72 + 2 * block)
         data |= (scan_class[block] & 3) << (84 + 2 * block)
-    data |= (flags & 15) << 96 | (reserved & ((1 << 28) - 1)) << 100
+    data |= (flags & 15) << 96 | (mquant & 31) << 100 | (reserved & ((1 << 23) - 1)) << 105
     return data
 
 
@@ -201,8 +202,13 @@ def code_run_level(ac, run, level, last, cfg, escape):
     return code, 3
 
 
+def dc_low_bits(quantizer):
+    """Low bits of the DC code at a quantizer: 2 at 1, 1 at 2, else 0."""
+    return {1: 2, 2: 1}.get(quantizer, 0)
+
+
 def code_dc(table, level, low=0):
-    """DC code with `low` low bits: 2 at PQUANT 1, 1 at PQUANT 2, else 0."""
+    """DC code with `low` low bits (dc_low_bits of the macroblock's quantizer)."""
     m = abs(level)
     biased = m + (1 << low) - 1
     index = biased >> low
@@ -274,6 +280,7 @@ class Macroblock:
         self.ttype = [field(beat, 73 + 2 * b, 72 + 2 * b) for b in range(6)]
         self.scan_class = [field(beat, 85 + 2 * b, 84 + 2 * b) for b in range(6)]
         self.flags = field(beat, 99, 96)
+        self.mquant = max(field(beat, 104, 100), 1)
         self.blocks = []
         for block in range(6):
             levels = []
@@ -287,11 +294,14 @@ class Macroblock:
 
 def code_macroblock(mb, cfg, escape):
     intra = cfg.all_intra or mb.intra_bit == 1
+    # the DC code follows the macroblock's quantizer: MQUANT with DQUANT in
+    # use, else PQUANT
+    dc_low = dc_low_bits(mb.mquant) if cfg.dquant else cfg.dc_low
     codes = [Code("hdr", mb.header_bits)]
     for block, levels in enumerate(mb.blocks):
         if intra:
             table = 2 * cfg.transdctab + (1 if block >= 4 else 0)
-            codes.append(Code("dc", code_dc(table, levels[0], cfg.dc_low), block=block,
+            codes.append(Code("dc", code_dc(table, levels[0], dc_low), block=block,
                               level=levels[0]))
             scan = mb.scan_class[block]
             order = 0 if scan == 3 else scan

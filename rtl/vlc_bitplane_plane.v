@@ -3,6 +3,11 @@
 // from which we rebuild both differential planes for the rows a tile spans.
 // Each macroblock adds at most one term to each of the twelve lengths; at
 // picture end the lengths shift out one by one into a serial compare.
+// Lengths and the compare are 15 bits wide. The longest code is Norm-6 or
+// Diff-6 of a plane of 8,192 macroblocks: at most 1,365 tiles of at most 13
+// bits, two columns of col-skip (at most 65 bits each) and one row-skip row
+// (at most 129 bits), with the INVERT and IMODE bits under 18,100 bits, so
+// no length passes 32,767.
 module vlc_bitplane_plane (
     input  wire        clk,
     input  wire        rst,
@@ -363,7 +368,7 @@ module vlc_bitplane_plane (
     assign word = word_q;
 
     // lengths in choice order: mode 1 to 6, INVERT 0 then 1
-    reg  [13:0] length [0:11];
+    reg  [14:0] length [0:11];
     wire [7:0]  term [0:11];
 
     assign term[0] = {6'd0, term_n2_0};
@@ -381,38 +386,38 @@ module vlc_bitplane_plane (
 
     // one-hot controls from their own registers, written as an and-or so
     // that no select is decoded from another: clear when none is set
-    wire [13:0] length_next [0:11];
+    wire [14:0] length_next [0:11];
 
     genvar k;
     generate
         for (k = 0; k < 12; k = k + 1) begin : g_length
             if (k == 11) begin : g_last
-                assign length_next[k] = 14'd0;
+                assign length_next[k] = 15'd0;
             end else begin : g_inner
                 assign length_next[k] = length[k + 1];
             end
 
             always @(posedge clk) begin
-                length[k] <= ({14{choose_shift}} & length_next[k]) | ({14{step_add}} & (length[k] + {6'd0, term[k]})) | ({14{length_hold}} & length[k]);
+                length[k] <= ({15{choose_shift}} & length_next[k]) | ({15{step_add}} & (length[k] + {7'd0, term[k]})) | ({15{length_hold}} & length[k]);
             end
         end
     endgenerate
 
     // serial choice, strict compare keeps the earlier of equal lengths
-    reg [13:0] candidate;
-    reg [13:0] best_length;
+    reg [14:0] candidate;
+    reg [14:0] best_length;
     reg [3:0]  best_index;
 
     always @(posedge clk) begin
         if (choose_shift) begin
-            candidate <= length[0] + {11'd0, choose_extra};
+            candidate <= length[0] + {12'd0, choose_extra};
         end
         if (choose_compare & (choose_first | (candidate < best_length))) begin
             best_length <= candidate;
             best_index <= choose_index;
         end
         if (choose_final) begin
-            raw_shorter <= raw_length < best_length;
+            raw_shorter <= {1'b0, raw_length} < best_length;
         end
     end
 

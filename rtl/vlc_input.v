@@ -141,19 +141,28 @@ module vlc_input (
         end
     end
 
-    // tags and configuration sets
-    reg  all_intra;
-    wire load_config = take & new_picture;
+    // tags and configuration sets. The DC code's low-bit count of the
+    // picture being received: from its PQUANT, or with DQUANT in use from each
+    // macroblock's MQUANT (two at quantizer 1, where 0 is taken as 1, and one
+    // at quantizer 2).
+    reg       all_intra;
+    reg       dquant_on;
+    reg [1:0] picture_dc_low;
+    wire      load_config = take & new_picture;
 
     always @(posedge clk) begin
         if (rst) begin
             next_tag <= 1'b0;
             tag_busy <= 2'b00;
             all_intra <= 1'b0;
+            dquant_on <= 1'b0;
+            picture_dc_low <= 2'd0;
         end else begin
             if (load_config) begin
                 next_tag <= ~next_tag;
                 all_intra <= ~(data[1] ^ data[0]);
+                dquant_on <= data[41];
+                picture_dc_low <= {data[40:37] == 4'd0, data[40:36] == 5'd2};
             end
             if (load_config & ~next_tag) begin
                 tag_busy[0] <= 1'b1;
@@ -309,7 +318,8 @@ module vlc_input (
     // These drive the SRAM data pins with no logic after them, to keep the write
     // paths short. Even COEF beats load the low half and odd ones the high half.
     wire [95:0]  mb_fields = {data[95:72], data[71] | all_intra, length_clamped, data[63:0]} & {96{is_mb}};
-    wire [127:0] low_next = is_coef ? level_saturated : {30'd0, is_end, current_tag, mb_fields};
+    wire [1:0]   mb_dc_low = (dquant_on ? {data[104:101] == 4'd0, data[104:100] == 5'd2} : picture_dc_low) & {2{is_mb}};
+    wire [127:0] low_next = is_coef ? level_saturated : {28'd0, mb_dc_low, is_end, current_tag, mb_fields};
     wire [127:0] high_next = level_saturated & {128{is_coef}};
     wire         load_low = take & (body_mb | body_end | (is_coef & ~coef_count[0]));
     wire         load_high = take & (body_mb | body_end | (is_coef & coef_count[0]));

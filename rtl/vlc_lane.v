@@ -204,7 +204,7 @@ module vlc_lane (
     assign ac_address = s1_base + {6'd0, table_level};
 
     // DC table t sits at 1536 + 128 t in the code ROM, escape at entry 119.
-    // With n low bits (2 at PQUANT 1, 1 at PQUANT 2) the index is
+    // With n low bits (2 at quantizer 1, 1 at quantizer 2) the index is
     // (m + 2^n - 1) >> n and the low bits are those of m + 2^n - 1.
     wire [6:0]  dc_scaled;
     wire        dc_round;

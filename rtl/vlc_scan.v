@@ -76,6 +76,7 @@ module vlc_scan #(
     reg [11:0] desc_class;
     reg        desc_tag;
     reg        desc_end;
+    reg [1:0]  desc_dc_low;
     reg        desc_pending;
     reg        hdr_hold;
 
@@ -199,6 +200,7 @@ module vlc_scan #(
             desc_class <= rd_data[95:84];
             desc_tag <= rd_data[96];
             desc_end <= rd_data[97];
+            desc_dc_low <= rd_data[99:98];
         end
     end
 
@@ -259,6 +261,7 @@ module vlc_scan #(
     reg       load_intra;
     reg       load_chroma;
     reg       load_tag;
+    reg [1:0] load_dc_low;
     wire [1:0] block_ttype;
     wire [1:0] block_class;
 
@@ -270,6 +273,7 @@ module vlc_scan #(
             load_intra <= desc_intra;
             load_chroma <= seq_block[2];
             load_tag <= desc_tag;
+            load_dc_low <= desc_dc_low;
             if (~desc_intra) begin
                 load_order <= 3'd3 + {1'b0, block_ttype};
             end else if (block_class == 2'd3) begin
@@ -340,6 +344,7 @@ module vlc_scan #(
     reg        search_intra;
     reg        search_chroma;
     reg        search_tag;
+    reg [1:0]  search_dc_low;
 
     wire [6*(LANES+1)-1:0] found_index;
     wire [LANES:0]         found;
@@ -381,6 +386,7 @@ module vlc_scan #(
             search_intra <= load_intra;
             search_chroma <= load_chroma;
             search_tag <= load_tag;
+            search_dc_low <= load_dc_low;
         end else if (run) begin
             search_mask <= search_rest;
         end
@@ -429,6 +435,7 @@ module vlc_scan #(
     reg                     step_intra;
     reg                     step_chroma;
     reg                     step_tag;
+    reg [1:0]               step_dc_low;
     reg [6*(LANES+1)-1:0]   step_index;
     reg [LANES:1]           step_found;
     reg [5:0]               step_previous;
@@ -461,6 +468,7 @@ module vlc_scan #(
             step_intra <= search_intra;
             step_chroma <= search_chroma;
             step_tag <= search_tag;
+            step_dc_low <= search_dc_low;
             step_index <= found_index;
             step_found <= found[LANES:1];
         end
@@ -486,7 +494,6 @@ module vlc_scan #(
     reg  [1:0]  set_base;
     wire [4:0]  pquant;
     wire        esc_table;
-    wire [1:0]  dc_low;
 
     assign config_word = step_tag ? cfg1 : cfg0;
     assign all_intra = ~(config_word[1] ^ config_word[0]);
@@ -502,10 +509,10 @@ module vlc_scan #(
     end
 
     // level size table 1 of escape mode 3 serves PQUANT 8 and up without
-    // DQUANT. DC low bits: two at PQUANT 1 (0 is taken as 1), one at PQUANT 2.
+    // DQUANT. The DC low-bit count comes with the block from its macroblock's
+    // descriptor, where the input unit set it by PQUANT or MQUANT.
     assign pquant = config_word[40:36];
     assign esc_table = (pquant[4:3] != 2'd0) & ~config_word[41];
-    assign dc_low = {pquant[4:1] == 4'd0, pquant == 5'd2};
 
     // step to select registers
     reg [LANES-1:0]   select_valid;
@@ -579,7 +586,7 @@ module vlc_scan #(
             select_esc_level <= config_word[33:30];
             select_esc_run <= config_word[35:34];
             select_esc_table <= esc_table;
-            select_dc_low <= dc_low;
+            select_dc_low <= step_dc_low;
             select_tag <= step_tag;
         end
     end

@@ -56,9 +56,14 @@ bench_job=$!
     fi
 ) &
 flow_job=$!
-wait "$bench_job" "$flow_job"
+# the bench runs outside sign-off's bench (about 2 min, one core after the build)
+(
+    run own make sim-own THREADS=2
+) &
+own_job=$!
+wait "$bench_job" "$flow_job" "$own_job"
 
-for name in model lock xcheck bench place early; do
+for name in model lock xcheck own bench place early; do
     report "$name"
 done
 echo "$passed passed, $failed failed"

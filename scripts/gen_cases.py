@@ -156,8 +156,11 @@ def random_mb(rng, cfg, flags, styles, intra_share=0.3, header_length=None):
     intra_bit = 1 if intra else 0
     if cfg.all_intra:
         intra_bit = rng.randint(0, 1)
-    beat = model.make_mb(rng.getrandbits(64), header_length, intra_bit, ttype, scan_class, flags,
-                     rng.getrandbits(28))
+    # bits 127:100 of the beat from one random word: MQUANT, the reserved bits
+    codeword_bits = rng.getrandbits(64)
+    upper = rng.getrandbits(28)
+    beat = model.make_mb(codeword_bits, header_length, intra_bit, ttype, scan_class, flags,
+                         mquant=upper & 31, reserved=upper >> 5)
     return beat, blocks
 
 
@@ -567,6 +570,43 @@ def dc_pictures(run):
         blocks[block][0] = value
     cfg = model.make_config(ptype=1, pqindex=1, pquant=1, transdctab=1)
     run.picture(cfg, [codeword(0xDC1, 12)], [(model.make_mb(0x7, 3, 1), blocks)])
+    dquant_pictures(run)
+
+
+def dquant_pictures(run):
+    """Pictures with DQUANT in use, whose DC codes follow each macroblock's MQUANT.
+
+    First a P picture at pquant 5 with one intra macroblock at MQUANT 2 and DC 7
+    in block 0 (entry 4, low bit 0, sign 0; at PQUANT it would be entry 7). Then
+    an I picture at pquant 12 with macroblocks at MQUANT 1, 0 (taken as 1), 2 and
+    3 about each limit of the table and the escape, a P picture at pquant 1 with
+    an intra macroblock at MQUANT 9 and an inter one at MQUANT 2, and last an I
+    picture without DQUANT whose MQUANT fields are 1 and 2 and are not used.
+    """
+    blocks = [[0] * 64 for _ in range(6)]
+    blocks[0][0] = 7
+    cfg = model.make_config(ptype=1, pqindex=5, pquant=5, dquant=1)
+    run.picture(cfg, [codeword(0xD0, 8)], [(model.make_mb(0x3, 2, 1, mquant=2), blocks)])
+    pictures = [
+        (0, 12, [(1, [472, -473, 1023, -1024, 5, 0]), (0, [1, 2, 3, -4, 473, 1100]),
+                 (2, [236, -237, 511, -512, 7, 3]), (3, [118, -119, 255, 256, 1, 0])]),
+        (1, 1, [(9, [5, -6, 200, 300, 0, 1])]),
+        (3, 12, [(1, [7, -600, 300, 118, -119, 2]), (2, [236, 1, 2, 3, 4, 5])]),
+    ]
+    for number, (ptype, pquant, mbs_quant) in enumerate(pictures):
+        mbs = []
+        for index, (mquant, values) in enumerate(mbs_quant):
+            blocks = [[0] * 64 for _ in range(6)]
+            for block, value in enumerate(values):
+                blocks[block][0] = value
+            mbs.append((model.make_mb(0x5 + index, 3, 1, mquant=mquant), blocks))
+        if ptype == 1:
+            inter = [[0] * 64 for _ in range(6)]
+            inter[0][model.SCAN_ORDERS[3][0]] = 3
+            mbs.append((model.make_mb(0x1, 1, 0, mquant=2), inter))
+        cfg = model.make_config(ptype=ptype, pqindex=pquant, pquant=pquant, dquant=int(number < 2),
+                                transdctab=number % 2, width=len(mbs))
+        run.picture(cfg, [codeword(0xD1 + number, 8)], mbs)
 
 
 def run_codes(name, seed, pictures, ready, opening=None):
@@ -1016,6 +1056,33 @@ def run_bigplane(width, height):
                                       header=[codeword(0x1234, 16),
                                               mark(0)])
     run.picture(cfg, header, mbs)
+    return run
+
+
+def run_wideplane():
+    """Planes of 8,192 and 8,160 macroblocks whose Norm-6 or Diff-6 codes pass
+    16,383 bits.
+
+    A P picture of 128 x 64 macroblocks whose flag at row r, column c is
+    (r + c) mod 2: its Norm-6 and Diff-6 codes take about 17,600 bits, and the
+    shortest is Diff-2 with INVERT 1 (8,196 bits). Then a P picture of 120 x 68
+    with 5% of its flags set, where Norm-6 with INVERT 1 takes over 17,000 bits
+    and Norm-6 with INVERT 0 is the shortest. Every macroblock is inter with all
+    levels 0. Outside the sign-off bench: the two pictures take about 800,000
+    cycles.
+    """
+    run = Run("wideplane", 91, "planes of 8,192 and 8,160 macroblocks with Norm-6 codes over 16,383 bits")
+    rng = run.rng
+    run.event(WATCHDOG, 0, 2500)
+    empty = [[0] * 64 for _ in range(6)]
+    for width, height, plane in (
+            (128, 64, [[(i + j) % 2 for j in range(128)] for i in range(64)]),
+            (120, 68, [[1 if rng.random() < 0.05 else 0 for _ in range(120)] for _ in range(68)])):
+        cfg = model.make_config(ptype=1, pqindex=5, pquant=5, width=width, height=height,
+                                plane_enable=1)
+        mbs = [(model.make_mb(0, 0, 0, flags=plane[i][j]), empty)
+               for i in range(height) for j in range(width)]
+        run.picture(cfg, [mark(0)], mbs)
     return run
 
 
@@ -1582,6 +1649,7 @@ def main():
         lambda: reset_run("reset_both", 73, BOTH_RESET),
         run_mixed,
         run_tiny,
+        run_wideplane,
     ]
     os.makedirs(args.out, exist_ok=True)
     readme = ["Bench case files, %s." % GENERATED, "",

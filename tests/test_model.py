@@ -349,3 +349,38 @@ def test_norm6_row_above_with_no_tiled_column():
     # 1 by 1: column 0 is left of the (empty) tiles, row 0 is above them
     assert model.norm6([[1]], 1, 1) == "11" + "0"
     assert model.norm6([[0]], 1, 1) == "0" + "0"
+
+
+def test_dc_follows_mquant_with_dquant():
+    # P picture at pquant 5 with DQUANT in use: an intra macroblock at MQUANT 2
+    # codes a DC level of 7 as entry (7 + 1) >> 1 = 4, low bit 0, sign 0
+    blocks = [[0] * 64 for _ in range(6)]
+    blocks[0][0] = 7
+    table = model.DC_TABLES[0]
+    for dquant, expected in ((1, table[4] + "0" + "0"), (0, table[7] + "0")):
+        mb = (model.make_mb(0, 0, 1, mquant=2), blocks)
+        beats = one_picture(1, [mb], [(model.HEADER, model.make_header(0, 0))], pquant=5,
+                            dquant=dquant)
+        streams, pictures = model.expected_streams(beats)
+        codes = pictures[0].mbs[0].codes
+        assert codes[1].kind == "dc"
+        assert codes[1].code == expected
+    # MQUANT 0 is taken as 1
+    mb = model.Macroblock(model.make_mb(0, 0, 1, mquant=0), [0] * 48)
+    assert mb.mquant == 1
+
+
+def test_width_and_height_zero_mean_128():
+    cfg = model.Config(model.make_config(width=128, height=128))
+    assert (cfg.width, cfg.height) == (128, 128)
+
+
+def test_plane_code_over_16383_bits():
+    # a 128 by 64 plane of (r + c) mod 2: Diff-6 takes 17,607 bits (1,223
+    # modulo 16,384), Diff-2 with INVERT 1 is the shortest
+    plane = [[(i + j) % 2 for j in range(128)] for i in range(64)]
+    code = model.plane_code(plane)
+    assert code.lengths[(4, 0)] == code.lengths[(4, 1)] == 17607
+    assert code.lengths[(2, 0)] == 8197
+    assert (code.mode, code.invert) == (2, 1)
+    assert len(code.bits) == 8196
