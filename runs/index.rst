@@ -30,6 +30,7 @@ F5                 rule check (11)      +16.8       0           +6.8         0  
 T1                 global route (12)    -1.3        -7.5        +9.4         0         -      8,933.9 (synthesized)
 T2                 tree stage (12)      n/r         n/r         n/r          -         -      9,772.1 (synthesized)
 F6                 detailed route (13)  +2.9        0           +9.7         0         1      18,001 (with SRAMs)
+F7                 detailed route (14)  +0.5        0           +9.8         0         n/r    17,994 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -76,6 +77,11 @@ synthesized standard-cell area.
 global route's (the flow's own figures), area the cells with the SRAMs at
 global route; DRC is the router's count
 after its eighth pass; it was stopped in its ninth.
+(14) The RTL of 59ace3e (mode lengths of 15 bits, the DC code by the
+macroblock's quantizer) from synthesis, with the channel padding
+(``full_pass7.rst``); slack, hold and overflow are the global route's (the
+flow's own figures), area the cells with the SRAMs at global route. Its
+router was stopped before the end; the passes it finished are in the record.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -106,7 +112,9 @@ F3b, read back), ``s3_core_tree.rst`` (core_clk's tree raised at the tree
 stage on F3b's placement, for review case S3, with the experiment's change
 in ``s3_core_tree.patch``), ``full_pass4.rst`` (that tree in the flow,
 routed from F3b's placement, run F4), ``full_pass6.rst`` (the repaired RTL
-from T2's placement with no padding in the SRAM channels, run F6), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
+from T2's placement with no padding in the SRAM channels, run F6),
+``full_pass7.rst`` (the RTL of 59ace3e from synthesis to detailed routing,
+run F7, with where the router's markers lie after its second pass), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
 route and the tree stage, stopped by DPL-0036 on the frozen outline),
 ``repair_broken_order.rst`` (streams out
 of order and the input's picture order), ``repair_bitplane.rst`` (the bitplane

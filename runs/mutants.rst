@@ -196,3 +196,18 @@ A debug copy of the bench showed that in the bigplane run the third
 picture's CONFIG is taken without a wait both before and after the trim, so
 the run does not hold a CONFIG behind the large picture's planes, and no
 flag of either bigplane picture misses on its left neighbour alone.
+
+Sixth mutant run
+----------------
+
+At 59ace3e (mode lengths of 15 bits, the DC code by the macroblock's
+quantizer, the regenerated cases), ``signoff run signoff/vc1_vlc.toml --only
+lock,design,bench,coverage,mutants,faults -j 7`` on signoff 1.6d: bench 17
+of 17 items (60 s for the group), coverage 91.88% of lines (4,742 of 5,161)
+and 90.51% of branches (4,016 of 4,437), mutants 28 of 30 over all modules
+with one more (4) proved equivalent by sign-off, and 17 of 20 in control
+logic (350 s), faults 1 of 1. The survivors are 13 and 14 over all modules
+and 101, 107 and 108 in control logic, the same as in the fifth run, with
+the states in the table above; none was drawn in the changed logic. The
+``wideplane`` run is outside sign-off's bench, so no mutant is judged
+against it.

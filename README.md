@@ -11,20 +11,26 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 ![final layout](runs/layout_final.png)
 
 **Status: not signed off for the current RTL.** The RTL was repaired
-after freeze in four places that were seen at the ports (see *RTL freeze*),
+after freeze in six places that were seen at the ports (see *RTL freeze*),
 each with a bench test that fails on the RTL before it. The bench passes its
-twelve runs, coverage and mutants pass their bars, and A1's bench passes its
-eighteen runs on the repaired RTL. The repaired RTL has not been laid out
-to the end: its first layout, run F6 (`runs/full_pass6.rst`), was placed on
-the frozen outline at a starting utilization of 51.95%, took its clock tree
-and global route (no overflow; the flow's own figures: setup +2.9 ps at SS,
-hold +9.7 ps at FF) and was stopped in detailed routing, in the router's ninth pass with one
-violation left after its eighth (about 5 h at 14 threads). The layout figures below are of runs
-F3b and F4, built from the RTL before the repairs, whose A0 passed sign-off
+thirteen runs (sign-off's twelve and `wideplane`, which `make sim-own` runs
+outside sign-off's bench for its length), coverage and mutants pass their
+bars, and A1's bench passes its eighteen runs on the RTL of 59ace3e. That
+RTL has not been laid out to the end: run F7 (`runs/full_pass7.rst`) took
+it from synthesis on the frozen outline (starting utilization 51.90%)
+through the clock tree and global route (no overflow; the flow's own
+figures: setup +0.5 ps at SS, hold +9.8 ps at FF), and its router was
+stopped after two passes (31,179 and then 4,953 violations in about
+1 h 52 min at 14 threads) to land within the working session. After the
+second pass about a quarter of the router's markers lie on the 32-entry
+crossing buffer, packed along the core's right edge at up to 88% local
+cell density. The layout figures below are of runs F3b and F4, built from
+the RTL before the repairs, whose A0 passed sign-off
 (`SIGNOFF PASS vc1_vlc: 28 passed`, run F4, `runs/full_pass4.rst`,
-`runs/signoff_f4.txt`) and whose A1 did not (`runs/signoff_f4_a1.txt`). A0's
-sign-off on the repaired RTL, A1's two changes made again on it with A1's
-sign-off and XOR, and release 1.0 are open (see *Open items*).
+`runs/signoff_f4.txt`) and whose A1 did not (`runs/signoff_f4_a1.txt`).
+A0's layout and sign-off on the current RTL, A1's two changes made again
+on it with A1's sign-off and XOR, the spare map, the views and release 1.0
+are open (see *Open items*).
 
 ## RTL freeze
 
@@ -35,7 +41,7 @@ core 181.602 x 145.260 um, which gives a starting utilization of 47.01%
 From here an RTL change needs a reason from a report, a review finding or a
 failing test.
 
-Two changes since, each with its reason:
+Three changes since, each with its reason:
 
 - The lane table modules (`rtl/vlc_lane_*_rom.v`) are written by
   `scripts/gen_lane_roms.py` as case statements instead of a constant
@@ -56,12 +62,21 @@ Two changes since, each with its reason:
   long escape mode 3 runs and now has a 32-entry crossing buffer
   (`runs/repair_memory_rate.rst`). The core stays at the frozen outline, so
   the starting utilization rises (see *Targets and results*).
+- Two more faults, each with a bench test that fails on the RTL before its
+  repair (commit 59ace3e): the bitplane coder held its mode lengths in 14
+  bits, so a Norm-6 or Diff-6 code of a plane of about 1,300 tiles or more
+  wrapped and was chosen over a shorter mode (now 15 bits; bench run
+  `wideplane`); and the DC code took its low bits and escape field from
+  PQUANT where DQUANT is in use, where SMPTE 421M takes them from the
+  macroblock's MQUANT (the MB beat now carries `mquant` in bits 104:100;
+  DQUANT pictures in run `codes_a` and in every random picture with
+  `dquant` 1).
 
 ## Targets and results
 
 Each figure names its record in `runs/`. Rows that name runs F3b or F4 are of
-the RTL before the repairs; the repaired RTL has been taken to global route
-(run F6; run T2 before it). Figures that pass through an SRAM are
+the RTL before the repairs; the current RTL (59ace3e) has been taken through
+global route and two router passes (run F7). Figures that pass through an SRAM are
 estimates, since the SRAMs have a typical timing view only; so are power and
 IR drop, for the same reason.
 
@@ -71,15 +86,15 @@ IR drop, for the same reason.
 | fab_clk setup at SS | 800 MHz (1250 ps) | met (sign-off's slack group, 54 of 54 items) | `full_pass3b` (F3b, 2720cb0) |
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
 | worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
-| cells | about 50,000 (ceiling 100,000) | 71,627 synthesized with the repaired RTL (T2, F6); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `repair_layout_trial` (T2), `full_pass3b` (F3b) |
+| cells | about 50,000 (ceiling 100,000) | 71,707 synthesized at 59ace3e (F7); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `full_pass7` (F7), `full_pass3b` (F3b) |
 | die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6) |
-| starting utilization | 47% | not met with the repaired RTL: 51.95% on the frozen outline (listed in `signoff/pending`), 68% with the SRAMs at global route (F6); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass2` |
+| starting utilization | 47% | not met with the repaired RTL: 51.90% on the frozen outline at 59ace3e (listed in `signoff/pending`), 68% with the SRAMs at global route (F7); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `full_pass7` (F7), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
 | port register clock arrival | just under 350 ps at SS (335 to 350 ps) | met with `CORE_CLOCK_RAISE=1` (the default): core_clk 339.6 to 347.8 ps, fab_clk 336.6 to 348.6 ps at SS, no sink over 348.6 ps; sign-off's core_clk port skew 33.3 of 44.4 ps; F3b's tree (`CORE_CLOCK_RAISE=0`) gave core_clk 299.7 to 332.8 ps | `full_pass4` (F4, 514fa1f, RTL 5289164) |
 | static IR drop | 3% per rail | VDD 0.54%, VSS 0.53% (estimate, SRAMs at their typical view) | `full_pass3b` (F3b, 2720cb0) |
 | spare cells | 2 to 3% of cell area, 20 um reach | 38 groups, 2.32% of the final cell area, 19.8 um worst | `full_pass3b` (F3b, 2720cb0) |
-| line and branch coverage | 90% | 91.81% of lines, 90.44% of branches on the repaired RTL; mutants 27 of 30 and 17 of 20 | sign-off's coverage and mutants on the trimmed bench (`mutants`, fifth run) |
+| line and branch coverage | 90% | 91.88% of lines, 90.51% of branches on the RTL of 59ace3e; mutants 28 of 30 (one more shown equivalent by sign-off) and 17 of 20 | sign-off's coverage and mutants at 59ace3e (`mutants`, sixth run) |
 | routing, DRC, LVS | clean | met: 0 rule violations, 0 shorts and 0 opens; the deck's 258 rules pass; lvs 7 of 7 (after the post-route stage's extraction in a session of its own and the rule check after the stage) | `full_pass3b` (F3b, 2720cb0), `post_route_eco` |
 | hold buffers after the tree | - | 7,536 in `full_pass2`; 2,327 with the grouped scan stitch, the small gates left to their buffers and the padding | `hold_buffers`, `clock_tree_small_gates`, `routing` (R3) |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits | met (electrical, 19 of 19 items) | `full_pass3b` (F3b, 2720cb0) |
@@ -100,8 +115,9 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, lock, four-state run, bench, coverage, mutants and faults through sign-off beside the flow to placement, then the early sign-off run |
-| `make sim` | the bench runs in Verilator, outside sign-off |
+| `make ci` | model tests, lock, four-state run, bench, coverage, mutants and faults through sign-off beside the flow to placement and `make sim-own`, then the early sign-off run |
+| `make sim` | the bench runs in Verilator, outside sign-off: sign-off's twelve and `wideplane` |
+| `make sim-own` | the bench runs outside sign-off's bench (`wideplane`, two planes of about 8,192 macroblocks, about 800,000 cycles), each to BENCH PASS; CI runs it |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
 | `make flow-place` | synthesis to detailed placement |
@@ -127,22 +143,32 @@ sign-off.
 
 ## Open items
 
-- The repaired RTL has no finished layout. Trial T2
-  (`runs/repair_layout_trial.rst`) stopped in the tree stage's legalization
-  on two flops at the closed end of a channel between plane SRAM pairs. Since
-  8e69b68 cells in the channels between SRAMs take no placement padding in
-  every legalization from the tree stage on (`flow/channels.tcl`), and run F6
-  (`runs/full_pass6.rst`) passed the tree stage and global route with it.
-  Its router was stopped in its ninth pass with one violation left; the
-  post-route stage, the rule check, the final steps, A0's sign-off and A1
-  on it have not run. Its passes took longer than F4's (eight passes and
-  about 5 h against five and 1 h 57 min). The A1 scripts: `eco/a1_esc3.tcl` is as run on run F4's A0
-  (commit d54e5c1); `eco/a1_stall.tcl` was rewritten for the repaired RTL
-  (d32ca07), since the drain start now follows the stall limit and moves from
-  96 to 88 words with it, and finds the two compare inputs in the stall and
-  drain registers' input cones. Both scripts' searches were run on F6's
-  global-route database and found their nets and pins; neither has made its
-  changes on a routed A0 of the repaired RTL yet.
+- The current RTL (59ace3e) has no finished layout. Run F7
+  (`runs/full_pass7.rst`) passed the tree stage and global route with the
+  channel padding of `flow/channels.tcl` (every legalization placed every
+  cell; 7,814 cells in the channels without padding after the repair), and
+  its router was stopped after two passes. Its markers after pass 2 were
+  read by place and net: 2.9% lie in the SRAM channels (11% of the free
+  core), and about a quarter on the 32-entry crossing buffer
+  (`u_packer/u_buffer` and its entry clocks), whose cells stand at 74 to
+  88 um2 per 100 um2 bin along the core's right edge. F6's router, on the
+  same RTL before 59ace3e, had not finished after about 5 h; F4 (8 buffer
+  entries) routed in 1 h 57 min. The next change is to spread the crossing
+  buffer at placement, judged at global route; then the route, the
+  post-route stage, the rule check, the flavour step, the final steps,
+  A0's sign-off, A1 and the views. At F6's pace the route alone does not
+  fit beside the rest in one six-hour session on this machine. The A1
+  scripts: `eco/a1_esc3.tcl` is as run on run F4's A0 (commit d54e5c1);
+  `eco/a1_stall.tcl` was rewritten for the repaired RTL (d32ca07), since
+  the drain start follows the stall limit and moves from 96 to 88 words
+  with it. Both scripts' searches were run on F6's global-route database
+  and found their nets and pins; neither has made its changes on a routed
+  A0 of the repaired RTL yet, and A1's RTL patches apply to 59ace3e
+  (`make a1-bench`, 18 of 18).
+- The `wideplane` bench run (two planes of about 8,192 macroblocks, about
+  800,000 cycles, 47 s in Verilator) is outside sign-off's bench, whose
+  runs must take under 40 s together, so sign-off's gate-level runs and
+  mutants do not see it. `make sim-own` runs it at RTL, and CI runs that.
 - The code tables, the escape mode 3 level size codes and the Norm-6 tile
   code follow the structure of SMPTE 421M, but their code values, run and
   level splits and the scan orders are generated by `scripts/vlc_tables.py`,
