@@ -82,7 +82,10 @@ EOL             0       1,055   208     377     48      10
 and 988 cut spacings on V3 to V6, and 148 shorts on V2 to V6.
 
 Pass 2: 4,953 violations in 1 h 10 min 49 s, peak 30.3 GB (F6: 4,899 in
-60 min); it ended 1 h 52 min after the router's start.
+60 min); it ended 1 h 52 min after the router's start. The router was
+stopped in pass 3, 14 min in (30% of it done, 4,679 violations at that
+point), about 2 h 10 min after its start, to free the machine for a
+check of the change's CI run; no routed database was written.
 
 Where pass 2's markers lie
 --------------------------

@@ -30,7 +30,7 @@ F5                 rule check (11)      +16.8       0           +6.8         0  
 T1                 global route (12)    -1.3        -7.5        +9.4         0         -      8,933.9 (synthesized)
 T2                 tree stage (12)      n/r         n/r         n/r          -         -      9,772.1 (synthesized)
 F6                 detailed route (13)  +2.9        0           +9.7         0         1      18,001 (with SRAMs)
-F7                 detailed route (14)  +0.5        0           +9.8         0         n/r    17,994 (with SRAMs)
+F7                 detailed route (14)  +0.5        0           +9.8         0         4,953  17,994 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -80,8 +80,8 @@ after its eighth pass; it was stopped in its ninth.
 (14) The RTL of 59ace3e (mode lengths of 15 bits, the DC code by the
 macroblock's quantizer) from synthesis, with the channel padding
 (``full_pass7.rst``); slack, hold and overflow are the global route's (the
-flow's own figures), area the cells with the SRAMs at global route. Its
-router was stopped before the end; the passes it finished are in the record.
+flow's own figures), area the cells with the SRAMs at global route; DRC is
+the router's count after its second pass; it was stopped in its third.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),

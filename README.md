@@ -20,8 +20,8 @@ RTL has not been laid out to the end: run F7 (`runs/full_pass7.rst`) took
 it from synthesis on the frozen outline (starting utilization 51.90%)
 through the clock tree and global route (no overflow; the flow's own
 figures: setup +0.5 ps at SS, hold +9.8 ps at FF), and its router was
-stopped after two passes (31,179 and then 4,953 violations in about
-1 h 52 min at 14 threads) to land within the working session. After the
+stopped in its third pass, after two passes had left 31,179 and then
+4,953 violations in about 1 h 52 min at 14 threads. After the
 second pass about a quarter of the router's markers lie on the 32-entry
 crossing buffer, packed along the core's right edge at up to 88% local
 cell density. The layout figures below are of runs F3b and F4, built from
@@ -147,7 +147,7 @@ sign-off.
   (`runs/full_pass7.rst`) passed the tree stage and global route with the
   channel padding of `flow/channels.tcl` (every legalization placed every
   cell; 7,814 cells in the channels without padding after the repair), and
-  its router was stopped after two passes. Its markers after pass 2 were
+  its router was stopped in its third pass. Its markers after pass 2 were
   read by place and net: 2.9% lie in the SRAM channels (11% of the free
   core), and about a quarter on the 32-entry crossing buffer
   (`u_packer/u_buffer` and its entry clocks), whose cells stand at 74 to
