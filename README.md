@@ -87,7 +87,7 @@ IR drop, for the same reason.
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
 | worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
 | cells | about 50,000 (ceiling 100,000) | 71,707 synthesized at 59ace3e (F7); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `full_pass7` (F7), `full_pass3b` (F3b) |
-| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6) |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7) |
 | starting utilization | 47% | not met with the repaired RTL: 51.90% on the frozen outline at 59ace3e (listed in `signoff/pending`), 68% with the SRAMs at global route (F7); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `full_pass7` (F7), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
