@@ -207,7 +207,9 @@ of 17 items (60 s for the group), coverage 91.88% of lines (4,742 of 5,161)
 and 90.51% of branches (4,016 of 4,437), mutants 28 of 30 over all modules
 with one more (4) proved equivalent by sign-off, and 17 of 20 in control
 logic (350 s), faults 1 of 1. The survivors are 13 and 14 over all modules
-and 101, 107 and 108 in control logic, the same as in the fifth run, with
-the states in the table above; none was drawn in the changed logic. The
+and 101, 107 and 108 in control logic, the fifth run's less mutant 4, with
+the states in the table above. One mutant was drawn in the changed logic
+(0, an index bit of the length shift in ``vlc_bitplane_plane.v``) and was
+caught. The
 ``wideplane`` run is outside sign-off's bench, so no mutant is judged
 against it.

@@ -244,8 +244,9 @@ sign-off.
   F3b's A0 and A1 every view was read back within tolerance
   (`runs/views_f3b.rst`); the Liberty models carry no derates, so hold into
   the neighbours is to be signed off flat (`doc/integration.rst`).
-- Mutants: on the repaired RTL sign-off catches 27 of 30 over all modules
-  (26 needed) and 17 of 20 in control logic. The six survivors are listed in
-  `runs/mutants.rst` (fifth run), each shown equivalent or unreachable at
-  the ports by a hand-mutated copy or by reasoning; mutant 13 needs a scan
-  shift test on the netlist.
+- Mutants: at 59ace3e sign-off catches 28 of 30 over all modules (26
+  needed; mutant 4 it proves equivalent) and 17 of 20 in control logic. The
+  five survivors (13, 14, 101, 107 and 108) are listed in `runs/mutants.rst`
+  (fifth and sixth runs), each shown equivalent or unreachable at the ports
+  by a hand-mutated copy or by reasoning; mutant 13 needs a scan shift test
+  on the netlist.
