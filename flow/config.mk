@@ -59,6 +59,9 @@ export PLACE_DENSITY = 0.62
 # violations against 25,763, the placer's congestion 1.07 against 1.27).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# dummy cells beside the crossing buffer's and the packer FIFO's flops, for
+# the placer alone (gp_inflate.tcl; removed by post_global_place.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gp_inflate.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
