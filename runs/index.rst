@@ -31,6 +31,7 @@ T1                 global route (12)    -1.3        -7.5        +9.4         0  
 T2                 tree stage (12)      n/r         n/r         n/r          -         -      9,772.1 (synthesized)
 F6                 detailed route (13)  +2.9        0           +9.7         0         1      18,001 (with SRAMs)
 F7                 detailed route (14)  +0.5        0           +9.8         0         4,953  17,994 (with SRAMs)
+F8                 detailed route (15)  +5.0        0           +9.5         0         4,206  17,986 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -82,6 +83,9 @@ macroblock's quantizer) from synthesis, with the channel padding
 (``full_pass7.rst``); slack, hold and overflow are the global route's (the
 flow's own figures), area the cells with the SRAMs at global route; DRC is
 the router's count after its second pass; it was stopped in its third.
+(15) F7's floorplan with dummy cells beside the crossing buffer's and the
+packer FIFO's flops at global placement (``full_pass8.rst``); columns as
+(14).
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -114,7 +118,9 @@ in ``s3_core_tree.patch``), ``full_pass4.rst`` (that tree in the flow,
 routed from F3b's placement, run F4), ``full_pass6.rst`` (the repaired RTL
 from T2's placement with no padding in the SRAM channels, run F6),
 ``full_pass7.rst`` (the RTL of 59ace3e from synthesis to detailed routing,
-run F7, with where the router's markers lie after its second pass), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
+run F7, with where the router's markers lie after its second pass),
+``full_pass8.rst`` (F7's floorplan with room around the crossing buffer at
+placement, run F8, the same reading of its markers), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
 route and the tree stage, stopped by DPL-0036 on the frozen outline),
 ``repair_broken_order.rst`` (streams out
 of order and the input's picture order), ``repair_bitplane.rst`` (the bitplane

@@ -18,13 +18,16 @@ outside sign-off's bench for its length), coverage and mutants pass their
 bars, and A1's bench passes its eighteen runs on the RTL of 59ace3e. That
 RTL has not been laid out to the end: run F7 (`runs/full_pass7.rst`) took
 it from synthesis on the frozen outline (starting utilization 51.90%)
-through the clock tree and global route (no overflow; the flow's own
-figures: setup +0.5 ps at SS, hold +9.8 ps at FF), and its router was
-stopped in its third pass, after two passes had left 31,179 and then
-4,953 violations in about 1 h 52 min at 14 threads. After the
-second pass about a quarter of the router's markers lie on the 32-entry
-crossing buffer, packed along the core's right edge at up to 88% local
-cell density. The layout figures below are of runs F3b and F4, built from
+through the clock tree and global route, and its router's markers after
+two passes lay thickest on the 32-entry crossing buffer, packed along the
+core's right edge at up to 88% local cell density. Run F8
+(`runs/full_pass8.rst`) spread the buffer at global placement
+(`flow/gp_inflate.tcl`) from F7's floorplan: no overflow at global route
+(the flow's own figures: setup +5.0 ps at SS, hold +9.5 ps at FF), and its
+router's two first passes left 28,475 and then 4,206 violations (F7: 31,179
+and 4,953) in 1 h 50 min at 14 threads, with the markers off the buffer and
+the hottest bins now on the scan unit; the router was stopped in its third
+pass. The layout figures below are of runs F3b and F4, built from
 the RTL before the repairs, whose A0 passed sign-off
 (`SIGNOFF PASS vc1_vlc: 28 passed`, run F4, `runs/full_pass4.rst`,
 `runs/signoff_f4.txt`) and whose A1 did not (`runs/signoff_f4_a1.txt`).
@@ -76,7 +79,7 @@ Three changes since, each with its reason:
 
 Each figure names its record in `runs/`. Rows that name runs F3b or F4 are of
 the RTL before the repairs; the current RTL (59ace3e) has been taken through
-global route and two router passes (run F7). Figures that pass through an SRAM are
+global route and two router passes (runs F7 and F8). Figures that pass through an SRAM are
 estimates, since the SRAMs have a typical timing view only; so are power and
 IR drop, for the same reason.
 
@@ -87,7 +90,7 @@ IR drop, for the same reason.
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
 | worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
 | cells | about 50,000 (ceiling 100,000) | 71,707 synthesized at 59ace3e (F7); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `full_pass7` (F7), `full_pass3b` (F3b) |
-| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7) |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7), `full_pass8` (F8) |
 | starting utilization | 47% | not met with the repaired RTL: 51.90% on the frozen outline at 59ace3e (listed in `signoff/pending`), 68% with the SRAMs at global route (F7); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `full_pass7` (F7), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
@@ -145,19 +148,25 @@ sign-off.
 
 - The current RTL (59ace3e) has no finished layout. Run F7
   (`runs/full_pass7.rst`) passed the tree stage and global route with the
-  channel padding of `flow/channels.tcl` (every legalization placed every
-  cell; 7,814 cells in the channels without padding after the repair), and
-  its router was stopped in its third pass. Its markers after pass 2 were
-  read by place and net: 2.9% lie in the SRAM channels (11% of the free
-  core), and about a quarter on the 32-entry crossing buffer
-  (`u_packer/u_buffer` and its entry clocks), whose cells stand at 74 to
-  88 um2 per 100 um2 bin along the core's right edge. F6's router, on the
-  same RTL before 59ace3e, had not finished after about 5 h; F4 (8 buffer
-  entries) routed in 1 h 57 min. The next change is to spread the crossing
-  buffer at placement, judged at global route; then the route, the
-  post-route stage, the rule check, the flavour step, the final steps,
-  A0's sign-off, A1 and the views. At F6's pace the route alone does not
-  fit beside the rest in one six-hour session on this machine. The A1
+  channel padding of `flow/channels.tcl`, and after its router's second
+  pass about a quarter of the markers lay on the 32-entry crossing buffer
+  (`u_packer/u_buffer` and its entry clocks), whose cells stood at 74 to
+  88 um2 per 100 um2 bin along the core's right edge. Run F8
+  (`runs/full_pass8.rst`) took F7's floorplan with dummy cells beside the
+  buffer's and the packer FIFO's flops at global placement
+  (`flow/gp_inflate.tcl`): the buffer's densest bin at global route fell
+  from 88.4 to 76.1 um2, the markers on its nets after pass 2 from 1,144
+  to 316, and all markers from 4,953 to 4,206, but the two passes still
+  took 1 h 50 min at 14 threads, and the hottest bins are now the scan
+  unit's along the core's bottom edge (M2 and M3 demand of 68 to 80%,
+  up to 2,090 pins a bin) and the lanes' (80 to 84%). F6's router, on the
+  same RTL before 59ace3e, took eight passes and about 5 h to one
+  violation; F4 (8 buffer entries) routed in 1 h 57 min. F8's router was
+  stopped in its third pass (see its record). The next step is the route
+  from F8's global route; then the post-route stage, the rule check,
+  the flavour step, the final steps, A0's sign-off, A1 and the views. At
+  F6's pace the route alone does not fit beside the rest in one six-hour
+  session on this machine. The A1
   scripts: `eco/a1_esc3.tcl` is as run on run F4's A0 (commit d54e5c1);
   `eco/a1_stall.tcl` was rewritten for the repaired RTL (d32ca07), since
   the drain start follows the stall limit and moves from 96 to 88 words
