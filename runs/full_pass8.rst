@@ -99,6 +99,11 @@ Pass   Violations  Wall time    Peak       F7
 =====  ==========  ===========  =========  ==========================
 1      28,475      43 min 33 s  26.5 GB    31,179 in 39 min 53 s
 2      4,206       1 h 2 min    30.0 GB    4,953 in 1 h 10 min 49 s
+3      3,291       48 min 15 s  30.0 GB    stopped, 4,679 at 30%
+4      82          24 min 39 s  30.0 GB
+5      18          8 min 8 s    30.0 GB
+6      14          4 min 42 s   30.0 GB
+7      14          4 min 43 s   30.0 GB
 =====  ==========  ===========  =========  ==========================
 
 Pass 2 ended 1 h 50 min after the router's start (F7: 1 h 52 min). Its
@@ -143,3 +148,30 @@ picture`` with ``PICTURE_GUIDE`` and ``PICTURE_DRC``.
 - The change took the count after pass 2 down by 15% and the markers off
   the buffer, but not the passes' time: pass 1 took 3.7 minutes longer and
   pass 2 8 minutes less.
+- The scan unit's region grew worse: x 40 to 80 um, y 0 to 30 um held 620
+  of F7's pass-2 markers, 960 of F8's and 937 of F8's 3,291 after pass 3
+  (M4 315, M2 299, M3 194; end-of-line keep-out 407), the hottest bins
+  (60, 0) and (60, 10) with 237 and 186. Whether the core's bottom edge
+  ports or the scan unit's tables bring the M4 markers was not read.
+
+Pass 3 ended 2 h 38 min after the router's start with 3,291 violations
+(F6, on T2's placement: 3,956 after its pass 3, 2 h 45 min), and pass 7
+3 h 20 min after it with 14 (F6: 5 after its pass 6, about 4 h 40 min).
+The router was stopped in pass 8 (a stubborn-tiles pass) at 03:01, 3 h
+42 min after its start, at the end of the working session; no routed
+database was written.
+
+Resuming a route
+----------------
+
+A test on the flow's ``gcd`` design for ASAP7 (its own global route, one
+thread) asked whether the router can be stopped after some passes and
+taken on later: ``detailed_route -droute_end_iter 1`` stopped after two
+passes with 9 violations and 763 um of wire, and the database written
+then, read by a new session with the same guides, went on with its wires
+kept (763 um, its first pass 14 s against 27 s from the global route) to 0
+violations; the same route run through at once also ended at 0. Whether
+this holds on this block was not tried. It would let the route of this
+layout be split over working sessions: a route step that stops after a
+set number of passes and writes its database, and one that takes that
+database on.

@@ -31,7 +31,7 @@ T1                 global route (12)    -1.3        -7.5        +9.4         0  
 T2                 tree stage (12)      n/r         n/r         n/r          -         -      9,772.1 (synthesized)
 F6                 detailed route (13)  +2.9        0           +9.7         0         1      18,001 (with SRAMs)
 F7                 detailed route (14)  +0.5        0           +9.8         0         4,953  17,994 (with SRAMs)
-F8                 detailed route (15)  +5.0        0           +9.5         0         4,206  17,986 (with SRAMs)
+F8                 detailed route (15)  +5.0        0           +9.5         0         14     17,986 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -85,7 +85,8 @@ flow's own figures), area the cells with the SRAMs at global route; DRC is
 the router's count after its second pass; it was stopped in its third.
 (15) F7's floorplan with dummy cells beside the crossing buffer's and the
 packer FIFO's flops at global placement (``full_pass8.rst``); columns as
-(14).
+(14), but DRC is the router's count after its seventh pass; it was stopped
+in its eighth.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),

@@ -26,8 +26,8 @@ core's right edge at up to 88% local cell density. Run F8
 (the flow's own figures: setup +5.0 ps at SS, hold +9.5 ps at FF), and its
 router's two first passes left 28,475 and then 4,206 violations (F7: 31,179
 and 4,953) in 1 h 50 min at 14 threads, with the markers off the buffer and
-the hottest bins now on the scan unit; the router was stopped in its third
-pass. The layout figures below are of runs F3b and F4, built from
+the hottest bins now on the scan unit; its seventh pass left 14, 3 h 20 min
+after the router's start, and it was stopped in its eighth. The layout figures below are of runs F3b and F4, built from
 the RTL before the repairs, whose A0 passed sign-off
 (`SIGNOFF PASS vc1_vlc: 28 passed`, run F4, `runs/full_pass4.rst`,
 `runs/signoff_f4.txt`) and whose A1 did not (`runs/signoff_f4_a1.txt`).
@@ -161,8 +161,9 @@ sign-off.
   unit's along the core's bottom edge (M2 and M3 demand of 68 to 80%,
   up to 2,090 pins a bin) and the lanes' (80 to 84%). F6's router, on the
   same RTL before 59ace3e, took eight passes and about 5 h to one
-  violation; F4 (8 buffer entries) routed in 1 h 57 min. F8's router was
-  stopped in its third pass (see its record). The next step is the route
+  violation; F4 (8 buffer entries) routed in 1 h 57 min. F8's router reached 14
+  violations after seven passes in 3 h 20 min and was stopped in its
+  eighth (see its record). The next step is the route
   from F8's global route; then the post-route stage, the rule check,
   the flavour step, the final steps, A0's sign-off, A1 and the views. At
   F6's pace the route alone does not fit beside the rest in one six-hour
