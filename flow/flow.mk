@@ -53,8 +53,18 @@ FLOW_WITH_SIZE = set -a && . $(FLOW_SIZE) && set +a &&
 
 .PHONY: flow-synth flow-size flow-floorplan flow-place flow-timing flow-check ci-place flow-clean
 
+# Results in a kept build folder stand across a fresh checkout when their
+# input files are unchanged in content (scripts/flow_dates.py): the files'
+# dates are put back before the flow's first step and recorded after each
+# step that the flow's own make decides by dates.
+FLOW_DATES = $(PYTHON) $(FLOW_PROJECT)/scripts/flow_dates.py
+FLOW_DATES_STAMP = $(FLOW_WORK)/inputs.dates
+
 flow-synth:
+	mkdir -p $(FLOW_WORK)
+	$(FLOW_DATES) restore $(FLOW_DATES_STAMP)
 	$(FLOW_ORFS) synth
+	$(FLOW_DATES) record $(FLOW_DATES_STAMP)
 
 flow-size: flow-synth
 	@if [ ! -f $(FLOW_SIZE) ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_SIZE) ]; then \
@@ -66,9 +76,11 @@ flow-size: flow-synth
 
 flow-floorplan: flow-size
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) floorplan
+	$(FLOW_DATES) record $(FLOW_DATES_STAMP)
 
 flow-place: flow-floorplan
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) place
+	$(FLOW_DATES) record $(FLOW_DATES_STAMP)
 
 # slack at both corners and the worst paths of each clock, on the placed design
 flow-timing:
@@ -134,13 +146,43 @@ flow-cts: flow-place
 	    done && \
 	    cp $(FLOW_RESULTS)/4_2_cts_modes.odb $(FLOW_RESULTS)/4_cts.odb; \
 	fi
+	$(FLOW_DATES) record $(FLOW_DATES_STAMP)
 
 # global route, judged before detailed routing: the flow stops on overflow
 flow-grt: flow-cts
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_DATES) record $(FLOW_DATES_STAMP)
 
-flow-route: flow-grt
+# Detailed routing in two steps (route_split.tcl), each with its own
+# database, so that a route longer than a working session can stop between
+# them: flow-route-first runs the router's first ROUTE_FIRST_PASSES passes
+# on the global route (5_2_route_first.odb), and flow-route goes on from
+# there to 5_2_route.odb, then the stock fill step. Each step runs again
+# when the database it reads is newer than its own.
+ROUTE_FIRST_PASSES ?= 7
+FLOW_ROUTE_STEP = $(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run \
+    RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_split.tcl
+
+.PHONY: flow-route-first
+
+flow-route-first: flow-grt
+	if [ ! -f $(FLOW_RESULTS)/5_2_route_first.odb ] || \
+	        [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/5_2_route_first.odb ]; then \
+	    rm -f $(FLOW_RESULTS)/5_2_route_first.odb && \
+	    ROUTE_STEP=first ROUTE_FIRST_PASSES=$(ROUTE_FIRST_PASSES) $(FLOW_ROUTE_STEP) \
+	        RUN_LOG_NAME_STEM=5_2_route_first && \
+	    test -f $(FLOW_RESULTS)/5_2_route_first.odb; \
+	fi
+
+flow-route: flow-route-first
+	if [ ! -f $(FLOW_RESULTS)/5_2_route.odb ] || \
+	        [ $(FLOW_RESULTS)/5_2_route_first.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
+	    rm -f $(FLOW_RESULTS)/5_2_route.odb && \
+	    ROUTE_STEP=rest $(FLOW_ROUTE_STEP) RUN_LOG_NAME_STEM=5_2_route_rest && \
+	    test -f $(FLOW_RESULTS)/5_2_route.odb; \
+	fi
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route
+	$(FLOW_DATES) record $(FLOW_DATES_STAMP)
 
 # Post-route ECO on extracted wires (post_route_eco.tcl): spare tie nets,
 # slew, port register clock arrival and the last hold misses. It reads the

@@ -124,6 +124,7 @@ sign-off.
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
 | `make flow-place` | synthesis to detailed placement |
+| `make flow-route-first`, `make flow-route` | detailed routing in two steps, each with its own database (`flow/route_split.tcl`): the router's first `ROUTE_FIRST_PASSES` passes (7) on the global route, then the rest from that database to no violation, then the fill step; a route stopped in its second step starts again from the first step's database. Results in a kept build folder stand across a fresh checkout where the files they were made from are unchanged in content (`scripts/flow_dates.py`) |
 | `make signoff` | clean checkout to GDS (with the post-route stage, `make flow-eco`, the rule check after it, `make flow-eco-check`, and the threshold-flavour step, `make flow-vt`, which acts only with `CORE_CLOCK_RAISE=1`), then sign-off at 4 groups a time and beside it the own checks (clocks, scan shift, four-state run, constraints, floorplan on the final design); then revision A1 on A0's final database (synthesized beside A0's flow; its changes and routing start beside A0's sign-off): its sign-off, the GDS XOR below V1 and the spare map, each revision's output in `build/signoff/signoff_a0.log` and `signoff_a1.log`; `SIGNOFF_FLAGS=--record` applies to both (`make signoff-a0` and `make signoff-a1` run one revision) |
 | `make signoff RELEASE=1` | the same with sign-off's release bars (`--release`) for both revisions, then `make views` |
 | `make views` | hand-off views of A0 and A1 in `build/orfs/views/base` and `build/orfs/views/a1`, each read back (`views-only` writes one revision's views of an existing database, `views-check` reads them back) |
