@@ -142,6 +142,8 @@ sign-off.
 | `flow/` | floorplan, power grid, scan, spare cells and the flow settings |
 | `scripts/` | table and case generators, checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | revision A1: RTL and bench patches, the changes on the spare cells and their routing |
+| `eco/f4/` | A1's stall change and bench patch for the RTL of 5289164 (run F4's A0), which the current RTL no longer takes; no target uses them. They run as `eco/a1_stall.tcl` and `eco/a1_bench.patch` at commit d54e5c1 (`make a1-bench`; `make a1-eco` on F4's final database) |
 | `doc/` | specification, plan, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
 
