@@ -160,8 +160,7 @@ flow-grt: flow-cts
 # there to 5_2_route.odb, then the stock fill step. Each step runs again
 # when the database it reads is newer than its own.
 ROUTE_FIRST_PASSES ?= 7
-FLOW_ROUTE_STEP = $(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run \
-    RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_split.tcl
+FLOW_ROUTE_STEP = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_split.tcl
 
 .PHONY: flow-route-first
 
@@ -169,7 +168,7 @@ flow-route-first: flow-grt
 	if [ ! -f $(FLOW_RESULTS)/5_2_route_first.odb ] || \
 	        [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/5_2_route_first.odb ]; then \
 	    rm -f $(FLOW_RESULTS)/5_2_route_first.odb && \
-	    ROUTE_STEP=first ROUTE_FIRST_PASSES=$(ROUTE_FIRST_PASSES) $(FLOW_ROUTE_STEP) \
+	    $(FLOW_WITH_SIZE) ROUTE_STEP=first ROUTE_FIRST_PASSES=$(ROUTE_FIRST_PASSES) $(FLOW_ROUTE_STEP) \
 	        RUN_LOG_NAME_STEM=5_2_route_first && \
 	    test -f $(FLOW_RESULTS)/5_2_route_first.odb; \
 	fi
@@ -178,7 +177,7 @@ flow-route: flow-route-first
 	if [ ! -f $(FLOW_RESULTS)/5_2_route.odb ] || \
 	        [ $(FLOW_RESULTS)/5_2_route_first.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
 	    rm -f $(FLOW_RESULTS)/5_2_route.odb && \
-	    ROUTE_STEP=rest $(FLOW_ROUTE_STEP) RUN_LOG_NAME_STEM=5_2_route_rest && \
+	    $(FLOW_WITH_SIZE) ROUTE_STEP=rest $(FLOW_ROUTE_STEP) RUN_LOG_NAME_STEM=5_2_route_rest && \
 	    test -f $(FLOW_RESULTS)/5_2_route.odb; \
 	fi
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route
