@@ -2,9 +2,10 @@
 # so that a route longer than one working session can stop between them and
 # go on from the first step's database. ROUTE_STEP picks the step:
 #
-#   first  5_1_grt.odb; the router's passes up to ROUTE_FIRST_PASSES
-#          (-droute_end_iter); 5_2_route_first.odb, with the markers left
-#          in 5_2_route_first_drc.rpt
+#   first  5_1_grt.odb; the router's first ROUTE_FIRST_PASSES passes
+#          (-droute_end_iter counts from 0, so it is given one less);
+#          5_2_route_first.odb, with the markers left in
+#          5_2_route_first_drc.rpt
 #   rest   5_2_route_first.odb; the router again, on the wires that the first
 #          step left, until no violation or its last pass; then the stock
 #          step's antenna repair; 5_2_route.odb, which the stock fill step
@@ -69,7 +70,7 @@ append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 if { $route_step == "first" } {
-  append additional_args " -droute_end_iter $first_passes"
+  append additional_args " -droute_end_iter [expr {$first_passes - 1}]"
 } else {
   append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 }
