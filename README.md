@@ -10,30 +10,18 @@ streams to the fabric on a 64-bit AXI4-Stream in its own clock domain. It holds
 
 ![final layout](runs/layout_final.png)
 
-**Status: not signed off for the current RTL.** The RTL was repaired
-after freeze in six places that were seen at the ports (see *RTL freeze*),
-each with a bench test that fails on the RTL before it. The bench passes its
-thirteen runs (sign-off's twelve and `wideplane`, which `make sim-own` runs
-outside sign-off's bench for its length), coverage and mutants pass their
-bars, and A1's bench passes its eighteen runs on the RTL of 59ace3e. That
-RTL has not been laid out to the end: run F7 (`runs/full_pass7.rst`) took
-it from synthesis on the frozen outline (starting utilization 51.90%)
-through the clock tree and global route, and its router's markers after
-two passes lay thickest on the 32-entry crossing buffer, packed along the
-core's right edge at up to 88% local cell density. Run F8
-(`runs/full_pass8.rst`) spread the buffer at global placement
-(`flow/gp_inflate.tcl`) from F7's floorplan: no overflow at global route
-(the flow's own figures: setup +5.0 ps at SS, hold +9.5 ps at FF), and its
-router's two first passes left 28,475 and then 4,206 violations (F7: 31,179
-and 4,953) in 1 h 50 min at 14 threads, with the markers off the buffer and
-the hottest bins now on the scan unit; its seventh pass left 14, 3 h 20 min
-after the router's start, and it was stopped in its eighth. The layout figures below are of runs F3b and F4, built from
-the RTL before the repairs, whose A0 passed sign-off
-(`SIGNOFF PASS vc1_vlc: 28 passed`, run F4, `runs/full_pass4.rst`,
-`runs/signoff_f4.txt`) and whose A1 did not (`runs/signoff_f4_a1.txt`).
-A0's layout and sign-off on the current RTL, A1's two changes made again
-on it with A1's sign-off and XOR, the spare map, the views and release 1.0
-are open (see *Open items*).
+**Status: not signed off.** The RTL of 59ace3e mends six faults seen at
+the ports (see *RTL freeze*), each with a bench test that fails on the RTL
+before its mend. On that RTL the bench passes its thirteen runs (sign-off's
+twelve and `wideplane`, which `make sim-own` runs outside sign-off's bench
+for its length), coverage and mutants pass their bars, and A1's bench
+passes its eighteen runs. No layout of that RTL has finished: the state of
+its layout, run F9, is under *Open items*. The last layout that finished
+and passed sign-off is A0 of run F4, of the RTL of 5289164
+(`SIGNOFF PASS vc1_vlc: 28 passed`, `runs/full_pass4.rst`,
+`runs/signoff_f4.txt`); it carries all six faults, and its A1 did not pass
+(`runs/signoff_f4_a1.txt`). The layout figures below are of runs F3b and
+F4, of the RTL before the mends.
 
 ## RTL freeze
 
@@ -79,7 +67,7 @@ Three changes since, each with its reason:
 
 Each figure names its record in `runs/`. Rows that name runs F3b or F4 are of
 the RTL before the repairs; the current RTL (59ace3e) has been taken through
-global route and two router passes (runs F7 and F8). Figures that pass through an SRAM are
+global route into detailed routing (runs F7 to F9). Figures that pass through an SRAM are
 estimates, since the SRAMs have a typical timing view only; so are power and
 IR drop, for the same reason.
 
@@ -90,7 +78,7 @@ IR drop, for the same reason.
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
 | worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
 | cells | about 50,000 (ceiling 100,000) | 71,707 synthesized at 59ace3e (F7); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `full_pass7` (F7), `full_pass3b` (F3b) |
-| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7), `full_pass8` (F8) |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7), `full_pass8` (F8), `full_pass9` (F9) |
 | starting utilization | 47% | not met with the repaired RTL: 51.90% on the frozen outline at 59ace3e (listed in `signoff/pending`), 68% with the SRAMs at global route (F7); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `full_pass7` (F7), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
@@ -149,35 +137,19 @@ sign-off.
 
 ## Open items
 
-- The current RTL (59ace3e) has no finished layout. Run F7
-  (`runs/full_pass7.rst`) passed the tree stage and global route with the
-  channel padding of `flow/channels.tcl`, and after its router's second
-  pass about a quarter of the markers lay on the 32-entry crossing buffer
-  (`u_packer/u_buffer` and its entry clocks), whose cells stood at 74 to
-  88 um2 per 100 um2 bin along the core's right edge. Run F8
-  (`runs/full_pass8.rst`) took F7's floorplan with dummy cells beside the
-  buffer's and the packer FIFO's flops at global placement
-  (`flow/gp_inflate.tcl`): the buffer's densest bin at global route fell
-  from 88.4 to 76.1 um2, the markers on its nets after pass 2 from 1,144
-  to 316, and all markers from 4,953 to 4,206, but the two passes still
-  took 1 h 50 min at 14 threads, and the hottest bins are now the scan
-  unit's along the core's bottom edge (M2 and M3 demand of 68 to 80%,
-  up to 2,090 pins a bin) and the lanes' (80 to 84%). F6's router, on the
-  same RTL before 59ace3e, took eight passes and about 5 h to one
-  violation; F4 (8 buffer entries) routed in 1 h 57 min. F8's router reached 14
-  violations after seven passes in 3 h 20 min and was stopped in its
-  eighth (see its record). The next step is the route
-  from F8's global route; then the post-route stage, the rule check,
-  the flavour step, the final steps, A0's sign-off, A1 and the views. At
-  F6's pace the route alone does not fit beside the rest in one six-hour
-  session on this machine. The A1
-  scripts: `eco/a1_esc3.tcl` is as run on run F4's A0 (commit d54e5c1);
-  `eco/a1_stall.tcl` was rewritten for the repaired RTL (d32ca07), since
-  the drain start follows the stall limit and moves from 96 to 88 words
-  with it. Both scripts' searches were run on F6's global-route database
-  and found their nets and pins; neither has made its changes on a routed
-  A0 of the repaired RTL yet, and A1's RTL patches apply to 59ace3e
-  (`make a1-bench`, 18 of 18).
+- The current RTL (59ace3e) has no finished layout. Run F9
+  (`runs/full_pass9.rst`) took it from synthesis through global route on
+  the frozen outline (no overflow; setup +5.0 ps at SS and hold +9.5 ps at
+  FF by the flow's own figures) and into detailed routing, which the flow
+  now runs in two steps with a database between them (`make
+  flow-route-first`, `make flow-route`). Its first route step reproduces run F8's passes (28,475 and 4,206 violations after passes 1 and 2); its record gives how far the route came. Still to run on it:
+  the post-route stage and its rule check, the flavour step, the final
+  steps, A0's sign-off, A1's two changes (`eco/a1_stall.tcl`,
+  `eco/a1_esc3.tcl`, whose searches found their nets and pins on the
+  repaired RTL's global-route database) with A1's sign-off, XOR and spare
+  map, and the views. The route and the rest do not fit one six-hour
+  working session on this machine; results in a kept build folder stand
+  across sessions.
 - The `wideplane` bench run (two planes of about 8,192 macroblocks, about
   800,000 cycles, 47 s in Verilator) is outside sign-off's bench, whose
   runs must take under 40 s together, so sign-off's gate-level runs and
@@ -193,10 +165,6 @@ sign-off.
 - The block is a third over the planned 50,000 cells at two lanes (see
   `runs/synth_lanes.rst`). One lane would come nearer but cannot meet the
   locked 224-cycle goal.
-- Detailed routing converges: R3's router took seven passes and 117 minutes
-  at 14 threads to 0 violations, and the third full pass from a clean
-  checkout gave the same counts in 110 minutes (`runs/routing.rst`,
-  `runs/full_pass3.rst`).
 - The post-route stage (`make flow-eco`, `runs/post_route_eco.rst`)
   moves or splits stretched spare tie nets, repairs slew with `scan_en`'s
   case analysis lifted, adds port delay cells only where sign-off's port
@@ -226,15 +194,9 @@ sign-off.
   FF with core_clk's port registers at 339.6 to 347.8 ps and fab_clk's at
   336.6 to 348.6 ps at SS, and sign-off read core_clk's port skew as 33.3 of
   44.4 ps. The study that led to it is `runs/s3_core_tree.rst`.
-- No single `make signoff` has run from a clean checkout to both verdicts.
-  Run F5 (`runs/full_pass5.rst`) is the clean checkout's build of the
-  current netlist: its first start stopped in the tree stage (fixed in
-  8800508), and the second start ran from the tree stage through routing
-  (2 h at 14 threads), the post-route stage and the rule check (0 markers);
-  its flavour step was skipped by a make error (core_clk's latest port
-  register 353.0 ps at SS, fixed in 939361a), and it was stopped before
-  either sign-off finished. Run F4's A0 and F3b's A0 were each made by
-  several make runs.
+- No single `make signoff` has run from a clean checkout to both
+  verdicts: its steps add up to more than six hours on this machine (the
+  `run_time` row of `signoff/pending`).
 - Revision A1 is built as RTL and bench patches (`eco/`, `make a1-bench`:
   18 of 18 runs pass, the twelve of A1's sign-off bench, where pairs of
   A0 runs are joined so that every A0 run is among them, and the six
