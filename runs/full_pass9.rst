@@ -1,5 +1,5 @@
 Run F9: run F8's layout from a clean build folder, routed in two steps
-=====================================================================
+======================================================================
 
 The RTL of 59ace3e on the frozen outline with the flow of run F8
 (``full_pass8.rst``), from synthesis, in an empty build folder, and its
