@@ -156,9 +156,12 @@ flow-grt: flow-cts
 # Detailed routing in two steps (route_split.tcl), each with its own
 # database, so that a route longer than a working session can stop between
 # them: flow-route-first runs the router's first ROUTE_FIRST_PASSES passes
-# on the global route (5_2_route_first.odb), and flow-route goes on from
-# there to 5_2_route.odb, then the stock fill step. Each step runs again
-# when the database it reads is newer than its own.
+# on the global route (5_2_route_first.odb). flow-route goes on from there:
+# the nets of the first step's markers are routed again with every other
+# net held (5_2_route_held.odb), then the rule check of route_check.tcl
+# routes again, the same way, the nets of the markers that name a net
+# routed since the first step (5_2_route.odb), then the stock fill step.
+# Each step runs again when the database it reads is newer than its own.
 ROUTE_FIRST_PASSES ?= 7
 FLOW_ROUTE_STEP = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_split.tcl
 
@@ -176,8 +179,13 @@ flow-route-first: flow-grt
 flow-route: flow-route-first
 	if [ ! -f $(FLOW_RESULTS)/5_2_route.odb ] || \
 	        [ $(FLOW_RESULTS)/5_2_route_first.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
-	    rm -f $(FLOW_RESULTS)/5_2_route.odb && \
+	    rm -f $(FLOW_RESULTS)/5_2_route_held.odb $(FLOW_RESULTS)/5_2_route.odb && \
 	    $(FLOW_WITH_SIZE) ROUTE_STEP=rest $(FLOW_ROUTE_STEP) RUN_LOG_NAME_STEM=5_2_route_rest && \
+	    test -f $(FLOW_RESULTS)/5_2_route_held.odb && \
+	    $(FLOW_WITH_SIZE) ROUTE_CHECK_BEFORE=$(FLOW_RESULTS)/5_2_route_first.odb \
+	        ROUTE_CHECK_IN=$(FLOW_RESULTS)/5_2_route_held.odb ROUTE_CHECK_STEM=5_2_route \
+	        $(FLOW_ORFS) NUM_CORES=$(FLOW_CHECK_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_check.tcl \
+	        RUN_LOG_NAME_STEM=5_2_route_check && \
 	    test -f $(FLOW_RESULTS)/5_2_route.odb; \
 	fi
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route

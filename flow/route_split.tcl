@@ -6,18 +6,29 @@
 #          (-droute_end_iter counts from 0, so it is given one less);
 #          5_2_route_first.odb, with the markers left in
 #          5_2_route_first_drc.rpt
-#   rest   5_2_route_first.odb; the router again, on the wires that the first
-#          step left, until no violation or its last pass; then the stock
-#          step's antenna repair; 5_2_route.odb, which the stock fill step
-#          reads
+#   rest   5_2_route_first.odb; the nets that the first step's markers name
+#          lose their wires and are routed again, every other net held as
+#          it is (eco_route.tcl), with up to two more rounds on the nets of
+#          the markers left; 5_2_route_held.odb. The flow then runs the
+#          rule check of route_check.tcl on it (make flow-route), which
+#          writes 5_2_route.odb for the stock fill step.
 #
-# The router's arguments are the stock step's (scripts/detail_route.tcl of
-# the flow), with a marker report after each pass; the asap7 platform sets
-# none of the optional ones. The router keeps no state between the steps
-# but the database: the rest step starts its schedule from the first pass,
-# on the first step's wires and markers. It reads the global route's guides
-# from route.guide when the database holds none. Errors are FLW-0911 to
-# FLW-0915.
+# The rest step does not start the router again on the whole database.
+# Started on a routed database, the router takes up its schedule from the
+# first pass, which rips up and routes every net again, and on the
+# first step's database after one pass it stopped at the start of that
+# pass with DRT-1231 (a pin without access point) on pins whose wires from
+# the first step touch the pin away from the access point that its pin
+# access gives them. Held nets are special wiring to the router, so only
+# the nets that the markers name are routed, from new guides.
+#
+# The first step's arguments are the stock step's (scripts/detail_route.tcl
+# of the flow), with a marker report after each pass; the asap7 platform
+# sets none of the optional ones. The rest step does not repair antennas as
+# the stock step does, since that starts the router on the whole routed
+# database: it stops (FLW-0916) if check_antennas finds a violation. The
+# asap7 platform's cells have no antenna values, and sign-off has no
+# antenna check for them. Errors are FLW-0911 to FLW-0916.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -38,24 +49,13 @@ if { $route_step == "first" } {
   if { ![grt::have_routes] } {
     utl::error FLW 913 "route_split: 5_1_grt.odb holds no global route"
   }
-  set drc_report $::env(REPORTS_DIR)/5_2_route_first_drc.rpt
 } else {
+  set first_report $::env(REPORTS_DIR)/5_2_route_first_drc.rpt
+  if { ![file exists $first_report] } {
+    utl::error FLW 914 "route_split: the first step's marker report $first_report is missing"
+  }
   utl::set_metrics_stage "detailedroute_rest__{}"
   load_design 5_2_route_first.odb 5_1_grt.sdc
-  set guided 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { [llength [$net getGuides]] > 0 } {
-      incr guided
-    }
-  }
-  if { $guided == 0 } {
-    if { ![file exists $results/route.guide] } {
-      utl::error FLW 914 "route_split: 5_2_route_first.odb holds no guides and $results/route.guide is missing"
-    }
-    log_cmd read_guides $results/route.guide
-  }
-  puts "route_split: $guided nets held guides in 5_2_route_first.odb"
-  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 
 erase_non_stage_variables route
@@ -69,17 +69,13 @@ append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-if { $route_step == "first" } {
-  append additional_args " -droute_end_iter [expr {$first_passes - 1}]"
-} else {
-  append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-}
-append additional_args " -verbose 1 -drc_report_iter_step 1"
-
-set all_args [concat [list -output_drc $drc_report -output_maze $results/maze.log] $additional_args]
-log_cmd detailed_route {*}$all_args
+append additional_args " -verbose 1"
 
 if { $route_step == "first" } {
+  set all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_first_drc.rpt \
+    -output_maze $results/maze.log] $additional_args \
+    [list -droute_end_iter [expr {$first_passes - 1}] -drc_report_iter_step 1]]
+  log_cmd detailed_route {*}$all_args
   orfs_write_db $results/5_2_route_first.odb
   if { ![file exists $results/5_2_route_first.odb] } {
     utl::error FLW 915 "route_split: 5_2_route_first.odb was not written"
@@ -87,19 +83,28 @@ if { $route_step == "first" } {
   exit
 }
 
-# the stock step from here on
+# rest: the nets of the first step's markers routed again, every other net
+# held
+source [file join [file dirname [info script]] eco_route.tcl]
+set names [eco_route::marker_nets $first_report]
+puts "route_split: the first step's markers name [llength $names] nets"
+eco_route::read_patches $results/5_2_route_rest_held.def
+eco_route::hold_routed
+if { [llength $names] } {
+  eco_route::reroute $names
+  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_rest_drc.rpt \
+    -output_maze $results/maze.log] $additional_args]
+  eco_route::route_clean 5_2_route_rest $route_args
+}
+eco_route::release_all
+
+# the stock step repairs antennas here and starts the router on the whole
+# database; the rest step stops instead if there is anything to repair
 if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-  set repair_antennas_iters 1
-  if { [repair_antennas] } {
-    detailed_route {*}$all_args
+  set antenna_count [check_antennas]
+  if { $antenna_count } {
+    utl::error FLW 916 "route_split: check_antennas found $antenna_count antenna violations, which the rest step does not repair"
   }
-  while { [check_antennas] && $repair_antennas_iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$all_args
-    incr repair_antennas_iters
-  }
-} else {
-  utl::metric_int "antenna_diodes_count" -1
 }
 
 source_step_tcl POST DETAIL_ROUTE
@@ -112,4 +117,4 @@ if { ![design_is_routed] } {
 
 report_design_area
 
-orfs_write_db $results/5_2_route.odb
+orfs_write_db $results/5_2_route_held.odb
