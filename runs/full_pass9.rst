@@ -56,4 +56,9 @@ Pass   Violations  Wall time    Peak       F8
 Detailed routing, second step
 -----------------------------
 
-Not reached when this record was written.
+Not run: the first step was still running when the working session ended
+(in its third pass at 10:04, the last reading), and the build folder did
+not survive. The second step as it stood here
+(the router started on the whole of the first step's database) stops with
+DRT-1231 at the start of its first pass; run F10 (``full_pass10.rst``)
+shows that, and the second step as it is now.

@@ -32,6 +32,8 @@ T2                 tree stage (12)      n/r         n/r         n/r          -  
 F6                 detailed route (13)  +2.9        0           +9.7         0         1      18,001 (with SRAMs)
 F7                 detailed route (14)  +0.5        0           +9.8         0         4,953  17,994 (with SRAMs)
 F8                 detailed route (15)  +5.0        0           +9.5         0         14     17,986 (with SRAMs)
+F9                 detailed route (16)  +5.0        0           +9.5         0         4,206  17,986 (with SRAMs)
+F10                detailed route (17)  +5.0        0           +9.5         0         n/r    17,986 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -87,6 +89,13 @@ the router's count after its second pass; it was stopped in its third.
 packer FIFO's flops at global placement (``full_pass8.rst``); columns as
 (14), but DRC is the router's count after its seventh pass; it was stopped
 in its eighth.
+(16) F8's layout from an empty build folder (``full_pass9.rst``); columns
+as (14), DRC the router's count after the first route step's second
+pass, the last read before the working session ended in its third.
+(17) F9's layout again from an empty build folder (``full_pass10.rst``),
+with a first route step of one pass (28,475 violations), then the route's
+second step: at fda9408 it stopped with DRT-1231, and as it is now it was
+run on a cut of the first step's marker report; columns as (14).
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -121,12 +130,17 @@ from T2's placement with no padding in the SRAM channels, run F6),
 ``full_pass7.rst`` (the RTL of 59ace3e from synthesis to detailed routing,
 run F7, with where the router's markers lie after its second pass),
 ``full_pass8.rst`` (F7's floorplan with room around the crossing buffer at
-placement, run F8, the same reading of its markers), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
+placement, run F8, the same reading of its markers), ``full_pass9.rst``
+(F8's layout from an empty build folder, routed in two steps, run F9),
+``full_pass10.rst`` (the route's second step: its stop with DRT-1231 and
+the step with held nets, run F10), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
 route and the tree stage, stopped by DPL-0036 on the frozen outline),
 ``repair_broken_order.rst`` (streams out
 of order and the input's picture order), ``repair_bitplane.rst`` (the bitplane
 coder's flush exit and the Norm-6 tile table, with their bench tests) and
-``signoff.csv`` (the recorded figures of A0 and A1, written by sign-off).
+``signoff.csv`` (figures written by sign-off's ``--record``: the
+``vc1_vlc`` rows by A0 of run F4, RTL 5289164, and the ``vc1_vlc_a1`` rows
+by A1 of run F3b, sign-off at ee3d236; neither is of the present RTL).
 ``stage_times_full_pass2.txt``, ``stage_times_r1.txt``,
 ``stage_times_r3.txt`` and ``stage_times_full_pass3.txt`` give each flow step's wall time and peak memory (``scripts/stage_times.py``).
 
