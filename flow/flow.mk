@@ -157,13 +157,16 @@ flow-grt: flow-cts
 # database, so that a route longer than a working session can stop between
 # them: flow-route-first runs the router's first ROUTE_FIRST_PASSES passes
 # on the global route (5_2_route_first.odb). flow-route goes on from there:
-# the nets of the first step's markers are routed again with every other
-# net held (5_2_route_held.odb), then the rule check of route_check.tcl
-# routes again, the same way, the nets of the markers that name a net
-# routed since the first step (5_2_route.odb), then the stock fill step.
-# Each step runs again when the database it reads is newer than its own.
+# the router, started again in single steps, routes the nets of the first
+# step's markers and clears the markers left (5_2_route.odb), then the
+# stock fill step. The first step runs again when the global route is
+# newer than its database; the second when the first step's database is
+# newer than its own, or when the content of its scripts changed (a
+# checksum beside its result).
 ROUTE_FIRST_PASSES ?= 7
 FLOW_ROUTE_STEP = $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_split.tcl
+FLOW_ROUTE_INPUTS = flow/route_split.tcl flow/eco_route.tcl flow/config.mk
+FLOW_ROUTE_SUM = $(FLOW_RESULTS)/5_2_route.inputs
 
 .PHONY: flow-route-first
 
@@ -177,16 +180,14 @@ flow-route-first: flow-grt
 	fi
 
 flow-route: flow-route-first
+	sum=$$(cd $(FLOW_PROJECT) && cat $(FLOW_ROUTE_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $(FLOW_RESULTS)/5_2_route.odb ] || \
-	        [ $(FLOW_RESULTS)/5_2_route_first.odb -nt $(FLOW_RESULTS)/5_2_route.odb ]; then \
-	    rm -f $(FLOW_RESULTS)/5_2_route_held.odb $(FLOW_RESULTS)/5_2_route.odb && \
+	        [ $(FLOW_RESULTS)/5_2_route_first.odb -nt $(FLOW_RESULTS)/5_2_route.odb ] || \
+	        [ "$$(cat $(FLOW_ROUTE_SUM) 2>/dev/null)" != "$$sum" ]; then \
+	    rm -f $(FLOW_ROUTE_SUM) $(FLOW_RESULTS)/5_2_route.odb && \
 	    $(FLOW_WITH_SIZE) ROUTE_STEP=rest $(FLOW_ROUTE_STEP) RUN_LOG_NAME_STEM=5_2_route_rest && \
-	    test -f $(FLOW_RESULTS)/5_2_route_held.odb && \
-	    $(FLOW_WITH_SIZE) ROUTE_CHECK_BEFORE=$(FLOW_RESULTS)/5_2_route_first.odb \
-	        ROUTE_CHECK_IN=$(FLOW_RESULTS)/5_2_route_held.odb ROUTE_CHECK_STEM=5_2_route \
-	        $(FLOW_ORFS) NUM_CORES=$(FLOW_CHECK_THREADS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/route_check.tcl \
-	        RUN_LOG_NAME_STEM=5_2_route_check && \
-	    test -f $(FLOW_RESULTS)/5_2_route.odb; \
+	    test -f $(FLOW_RESULTS)/5_2_route.odb && \
+	    echo $$sum > $(FLOW_ROUTE_SUM); \
 	fi
 	$(FLOW_WITH_SIZE) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route
 	$(FLOW_DATES) record $(FLOW_DATES_STAMP)

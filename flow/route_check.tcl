@@ -75,13 +75,6 @@
 # ROUTE_CHECK_NETS the file that gets the nets of the markers that name a net
 # A1 routed (empty if none). A1 then routes again from A0's database with
 # those nets added to its touched nets (eco/a1_flow.mk), so that M1 stays.
-#
-# The detailed route's rest step runs this script as well (make flow-route):
-# ROUTE_CHECK_BEFORE is the first route step's 5_2_route_first.odb,
-# ROUTE_CHECK_IN the rest step's 5_2_route_held.odb and ROUTE_CHECK_STEM
-# 5_2_route, so the nets that the rest step routed with every other net
-# held are checked and routed again the same way, and 5_2_route.odb is
-# written.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 

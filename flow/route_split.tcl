@@ -6,21 +6,25 @@
 #          (-droute_end_iter counts from 0, so it is given one less);
 #          5_2_route_first.odb, with the markers left in
 #          5_2_route_first_drc.rpt
-#   rest   5_2_route_first.odb; the nets that the first step's markers name
-#          lose their wires and are routed again, every other net held as
-#          it is (eco_route.tcl), with up to two more rounds on the nets of
-#          the markers left; 5_2_route_held.odb. The flow then runs the
-#          rule check of route_check.tcl on it (make flow-route), which
-#          writes 5_2_route.odb for the stock fill step.
+#   rest   5_2_route_first.odb; the router started again in single steps:
+#          the nets that the first step's markers name lose their wires,
+#          one incremental pass routes them, and passes that rip up only
+#          the nets of markers follow; 5_2_route.odb, for the stock fill
+#          step. It stops (FLW-0919) if markers are left.
 #
-# The rest step does not start the router again on the whole database.
-# Started on a routed database, the router takes up its schedule from the
-# first pass, which rips up and routes every net again, and on the
+# Started on a routed database with its whole schedule, the router begins
+# from the first pass, which rips up and routes every net again; on the
 # first step's database after one pass it stopped at the start of that
 # pass with DRT-1231 (a pin without access point) on pins whose wires from
 # the first step touch the pin away from the access point that its pin
-# access gives them. Held nets are special wiring to the router, so only
-# the nets that the markers name are routed, from new guides.
+# access gives them. Routing the markers' nets with every other net held
+# as special wiring did not converge after seven passes (run F11): the
+# router does not judge corner spacing against special wiring, and a net
+# whose jog comes from its neighbours cannot move them. In single steps
+# every net stays the router's own; on run F11's first step (14 markers on
+# 13 nets) the same steps, run by a script outside the repository, left 0
+# violations after the incremental pass and three mode-0 passes (1,663,
+# 57, 1 and 0), in 1 h 1 min at 14 threads, with no DRT-1231.
 #
 # The first step's arguments are the stock step's (scripts/detail_route.tcl
 # of the flow), with a marker report after each pass; the asap7 platform
@@ -28,7 +32,7 @@
 # the stock step does, since that starts the router on the whole routed
 # database: it stops (FLW-0916) if check_antennas finds a violation. The
 # asap7 platform's cells have no antenna values, and sign-off has no
-# antenna check for them. Errors are FLW-0911 to FLW-0916.
+# antenna check for them. Errors are FLW-0911 to FLW-0919.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -83,20 +87,48 @@ if { $route_step == "first" } {
   exit
 }
 
-# rest: the nets of the first step's markers routed again, every other net
-# held
+# rest: the router started again on the first step's database in single
+# steps (-single_step_dr), so that it does not begin its schedule from the
+# first pass. The nets that the first step's markers name lose their wires
+# and keep their guides; one incremental pass (ripup mode 3) routes them
+# with every other net as the router's own routed net, whose rules it
+# judges in full, then passes that rip up only the nets of markers (ripup
+# mode 0), at most 14, with the stock schedule's worker size and costs.
+# Each step's arguments: worker size in gcells, offset, maze end
+# iteration, DRC cost, marker cost, fixed shape cost, marker decay, ripup
+# mode, follow guides. A pass with no markers left does nothing.
 source [file join [file dirname [info script]] eco_route.tcl]
 set names [eco_route::marker_nets $first_report]
 puts "route_split: the first step's markers name [llength $names] nets"
-eco_route::read_patches $results/5_2_route_rest_held.def
-eco_route::hold_routed
-if { [llength $names] } {
-  eco_route::reroute $names
-  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_rest_drc.rpt \
-    -output_maze $results/maze.log] $additional_args]
-  eco_route::route_clean 5_2_route_rest $route_args
+set block [ord::get_db_block]
+foreach name $names {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 917 "route_split: $name of the first step's markers is not in the design"
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-eco_route::release_all
+set rest_report $::env(REPORTS_DIR)/5_2_route_rest_drc.rpt
+file delete -force $rest_report
+set all_args [concat [list -output_drc $rest_report -output_maze $results/maze.log] \
+  $additional_args [list -single_step_dr]]
+log_cmd detailed_route {*}$all_args
+drt::step_dr 7 0 8 8 32 8 0.95 3 true
+for { set pass 0 } { $pass < 14 } { incr pass } {
+  drt::step_dr 7 [lindex {-3 -4 -5 -6 0 -1 -2} [expr { $pass % 7 }]] 8 8 32 8 0.95 0 false
+}
+drt::step_end
+if { ![file exists $rest_report] } {
+  utl::error FLW 918 "route_split: the router wrote no marker report $rest_report"
+}
+set stream [open $rest_report]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+if { $markers } {
+  utl::error FLW 919 "route_split: $markers markers left after the rest step, see $rest_report"
+}
 
 # the stock step repairs antennas here and starts the router on the whole
 # database; the rest step stops instead if there is anything to repair
@@ -117,4 +149,4 @@ if { ![design_is_routed] } {
 
 report_design_area
 
-orfs_write_db $results/5_2_route_held.odb
+orfs_write_db $results/5_2_route.odb
