@@ -34,6 +34,7 @@ F7                 detailed route (14)  +0.5        0           +9.8         0  
 F8                 detailed route (15)  +5.0        0           +9.5         0         14     17,986 (with SRAMs)
 F9                 detailed route (16)  +5.0        0           +9.5         0         4,206  17,986 (with SRAMs)
 F10                detailed route (17)  +5.0        0           +9.5         0         n/r    17,986 (with SRAMs)
+F11                detailed route (18)  +5.0        0           +9.5         0         14     17,986 (with SRAMs)
 =================  ===================  ==========  ==========  ===========  ========  =====  ===========================
 
 n/r: not recorded by that run. (1) stopped in its second pass, not converged;
@@ -96,6 +97,11 @@ pass, the last read before the working session ended in its third.
 with a first route step of one pass (28,475 violations), then the route's
 second step: at fda9408 it stopped with DRT-1231, and as it is now it was
 run on a cut of the first step's marker report; columns as (14).
+(18) F10's global route in a kept build folder (``full_pass11.rst``), with
+a first route step of seven passes; columns as (14), DRC the router's
+count after the first step. The second step with held nets was stopped
+in its rule check's round 1, not converging; the router started again in
+single steps on the first step's database left 0 violations.
 
 Records: ``synth_lanes.rst`` (cell counts and the choice of ``LANES``),
 ``place.rst`` (placement runs 1 to 3, with the worst paths),
@@ -133,7 +139,8 @@ run F7, with where the router's markers lie after its second pass),
 placement, run F8, the same reading of its markers), ``full_pass9.rst``
 (F8's layout from an empty build folder, routed in two steps, run F9),
 ``full_pass10.rst`` (the route's second step: its stop with DRT-1231 and
-the step with held nets, run F10), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
+the step with held nets, run F10), ``full_pass11.rst`` (the second step
+after a seven-pass first step, run F11), ``repair_layout_trial.rst`` (runs T1 and T2: the repaired RTL through global
 route and the tree stage, stopped by DPL-0036 on the frozen outline),
 ``repair_broken_order.rst`` (streams out
 of order and the input's picture order), ``repair_bitplane.rst`` (the bitplane

@@ -16,7 +16,7 @@ before its mend. On that RTL the bench passes its thirteen runs (sign-off's
 twelve and `wideplane`, which `make sim-own` runs outside sign-off's bench
 for its length), coverage and mutants pass their bars, and A1's bench
 passes its eighteen runs. No layout of that RTL has finished: the state of
-its layout, runs F9 and F10, is under *Open items*. The last layout that finished
+its layout, runs F9 to F11, is under *Open items*. The last layout that finished
 and passed sign-off is A0 of run F4, of the RTL of 5289164
 (`SIGNOFF PASS vc1_vlc: 28 passed`, `runs/full_pass4.rst`,
 `runs/signoff_f4.txt`); it carries all six faults, and its A1 did not pass
@@ -67,7 +67,7 @@ Three changes since, each with its reason:
 
 Each figure names its record in `runs/`. Rows that name runs F3b or F4 are of
 the RTL before the repairs; the current RTL (59ace3e) has been taken through
-global route into detailed routing (runs F7 to F10). Figures that pass through an SRAM are
+global route into detailed routing (runs F7 to F11). Figures that pass through an SRAM are
 estimates, since the SRAMs have a typical timing view only; so are power and
 IR drop, for the same reason.
 
@@ -78,7 +78,7 @@ IR drop, for the same reason.
 | hold at FF | met in every mode | met: +5.1 ps (func), +1.8 ps (shift), +1.7 ps (capture), sign-off at FF | `full_pass3b` (F3b, 2720cb0) |
 | worst-case macroblock | 224 core cycles | 197; with long escape mode 3 runs at 18.6 to 18.7 bits a coefficient 193.0, and 193.8 to 198.1 over the 24 after an `f_tready` gap (bound 208) | bench `+test=workload` (`bench_rate`, `repair_memory_rate`; sign-off's bench on 606802b) |
 | cells | about 50,000 (ceiling 100,000) | 71,707 synthesized at 59ace3e (F7); 70,300 core cells in F3b's final layout (no fill or taps; `check_floorplan.tcl`'s count) | `full_pass7` (F7), `full_pass3b` (F3b) |
-| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7), `full_pass8` (F8), `full_pass9` (F9), `full_pass10` (F10) |
+| die area | at most 27,811 um2 | 27,810.2 um2 (185.922 x 149.580 um), the outline frozen at RTL freeze | `full_pass2`, `repair_layout_trial` (T2), `full_pass6` (F6), `full_pass7` (F7), `full_pass8` (F8), `full_pass9` (F9), `full_pass10` (F10), `full_pass11` (F11) |
 | starting utilization | 47% | not met with the repaired RTL: 51.90% on the frozen outline at 59ace3e (listed in `signoff/pending`), 68% with the SRAMs at global route (F7); 47.01% at RTL freeze, 66% with the SRAMs after the tree and repair | `full_pass7` (F7), `full_pass2` |
 | SLVT share | at most 35% of cells | 24.6% of 70,300 cells in the final layout | `full_pass3b` (F3b, 2720cb0) |
 | insertion delay | at most 350 ps, both clocks | met: latest sinks core_clk 334.5 ps, fab_clk 346.9 ps at SS (`scripts/check_clocks.tcl`, extracted, with derates) | `full_pass3b` (F3b, 2720cb0) |
@@ -112,7 +112,7 @@ sign-off.
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make tables`, `make cases` | regenerate the ROMs and the test cases |
 | `make flow-place` | synthesis to detailed placement |
-| `make flow-route-first`, `make flow-route` | detailed routing in two steps, each with its own database (`flow/route_split.tcl`): the router's first `ROUTE_FIRST_PASSES` passes (7) on the global route; then the nets that the first step's markers name routed again with every other net held (`flow/eco_route.tcl`), the rule check of `flow/route_check.tcl` on them, and the fill step. A route stopped in its second step starts that step again from the first step's database. Results in a kept build folder stand across a fresh checkout where the files they were made from are unchanged in content (`scripts/flow_dates.py`) |
+| `make flow-route-first`, `make flow-route` | detailed routing in two steps, each with its own database (`flow/route_split.tcl`): the router's first `ROUTE_FIRST_PASSES` passes (7) on the global route; then the router started again in single steps on the first step's database, which routes the nets of its markers in one incremental pass and clears the markers left in passes that rip up only the nets of markers, and stops if any are left; then the fill step. A route stopped in its second step starts that step again from the first step's database. Results in a kept build folder stand across a fresh checkout where the files they were made from are unchanged in content (`scripts/flow_dates.py`); the second step runs again when its scripts' content changes |
 | `make signoff` | clean checkout to GDS (with the post-route stage, `make flow-eco`, the rule check after it, `make flow-eco-check`, and the threshold-flavour step, `make flow-vt`, which acts only with `CORE_CLOCK_RAISE=1`), then sign-off at 4 groups a time and beside it the own checks (clocks, scan shift, four-state run, constraints, floorplan on the final design); then revision A1 on A0's final database (synthesized beside A0's flow; its changes and routing start beside A0's sign-off): its sign-off, the GDS XOR below V1 and the spare map, each revision's output in `build/signoff/signoff_a0.log` and `signoff_a1.log`; `SIGNOFF_FLAGS=--record` applies to both (`make signoff-a0` and `make signoff-a1` run one revision) |
 | `make signoff RELEASE=1` | the same with sign-off's release bars (`--release`) for both revisions, then `make views` |
 | `make views` | hand-off views of A0 and A1 in `build/orfs/views/base` and `build/orfs/views/a1`, each read back (`views-only` writes one revision's views of an existing database, `views-check` reads them back) |
@@ -138,28 +138,36 @@ sign-off.
 ## Open items
 
 - The current RTL (59ace3e) has no finished layout, and `make signoff`
-  has not been run through on it. Runs F9 and F10 (`runs/full_pass9.rst`,
-  `runs/full_pass10.rst`) took it from synthesis through global route on
+  has not been run through on it. Runs F9 to F11 (`runs/full_pass9.rst` to
+  `runs/full_pass11.rst`) took it from synthesis through global route on
   the frozen outline (no overflow; setup +5.0 ps at SS and hold +9.5 ps at
-  FF by the flow's own figures, both runs) and into detailed routing, which
-  the flow runs in two steps with a database between them (`make
-  flow-route-first`, `make flow-route`). F9's first step repeated run F8's
-  passes (28,475 and 4,206 violations after passes 1 and 2) and did not
-  finish. The second step routes only the nets of the first step's
-  markers, every other net held; F10 ran it on a one-pass first step with the marker report cut to
-  one 8 x 12 um window (74 nets): no DRT-1231, the nets routed down to
-  markers on 2 of them, and the rule check after it did not converge in
-  three rounds (36, 21 and 34 markers on the routed nets) among held nets
-  that carry the first pass's markers; with the whole report (9,088 nets)
-  its first pass left 42,859 violations. The
-  second step after a first step of seven passes, which `make signoff`
-  runs, has not been run. Still to run after the route: the post-route
-  stage and its rule check, the flavour step, the final steps, A0's
-  sign-off, A1's two changes (`eco/a1_stall.tcl`, `eco/a1_esc3.tcl`, whose
-  searches found their nets and pins on the repaired RTL's global-route
-  database) with A1's sign-off, XOR and spare map, and the views. The route
-  and the rest do not fit one six-hour working session on this machine;
-  results in a kept build folder stand across sessions.
+  FF by the flow's own figures) and into detailed routing, which the flow
+  runs in two steps with a database between them (`make flow-route-first`,
+  `make flow-route`). The first step's seven passes (F11, 2 h 43 min at 14
+  threads) leave 14 markers on 13 nets. Two of them are the core clock
+  root net `clknet_0_u_scan/g_load[0].slot_clk_copy3` against itself: it
+  jogs between neighbouring M5 tracks by two VIA45 whose cuts stand 24 nm
+  apart, where the platform's rule deck wants 33 nm. The second step as
+  it was at a42bb08 (the markers' nets routed again with every other net
+  held, then the rule check of `flow/route_check.tcl`) did not converge on
+  F11: the clock net kept its jog, and the check's rounds found 16 and
+  then 25 markers on the routed nets, most of them corner spacings against
+  held wiring. The second step now starts the router again in single
+  steps, every net its own: on F11's first step those steps, run by a
+  script outside the repository, left 0 violations in 1 h 1 min (1,663
+  after the incremental pass, then 57, 1 and 0). `make flow-route` with
+  that step was started on F11's first step and stopped in its first pass
+  when the work was written up, so the step as the flow runs it has not
+  finished, and the route's result after the fill step and the rule
+  deck's view of it are not known.
+
+  Still to run after the route: the post-route stage and its rule check,
+  the flavour step, the final steps, A0's sign-off, A1's two changes
+  (`eco/a1_stall.tcl`, `eco/a1_esc3.tcl`, whose searches found their nets
+  and pins on the repaired RTL's global-route database) with A1's
+  sign-off, XOR and spare map, and the views. The route and the rest do
+  not fit one six-hour working session on this machine. Results in a kept
+  build folder stand across sessions.
 - The `wideplane` bench run (two planes of about 8,192 macroblocks, about
   800,000 cycles, 47 s in Verilator) is outside sign-off's bench, whose
   runs must take under 40 s together, so sign-off's gate-level runs and
