@@ -15,7 +15,7 @@ synthesis to global route   fda9408, a clone (F10)     2026-12-31, 21:03 to 21:5
 first route step, 7 passes  a42bb08, main checkout     2027-01-01, 03:00 to 05:42
 second route step           a42bb08, main checkout     05:46 to 06:52, stopped
 router in single steps      a script outside the repo  07:15 to 08:16
-second step, single steps   main checkout, see below   from 08:18, stopped
+second step, single steps   318662a, main checkout     08:18 to 08:48, stopped
 ==========================  =========================  ===========================
 
 A1's synthesis (``make a1-synth``, 4 threads) ran beside the first step's
@@ -130,10 +130,10 @@ the end. It writes ``5_2_route.odb``; the rule check of
 second step now also runs again when the content of its scripts changes.
 
 ``make flow-route`` with it was started at 08:18 on F11's first step. It
-found the first step up to date, named the 13 nets, passed the router's
-initialisation and began its incremental pass. It was stopped in that pass
-when the work was written up, so the step as the flow runs it has not
-finished. The count of markers in a report that FLW-0919 reads was tried
+found the first step up to date and named the 13 nets. Its incremental
+pass ended at 08:47 with 1,663 violations, the probe's count. It was
+stopped in its first pass in ripup mode 0 when the work was written up,
+so the step as the flow runs it has not finished. The count of markers in a report that FLW-0919 reads was tried
 on the first step's report (14) and on the probe's empty one (0); the stop
 itself has not been seen.
 

@@ -156,8 +156,9 @@ sign-off.
   steps, every net its own: on F11's first step those steps, run by a
   script outside the repository, left 0 violations in 1 h 1 min (1,663
   after the incremental pass, then 57, 1 and 0). `make flow-route` with
-  that step was started on F11's first step and stopped in its first pass
-  when the work was written up, so the step as the flow runs it has not
+  that step was started on F11's first step; its incremental pass gave the
+  probe's 1,663, and it was stopped in the next pass when the work was
+  written up, so the step as the flow runs it has not
   finished, and the route's result after the fill step and the rule
   deck's view of it are not known.
 
